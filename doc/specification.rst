@@ -1,0 +1,512 @@
+Amagasaki-SCR specification
+===========================
+
+Amagasaki-SCR is the side-control receiver and beam scheduler of a 5G
+network-controlled repeater. Once a slot, the demapper streams the LLRs of one
+PDCCH CORESET into the block. The block blind-decodes the candidates that
+firmware has configured with a CRC-aided successive-cancellation list decoder
+(list size 8, code length up to 512), posts every DCI that passes its CRC to a
+result queue, and writes the beam entries of side-control DCIs into a schedule
+table. On each symbol strobe the table entry of that slot and symbol is
+applied, and the block drives a beam command to the repeater's beam
+controller.
+
+The block is one hardened level, ``amagasaki_scr``, laid out flat in ASAP7.
+Ports and registers are specified in ``doc/interface.rst``. This document
+gives the function bit-exactly, the units and their memories, clocks and
+resets, and the physical plan. The Python model in ``model/`` follows this
+document and is the reference for the testbench.
+
+Background for the coding chain is 3GPP TS 38.212, sections 5.3.1 (polar
+coding), 5.4.1 (rate matching for polar codes) and 7.3 (downlink control
+information), and 3GPP TS 38.211, section 7.3.2.3 (PDCCH scrambling). Where
+this document differs from them, this document rules.
+
+Data flow
+---------
+
+A slot passes through the block as follows.
+
+1. Ingest. Beats of eight LLRs are written into one of two slot buffers. The
+   beat with ``llr_last`` closes the CORESET. The slot number on ``llr_slot``
+   is stored with the buffer.
+2. Rate recovery. For each configured candidate, the candidate's CCEs are
+   gathered from the slot buffer, descrambled, combined or filled to N LLRs
+   and sub-block deinterleaved. The N LLRs are written into the candidate
+   queue in pair order.
+3. Decoding. The list decoder takes candidates from the queue in order. It
+   writes one traceback word per information bit and hands the candidate's
+   final path metrics to DCI extraction.
+4. Extraction. All 8 paths are traced back, the information bits are
+   deinterleaved, and each path's CRC is checked in metric order. The first
+   path that passes gives the DCI. It is posted to the result queue and, if
+   it is a side-control DCI, its beam entries are written into the schedule.
+5. Application. On each ``sym_strobe`` the entry of that slot and symbol is
+   read. A valid entry drives one beam command and is then cleared.
+
+Numbers and conventions
+-----------------------
+
+LLRs are 8-bit two's complement. A positive LLR favours bit 0. The range used
+everywhere is -127 to +127, and ``sat(x)`` clamps to that range. An input LLR
+of -128 is taken as -127 at ingest. The hard decision of an LLR ``l`` is
+``hd(l) = 1`` if ``l < 0`` and 0 otherwise.
+
+Bit sequences are written with index 0 first. A field taken from a bit
+sequence has its most significant bit first.
+
+Ingest and slot buffers
+-----------------------
+
+The two slot buffers each hold 512 words of eight LLRs (4,096 LLRs). Beat
+``b`` of a CORESET is written to word ``b``, lane ``i`` holding LLR ``8b + i``
+of the CORESET. The CORESET holds ``NUM_CCE`` CCEs (1 to 32) of 108 LLRs each,
+so its length is ``beats = ceil(108 * NUM_CCE / 8)`` beats. When the beat with
+``llr_last`` arrives, the beat count is compared with ``beats``. If they are
+equal the buffer is closed and becomes ready for rate recovery, with the slot
+number sampled from ``llr_slot`` on the last beat. Otherwise the CORESET is
+discarded: the buffer stays free, ``SLOT_DROP`` is raised and ``DROP_COUNT``
+counts it. A CORESET that reaches 512 beats without ``llr_last`` is discarded
+at that point, and the beats that follow, up to and including the next
+``llr_last``, are discarded with it.
+
+The buffers are filled and emptied in turn. ``llr_ready`` is high while the
+buffer that takes the next beat is free. A buffer is freed when rate recovery
+has read all candidates of its CORESET.
+
+Candidates
+----------
+
+Firmware lists up to 16 candidates (``CAND0`` to ``CAND15``, of which the
+first ``NUM_CAND`` are used). Each has
+
+========== ====== =====================================================
+field      bits   meaning
+========== ====== =====================================================
+``agg``    3      aggregation level ``L = 2^agg``, 0 to 4 (1 to 16 CCEs)
+``cce``    5      first logical CCE
+``mask``   5      frozen-set mask index, 0 to 31
+``logn``   4      ``n``, 5 to 9, code length ``N = 2^n``
+``k``      8      ``K``, information bits including the 24 CRC bits
+========== ====== =====================================================
+
+``E = 108 L``. A candidate is decoded only if it is well formed:
+``cce + L <= NUM_CCE``, ``5 <= n <= 9``, ``agg <= 4``, ``25 <= K <= min(N,
+164)`` and ``K <= E``. Rate recovery skips a candidate that is not, counts it
+in ``SKIP_COUNT``, and posts nothing for it. The frozen mask named by ``mask``
+must contain exactly ``N - K`` frozen positions among its first ``N``; if it
+does not, the decoder still runs and the CRC decides.
+
+The candidates of a CORESET are processed in list order, and each candidate
+carries its list index, its CORESET's slot number, ``n``, ``K`` and ``mask``
+through the queue and the decoder to extraction.
+
+Rate recovery
+-------------
+
+The function below defines the N LLRs ``d[0..N-1]`` of a candidate. Its
+implementation is free as long as the result is the same.
+
+*CCE gather.* Logical CCE ``j`` of the CORESET is physical CCE
+``CCE_MAP[j]`` (0 to 31), whose 108 LLRs start at LLR ``108 * CCE_MAP[j]``
+of the slot buffer. The candidate's input ``r[0..E-1]`` is the concatenation
+of logical CCEs ``cce`` to ``cce + L - 1`` in that order. The map stands for
+the CORESET's REG-bundle interleaving at a bundle size of 6 REGs. Firmware
+computes it, and an identity map describes a non-interleaved CORESET.
+
+*Descrambling.* ``e[k] = -r[k]`` if ``c(k) = 1``, else ``r[k]``, for ``k = 0
+.. E-1``. ``c`` is the length-31 Gold sequence of TS 38.211 section 5.2.1,
+``c(n) = (x1(n + 1600) + x2(n + 1600)) mod 2``, with ``x1`` started at 1
+followed by 30 zeros and ``x2`` started at ``c_init = (SCR_RNTI * 2^16 +
+SCR_ID) mod 2^31`` (bit ``i`` of ``c_init`` is ``x2(i)``). The sequence starts
+afresh for every candidate.
+
+*Bit selection inverse.* A buffer ``y[0..N-1]`` is formed.
+
+- Repetition, if ``E >= N``: ``y[m] = 0`` for all ``m``, then for ``k = 0 ..
+  E-1`` in ascending order ``y[k mod N] = sat(y[k mod N] + e[k])``.
+- Puncturing, if ``E < N`` and ``16 K <= 7 E``: ``y[m] = 0`` for ``m < N -
+  E``, and ``y[N - E + k] = e[k]``.
+- Shortening, if ``E < N`` and ``16 K > 7 E``: ``y[k] = e[k]`` for ``k < E``,
+  and ``y[m] = +127`` for ``m >= E``.
+
+Note that the saturation in repetition is applied after every addition, in
+ascending ``k``, so the order matters when sums reach the limits.
+
+*Sub-block deinterleave.* With ``B = N / 32`` and the sub-block pattern ``P``
+of TS 38.212 Table 5.4.1.1-1,
+
+``P = 0 1 2 4 3 5 6 7 8 16 9 17 10 18 11 19 12 20 13 21 14 22 15 23 24 25 26
+28 27 29 30 31``,
+
+``J(m) = P[m div B] * B + (m mod B)`` and ``d[J(m)] = y[m]`` for every ``m``.
+
+*Candidate queue word.* The queue holds up to 8 candidates of up to 16 words
+of 256 bits. Word ``w`` (0 to ``N/32 - 1``) of a candidate holds 16 pairs.
+Bits ``16i + 7 .. 16i`` hold ``d[16w + i]`` and bits ``16i + 15 .. 16i + 8``
+hold ``d[16w + i + N/2]``, for ``i = 0 .. 15``.
+
+List decoder
+------------
+
+The decoder is a successive-cancellation list decoder with list size 8 and
+min-sum updates on saturated 8-bit LLRs. The code is ``x = u G_N`` with ``G_N``
+the ``n``-fold Kronecker power of ``[[1, 0], [1, 1]]`` (no bit reversal), and
+``u[i]`` is frozen to 0 where bit ``i`` of the frozen mask is 1.
+
+*Updates.* For LLRs ``a`` and ``b`` and a partial-sum bit ``s``,
+
+- ``f(a, b) = sign(a) sign(b) min(|a|, |b|)`` (0 if either is 0),
+- ``g(a, b, s) = sat(b + a)`` if ``s = 0``, ``sat(b - a)`` if ``s = 1``.
+
+*Decoding order.* The recursion for a node of length ``M`` with input LLRs
+``v[0..M-1]`` is: the left child gets ``f(v[i], v[i + M/2])``, ``i < M/2``;
+once its partial sums ``sl`` are known, the right child gets ``g(v[i], v[i +
+M/2], sl[i])``; the node's partial sums are ``(sl[i] xor sr[i], sr[i])``. At
+length 1 the node is leaf ``u[i]`` with LLR ``l``. The root takes ``d``.
+
+*Path metrics.* Each path has a 16-bit unsigned metric. At a frozen leaf every
+path takes ``u = 0`` and adds ``|l|`` if ``hd(l) = 1``. At an information leaf
+path ``p`` gives two children ``c = 2p + u`` for ``u = 0, 1``, whose metric is
+the path's metric plus ``|l|`` if ``u != hd(l)``. Metrics never exceed 65,024
+for an active path.
+
+*Start.* Path 0 starts active with metric 0. Paths 1 to 7 start inactive
+with metric 65,535, their additions saturate at 65,535, and they carry the
+same LLRs as path 0. The inactive metric ranks them below every active child.
+
+*Survivor selection.* At each information leaf the 16 children are ranked:
+``rank(c)`` is the number of children ``c'`` with ``m(c') < m(c)``, or with
+``m(c') = m(c)`` and ``c' < c``. The children of rank 0 to 7 survive, and the
+child of rank ``r`` becomes path ``r``, with the parent's LLRs and partial
+sums, the bit ``u``, and the metric ``m(c)``. After an information leaf,
+path 0 therefore has the smallest metric.
+
+*Traceback word.* Information leaf ``j`` (the ``j``-th information position,
+counted from 0 in increasing ``i``) writes word ``j`` of the traceback memory.
+Bits ``4r + 2 .. 4r`` hold the parent path of new path ``r`` and bit ``4r +
+3`` holds its bit ``u``, for ``r = 0 .. 7``.
+
+*Result.* After leaf ``N - 1`` the decoder hands the final metrics of the 8
+paths and the number of information leaves to extraction.
+
+*Cycle budget.* Each path has ``PE_PER_PATH`` processing elements (4 to 8).
+A 512-point candidate with ``K = 164`` takes at most 2,000 core cycles from
+the start of one candidate to the start of the next in a back-to-back run
+(the bench's ``FIGURE candidate_cycles``).
+
+Traceback, CRC and DCI extraction
+---------------------------------
+
+*Order of paths.* The final paths are ranked by (metric, path index),
+ascending, exactly as children are ranked. Paths are checked in that order,
+and the first that passes is taken. A path whose metric is 65,535 is never
+taken.
+
+*Traceback.* For path ``p``, bit ``c'[K-1]`` is bit 3 of group ``p`` of word
+``K - 1``, and the path continues at the parent given there. Repeating down
+to word 0 gives ``c'[0..K-1]``, the information bits in decoding order.
+
+*Information-bit deinterleave.* The bits in decoding order are interleaved
+as in TS 38.212 section 5.3.1.1 with ``I_IL = 1``: ``c'[k] = c[PI(k)]``,
+where ``PI`` takes, in order, the entries ``v`` of the 164-entry pattern
+``PI_max`` (TS 38.212 Table 5.3.1.1-1) with ``v >= 164 - K``, each less
+``164 - K``. The table is in the model and in the RTL.
+
+*CRC.* ``c[0..K-1]`` is the payload ``a[0..A-1]`` with ``A = K - 24``,
+followed by 24 parity bits. The check computes CRC24C, generator
+``D^24 + D^23 + D^21 + D^20 + D^17 + D^15 + D^13 + D^12 + D^8 + D^4 + D^2 + D +
+1``, over 24 ones followed by ``a``, from an all-zero register. The
+path passes if the result equals the received parity with its last 16 bits
+XORed with ``CRC_RNTI``, its most significant bit on parity bit 8.
+
+*Side-control DCI.* A passing DCI is side-control if ``a[0..1] = 1, 0``. Its
+fields are
+
+============ =============== ===============================================
+field        bits of ``a``   meaning
+============ =============== ===============================================
+identifier   0 to 1          ``10`` for side-control
+offset       2 to 3          slot offset ``o``
+first symbol 4 to 7          ``s0``
+entry ``m``  ``8 + 20m`` on  beam id (8), backhaul beam (4), gain (6),
+                             uplink (1), forward (1)
+============ =============== ===============================================
+
+with ``M = floor((A - 8) / 20)`` entries (none if ``A < 28``). Entry ``m``
+applies to symbol ``s0 + m`` of target slot ``t = (rx_slot + 1 + o) mod
+256``, where ``rx_slot`` is the slot number stored with the CORESET. Entries
+whose symbol exceeds 13 are ignored.
+
+*Writing the schedule.* The DCI's entries are written only if ``1 <= (t -
+cur_slot) mod 256 <= 3``, where ``cur_slot`` is the slot number of the latest
+``sym_strobe`` (0 after a core reset). Otherwise no entry is written, the DCI
+counts as late (``LATE_COUNT``, ``DCI_LATE``), and it is still posted. The
+schedule entry is ``{tag, forward, uplink, gain, backhaul, beam id}`` (bits 27
+to 0), at address ``{t mod 4, symbol}``, and its valid flag is set. ``tag`` is
+the number of side-control DCIs posted since the core reset, modulo 256,
+before this one.
+
+*Posting.* Each candidate ends in one of two ways. If no path passes,
+``FAIL_COUNT`` counts it and ``CRC_FAIL`` is raised. Otherwise a record is
+posted to the 4-deep result queue. If the queue is full, extraction waits. The
+record and the order of effects are given in ``doc/interface.rst``.
+
+Beam schedule
+-------------
+
+The schedule has 64 entries of 28 bits, addressed by ``{slot mod 4, symbol}``,
+and one valid flag per entry. A core reset clears every flag. A write, from
+extraction or firmware, sets the flag of its entry. On ``sym_strobe`` with
+``sym_slot`` and ``sym_index``, the entry ``{sym_slot mod 4, sym_index}`` is
+read and its flag cleared. If the flag was set, one beam command carries the
+entry's fields. The command is sampled by the beam controller exactly 4 core
+cycles after the strobe (the limit is 5).
+
+The strobe's read has priority over every write. A write that meets a
+strobe on the same entry lands after the read, so the strobe applies the old
+entry and the new one stays valid for the next use of that address. Entries
+are never applied twice, because every application clears the flag.
+
+Register bank and crossings
+---------------------------
+
+The register bank is an AXI4-Lite slave on ``s_axi_aclk`` (``reg_clk``). It
+holds configuration and interrupt state. Counters, the result queue, the mask
+memory and the schedule live in the core domain. ``reg_clk`` is
+``core_clk`` divided by two in the repeater's clock generator, with its rising
+edges on every other rising edge of ``core_clk``. Paths between the domains
+are timed as one core cycle.
+
+Every crossing follows three rules.
+
+- A register-domain flop toggles on every ``reg_clk`` edge. The core samples
+  it, so the core knows which of its edges are shared with ``reg_clk``.
+- A request from the register domain is a toggle. The core acts on a change
+  of the toggle once and answers with a toggle of its own. Data that travels
+  with a request or answer is held until the other side has taken it.
+- An event from the core (interrupt causes, counter updates) is held until a
+  shared edge has passed, so the register domain sees it exactly once.
+
+Configuration registers are read by the core directly. Firmware changes the
+candidate list, ``CCE_MAP``, ``NUM_CCE`` and the scrambling and CRC
+identities only while ``STATUS.busy`` is 0; rate recovery latches a
+candidate's fields when it starts that candidate.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the register domain.
+Both are asynchronous, active low, and may be asserted in any cycle.
+
+Each reset pin feeds a two-flop synchronizer of ``DFFASRHQNx1`` cells in its
+own domain, cleared asynchronously by the pin and released two edges after
+the pin rises. Its output drops in the same cycle as the pin and is used only
+to gate the handshake outputs of its domain (``llr_ready``, ``beam_valid``,
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``,
+``s_axi_rvalid`` and ``irq``). It then passes through two more flops of the
+domain, so that the domain's logic, and anything in the other domain that
+looks at the reset, sees assertion and release on clock edges. Logic reset is
+synchronous. In ``test_mode`` both outputs follow the pin.
+
+=================================== ============= ======================
+figure                              ``rst_n``     ``s_axi_aresetn``
+=================================== ============= ======================
+minimum low time                    8 core cycles 8 register cycles
+handshake outputs low after the pin same cycle    same cycle
+logic in reset after the pin falls  3 edges       3 edges
+first transfer after the pin rises  5th edge      5th edge
+=================================== ============= ======================
+
+The minimum low time covers the 3 edges to assert, one edge of synchronous
+reset, and the 4-stage beam pipeline that must empty with ``beam_valid`` low.
+
+*Core reset alone.* All core state is cleared: both slot buffers are free, the
+queue and the result queue are empty, the decoder is idle, every schedule
+flag and counter is 0. Macro contents are kept but unused. An AXI access to a
+core-domain address while the core's logic reset is asserted, or one in
+flight when it asserts, ends with SLVERR and no effect. The core ignores
+register-domain request toggles while in reset and takes their current value
+when it leaves reset, so no request is acted on late. A CORESET cut by the
+reset is discarded by the beat count when its remaining beats arrive.
+
+*Register reset alone.* Configuration, interrupt enables and status return to
+their reset values, so ``CTRL.enable`` is 0 and rate recovery starts no new
+candidate. Work in flight completes, results stay in the result queue, and
+beam commands continue from the schedule. The core ignores request toggles
+while the register domain is in reset.
+
+Clocks and modes
+----------------
+
+============ =========== ============ ==========================================
+clock        port        period       use
+============ =========== ============ ==========================================
+``core_clk`` ``clk``     1,050.067 ps everything but the register bank
+``reg_clk``  ``s_axi_aclk`` 2,100.134 ps register bank and AXI4-Lite
+============ =========== ============ ==========================================
+
+``core_clk`` is 31/4 of the 122.88 MHz NR base rate (952.32 MHz). The two
+clock pins must reach the block within 25 ps of each other, and every path
+between the clocks carries 25 ps of extra uncertainty for setup and hold.
+
+The ``func`` mode is the main mode. In ``shift``, ``test_mode`` is 1,
+``scan_en`` is 1, both clock ports carry a 100 MHz shift clock, the reset
+synchronizers are bypassed, and every clock gate is enabled through its test
+pin. Every flop but the four ``DFFASRHQNx1`` synchronizer flops is a scan flop.
+Eight chains (seven in the core domain, one in the register domain) run from
+``scan_in[i]`` to ``scan_out[i]``.
+
+Units
+-----
+
+=================== ===================== ==================================================
+unit                module                contents
+=================== ===================== ==================================================
+rate recovery       ``scr_rate_recovery`` ingest, slot buffers, gather, descrambling,
+                                          combining and fill, deinterleave, candidate queue
+list decoder        ``scr_scl_decoder``   8 paths of ``PE_PER_PATH`` processing elements,
+                                          path memories, crossbar, metrics, survivor select,
+                                          frozen-mask memory, control
+extraction          ``scr_dci_extract``   traceback memories, traceback, deinterleave, CRC,
+                                          field extraction, result queue
+beam schedule       ``scr_beam_sched``    schedule memory, valid flags, applicator
+register bank       ``scr_regbank``       AXI4-Lite slave, configuration, interrupts
+core bridge         ``scr_core_bridge``   core side of the register requests, counters
+top                 ``amagasaki_scr``     reset synchronizers, port gating, units
+wrappers            ``scr_sram_*``,       one per macro type, the clock gate and the
+                    ``scr_clock_gate``,   synchronizer
+                    ``scr_reset_sync``
+=================== ===================== ==================================================
+
+Memories
+--------
+
+==================== ======================== ===== ====================================
+use                  ASAP7 macro              count owner
+==================== ======================== ===== ====================================
+slot buffers         ``fakeram_256x64``       4     rate recovery, two per slot
+candidate queue      ``fakeram7_64x256``      2     rate recovery writes, decoder reads
+path memories        ``fakeregfile_128x64``   8     decoder, one per path
+frozen masks         ``fakeram7_64x256``      1     decoder reads, firmware writes
+traceback            ``fakeram7_256x32``      2     decoder writes, extraction reads
+schedule             ``fakeram7_64x28``       1     beam schedule
+==================== ======================== ===== ====================================
+
+Every macro is clocked by ``core_clk`` and sits behind its wrapper. A read
+presents its data on the clock edge after the one that takes the address. A
+write replaces the whole word. Contents are not reset. The kit ships no usable
+simulation model for ``fakeram7_64x256``, ``fakeram7_64x28`` and
+``fakeregfile_128x64``, and its models of the others OR a write into the old
+word, so ``models/`` holds a model of each macro that behaves as stated here.
+Their timing views are typical only, so paths through them carry a 10%
+derate and their figures are estimates.
+
+Unit boundaries
+---------------
+
+Signals between units are named here so that each unit can be built and
+tested alone. All are in the core domain unless marked. A pulse is high for
+one core cycle. Every unit takes ``clk``, the core logic reset ``rst_n``
+(active low, synchronous) and ``scan_en`` for its clock gates.
+
+*Configuration*, from ``scr_regbank`` (register-domain flops, read directly):
+``cfg_enable``, ``cfg_num_cce[5:0]``, ``cfg_num_cand[4:0]``,
+``cfg_cce_map[159:0]`` (entry ``j`` in bits ``5j + 4 .. 5j``),
+``cfg_cand[511:0]`` (``CANDj`` as written, in bits ``32j + 31 .. 32j``),
+``cfg_scr_id[15:0]``, ``cfg_scr_rnti[15:0]``, ``cfg_crc_rnti[15:0]``, and
+``reg_rst_n``, the register domain's clocked logic reset.
+
+*Candidate queue*, from ``scr_rate_recovery`` to ``scr_scl_decoder``:
+
+================== ===== ======================================================
+signal             dir   meaning
+================== ===== ======================================================
+``cq_valid``       out   the head candidate is complete in the queue
+``cq_logn[3:0]``   out   head: ``n``
+``cq_k[7:0]``      out   head: ``K``
+``cq_mask[4:0]``   out   head: mask index
+``cq_cand[3:0]``   out   head: list index
+``cq_slot[7:0]``   out   head: slot number of its CORESET
+``cq_last``        out   head: last candidate queued from its CORESET
+``cq_rd_en``       in    read word ``cq_rd_addr`` of the head
+``cq_rd_addr[3:0]`` in
+``cq_rd_data[255:0]`` out data, at the edge after the read
+``cq_pop``         in    pulse, the head is no longer needed
+================== ===== ======================================================
+
+*Mask port*, from ``scr_core_bridge`` to ``scr_scl_decoder``: ``mk_req``
+(pulse), ``mk_we``, ``mk_addr[8:0]`` (``{word, lane}``), ``mk_wdata[31:0]``,
+and back ``mk_ack`` (pulse, a few cycles later) with ``mk_rdata[31:0]``.
+
+*Traceback and hand-off*, from ``scr_scl_decoder`` to ``scr_dci_extract``:
+
+=================== ===== ======================================================
+signal              dir   meaning
+=================== ===== ======================================================
+``tb_we``           out   write traceback word
+``tb_bank``         out   memory 0 or 1
+``tb_addr[7:0]``    out   information-bit index ``j``
+``tb_wdata[31:0]``  out   the word
+``tb_bank_busy[1:0]`` in  bank held by extraction; the decoder starts a
+                          candidate only on a free bank, and uses 0 and 1 in turn
+``dec_done``        out   pulse, the candidate is decoded into ``dec_bank``
+``dec_bank``        out
+``dec_metric[127:0]`` out final metric of path ``p`` in bits ``16p + 15 .. 16p``
+``dec_k[7:0]``, ``dec_cand[3:0]``, ``dec_slot[7:0]``, ``dec_last`` out  from the queue entry
+``dec_busy``        out   a candidate is being decoded
+=================== ===== ======================================================
+
+Extraction marks the bank busy on ``dec_done`` and frees it once traceback
+has read it. ``dec_*`` hold their values until the next ``dec_done``.
+
+*Schedule writes*, from ``scr_dci_extract`` to ``scr_beam_sched``:
+``sw_req`` (held until ``sw_ack``), ``sw_addr[5:0]``, ``sw_data[27:0]``, and
+back ``sw_ack`` (pulse, the write has landed) and ``cur_slot[7:0]``.
+
+*Firmware schedule port*, from ``scr_core_bridge`` to ``scr_beam_sched``:
+``sf_req`` (pulse), ``sf_we``, ``sf_addr[5:0]``, ``sf_wdata[27:0]``, and back
+``sf_ack`` (pulse) with ``sf_rdata[31:0]``.
+
+*Result queue*, from ``scr_dci_extract`` to ``scr_core_bridge``:
+``rq_count[2:0]``, the head record as ``rq_info[31:0]``, ``rq_metric[31:0]``,
+``rq_time[31:0]`` and ``rq_pay[159:0]`` (``RQ_PAYj`` in bits ``32j + 31 ..
+32j``), and ``rq_pop`` (pulse). Extraction takes ``cycle[31:0]``, the
+``CYCLE`` counter, from the bridge for the time stamp.
+
+*Events* (pulses to the bridge, which counts them and raises the interrupt
+causes): ``ev_drop`` and ``ev_skip`` from rate recovery, ``ev_done``,
+``ev_fail``, ``ev_late`` and ``ev_slot_done`` from extraction, and
+``ev_slot_empty`` from rate recovery when it frees a CORESET from which no
+candidate was queued (the bridge raises ``slot_done`` for it too). Busy
+flags ``rr_busy``, ``dec_busy`` and ``xt_busy`` make ``STATUS.busy``.
+
+*Bridge and register bank.* In the register domain ``scr_regbank`` keeps a
+flop ``reg_phase`` that toggles on every ``reg_clk`` edge, and one request
+channel: ``req_tgl`` with ``req_we``, ``req_addr[15:0]``, ``req_wdata[31:0]``
+held until answered. ``scr_core_bridge`` answers with ``ack_tgl``,
+``ack_err`` and ``ack_rdata[31:0]``, held until the next answer. Interrupt
+causes cross as ``evt_irq[4:1]``, each high for exactly the core cycle that
+ends on a shared edge, so the register domain samples each event once. The
+bank also reads ``core_rst_n`` (the core's clocked logic reset), ``busy`` and
+``rq_count`` directly.
+
+Wrappers
+--------
+
+=================== =========================== ===============================================
+wrapper             macro                       ports
+=================== =========================== ===============================================
+``scr_sram_256x64`` ``fakeram_256x64``          ``clk ce we addr[7:0] wdata[63:0] rdata[63:0]``
+``scr_sram_64x256`` ``fakeram7_64x256``         ``clk ce we addr[5:0] wdata[255:0] rdata[255:0]``
+``scr_sram_128x64`` ``fakeregfile_128x64``      ``clk ren raddr[6:0] rdata[63:0] wen waddr[6:0]
+                                                wdata[63:0]``
+``scr_sram_256x32`` ``fakeram7_256x32``         ``clk ce we addr[7:0] wdata[31:0] rdata[31:0]``
+``scr_sram_64x28``  ``fakeram7_64x28``          ``clk ce we addr[5:0] wdata[27:0] rdata[27:0]``
+``scr_clock_gate``  ``ICGx1_ASAP7_75t_R``       ``clk en test_en gclk``
+``scr_reset_sync``  2 x ``DFFASRHQNx1_ASAP7_75t_R`` ``clk rst_pin_n test_mode port_rst_n logic_rst_n``
+=================== =========================== ===============================================
+
+``rdata`` is valid only in the cycle after a read (``ce`` 1 and ``we`` 0, or
+``ren`` 1). A write in the same cycle as a read of the same address of the
+two-port memory returns the old word.
