@@ -510,3 +510,54 @@ wrapper             macro                       ports
 ``rdata`` is valid only in the cycle after a read (``ce`` 1 and ``we`` 0, or
 ``ren`` 1). A write in the same cycle as a read of the same address of the
 two-port memory returns the old word.
+
+Timing plan
+-----------
+
+Closure is judged at SS, 0.63 V, 100 C with 5% OCV, early and late, on cells
+and nets, and 10% on the macros, whose views are typical only. Hold is also
+judged at FF. Uncertainty is 3% of the period for setup (31.5 ps on
+``core_clk``, 63 ps on ``reg_clk``) and 8 ps for hold, and 25 ps more on
+every path between the clocks.
+
+================= ====== ================================================
+budget            share  time
+================= ====== ================================================
+LLR input         35%    367.5 ps outside, 650 ps inside less setup
+symbol timing     45%    472.5 ps outside
+beam command      40%    420.0 ps outside
+AXI4-Lite, irq    55%    1,155.1 ps of the register period outside
+asynchronous resets --   ``set_max_delay`` of one core period
+================= ====== ================================================
+
+Every input port is registered before any logic, and every output is driven
+from a flop through at most the reset gate, so each port path is one wire and
+one cell inside the block.
+
+The paths that set the clock are fixed in the RTL, so that the placed design
+comes within about 5% of the period before the flow is tuned:
+
+- The crossbar. A path memory's read data (about 240 ps after the edge with
+  the derate) is registered at the crossbar, selected by the reading path's
+  pointer, and registered again before the processing elements.
+- The survivor loop. The first cycle of an information bit forms the 16 child
+  metrics and the 120 pairwise comparisons, the second counts ranks and
+  selects. Each decision feeds the next bit, so the loop cannot be
+  pipelined further.
+- The beam command. The strobe is registered, the schedule entry is read and
+  registered, and the outputs are registered, 4 cycles in all against the
+  limit of 5.
+
+Flops and clock buffers are RVT or LVT. SLVT is held well under the 25% cap
+in the base, so that the 983.04 MHz timing ECO has cells to swap.
+
+Clock tree
+----------
+
+Each clock has its own tree. A macro's inputs need 50 ps of hold at every
+corner, against a flop clock-to-output of 30 to 45 ps at FF. With the macros
+clocked as late as the flops, each input is short by about 28 ps and needs a
+hold buffer. The macros are therefore clocked about 40 ps ahead of the flops
+that drive them. This costs 40 ps of setup on the short paths into the
+macros and gives 40 ps to the read data, which comes out of the macro late.
+``scan_en`` has a buffer tree of its own.

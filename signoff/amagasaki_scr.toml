@@ -1,0 +1,56 @@
+# Amagasaki-SCR, the whole block laid out flat
+include = "signoff/amagasaki_scr.limits.toml"
+design = "design.json"
+patience = 3
+
+# the register clock is the core clock divided by two in the clock generator
+related_clocks = [["core_clk", "reg_clk"]]
+
+[files]
+synth = "build/syn/amagasaki_scr.synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/amagasaki_scr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/amagasaki_scr.shift.sdc"]
+
+# macro models; the kit ships none that behave for three of them
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+# reset pins in function
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own domain's two-flop synchronizer"
+
+# scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
