@@ -1,0 +1,186 @@
+// Information-bit interleaver of 3GPP TS 38.212 Table 5.3.1.1-1 with CRC columns
+module scr_xt_pattern_rom (
+  input  logic [7:0]  index,
+  output logic [7:0]  position,
+  output logic [23:0] column
+);
+
+  // Each entry is {v, x^(163 - v) mod g} with v = PI_max(index) and g the CRC24C
+  // generator. The column is what a 1 at pattern value v adds to the CRC syndrome,
+  // and it is the same for every K.
+  logic [31:0] entry;
+
+  always_comb begin
+    case (index)
+      8'd0: entry = {8'd0, 24'hab5856};
+      8'd1: entry = {8'd2, 24'hf38e9e};
+      8'd2: entry = {8'd4, 24'he5bb2c};
+      8'd3: entry = {8'd7, 24'hc5efee};
+      8'd4: entry = {8'd9, 24'he82370};
+      8'd5: entry = {8'd14, 24'hde1990};
+      8'd6: entry = {8'd19, 24'hdfa847};
+      8'd7: entry = {8'd20, 24'hb68ca8};
+      8'd8: entry = {8'd24, 24'hd23041};
+      8'd9: entry = {8'd25, 24'hb040ab};
+      8'd10: entry = {8'd26, 24'h8178de};
+      8'd11: entry = {8'd28, 24'hf906bc};
+      8'd12: entry = {8'd31, 24'hc6785c};
+      8'd13: entry = {8'd34, 24'hc19780};
+      8'd14: entry = {8'd42, 24'hd9991c};
+      8'd15: entry = {8'd45, 24'hc26ba8};
+      8'd16: entry = {8'd49, 24'hd57e31};
+      8'd17: entry = {8'd50, 24'hb3e793};
+      8'd18: entry = {8'd51, 24'h80ab42};
+      8'd19: entry = {8'd53, 24'hf9725b};
+      8'd20: entry = {8'd54, 24'ha5e1a6};
+      8'd21: entry = {8'd56, 24'hf020e2};
+      8'd22: entry = {8'd58, 24'he550b3};
+      8'd23: entry = {8'd59, 24'habf0d2};
+      8'd24: entry = {8'd61, 24'hf3a4bf};
+      8'd25: entry = {8'd62, 24'ha08ad4};
+      8'd26: entry = {8'd65, 24'hcd49d1};
+      8'd27: entry = {8'd66, 24'hbffc63};
+      8'd28: entry = {8'd67, 24'h86a6ba};
+      8'd29: entry = {8'd69, 24'hf8f125};
+      8'd30: entry = {8'd70, 24'ha52019};
+      8'd31: entry = {8'd71, 24'h8bc887};
+      8'd32: entry = {8'd72, 24'h9cbcc8};
+      8'd33: entry = {8'd76, 24'hd09347};
+      8'd34: entry = {8'd77, 24'hb11128};
+      8'd35: entry = {8'd81, 24'hd24999};
+      8'd36: entry = {8'd82, 24'hb07c47};
+      8'd37: entry = {8'd83, 24'h8166a8};
+      8'd38: entry = {8'd87, 24'hd14ee1};
+      8'd39: entry = {8'd88, 24'hb1fffb};
+      8'd40: entry = {8'd89, 24'h81a776};
+      8'd41: entry = {8'd91, 24'hf93156};
+      8'd42: entry = {8'd93, 24'he714de};
+      8'd43: entry = {8'd95, 24'he09dbc};
+      8'd44: entry = {8'd98, 24'hc54b3c};
+      8'd45: entry = {8'd101, 24'hc1f1ec};
+      8'd46: entry = {8'd104, 24'hc166b6};
+      8'd47: entry = {8'd106, 24'he90126};
+      8'd48: entry = {8'd108, 24'he318c2};
+      8'd49: entry = {8'd110, 24'he19ebb};
+      8'd50: entry = {8'd111, 24'ha997d6};
+      8'd51: entry = {8'd113, 24'hf33d7e};
+      8'd52: entry = {8'd115, 24'he597d4};
+      8'd53: entry = {8'd118, 24'hc5ea71};
+      8'd54: entry = {8'd119, 24'hbbadb3};
+      8'd55: entry = {8'd120, 24'h848e52};
+      8'd56: entry = {8'd122, 24'hf87b1f};
+      8'd57: entry = {8'd123, 24'ha56504};
+      8'd58: entry = {8'd126, 24'hcdf42b};
+      8'd59: entry = {8'd127, 24'hbfa29e};
+      8'd60: entry = {8'd129, 24'hf6b02c};
+      8'd61: entry = {8'd132, 24'hc78e8e};
+      8'd62: entry = {8'd134, 24'he8bb28};
+      8'd63: entry = {8'd138, 24'hd7d339};
+      8'd64: entry = {8'd139, 24'hb2b117};
+      8'd65: entry = {8'd140, 24'h800000};
+      8'd66: entry = {8'd1, 24'h55ac2b};
+      8'd67: entry = {8'd3, 24'h79c74f};
+      8'd68: entry = {8'd5, 24'h72dd96};
+      8'd69: entry = {8'd8, 24'h62f7f7};
+      8'd70: entry = {8'd10, 24'h7411b8};
+      8'd71: entry = {8'd15, 24'h6f0cc8};
+      8'd72: entry = {8'd21, 24'h5b4654};
+      8'd73: entry = {8'd27, 24'h40bc6f};
+      8'd74: entry = {8'd29, 24'h7c835e};
+      8'd75: entry = {8'd32, 24'h633c2e};
+      8'd76: entry = {8'd35, 24'h60cbc0};
+      8'd77: entry = {8'd43, 24'h6ccc8e};
+      8'd78: entry = {8'd46, 24'h6135d4};
+      8'd79: entry = {8'd52, 24'h4055a1};
+      8'd80: entry = {8'd55, 24'h52f0d3};
+      8'd81: entry = {8'd57, 24'h781071};
+      8'd82: entry = {8'd60, 24'h55f869};
+      8'd83: entry = {8'd63, 24'h50456a};
+      8'd84: entry = {8'd68, 24'h43535d};
+      8'd85: entry = {8'd73, 24'h4e5e64};
+      8'd86: entry = {8'd78, 24'h588894};
+      8'd87: entry = {8'd84, 24'h40b354};
+      8'd88: entry = {8'd90, 24'h40d3bb};
+      8'd89: entry = {8'd92, 24'h7c98ab};
+      8'd90: entry = {8'd94, 24'h738a6f};
+      8'd91: entry = {8'd96, 24'h704ede};
+      8'd92: entry = {8'd99, 24'h62a59e};
+      8'd93: entry = {8'd102, 24'h60f8f6};
+      8'd94: entry = {8'd105, 24'h60b35b};
+      8'd95: entry = {8'd107, 24'h748093};
+      8'd96: entry = {8'd109, 24'h718c61};
+      8'd97: entry = {8'd112, 24'h54cbeb};
+      8'd98: entry = {8'd114, 24'h799ebf};
+      8'd99: entry = {8'd116, 24'h72cbea};
+      8'd100: entry = {8'd121, 24'h424729};
+      8'd101: entry = {8'd124, 24'h52b282};
+      8'd102: entry = {8'd128, 24'h5fd14f};
+      8'd103: entry = {8'd130, 24'h7b5816};
+      8'd104: entry = {8'd133, 24'h63c747};
+      8'd105: entry = {8'd135, 24'h745d94};
+      8'd106: entry = {8'd141, 24'h400000};
+      8'd107: entry = {8'd6, 24'h396ecb};
+      8'd108: entry = {8'd11, 24'h3a08dc};
+      8'd109: entry = {8'd16, 24'h378664};
+      8'd110: entry = {8'd22, 24'h2da32a};
+      8'd111: entry = {8'd30, 24'h3e41af};
+      8'd112: entry = {8'd33, 24'h319e17};
+      8'd113: entry = {8'd36, 24'h3065e0};
+      8'd114: entry = {8'd44, 24'h366647};
+      8'd115: entry = {8'd47, 24'h309aea};
+      8'd116: entry = {8'd64, 24'h2822b5};
+      8'd117: entry = {8'd74, 24'h272f32};
+      8'd118: entry = {8'd79, 24'h2c444a};
+      8'd119: entry = {8'd85, 24'h2059aa};
+      8'd120: entry = {8'd97, 24'h38276f};
+      8'd121: entry = {8'd100, 24'h3152cf};
+      8'd122: entry = {8'd103, 24'h307c7b};
+      8'd123: entry = {8'd117, 24'h3965f5};
+      8'd124: entry = {8'd125, 24'h295941};
+      8'd125: entry = {8'd131, 24'h3dac0b};
+      8'd126: entry = {8'd136, 24'h3a2eca};
+      8'd127: entry = {8'd142, 24'h200000};
+      8'd128: entry = {8'd12, 24'h1d046e};
+      8'd129: entry = {8'd17, 24'h1bc332};
+      8'd130: entry = {8'd23, 24'h16d195};
+      8'd131: entry = {8'd37, 24'h1832f0};
+      8'd132: entry = {8'd48, 24'h184d75};
+      8'd133: entry = {8'd75, 24'h139799};
+      8'd134: entry = {8'd80, 24'h162225};
+      8'd135: entry = {8'd86, 24'h102cd5};
+      8'd136: entry = {8'd137, 24'h1d1765};
+      8'd137: entry = {8'd143, 24'h100000};
+      8'd138: entry = {8'd13, 24'h0e8237};
+      8'd139: entry = {8'd18, 24'h0de199};
+      8'd140: entry = {8'd38, 24'h0c1978};
+      8'd141: entry = {8'd144, 24'h080000};
+      8'd142: entry = {8'd39, 24'h060cbc};
+      8'd143: entry = {8'd145, 24'h040000};
+      8'd144: entry = {8'd40, 24'h03065e};
+      8'd145: entry = {8'd146, 24'h020000};
+      8'd146: entry = {8'd41, 24'h01832f};
+      8'd147: entry = {8'd147, 24'h010000};
+      8'd148: entry = {8'd148, 24'h008000};
+      8'd149: entry = {8'd149, 24'h004000};
+      8'd150: entry = {8'd150, 24'h002000};
+      8'd151: entry = {8'd151, 24'h001000};
+      8'd152: entry = {8'd152, 24'h000800};
+      8'd153: entry = {8'd153, 24'h000400};
+      8'd154: entry = {8'd154, 24'h000200};
+      8'd155: entry = {8'd155, 24'h000100};
+      8'd156: entry = {8'd156, 24'h000080};
+      8'd157: entry = {8'd157, 24'h000040};
+      8'd158: entry = {8'd158, 24'h000020};
+      8'd159: entry = {8'd159, 24'h000010};
+      8'd160: entry = {8'd160, 24'h000008};
+      8'd161: entry = {8'd161, 24'h000004};
+      8'd162: entry = {8'd162, 24'h000002};
+      8'd163: entry = {8'd163, 24'h000001};
+      default: entry = 32'h0;
+    endcase
+  end
+
+  assign position = entry[31:24];
+  assign column = entry[23:0];
+
+endmodule
