@@ -9,28 +9,28 @@ rising edge of that clock.
 Ports
 -----
 
-================== ===== === ============ ======================================================
-port               width dir clock        function
-================== ===== === ============ ======================================================
-``clk``            1     in  --           core clock, 952.32 MHz
-``rst_n``          1     in  async        core reset, active low
-``s_axi_aclk``     1     in  --           register clock, ``clk`` divided by 2
-``s_axi_aresetn``  1     in  async        register reset, active low
-``llr_valid``      1     in  ``clk``      a beat is offered
-``llr_ready``      1     out ``clk``      the beat is taken at this edge if ``llr_valid`` is 1
-``llr_data``       64    in  ``clk``      eight LLRs, LLR ``i`` in bits ``8i + 7 .. 8i``
-``llr_last``       1     in  ``clk``      last beat of the CORESET
-``llr_slot``       8     in  ``clk``      slot number of the CORESET, sampled on the last beat
-``sym_strobe``     1     in  ``clk``      start of a symbol, one cycle high
-``sym_index``      4     in  ``clk``      symbol of the slot, 0 to 13
-``sym_slot``       8     in  ``clk``      slot number, modulo 256
-``beam_valid``     1     out ``clk``      one cycle high for each beam command
-``beam_id``        8     out ``clk``      access-link beam
-``beam_bh``        4     out ``clk``      backhaul-link beam
-``beam_gain``      6     out ``clk``      forwarding gain step
-``beam_ul``        1     out ``clk``      1 for uplink forwarding, 0 for downlink
-``beam_fwd``       1     out ``clk``      1 to forward, 0 to switch the forwarding off
-``beam_tag``       8     out ``clk``      tag of the DCI or firmware write that set the entry
+================== ===== === ============== ======================================================
+port               width dir clock          function
+================== ===== === ============== ======================================================
+``clk``            1     in  --             core clock, 952.32 MHz
+``rst_n``          1     in  async          core reset, active low
+``s_axi_aclk``     1     in  --             register clock, ``clk`` divided by 2
+``s_axi_aresetn``  1     in  async          register reset, active low
+``llr_valid``      1     in  ``clk``        a beat is offered
+``llr_ready``      1     out ``clk``        the beat is taken at this edge if ``llr_valid`` is 1
+``llr_data``       64    in  ``clk``        eight LLRs, LLR ``i`` in bits ``8i + 7 .. 8i``
+``llr_last``       1     in  ``clk``        last beat of the CORESET
+``llr_slot``       8     in  ``clk``        slot number of the CORESET, sampled on the last beat
+``sym_strobe``     1     in  ``clk``        start of a symbol, one cycle high
+``sym_index``      4     in  ``clk``        symbol of the slot, 0 to 13
+``sym_slot``       8     in  ``clk``        slot number, modulo 256
+``beam_valid``     1     out ``clk``        one cycle high for each beam command
+``beam_id``        8     out ``clk``        access-link beam
+``beam_bh``        4     out ``clk``        backhaul-link beam
+``beam_gain``      6     out ``clk``        forwarding gain step
+``beam_ul``        1     out ``clk``        1 for uplink forwarding, 0 for downlink
+``beam_fwd``       1     out ``clk``        1 to forward, 0 to switch the forwarding off
+``beam_tag``       8     out ``clk``        tag of the DCI or firmware write that set the entry
 ``s_axi_awvalid``  1     in  ``s_axi_aclk`` AXI4-Lite write address channel
 ``s_axi_awready``  1     out ``s_axi_aclk``
 ``s_axi_awaddr``   16    in  ``s_axi_aclk`` byte address
@@ -49,11 +49,11 @@ port               width dir clock        function
 ``s_axi_rdata``    32    out ``s_axi_aclk``
 ``s_axi_rresp``    2     out ``s_axi_aclk`` ``00`` OKAY or ``10`` SLVERR
 ``irq``            1     out ``s_axi_aclk`` interrupt, level, active high
-``scan_en``        1     in  --           scan shift enable, 0 in function
-``test_mode``      1     in  --           test mode, 0 in function
-``scan_in``        8     in  --           scan chain inputs
-``scan_out``       8     out --           scan chain outputs
-================== ===== === ============ ======================================================
+``scan_en``        1     in  --             scan shift enable, 0 in function
+``test_mode``      1     in  --             test mode, 0 in function
+``scan_in``        8     in  --             scan chain inputs
+``scan_out``       8     out --             scan chain outputs
+================== ===== === ============== ======================================================
 
 All outputs but ``scan_out`` come from flops, gated only by the reset
 synchronizer of their domain. Port budgets are given as a share of the
@@ -203,7 +203,9 @@ cycle
 event and clear of an              the bit stays set
 ``IRQ_STATUS`` bit in one cycle
 write and read pending together    the write is performed first
-AXI access during a core reset     SLVERR and no effect, decided from the core's clocked reset
+AXI access during a core reset     SLVERR and no effect, decided from the core's clocked reset;
+                                   an access whose answer the core gave in the last cycle before
+                                   its reset asserted has taken effect and may still end with SLVERR
 configuration write while busy     not allowed; rate recovery latches a candidate's fields when it
                                    starts the candidate, ``CCE_MAP`` and ``NUM_CCE`` are read while
                                    it runs

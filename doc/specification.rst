@@ -220,6 +220,12 @@ followed by 24 parity bits. The check computes CRC24C, generator
 path passes if the result equals the received parity with its last 16 bits
 XORed with ``CRC_RNTI``, its most significant bit on parity bit 8.
 
+*False detections.* The list can flip the last parity bits at a small
+metric cost, so a DCI whose CRC was masked with an RNTI one bit away from
+``CRC_RNTI`` can pass on a path of rank 1 or more. The CRC-aided list therefore
+rejects a wrong identity about as well as a CRC of 21 bits, which is the usual
+price of a list of 8. The model's ``rnti`` case shows it.
+
 *Side-control DCI.* A passing DCI is side-control if ``a[0..1] = 1, 0``. Its
 fields are
 
@@ -339,12 +345,12 @@ while the register domain is in reset.
 Clocks and modes
 ----------------
 
-============ =========== ============ ==========================================
-clock        port        period       use
-============ =========== ============ ==========================================
-``core_clk`` ``clk``     1,050.067 ps everything but the register bank
+============ ============== ============ ======================================
+clock        port           period       use
+============ ============== ============ ======================================
+``core_clk`` ``clk``        1,050.067 ps everything but the register bank
 ``reg_clk``  ``s_axi_aclk`` 2,100.134 ps register bank and AXI4-Lite
-============ =========== ============ ==========================================
+============ ============== ============ ======================================
 
 ``core_clk`` is 31/4 of the 122.88 MHz NR base rate (952.32 MHz). The two
 clock pins must reach the block within 25 ps of each other, and every path
@@ -419,21 +425,21 @@ one core cycle. Every unit takes ``clk``, the core logic reset ``rst_n``
 
 *Candidate queue*, from ``scr_rate_recovery`` to ``scr_scl_decoder``:
 
-================== ===== ======================================================
-signal             dir   meaning
-================== ===== ======================================================
-``cq_valid``       out   the head candidate is complete in the queue
-``cq_logn[3:0]``   out   head: ``n``
-``cq_k[7:0]``      out   head: ``K``
-``cq_mask[4:0]``   out   head: mask index
-``cq_cand[3:0]``   out   head: list index
-``cq_slot[7:0]``   out   head: slot number of its CORESET
-``cq_last``        out   head: last candidate queued from its CORESET
-``cq_rd_en``       in    read word ``cq_rd_addr`` of the head
-``cq_rd_addr[3:0]`` in
+===================== === ============================================
+signal                dir meaning
+===================== === ============================================
+``cq_valid``          out the head candidate is complete in the queue
+``cq_logn[3:0]``      out head: ``n``
+``cq_k[7:0]``         out head: ``K``
+``cq_mask[4:0]``      out head: mask index
+``cq_cand[3:0]``      out head: list index
+``cq_slot[7:0]``      out head: slot number of its CORESET
+``cq_last``           out head: last candidate queued from its CORESET
+``cq_rd_en``          in  read word ``cq_rd_addr`` of the head
+``cq_rd_addr[3:0]``   in
 ``cq_rd_data[255:0]`` out data, at the edge after the read
-``cq_pop``         in    pulse, the head is no longer needed
-================== ===== ======================================================
+``cq_pop``            in  pulse, the head is no longer needed
+===================== === ============================================
 
 *Mask port*, from ``scr_core_bridge`` to ``scr_scl_decoder``: ``mk_req``
 (pulse), ``mk_we``, ``mk_addr[8:0]`` (``{word, lane}``), ``mk_wdata[31:0]``,
@@ -441,21 +447,24 @@ and back ``mk_ack`` (pulse, a few cycles later) with ``mk_rdata[31:0]``.
 
 *Traceback and hand-off*, from ``scr_scl_decoder`` to ``scr_dci_extract``:
 
-=================== ===== ======================================================
-signal              dir   meaning
-=================== ===== ======================================================
-``tb_we``           out   write traceback word
-``tb_bank``         out   memory 0 or 1
-``tb_addr[7:0]``    out   information-bit index ``j``
-``tb_wdata[31:0]``  out   the word
+===================== === =======================================================
+signal                dir meaning
+===================== === =======================================================
+``tb_we``             out write traceback word
+``tb_bank``           out memory 0 or 1
+``tb_addr[7:0]``      out information-bit index ``j``
+``tb_wdata[31:0]``    out the word
 ``tb_bank_busy[1:0]`` in  bank held by extraction; the decoder starts a
                           candidate only on a free bank, and uses 0 and 1 in turn
-``dec_done``        out   pulse, the candidate is decoded into ``dec_bank``
-``dec_bank``        out
+``dec_done``          out pulse, the candidate is decoded into ``dec_bank``
+``dec_bank``          out
 ``dec_metric[127:0]`` out final metric of path ``p`` in bits ``16p + 15 .. 16p``
-``dec_k[7:0]``, ``dec_cand[3:0]``, ``dec_slot[7:0]``, ``dec_last`` out  from the queue entry
-``dec_busy``        out   a candidate is being decoded
-=================== ===== ======================================================
+``dec_k[7:0]``        out from the queue entry
+``dec_cand[3:0]``     out from the queue entry
+``dec_slot[7:0]``     out from the queue entry
+``dec_last``          out from the queue entry
+``dec_busy``          out a candidate is being decoded
+===================== === =======================================================
 
 Extraction marks the bank busy on ``dec_done`` and frees it once traceback
 has read it. ``dec_*`` hold their values until the next ``dec_done``.
@@ -494,18 +503,17 @@ bank also reads ``core_rst_n`` (the core's clocked logic reset), ``busy`` and
 Wrappers
 --------
 
-=================== =========================== ===============================================
-wrapper             macro                       ports
-=================== =========================== ===============================================
-``scr_sram_256x64`` ``fakeram_256x64``          ``clk ce we addr[7:0] wdata[63:0] rdata[63:0]``
-``scr_sram_64x256`` ``fakeram7_64x256``         ``clk ce we addr[5:0] wdata[255:0] rdata[255:0]``
-``scr_sram_128x64`` ``fakeregfile_128x64``      ``clk ren raddr[6:0] rdata[63:0] wen waddr[6:0]
-                                                wdata[63:0]``
-``scr_sram_256x32`` ``fakeram7_256x32``         ``clk ce we addr[7:0] wdata[31:0] rdata[31:0]``
-``scr_sram_64x28``  ``fakeram7_64x28``          ``clk ce we addr[5:0] wdata[27:0] rdata[27:0]``
-``scr_clock_gate``  ``ICGx1_ASAP7_75t_R``       ``clk en test_en gclk``
-``scr_reset_sync``  2 x ``DFFASRHQNx1_ASAP7_75t_R`` ``clk rst_pin_n test_mode port_rst_n logic_rst_n``
-=================== =========================== ===============================================
+=================== =============================== =============================================================
+wrapper             macro                           ports
+=================== =============================== =============================================================
+``scr_sram_256x64`` ``fakeram_256x64``              ``clk ce we addr[7:0] wdata[63:0] rdata[63:0]``
+``scr_sram_64x256`` ``fakeram7_64x256``             ``clk ce we addr[5:0] wdata[255:0] rdata[255:0]``
+``scr_sram_128x64`` ``fakeregfile_128x64``          ``clk ren raddr[6:0] rdata[63:0] wen waddr[6:0] wdata[63:0]``
+``scr_sram_256x32`` ``fakeram7_256x32``             ``clk ce we addr[7:0] wdata[31:0] rdata[31:0]``
+``scr_sram_64x28``  ``fakeram7_64x28``              ``clk ce we addr[5:0] wdata[27:0] rdata[27:0]``
+``scr_clock_gate``  ``ICGx1_ASAP7_75t_R``           ``clk en test_en gclk``
+``scr_reset_sync``  two ``DFFASRHQNx1_ASAP7_75t_R`` ``clk rst_pin_n test_mode port_rst_n logic_rst_n``
+=================== =============================== =============================================================
 
 ``rdata`` is valid only in the cycle after a read (``ce`` 1 and ``we`` 0, or
 ``ren`` 1). A write in the same cycle as a read of the same address of the
@@ -520,19 +528,19 @@ judged at FF. Uncertainty is 3% of the period for setup (31.5 ps on
 ``core_clk``, 63 ps on ``reg_clk``) and 8 ps for hold, and 25 ps more on
 every path between the clocks.
 
-================= ====== ================================================
-budget            share  time
-================= ====== ================================================
-LLR input         35%    367.5 ps outside, 650 ps inside less setup
-symbol timing     45%    472.5 ps outside
-beam command      40%    420.0 ps outside
-AXI4-Lite, irq    55%    1,155.1 ps of the register period outside
-asynchronous resets --   ``set_max_delay`` of one core period
-================= ====== ================================================
+=================== ===== ==========================================
+port group          share outside delay
+=================== ===== ==========================================
+LLR input           35%   367.5 ps of the core period
+symbol timing       45%   472.5 ps of the core period
+beam command        40%   420.0 ps of the core period
+AXI4-Lite, ``irq``  55%   1,155.1 ps of the register period
+asynchronous resets       ``set_max_delay`` of one core period
+=================== ===== ==========================================
 
-Every input port is registered before any logic, and every output is driven
-from a flop through at most the reset gate, so each port path is one wire and
-one cell inside the block.
+Every output is driven from a flop through at most its reset gate. Inputs go
+to flops directly or through a few gates (the AXI valid and ready inputs, and
+the LLR handshake), so each port path is short inside the block.
 
 The paths that set the clock are fixed in the RTL, so that the placed design
 comes within about 5% of the period before the flow is tuned:
