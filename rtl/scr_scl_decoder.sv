@@ -1,0 +1,1107 @@
+// Successive-cancellation list decoder with 8 paths, one candidate at a time.
+// A sequencer walks the code tree and issues beats. Beats on flop stages take
+// one cycle, and beats that read the path memories or the candidate queue pass
+// a three-cycle pipeline. Stages 8 and 7 live in each path's memory and stages
+// 6 to 2 in flops, both read through per-path pointers, while partial sums,
+// metrics and pointers are copied from the parent at each survivor selection.
+module scr_scl_decoder #(
+  parameter int PE_PER_PATH = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         cq_valid,
+  input  logic [3:0]   cq_logn,
+  input  logic [7:0]   cq_k,
+  input  logic [4:0]   cq_mask,
+  input  logic [3:0]   cq_cand,
+  input  logic [7:0]   cq_slot,
+  input  logic         cq_last,
+  output logic         cq_rd_en,
+  output logic [3:0]   cq_rd_addr,
+  input  logic [255:0] cq_rd_data,
+  output logic         cq_pop,
+  input  logic         mk_req,
+  input  logic         mk_we,
+  input  logic [8:0]   mk_addr,
+  input  logic [31:0]  mk_wdata,
+  output logic         mk_ack,
+  output logic [31:0]  mk_rdata,
+  output logic         tb_we,
+  output logic         tb_bank,
+  output logic [7:0]   tb_addr,
+  output logic [31:0]  tb_wdata,
+  input  logic [1:0]   tb_bank_busy,
+  output logic         dec_done,
+  output logic         dec_bank,
+  output logic [127:0] dec_metric,
+  output logic [7:0]   dec_k,
+  output logic [3:0]   dec_cand,
+  output logic [7:0]   dec_slot,
+  output logic         dec_last,
+  output logic         dec_busy
+);
+
+  localparam int P = PE_PER_PATH;
+  localparam int NC5 = (32 + P - 1) / P;
+  localparam int NC4 = (16 + P - 1) / P;
+  localparam int NC3 = (8 + P - 1) / P;
+
+  // Path memory map: stage 8 in pair order, stage 7 in pair order, stage 7 partial sums
+  localparam logic [6:0] ADDR_L8 = 7'd0;
+  localparam logic [6:0] ADDR_L7 = 7'd32;
+  localparam logic [6:0] ADDR_PS7 = 7'd48;
+
+  localparam logic [1:0] SRC_CHANNEL = 2'd1;
+  localparam logic [1:0] SRC_LEAF = 2'd2;
+
+  // Beat fields used by the processing elements, then by the read side
+  typedef struct packed {
+    logic       on;
+    logic       g;
+    logic       raw;
+    logic [1:0] src;
+    logic       wr_lam;
+    logic       wr_lo;
+    logic       wr_hi;
+    logic       mwr;
+    logic [6:0] waddr;
+  } control_t;
+
+  typedef struct packed {
+    control_t   control;
+    logic [3:0] stage;
+    logic [5:0] chunk;
+  } pe_t;
+
+  typedef struct packed {
+    pe_t        pe;
+    logic       mrd;
+    logic       cqrd;
+    logic [3:0] cqaddr;
+    logic [7:0] base;
+    logic       quad;
+    logic       cqlast;
+    logic       cp_load;
+    logic       cp_leaf;
+    logic [2:0] cp_field;
+  } data_t;
+
+  typedef struct packed {
+    data_t      data;
+    logic [6:0] raddr;
+  } beat_t;
+
+  typedef enum logic [2:0] {
+    PH_IDLE,
+    PH_OP,
+    PH_DRAIN,
+    PH_LEAF,
+    PH_LEAF_WAIT,
+    PH_PSUM,
+    PH_FINISH
+  } phase_e;
+
+  function automatic logic [5:0] chunks(input logic [3:0] stage_in);
+    case (stage_in)
+      4'd5: chunks = 6'(NC5);
+      4'd4: chunks = 6'(NC4);
+      4'd3: chunks = 6'(NC3);
+      default: chunks = 6'd1;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] lowest_one(input logic [8:0] value);
+    lowest_one = 4'd9;
+    for (int i = 8; i >= 0; i--) begin
+      if (value[i]) begin
+        lowest_one = 4'(i);
+      end
+    end
+  endfunction
+
+  function automatic logic [7:0] to_sign_mag(input logic [7:0] value);
+    logic [6:0] negated;
+    negated = 7'd0 - value[6:0];
+    to_sign_mag = value[7] ? {1'b1, negated} : value;
+  endfunction
+
+  // Sequencer
+
+  phase_e     phase;
+  phase_e     resume;
+  logic [3:0] logn;
+  logic [7:0] kinfo;
+  logic [4:0] mask_index;
+  logic [3:0] cand;
+  logic [7:0] slot;
+  logic       last;
+  logic       bank;
+  logic [8:0] leaf;
+  logic [3:0] stage;
+  logic       op_g;
+  logic [5:0] beat;
+  logic       sub;
+  logic [1:0] count;
+  logic       from_leaf;
+  logic [7:0] info_count;
+  logic [1:0] mask_pair;
+  logic       start;
+
+  logic         mask_load;
+  logic [5:0]   mask_word;
+  logic [255:0] mask_bits;
+  logic         mask_ready;
+
+  logic op_channel;
+  logic op_mac7;
+  logic op_mac6;
+  logic op_flop;
+  logic last_leaf;
+  logic leaf_frozen;
+  logic leaf_go;
+
+  assign op_channel = stage == logn - 4'd1;
+  assign op_mac7 = !op_channel && stage == 4'd7;
+  assign op_mac6 = !op_channel && stage == 4'd6;
+  assign op_flop = !op_channel && !op_mac7 && !op_mac6;
+  assign last_leaf = leaf == 9'((10'd1 << logn) - 10'd1);
+  assign leaf_frozen = mask_pair[leaf[0]];
+  assign leaf_go = phase == PH_LEAF && mask_ready;
+  assign start = phase == PH_IDLE && cq_valid && !tb_bank_busy[bank];
+
+  // Beat of this cycle
+  beat_t      beat_now;
+  logic       beat_flop;
+  logic       beat_long;
+  logic       op_end;
+  logic       sub_next;
+  logic [5:0] quad;
+  logic [7:0] chunk_base;
+  logic [7:0] chunk_end;
+  logic [7:0] span_top;
+  logic [3:0] top_word;
+  logic       first_beat;
+
+  assign first_beat = phase == PH_OP && beat == 6'd0 && !sub;
+
+  always_comb begin
+    beat_now = '0;
+    beat_flop = 1'b0;
+    beat_long = 1'b0;
+    op_end = 1'b0;
+    sub_next = 1'b0;
+    quad = '0;
+    chunk_base = 8'(beat) * 8'(P);
+    chunk_end = chunk_base + 8'(P - 1);
+    span_top = 8'((9'd1 << (logn - 4'd1)) - 9'd1);
+    top_word = (chunk_end > span_top) ? span_top[7:4] : chunk_end[7:4];
+    if (phase == PH_OP) begin
+      beat_now.data.pe.control.g = op_g;
+      beat_now.data.pe.stage = stage;
+      beat_now.data.cp_load = first_beat;
+      beat_now.data.cp_leaf = from_leaf;
+      beat_now.data.cp_field = 3'(stage - 4'd1);
+      if (op_flop) begin
+        // Flop stage, P outputs
+        beat_flop = 1'b1;
+        beat_now.data.pe.control.on = 1'b1;
+        beat_now.data.pe.chunk = beat;
+        beat_now.data.pe.control.wr_lam = 1'b1;
+        op_end = beat == chunks(stage) - 6'd1;
+      end else if (op_mac7) begin
+        // Stage 7 from stage 8, quads v and v + 16 form one word
+        beat_long = 1'b1;
+        quad = beat[0] ? {1'b0, beat[5:1]} + 6'd16 : {1'b0, beat[5:1]};
+        beat_now.data.pe.control.on = 1'b1;
+        beat_now.data.pe.chunk = quad;
+        beat_now.data.pe.control.raw = 1'b1;
+        beat_now.data.mrd = 1'b1;
+        beat_now.raddr = ADDR_L8 + {1'b0, quad};
+        beat_now.data.pe.control.wr_lo = !beat[0];
+        beat_now.data.pe.control.wr_hi = beat[0];
+        beat_now.data.pe.control.mwr = beat[0];
+        beat_now.data.pe.control.waddr = ADDR_L7 + {2'b00, beat[5:1]};
+        op_end = beat == 6'd31;
+      end else if (op_mac6) begin
+        // Stage 6 from stage 7, one quad a beat
+        beat_long = 1'b1;
+        beat_now.data.pe.control.on = 1'b1;
+        beat_now.data.pe.chunk = beat;
+        beat_now.data.pe.control.raw = 1'b1;
+        beat_now.data.mrd = 1'b1;
+        beat_now.raddr = ADDR_L7 + {1'b0, beat};
+        beat_now.data.pe.control.wr_lam = 1'b1;
+        op_end = beat == 6'd15;
+      end else if (logn >= 4'd8) begin
+        // Channel into the path memory
+        beat_long = 1'b1;
+        quad = {1'b0, beat[5:1]} + (beat[0] ? (logn == 4'd9 ? 6'd32 : 6'd16) : 6'd0);
+        beat_now.data.pe.control.on = 1'b1;
+        beat_now.data.pe.chunk = quad;
+        beat_now.data.pe.control.src = SRC_CHANNEL;
+        beat_now.data.cqrd = 1'b1;
+        beat_now.data.cqaddr = quad[5:2];
+        beat_now.data.base = {quad, 2'b00};
+        beat_now.data.quad = 1'b1;
+        beat_now.data.pe.control.wr_lo = !beat[0];
+        beat_now.data.pe.control.wr_hi = beat[0];
+        beat_now.data.pe.control.mwr = beat[0];
+        beat_now.data.pe.control.waddr = (logn == 4'd9 ? ADDR_L8 : ADDR_L7) + {2'b00, beat[5:1]};
+        // Stage 8 partial sums need the stored stage 7 sums, a word per 16 quads
+        beat_now.data.pe.control.raw = logn == 4'd9 && op_g;
+        beat_now.data.mrd = logn == 4'd9 && op_g && beat[4:0] == 5'd0;
+        beat_now.raddr = ADDR_PS7 + {6'd0, beat[5]};
+        op_end = beat == (logn == 4'd9 ? 6'd63 : 6'd31);
+        beat_now.data.cqlast = op_end && op_g;
+      end else if (logn == 4'd7) begin
+        // Channel into stage 6 flops
+        beat_long = 1'b1;
+        beat_now.data.pe.control.on = 1'b1;
+        beat_now.data.pe.chunk = beat;
+        beat_now.data.pe.control.src = SRC_CHANNEL;
+        beat_now.data.cqrd = 1'b1;
+        beat_now.data.cqaddr = beat[5:2];
+        beat_now.data.base = {beat, 2'b00};
+        beat_now.data.quad = 1'b1;
+        beat_now.data.pe.control.wr_lam = 1'b1;
+        op_end = beat == 6'd15;
+        beat_now.data.cqlast = op_end && op_g;
+      end else begin
+        // Channel into stage 5 or 4 flops; a chunk may span two queue words
+        beat_long = 1'b1;
+        beat_now.data.pe.chunk = beat;
+        beat_now.data.pe.control.src = SRC_CHANNEL;
+        beat_now.data.cqrd = 1'b1;
+        beat_now.data.base = chunk_base;
+        if (chunk_base[7:4] != top_word && !sub) begin
+          beat_now.data.cqaddr = chunk_base[7:4];
+          sub_next = 1'b1;
+        end else begin
+          beat_now.data.cqaddr = top_word;
+          beat_now.data.pe.control.on = 1'b1;
+          beat_now.data.pe.control.wr_lam = 1'b1;
+          op_end = beat == chunks(stage) - 6'd1;
+          beat_now.data.cqlast = op_end && op_g;
+        end
+      end
+    end
+  end
+
+  // Phase
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= PH_IDLE;
+      resume <= PH_IDLE;
+      bank <= 1'b0;
+      count <= '0;
+      beat <= '0;
+      sub <= 1'b0;
+      from_leaf <= 1'b0;
+      op_g <= 1'b0;
+    end else begin
+      case (phase)
+        PH_IDLE: begin
+          if (start) begin
+            stage <= cq_logn - 4'd1;
+            leaf <= '0;
+            op_g <= 1'b0;
+            beat <= '0;
+            sub <= 1'b0;
+            from_leaf <= 1'b0;
+            phase <= PH_OP;
+          end
+        end
+        PH_OP: begin
+          from_leaf <= 1'b0;
+          if (op_end) begin
+            beat <= '0;
+            sub <= 1'b0;
+            op_g <= 1'b0;
+            if (stage == 4'd1) begin
+              phase <= PH_LEAF;
+            end else begin
+              stage <= stage - 4'd1;
+              if (beat_long && stage <= 4'd6) begin
+                // Flop stages read the last long results only after they land
+                phase <= PH_DRAIN;
+                count <= 2'd1;
+              end
+            end
+          end else if (sub_next) begin
+            sub <= 1'b1;
+          end else begin
+            beat <= beat + 6'd1;
+            sub <= 1'b0;
+          end
+        end
+        PH_DRAIN: begin
+          if (count == 2'd0) begin
+            phase <= PH_OP;
+          end else begin
+            count <= count - 2'd1;
+          end
+        end
+        PH_LEAF: begin
+          if (mask_ready) begin
+            phase_e next;
+            leaf <= leaf + 9'd1;
+            if (!leaf[0]) begin
+              next = PH_LEAF;
+            end else if (last_leaf) begin
+              next = PH_FINISH;
+              count <= 2'd2;
+            end else begin
+              stage <= lowest_one(leaf + 9'd1);
+              op_g <= 1'b1;
+              from_leaf <= 1'b1;
+              next = (logn == 4'd9 && leaf == 9'd127) ? PH_PSUM : PH_OP;
+            end
+            if (leaf_frozen) begin
+              phase <= next;
+            end else begin
+              phase <= PH_LEAF_WAIT;
+              resume <= next;
+            end
+          end
+        end
+        PH_LEAF_WAIT: begin
+          phase <= resume;
+        end
+        PH_PSUM: begin
+          beat <= beat + 6'd1;
+          if (beat[0]) begin
+            beat <= '0;
+            phase <= PH_OP;
+          end
+        end
+        default: begin
+          if (count == 2'd0) begin
+            bank <= !bank;
+            phase <= PH_IDLE;
+          end else begin
+            count <= count - 2'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Candidate fields
+  always_ff @(posedge clk) begin
+    if (start) begin
+      logn <= cq_logn;
+      kinfo <= cq_k;
+      mask_index <= cq_mask;
+      cand <= cq_cand;
+      slot <= cq_slot;
+      last <= cq_last;
+    end
+  end
+
+  // Mask memory
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mask_load <= 1'b0;
+    end else begin
+      mask_load <= start || (leaf_go && logn == 4'd9 && leaf == 9'd255);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      mask_word <= {cq_mask, 1'b0};
+    end else if (leaf_go && logn == 4'd9 && leaf == 9'd255) begin
+      mask_word <= {mask_index, 1'b1};
+    end
+    mask_pair <= mask_bits[{leaf[7:1], 1'b0} +: 2];
+  end
+
+  scr_scl_mask u_mask (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .load      (mask_load),
+    .load_word (mask_word),
+    .mask      (mask_bits),
+    .ready     (mask_ready),
+    .mk_req    (mk_req),
+    .mk_we     (mk_we),
+    .mk_addr   (mk_addr),
+    .mk_wdata  (mk_wdata),
+    .mk_ack    (mk_ack),
+    .mk_rdata  (mk_rdata)
+  );
+
+  // Beat pipeline and leaf control
+
+  beat_t      read_beat;
+  data_t      data_beat;
+  control_t   pe;
+  pe_t        pe_next;
+  pe_t        leaf_pe;
+  logic       leaf_on;
+  logic       leaf_info;
+  logic       leaf_left;
+  logic [3:0] leaf_t;
+  logic       select_on;
+  logic [3:0] select_t;
+  logic [3:0] t_now;
+  logic       frozen_on;
+  logic       psum_on;
+  logic       psum_word;
+  logic       mem_wen;
+  logic [6:0] mem_waddr;
+
+  always_comb begin
+    leaf_pe = '0;
+    leaf_pe.control.src = SRC_LEAF;
+    leaf_pe.control.g = 1'b1;
+  end
+
+  assign pe_next = beat_flop ? beat_now.data.pe :
+                   (leaf_go || phase == PH_LEAF_WAIT) ? leaf_pe : data_beat.pe;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_beat <= '0;
+      data_beat <= '0;
+      pe <= '0;
+      leaf_on <= 1'b0;
+      select_on <= 1'b0;
+      psum_on <= 1'b0;
+      mem_wen <= 1'b0;
+      cq_pop <= 1'b0;
+    end else begin
+      read_beat <= beat_long ? beat_now : '0;
+      data_beat <= read_beat.data;
+      pe <= pe_next.control;
+      leaf_on <= leaf_go;
+      select_on <= leaf_on && leaf_info;
+      psum_on <= phase == PH_PSUM;
+      mem_wen <= (pe.on && pe.mwr) || psum_on;
+      cq_pop <= data_beat.cqlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (leaf_go) begin
+      leaf_info <= !leaf_frozen;
+      leaf_left <= !leaf[0];
+      leaf_t <= leaf[0] ? lowest_one(leaf + 9'd1) : 4'd0;
+    end
+    select_t <= leaf_t;
+    psum_word <= beat[0];
+    mem_waddr <= psum_on ? ADDR_PS7 + {6'd0, psum_word} : pe.waddr;
+  end
+
+  assign frozen_on = leaf_on && !leaf_info;
+  assign t_now = select_on ? select_t : leaf_t;
+  assign cq_rd_en = read_beat.data.cqrd;
+  assign cq_rd_addr = read_beat.data.cqaddr;
+
+  // Stage and chunk decodes of the beat in the processing elements, registered
+  // because they fan out to every read port and lane
+  logic [NC5-1:0] dec5;
+  logic [NC4-1:0] dec4;
+  logic [NC3-1:0] dec3;
+  logic           dec2;
+  logic           dec1;
+  logic [15:0]    dec6;
+  logic [31:0]    dec7;
+  logic [15:0]    dec_low;
+  logic           stored_sums;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NC5; c++) begin
+      dec5[c] <= pe_next.stage == 4'd5 && pe_next.chunk == 6'(c);
+    end
+    for (int c = 0; c < NC4; c++) begin
+      dec4[c] <= pe_next.stage == 4'd4 && pe_next.chunk == 6'(c);
+    end
+    for (int c = 0; c < NC3; c++) begin
+      dec3[c] <= pe_next.stage == 4'd3 && pe_next.chunk == 6'(c);
+    end
+    dec2 <= pe_next.stage == 4'd2;
+    dec1 <= pe_next.stage == 4'd1;
+    for (int e = 0; e < 16; e++) begin
+      dec6[e] <= pe_next.stage == 4'd6 && pe_next.chunk == 6'(e);
+      dec_low[e] <= pe_next.chunk[3:0] == 4'(e);
+    end
+    for (int e = 0; e < 32; e++) begin
+      dec7[e] <= pe_next.stage >= 4'd7 && pe_next.chunk[4:0] == 5'(e);
+    end
+    stored_sums <= pe_next.stage == 4'd8 && !pe_next.chunk[5];
+  end
+
+  // Channel lanes, shared by all paths
+
+  logic [15:0] channel [P];
+
+  for (genvar k = 0; k < P; k++) begin : g_channel
+    logic [7:0]  index;
+    logic [15:0] pair;
+
+    assign index = data_beat.base + 8'(k);
+    assign pair = cq_rd_data[16 * index[3:0] +: 16];
+
+    always_ff @(posedge clk) begin
+      if (data_beat.cqrd && index[7:4] == data_beat.cqaddr && (k < 4 || !data_beat.quad)) begin
+        channel[k] <= {to_sign_mag(pair[15:8]), to_sign_mag(pair[7:0])};
+      end
+    end
+  end
+
+  // Path storage
+
+  logic [7:0]   lam6 [8][64];
+  logic [7:0]   lam5 [8][32];
+  logic [7:0]   lam4 [8][16];
+  logic [7:0]   lam3 [8][8];
+  logic [7:0]   lam2 [8][4];
+  logic [7:0]   lam1 [8][2];
+  logic [126:0] psum [8];
+  logic [254:0] chain [8];
+  logic [126:0] psum_next [8];
+  logic [63:0]  raw [8];
+  logic [63:0]  wdata [8];
+  logic [31:0]  wdata_lo [8];
+  logic [31:0]  wdata_hi [8];
+  logic [7:0]   y [8][P];
+  logic [15:0]  rport [8][P];
+  logic [7:0]   curptr [8];
+  logic [7:0]   field_onehot [8];
+  logic [2:0]   pointer [8][8];
+  logic [15:0]  metric [8];
+  logic [15:0]  penalized [8];
+  logic [7:0]   hard;
+  logic [7:0]   ubit;
+  logic [7:0]   llr [8];
+  logic [15:0]  right_options [8];
+
+  logic [7:0][15:0] sort_metric;
+  logic [7:0][15:0] sort_penalized;
+  logic [7:0][15:0] new_metric;
+  logic [7:0]       new_bit;
+  logic [7:0][7:0]  new_parent;
+  logic [31:0]      trace;
+
+  // Stage 6 flops, one clock gate per quad
+  for (genvar e = 0; e < 16; e++) begin : g_lam6
+    logic gclk;
+
+    scr_clock_gate u_gate (
+      .clk     (clk),
+      .en      (pe.on && pe.wr_lam && dec6[e]),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    for (genvar p = 0; p < 8; p++) begin : g_path
+      for (genvar k = 0; k < 4; k++) begin : g_lane
+        logic [7:0] q;
+
+        always_ff @(posedge gclk) begin
+          q <= y[p][k];
+        end
+
+        assign lam6[p][4 * e + k] = q;
+      end
+    end
+  end
+
+  // Stages 5 to 1, one clock gate per chunk of P
+  for (genvar c = 0; c < NC5; c++) begin : g_lam5
+    logic gclk;
+
+    scr_clock_gate u_gate (
+      .clk     (clk),
+      .en      (pe.on && pe.wr_lam && dec5[c]),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    for (genvar p = 0; p < 8; p++) begin : g_path
+      for (genvar k = 0; k < P && c * P + k < 32; k++) begin : g_lane
+        logic [7:0] q;
+
+        always_ff @(posedge gclk) begin
+          q <= y[p][k];
+        end
+
+        assign lam5[p][c * P + k] = q;
+      end
+    end
+  end
+
+  for (genvar c = 0; c < NC4; c++) begin : g_lam4
+    logic gclk;
+
+    scr_clock_gate u_gate (
+      .clk     (clk),
+      .en      (pe.on && pe.wr_lam && dec4[c]),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    for (genvar p = 0; p < 8; p++) begin : g_path
+      for (genvar k = 0; k < P && c * P + k < 16; k++) begin : g_lane
+        logic [7:0] q;
+
+        always_ff @(posedge gclk) begin
+          q <= y[p][k];
+        end
+
+        assign lam4[p][c * P + k] = q;
+      end
+    end
+  end
+
+  for (genvar c = 0; c < NC3; c++) begin : g_lam3
+    logic gclk;
+
+    scr_clock_gate u_gate (
+      .clk     (clk),
+      .en      (pe.on && pe.wr_lam && dec3[c]),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    for (genvar p = 0; p < 8; p++) begin : g_path
+      for (genvar k = 0; k < P && c * P + k < 8; k++) begin : g_lane
+        logic [7:0] q;
+
+        always_ff @(posedge gclk) begin
+          q <= y[p][k];
+        end
+
+        assign lam3[p][c * P + k] = q;
+      end
+    end
+  end
+
+  logic lam2_gclk;
+  logic lam1_gclk;
+
+  scr_clock_gate u_lam2_gate (
+    .clk     (clk),
+    .en      (pe.on && pe.wr_lam && dec2),
+    .test_en (scan_en),
+    .gclk    (lam2_gclk)
+  );
+
+  scr_clock_gate u_lam1_gate (
+    .clk     (clk),
+    .en      (pe.on && pe.wr_lam && dec1),
+    .test_en (scan_en),
+    .gclk    (lam1_gclk)
+  );
+
+  for (genvar p = 0; p < 8; p++) begin : g_lam21
+    for (genvar k = 0; k < 4; k++) begin : g_lane2
+      logic [7:0] q;
+
+      always_ff @(posedge lam2_gclk) begin
+        q <= y[p][k];
+      end
+
+      assign lam2[p][k] = q;
+    end
+
+    for (genvar k = 0; k < 2; k++) begin : g_lane1
+      logic [7:0] q;
+
+      always_ff @(posedge lam1_gclk) begin
+        q <= y[p][k];
+      end
+
+      assign lam1[p][k] = q;
+    end
+  end
+
+  // Partial sums, one clock gate per stage. A frozen leaf writes stage t of
+  // every path, an information leaf copies every stage from the parent.
+  for (genvar s = 0; s < 7; s++) begin : g_psum
+    localparam int WIDTH = 1 << s;
+    localparam int OFFSET = WIDTH - 1;
+    logic gclk;
+
+    scr_clock_gate u_gate (
+      .clk     (clk),
+      .en      ((frozen_on && leaf_t == 4'(s)) || select_on),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    for (genvar p = 0; p < 8; p++) begin : g_path
+      logic [WIDTH-1:0] q;
+      logic [WIDTH-1:0] inherited;
+
+      always_comb begin
+        inherited = '0;
+        for (int r = 0; r < 8; r++) begin
+          inherited = inherited | ({WIDTH{new_parent[p][r]}} & psum_next[r][OFFSET +: WIDTH]);
+        end
+      end
+
+      always_ff @(posedge gclk) begin
+        if (select_on) begin
+          q <= inherited ^ {WIDTH{new_bit[p] && t_now == 4'(s)}};
+        end else begin
+          q <= psum_next[p][OFFSET +: WIDTH];
+        end
+      end
+
+      assign psum[p][OFFSET +: WIDTH] = q;
+    end
+  end
+
+  // Memory read register and write data, gates shared by all paths
+  logic raw_gclk;
+  logic lo_gclk;
+  logic hi_gclk;
+
+  scr_clock_gate u_raw_gate (
+    .clk     (clk),
+    .en      (data_beat.mrd),
+    .test_en (scan_en),
+    .gclk    (raw_gclk)
+  );
+
+  scr_clock_gate u_lo_gate (
+    .clk     (clk),
+    .en      ((pe.on && pe.wr_lo) || psum_on),
+    .test_en (scan_en),
+    .gclk    (lo_gclk)
+  );
+
+  scr_clock_gate u_hi_gate (
+    .clk     (clk),
+    .en      ((pe.on && pe.wr_hi) || psum_on),
+    .test_en (scan_en),
+    .gclk    (hi_gclk)
+  );
+
+  // Paths
+
+  for (genvar p = 0; p < 8; p++) begin : g_path
+    logic [63:0]  mem_rdata;
+    logic [15:0]  operand [P];
+    logic [63:0]  stored;
+    logic [127:0] sums7;
+    logic [63:0]  psum_data;
+    logic [6:0]   left_mag;
+    logic         left_hard;
+    logic [6:0]   leaf_mag;
+    logic [16:0]  sum;
+    logic [7:0]   right_llr;
+    logic [2:0]   parent_pointer [8];
+    logic [7:0]   next_pointer;
+    logic [7:0]   field_pointer;
+
+    // Path memory
+    scr_sram_128x64 u_mem (
+      .clk   (clk),
+      .ren   (read_beat.data.mrd),
+      .raddr (read_beat.raddr),
+      .rdata (mem_rdata),
+      .wen   (mem_wen),
+      .waddr (mem_waddr),
+      .wdata (wdata[p])
+    );
+
+    always_ff @(posedge raw_gclk) begin
+      raw[p] <= mem_rdata;
+    end
+
+    // Read port offered to every path: the memory word or a flop chunk
+    for (genvar k = 0; k < P; k++) begin : g_port
+      logic [7:0] port_a;
+      logic [7:0] port_b;
+
+      always_comb begin
+        port_a = '0;
+        port_b = '0;
+        if (pe.raw) begin
+          if (k < 4) begin
+            port_a = raw[p][(16 * k) % 64 +: 8];
+            port_b = raw[p][(16 * k + 8) % 64 +: 8];
+          end
+        end else begin
+          for (int c = 0; c < NC5; c++) begin
+            if (c * P + k < 32) begin
+              port_a = port_a | ({8{dec5[c]}} & lam6[p][(c * P + k) % 32]);
+              port_b = port_b | ({8{dec5[c]}} & lam6[p][32 + (c * P + k) % 32]);
+            end
+          end
+          for (int c = 0; c < NC4; c++) begin
+            if (c * P + k < 16) begin
+              port_a = port_a | ({8{dec4[c]}} & lam5[p][(c * P + k) % 16]);
+              port_b = port_b | ({8{dec4[c]}} & lam5[p][16 + (c * P + k) % 16]);
+            end
+          end
+          for (int c = 0; c < NC3; c++) begin
+            if (c * P + k < 8) begin
+              port_a = port_a | ({8{dec3[c]}} & lam4[p][(c * P + k) % 8]);
+              port_b = port_b | ({8{dec3[c]}} & lam4[p][8 + (c * P + k) % 8]);
+            end
+          end
+          if (k < 4) begin
+            port_a = port_a | ({8{dec2}} & lam3[p][k % 4]);
+            port_b = port_b | ({8{dec2}} & lam3[p][4 + k % 4]);
+          end
+          if (k < 2) begin
+            port_a = port_a | ({8{dec1}} & lam2[p][k % 2]);
+            port_b = port_b | ({8{dec1}} & lam2[p][2 + k % 2]);
+          end
+        end
+      end
+
+      assign rport[p][k] = {port_b, port_a};
+    end
+
+    // Crossbar: every lane takes the port of the path its pointer names
+    for (genvar k = 0; k < P; k++) begin : g_lane
+      logic [15:0] pointed;
+      logic [7:0]  a;
+      logic [7:0]  b;
+      logic        partial;
+
+      always_comb begin
+        pointed = '0;
+        for (int q = 0; q < 8; q++) begin
+          pointed = pointed | ({16{curptr[p][q]}} & rport[q][k]);
+        end
+      end
+
+      assign operand[k] = pointed;
+
+      always_comb begin
+        case (pe.src)
+          SRC_CHANNEL: {b, a} = channel[k];
+          SRC_LEAF: {b, a} = (k < 2) ? {lam1[p][1], lam1[p][0]} : 16'd0;
+          default: {b, a} = pointed;
+        endcase
+      end
+
+      // Partial sum of this lane
+      always_comb begin
+        partial = 1'b0;
+        for (int c = 0; c < NC5; c++) begin
+          if (c * P + k < 32) begin
+            partial = partial | (dec5[c] & psum[p][31 + (c * P + k) % 32]);
+          end
+        end
+        for (int c = 0; c < NC4; c++) begin
+          if (c * P + k < 16) begin
+            partial = partial | (dec4[c] & psum[p][15 + (c * P + k) % 16]);
+          end
+        end
+        for (int c = 0; c < NC3; c++) begin
+          if (c * P + k < 8) begin
+            partial = partial | (dec3[c] & psum[p][7 + (c * P + k) % 8]);
+          end
+        end
+        if (k < 4) begin
+          partial = partial | (dec2 & psum[p][3 + k % 4]);
+          for (int e = 0; e < 16; e++) begin
+            partial = partial | (dec6[e] & psum[p][63 + 4 * e + k % 4]);
+          end
+          for (int e = 0; e < 32; e++) begin
+            partial = partial | (dec7[e] & sums7[4 * e + k % 4]);
+          end
+          for (int e = 0; e < 16; e++) begin
+            partial = partial ^ (stored_sums & dec_low[e] & stored[4 * e + k % 4]);
+          end
+        end
+        if (k < 2) begin
+          partial = partial | (dec1 & psum[p][1 + k % 2]);
+        end
+        if (pe.src == SRC_LEAF) begin
+          partial = k == 1;
+        end
+      end
+
+      scr_scl_pe u_pe (
+        .a           (a),
+        .b           (b),
+        .partial_sum (partial),
+        .g_op        (pe.g),
+        .y           (y[p][k])
+      );
+    end
+
+    // Stored stage 7 sums arrive through the crossbar with the channel beats
+    always_comb begin
+      stored = '0;
+      for (int k = 0; k < 4 && k < P; k++) begin
+        stored[16 * k +: 16] = operand[k];
+      end
+    end
+
+    // Partial sums of the block that just ended, for u = 0
+    assign chain[p][0] = 1'b0;
+    for (genvar s = 0; s < 7; s++) begin : g_chain
+      localparam int WIDTH = 1 << s;
+      localparam int OFFSET = WIDTH - 1;
+
+      assign chain[p][2 * WIDTH - 1 +: WIDTH] = psum[p][OFFSET +: WIDTH] ^ chain[p][OFFSET +: WIDTH];
+      assign chain[p][3 * WIDTH - 1 +: WIDTH] = chain[p][OFFSET +: WIDTH];
+      assign psum_next[p][OFFSET +: WIDTH] = (t_now == 4'(s)) ? chain[p][OFFSET +: WIDTH] :
+                                                                  psum[p][OFFSET +: WIDTH];
+    end
+
+    assign sums7 = chain[p][127 +: 128] ^ {128{ubit[p]}};
+
+    // Stage 7 sums into the path memory
+    assign psum_data = psum_word ? sums7[127:64] : sums7[63:0];
+
+    always_ff @(posedge lo_gclk) begin
+      for (int q = 0; q < 4; q++) begin
+        wdata_lo[p][8 * q +: 8] <= psum_on ? psum_data[16 * q +: 8] : y[p][q % P];
+      end
+    end
+
+    always_ff @(posedge hi_gclk) begin
+      for (int q = 0; q < 4; q++) begin
+        wdata_hi[p][8 * q +: 8] <= psum_on ? psum_data[16 * q + 8 +: 8] : y[p][q % P];
+      end
+    end
+
+    for (genvar q = 0; q < 4; q++) begin : g_word
+      assign wdata[p][16 * q +: 16] = {wdata_hi[p][8 * q +: 8], wdata_lo[p][8 * q +: 8]};
+    end
+
+    // Leaf LLR: f of stage 1 on the left leaf, the registered g on the right
+    assign left_mag = (lam1[p][0][6:0] < lam1[p][1][6:0]) ? lam1[p][0][6:0] : lam1[p][1][6:0];
+    assign left_hard = (lam1[p][0][7] ^ lam1[p][1][7]) && left_mag != 7'd0;
+    assign leaf_mag = leaf_left ? left_mag : llr[p][6:0];
+    assign hard[p] = leaf_left ? left_hard : llr[p][7];
+    assign sum = {1'b0, metric[p]} + {10'd0, leaf_mag};
+    assign penalized[p] = sum[16] ? 16'hffff : sum[15:0];
+    assign sort_metric[p] = metric[p];
+    assign sort_penalized[p] = penalized[p];
+
+    // Both right-leaf LLRs, registered in the first cycle of an information leaf
+    always_ff @(posedge clk) begin
+      if (leaf_on && leaf_info) begin
+        right_options[p] <= {y[p][1 % P], y[p][0]};
+      end
+    end
+
+    always_comb begin
+      right_llr = '0;
+      for (int q = 0; q < 8; q++) begin
+        right_llr = right_llr | ({8{new_parent[p][q]}} & right_options[q][8 * new_bit[p] +: 8]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (start) begin
+        metric[p] <= (p == 0) ? 16'd0 : 16'hffff;
+      end else if (select_on) begin
+        metric[p] <= new_metric[p];
+      end else if (frozen_on && hard[p]) begin
+        metric[p] <= penalized[p];
+      end
+      if (select_on) begin
+        ubit[p] <= new_bit[p];
+        llr[p] <= right_llr;
+      end else if (frozen_on) begin
+        ubit[p] <= 1'b0;
+        if (leaf_left) begin
+          llr[p] <= y[p][0];
+        end
+      end
+    end
+
+    // Pointers: fields for stages 2 to 8 and the stage 7 sums (field 7)
+    always_comb begin
+      for (int f = 0; f < 8; f++) begin
+        parent_pointer[f] = '0;
+        for (int q = 0; q < 8; q++) begin
+          parent_pointer[f] = parent_pointer[f] | ({3{new_parent[p][q]}} & pointer[q][f]);
+        end
+      end
+      field_pointer = '0;
+      for (int q = 0; q < 8; q++) begin
+        field_pointer = field_pointer | ({8{new_parent[p][q]}} & field_onehot[q]);
+      end
+      next_pointer = select_on ? field_pointer : field_onehot[p];
+    end
+
+    // Pointer of the next op, one-hot, ready before the survivor selection ends
+    assign field_onehot[p] = 8'(1) << pointer[p][3'(stage - 4'd1)];
+
+    always_ff @(posedge clk) begin
+      for (int f = 0; f < 8; f++) begin
+        if (start) begin
+          pointer[p][f] <= 3'(p);
+        end else if ((first_beat && stage >= 4'd2 && 3'(stage - 4'd2) == 3'(f)) ||
+                     (phase == PH_PSUM && f == 7)) begin
+          pointer[p][f] <= 3'(p);
+        end else if (select_on) begin
+          pointer[p][f] <= parent_pointer[f];
+        end
+      end
+      // A long op takes its pointer when its first beat reaches the data
+      // stage, so that the beats of the op before it still see theirs.
+      if (first_beat && beat_flop) begin
+        curptr[p] <= from_leaf ? next_pointer : 8'(1) << p;
+      end else if (data_beat.cp_load) begin
+        curptr[p] <= data_beat.cp_leaf ? 8'(1) << pointer[p][data_beat.cp_field] : 8'(1) << p;
+      end
+    end
+  end
+
+  // Survivor selection and traceback
+
+  scr_scl_sorter u_sorter (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .load       (leaf_on && leaf_info),
+    .metric     (sort_metric),
+    .penalized  (sort_penalized),
+    .hard       (hard),
+    .new_metric (new_metric),
+    .new_bit    (new_bit),
+    .new_parent (new_parent),
+    .trace      (trace)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tb_we <= 1'b0;
+      dec_done <= 1'b0;
+    end else begin
+      tb_we <= select_on;
+      dec_done <= phase == PH_FINISH && count == 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      info_count <= '0;
+    end else if (select_on) begin
+      info_count <= info_count + 8'd1;
+    end
+    if (select_on) begin
+      tb_addr <= info_count;
+      tb_bank <= bank;
+      tb_wdata <= trace;
+    end
+    if (phase == PH_FINISH && count == 2'd0) begin
+      dec_bank <= bank;
+      dec_k <= kinfo;
+      dec_cand <= cand;
+      dec_slot <= slot;
+      dec_last <= last;
+      for (int p = 0; p < 8; p++) begin
+        dec_metric[16 * p +: 16] <= metric[p];
+      end
+    end
+  end
+
+  assign dec_busy = phase != PH_IDLE;
+
+endmodule
