@@ -1,0 +1,30 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS with 5% OCV and the
+specification's uncertainties. Before the clock tree, clocks are ideal and
+wires are estimated from placement. Cells count every instance but taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - cells
+   * - r01
+     - c6ef114
+     - detailed placement
+     - -26.7
+     - -44.1
+     - 0.0
+     - not routed
+     - not routed
+     - 12,561.6
+     - 94,334
