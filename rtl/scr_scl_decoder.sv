@@ -1,8 +1,8 @@
 // Successive-cancellation list decoder with 8 paths, one candidate at a time.
 // A sequencer walks the code tree and issues beats. Beats on flop stages take
 // one cycle, and beats that read the path memories or the candidate queue pass
-// a three-cycle pipeline. Stages 8 and 7 live in each path's memory and stages
-// 6 to 2 in flops, both read through per-path pointers, while partial sums,
+// a three-cycle pipeline. Stages 8 to 6 live in each path's memory and stages
+// 5 to 1 in flops, both read through per-path pointers, while partial sums,
 // metrics and pointers are copied from the parent at each survivor selection.
 module scr_scl_decoder #(
   parameter int PE_PER_PATH = 8
@@ -43,14 +43,14 @@ module scr_scl_decoder #(
 );
 
   localparam int P = PE_PER_PATH;
-  localparam int NC5 = (32 + P - 1) / P;
   localparam int NC4 = (16 + P - 1) / P;
   localparam int NC3 = (8 + P - 1) / P;
 
-  // Path memory map: stage 8 in pair order, stage 7 in pair order, stage 7 partial sums
+  // Path memory map: stages 8, 7 and 6 in pair order, stage 7 partial sums
   localparam logic [6:0] ADDR_L8 = 7'd0;
   localparam logic [6:0] ADDR_L7 = 7'd32;
   localparam logic [6:0] ADDR_PS7 = 7'd48;
+  localparam logic [6:0] ADDR_L6 = 7'd56;
 
   localparam logic [1:0] SRC_CHANNEL = 2'd1;
   localparam logic [1:0] SRC_LEAF = 2'd2;
@@ -104,7 +104,6 @@ module scr_scl_decoder #(
 
   function automatic logic [5:0] chunks(input logic [3:0] stage_in);
     case (stage_in)
-      4'd5: chunks = 6'(NC5);
       4'd4: chunks = 6'(NC4);
       4'd3: chunks = 6'(NC3);
       default: chunks = 6'd1;
@@ -141,7 +140,6 @@ module scr_scl_decoder #(
   logic [3:0] stage;
   logic       op_g;
   logic [5:0] beat;
-  logic       sub;
   logic [1:0] count;
   logic       from_leaf;
   logic [7:0] info_count;
@@ -156,6 +154,7 @@ module scr_scl_decoder #(
   logic op_channel;
   logic op_mac7;
   logic op_mac6;
+  logic op_mac5;
   logic op_flop;
   logic last_leaf;
   logic leaf_frozen;
@@ -164,7 +163,8 @@ module scr_scl_decoder #(
   assign op_channel = stage == logn - 4'd1;
   assign op_mac7 = !op_channel && stage == 4'd7;
   assign op_mac6 = !op_channel && stage == 4'd6;
-  assign op_flop = !op_channel && !op_mac7 && !op_mac6;
+  assign op_mac5 = !op_channel && stage == 4'd5;
+  assign op_flop = !op_channel && !op_mac7 && !op_mac6 && !op_mac5;
   assign last_leaf = leaf == 9'((10'd1 << logn) - 10'd1);
   assign leaf_frozen = mask_pair[leaf[0]];
   assign leaf_go = phase == PH_LEAF && mask_ready;
@@ -175,27 +175,23 @@ module scr_scl_decoder #(
   logic       beat_flop;
   logic       beat_long;
   logic       op_end;
-  logic       sub_next;
   logic [5:0] quad;
+  logic [5:0] half;
+  logic [6:0] channel_addr;
   logic [7:0] chunk_base;
-  logic [7:0] chunk_end;
-  logic [7:0] span_top;
-  logic [3:0] top_word;
   logic       first_beat;
 
-  assign first_beat = phase == PH_OP && beat == 6'd0 && !sub;
+  assign first_beat = phase == PH_OP && beat == 6'd0;
 
   always_comb begin
     beat_now = '0;
     beat_flop = 1'b0;
     beat_long = 1'b0;
     op_end = 1'b0;
-    sub_next = 1'b0;
     quad = '0;
+    half = '0;
+    channel_addr = '0;
     chunk_base = 8'(beat) * 8'(P);
-    chunk_end = chunk_base + 8'(P - 1);
-    span_top = 8'((9'd1 << (logn - 4'd1)) - 9'd1);
-    top_word = (chunk_end > span_top) ? span_top[7:4] : chunk_end[7:4];
     if (phase == PH_OP) begin
       beat_now.data.pe.control.g = op_g;
       beat_now.data.pe.stage = stage;
@@ -224,19 +220,47 @@ module scr_scl_decoder #(
         beat_now.data.pe.control.waddr = ADDR_L7 + {2'b00, beat[5:1]};
         op_end = beat == 6'd31;
       end else if (op_mac6) begin
-        // Stage 6 from stage 7, one quad a beat
+        // Stage 6 from stage 7, quads v and v + 8 form one word
+        beat_long = 1'b1;
+        quad = beat[0] ? {2'b00, beat[4:1]} + 6'd8 : {2'b00, beat[4:1]};
+        beat_now.data.pe.control.on = 1'b1;
+        beat_now.data.pe.chunk = quad;
+        beat_now.data.pe.control.raw = 1'b1;
+        beat_now.data.mrd = 1'b1;
+        beat_now.raddr = ADDR_L7 + {1'b0, quad};
+        beat_now.data.pe.control.wr_lo = !beat[0];
+        beat_now.data.pe.control.wr_hi = beat[0];
+        beat_now.data.pe.control.mwr = beat[0];
+        beat_now.data.pe.control.waddr = ADDR_L6 + {2'b00, beat[5:1]};
+        op_end = beat == 6'd15;
+      end else if (op_mac5) begin
+        // Stage 5 from stage 6, one quad a beat
         beat_long = 1'b1;
         beat_now.data.pe.control.on = 1'b1;
         beat_now.data.pe.chunk = beat;
         beat_now.data.pe.control.raw = 1'b1;
         beat_now.data.mrd = 1'b1;
-        beat_now.raddr = ADDR_L7 + {1'b0, beat};
+        beat_now.raddr = ADDR_L6 + {1'b0, beat};
         beat_now.data.pe.control.wr_lam = 1'b1;
-        op_end = beat == 6'd15;
-      end else if (logn >= 4'd8) begin
-        // Channel into the path memory
+        op_end = beat == 6'd7;
+      end else if (logn >= 4'd7) begin
+        // Channel into the path memory, quads v and v + N / 16 form one word
         beat_long = 1'b1;
-        quad = {1'b0, beat[5:1]} + (beat[0] ? (logn == 4'd9 ? 6'd32 : 6'd16) : 6'd0);
+        case (logn)
+          4'd9: begin
+            half = 6'd32;
+            channel_addr = ADDR_L8;
+          end
+          4'd8: begin
+            half = 6'd16;
+            channel_addr = ADDR_L7;
+          end
+          default: begin
+            half = 6'd8;
+            channel_addr = ADDR_L6;
+          end
+        endcase
+        quad = {1'b0, beat[5:1]} + (beat[0] ? half : 6'd0);
         beat_now.data.pe.control.on = 1'b1;
         beat_now.data.pe.chunk = quad;
         beat_now.data.pe.control.src = SRC_CHANNEL;
@@ -247,15 +271,15 @@ module scr_scl_decoder #(
         beat_now.data.pe.control.wr_lo = !beat[0];
         beat_now.data.pe.control.wr_hi = beat[0];
         beat_now.data.pe.control.mwr = beat[0];
-        beat_now.data.pe.control.waddr = (logn == 4'd9 ? ADDR_L8 : ADDR_L7) + {2'b00, beat[5:1]};
+        beat_now.data.pe.control.waddr = channel_addr + {2'b00, beat[5:1]};
         // Stage 8 partial sums need the stored stage 7 sums, a word per 16 quads
         beat_now.data.pe.control.raw = logn == 4'd9 && op_g;
         beat_now.data.mrd = logn == 4'd9 && op_g && beat[4:0] == 5'd0;
         beat_now.raddr = ADDR_PS7 + {6'd0, beat[5]};
-        op_end = beat == (logn == 4'd9 ? 6'd63 : 6'd31);
+        op_end = beat == 6'({half, 1'b0} - 7'd1);
         beat_now.data.cqlast = op_end && op_g;
-      end else if (logn == 4'd7) begin
-        // Channel into stage 6 flops
+      end else if (logn == 4'd6) begin
+        // Channel into stage 5 flops, one quad a beat
         beat_long = 1'b1;
         beat_now.data.pe.control.on = 1'b1;
         beat_now.data.pe.chunk = beat;
@@ -265,25 +289,19 @@ module scr_scl_decoder #(
         beat_now.data.base = {beat, 2'b00};
         beat_now.data.quad = 1'b1;
         beat_now.data.pe.control.wr_lam = 1'b1;
-        op_end = beat == 6'd15;
+        op_end = beat == 6'd7;
         beat_now.data.cqlast = op_end && op_g;
       end else begin
-        // Channel into stage 5 or 4 flops; a chunk may span two queue words
+        // Channel into stage 4 flops, all from queue word 0
         beat_long = 1'b1;
+        beat_now.data.pe.control.on = 1'b1;
         beat_now.data.pe.chunk = beat;
         beat_now.data.pe.control.src = SRC_CHANNEL;
         beat_now.data.cqrd = 1'b1;
         beat_now.data.base = chunk_base;
-        if (chunk_base[7:4] != top_word && !sub) begin
-          beat_now.data.cqaddr = chunk_base[7:4];
-          sub_next = 1'b1;
-        end else begin
-          beat_now.data.cqaddr = top_word;
-          beat_now.data.pe.control.on = 1'b1;
-          beat_now.data.pe.control.wr_lam = 1'b1;
-          op_end = beat == chunks(stage) - 6'd1;
-          beat_now.data.cqlast = op_end && op_g;
-        end
+        beat_now.data.pe.control.wr_lam = 1'b1;
+        op_end = beat == chunks(stage) - 6'd1;
+        beat_now.data.cqlast = op_end && op_g;
       end
     end
   end
@@ -296,7 +314,6 @@ module scr_scl_decoder #(
       bank <= 1'b0;
       count <= '0;
       beat <= '0;
-      sub <= 1'b0;
       from_leaf <= 1'b0;
       op_g <= 1'b0;
     end else begin
@@ -307,7 +324,6 @@ module scr_scl_decoder #(
             leaf <= '0;
             op_g <= 1'b0;
             beat <= '0;
-            sub <= 1'b0;
             from_leaf <= 1'b0;
             phase <= PH_OP;
           end
@@ -316,23 +332,19 @@ module scr_scl_decoder #(
           from_leaf <= 1'b0;
           if (op_end) begin
             beat <= '0;
-            sub <= 1'b0;
             op_g <= 1'b0;
             if (stage == 4'd1) begin
               phase <= PH_LEAF;
             end else begin
               stage <= stage - 4'd1;
-              if (beat_long && stage <= 4'd6) begin
+              if (beat_long && stage <= 4'd5) begin
                 // Flop stages read the last long results only after they land
                 phase <= PH_DRAIN;
                 count <= 2'd1;
               end
             end
-          end else if (sub_next) begin
-            sub <= 1'b1;
           end else begin
             beat <= beat + 6'd1;
-            sub <= 1'b0;
           end
         end
         PH_DRAIN: begin
@@ -502,7 +514,7 @@ module scr_scl_decoder #(
 
   // Stage and chunk decodes of the beat in the processing elements, registered
   // because they fan out to every read port and lane
-  logic [NC5-1:0] dec5;
+  logic [7:0]     dec5;
   logic [NC4-1:0] dec4;
   logic [NC3-1:0] dec3;
   logic           dec2;
@@ -513,8 +525,8 @@ module scr_scl_decoder #(
   logic           stored_sums;
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < NC5; c++) begin
-      dec5[c] <= pe_next.stage == 4'd5 && pe_next.chunk == 6'(c);
+    for (int w = 0; w < 8; w++) begin
+      dec5[w] <= pe_next.stage == 4'd5 && pe_next.chunk == 6'(w);
     end
     for (int c = 0; c < NC4; c++) begin
       dec4[c] <= pe_next.stage == 4'd4 && pe_next.chunk == 6'(c);
@@ -554,7 +566,6 @@ module scr_scl_decoder #(
 
   // Path storage
 
-  logic [7:0]   lam6 [8][64];
   logic [7:0]   lam5 [8][32];
   logic [7:0]   lam4 [8][16];
   logic [7:0]   lam3 [8][8];
@@ -586,13 +597,13 @@ module scr_scl_decoder #(
   logic [7:0][7:0]  new_parent;
   logic [31:0]      trace;
 
-  // Stage 6 flops, one clock gate per quad
-  for (genvar e = 0; e < 16; e++) begin : g_lam6
+  // Stage 5 flops, one clock gate per quad
+  for (genvar w = 0; w < 8; w++) begin : g_lam5
     logic gclk;
 
     scr_clock_gate u_gate (
       .clk     (clk),
-      .en      (pe.on && pe.wr_lam && dec6[e]),
+      .en      (pe.on && pe.wr_lam && dec5[w]),
       .test_en (scan_en),
       .gclk    (gclk)
     );
@@ -605,35 +616,12 @@ module scr_scl_decoder #(
           q <= y[p][k];
         end
 
-        assign lam6[p][4 * e + k] = q;
+        assign lam5[p][4 * w + k] = q;
       end
     end
   end
 
-  // Stages 5 to 1, one clock gate per chunk of P
-  for (genvar c = 0; c < NC5; c++) begin : g_lam5
-    logic gclk;
-
-    scr_clock_gate u_gate (
-      .clk     (clk),
-      .en      (pe.on && pe.wr_lam && dec5[c]),
-      .test_en (scan_en),
-      .gclk    (gclk)
-    );
-
-    for (genvar p = 0; p < 8; p++) begin : g_path
-      for (genvar k = 0; k < P && c * P + k < 32; k++) begin : g_lane
-        logic [7:0] q;
-
-        always_ff @(posedge gclk) begin
-          q <= y[p][k];
-        end
-
-        assign lam5[p][c * P + k] = q;
-      end
-    end
-  end
-
+  // Stages 4 to 1, one clock gate per chunk of P
   for (genvar c = 0; c < NC4; c++) begin : g_lam4
     logic gclk;
 
@@ -814,7 +802,9 @@ module scr_scl_decoder #(
       raw[p] <= mem_rdata;
     end
 
-    // Read port offered to every path: the memory word or a flop chunk
+    // Read port offered to every path: the memory word or a flop chunk. Memory
+    // beats are of stages 5 to 8, which leave dec1 to dec4 low, so the terms are
+    // ORed without a select level.
     for (genvar k = 0; k < P; k++) begin : g_port
       logic [7:0] port_a;
       logic [7:0] port_b;
@@ -822,38 +812,29 @@ module scr_scl_decoder #(
       always_comb begin
         port_a = '0;
         port_b = '0;
-        if (pe.raw) begin
-          if (k < 4) begin
-            port_a = raw[p][(16 * k) % 64 +: 8];
-            port_b = raw[p][(16 * k + 8) % 64 +: 8];
+        if (k < 4) begin
+          port_a = {8{pe.raw}} & raw[p][(16 * k) % 64 +: 8];
+          port_b = {8{pe.raw}} & raw[p][(16 * k + 8) % 64 +: 8];
+        end
+        for (int c = 0; c < NC4; c++) begin
+          if (c * P + k < 16) begin
+            port_a = port_a | ({8{dec4[c]}} & lam5[p][(c * P + k) % 16]);
+            port_b = port_b | ({8{dec4[c]}} & lam5[p][16 + (c * P + k) % 16]);
           end
-        end else begin
-          for (int c = 0; c < NC5; c++) begin
-            if (c * P + k < 32) begin
-              port_a = port_a | ({8{dec5[c]}} & lam6[p][(c * P + k) % 32]);
-              port_b = port_b | ({8{dec5[c]}} & lam6[p][32 + (c * P + k) % 32]);
-            end
+        end
+        for (int c = 0; c < NC3; c++) begin
+          if (c * P + k < 8) begin
+            port_a = port_a | ({8{dec3[c]}} & lam4[p][(c * P + k) % 8]);
+            port_b = port_b | ({8{dec3[c]}} & lam4[p][8 + (c * P + k) % 8]);
           end
-          for (int c = 0; c < NC4; c++) begin
-            if (c * P + k < 16) begin
-              port_a = port_a | ({8{dec4[c]}} & lam5[p][(c * P + k) % 16]);
-              port_b = port_b | ({8{dec4[c]}} & lam5[p][16 + (c * P + k) % 16]);
-            end
-          end
-          for (int c = 0; c < NC3; c++) begin
-            if (c * P + k < 8) begin
-              port_a = port_a | ({8{dec3[c]}} & lam4[p][(c * P + k) % 8]);
-              port_b = port_b | ({8{dec3[c]}} & lam4[p][8 + (c * P + k) % 8]);
-            end
-          end
-          if (k < 4) begin
-            port_a = port_a | ({8{dec2}} & lam3[p][k % 4]);
-            port_b = port_b | ({8{dec2}} & lam3[p][4 + k % 4]);
-          end
-          if (k < 2) begin
-            port_a = port_a | ({8{dec1}} & lam2[p][k % 2]);
-            port_b = port_b | ({8{dec1}} & lam2[p][2 + k % 2]);
-          end
+        end
+        if (k < 4) begin
+          port_a = port_a | ({8{dec2}} & lam3[p][k % 4]);
+          port_b = port_b | ({8{dec2}} & lam3[p][4 + k % 4]);
+        end
+        if (k < 2) begin
+          port_a = port_a | ({8{dec1}} & lam2[p][k % 2]);
+          port_b = port_b | ({8{dec1}} & lam2[p][2 + k % 2]);
         end
       end
 
@@ -887,11 +868,6 @@ module scr_scl_decoder #(
       // Partial sum of this lane
       always_comb begin
         partial = 1'b0;
-        for (int c = 0; c < NC5; c++) begin
-          if (c * P + k < 32) begin
-            partial = partial | (dec5[c] & psum[p][31 + (c * P + k) % 32]);
-          end
-        end
         for (int c = 0; c < NC4; c++) begin
           if (c * P + k < 16) begin
             partial = partial | (dec4[c] & psum[p][15 + (c * P + k) % 16]);
@@ -904,6 +880,9 @@ module scr_scl_decoder #(
         end
         if (k < 4) begin
           partial = partial | (dec2 & psum[p][3 + k % 4]);
+          for (int w = 0; w < 8; w++) begin
+            partial = partial | (dec5[w] & psum[p][31 + 4 * w + k % 4]);
+          end
           for (int e = 0; e < 16; e++) begin
             partial = partial | (dec6[e] & psum[p][63 + 4 * e + k % 4]);
           end
