@@ -1,5 +1,7 @@
 // Side-control receiver and beam scheduler, top level
-module amagasaki_scr (
+module amagasaki_scr #(
+  parameter int PE_PER_PATH = 4
+) (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          s_axi_aclk,
@@ -229,7 +231,7 @@ module amagasaki_scr (
   );
 
   scr_scl_decoder #(
-    .PE_PER_PATH (8)
+    .PE_PER_PATH (PE_PER_PATH)
   ) u_scl_decoder (
     .clk          (clk),
     .rst_n        (core_rst_n),
