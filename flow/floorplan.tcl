@@ -1,6 +1,6 @@
 # Outline: the bounding box of the L, 1.6 times as wide as tall, on a 4.32 um step
 # in height so that rows, M4 tracks and the notch's edges line up
-set box_height 185.76
+set box_height 168.48
 set box_width [expr {1.6 * $box_height}]
 
 source $::env(FLOW_DIR)/settings.tcl
@@ -104,24 +104,30 @@ if {$arm_y - 2 * $path_h < $min_macro_gap} {
   error "path memory columns leave [expr {$arm_y - 2 * $path_h}] um below the notch"
 }
 
-# Traceback pair: its east macro backs onto the first path group
-set traceback1_x [expr {[lindex $group_x 0] - $traceback_w}]
-set traceback0_x [expr {$traceback1_x - $traceback_channel - $traceback_w}]
+# Traceback pair: one column backed onto the last slot buffer, pins east into
+# the channel along the notch's west edge, next to extraction at the inner corner
+set traceback_x [expr {3 * $slot_w + 2 * $slot_channel}]
+set traceback_x [expr {$traceback_x + $slot_w}]
 lassign [dict get $roles traceback] traceback0 traceback1
-place_at $traceback0 $traceback0_x 0 MY
-place_at $traceback1 $traceback1_x 0 R0
-
-# The inner corner's logic (survivor select, metrics, decoder control and
-# extraction) sits between the queue band and the traceback pair.
-set corner_gap [expr {$traceback0_x - $queue1_x - $queue_w}]
-puts "inner corner gap [format %.2f $corner_gap] um"
-if {$corner_gap < $min_macro_gap} {
-  error "the south arm is too narrow: [format %.2f $corner_gap] um between queue and traceback"
+place_at $traceback0 $traceback_x [on_m4_grid [expr {$box_height - 2 * $traceback_h}]] MY
+place_at $traceback1 $traceback_x [on_m4_grid [expr {$box_height - $traceback_h}]] MY
+set traceback_channel_w [expr {$arm_x - $traceback_x - $traceback_w}]
+if {$traceback_channel_w < $min_macro_gap + 2 * $macro_halo} {
+  error "traceback channel along the notch is only [format %.2f $traceback_channel_w] um"
 }
 
-# Schedule memory: backed onto the notch's west edge, above the symbol pins
-set schedule_x [expr {$arm_x - $schedule_w}]
-set schedule_y [on_m4_grid [expr {$arm_y + $schedule_lift}]]
+# The inner corner's logic (survivor select, metrics, decoder control) sits
+# between the queue band and the first path group.
+set corner_gap [expr {[lindex $group_x 0] - $queue1_x - $queue_w}]
+puts "inner corner gap [format %.2f $corner_gap] um"
+if {$corner_gap < $min_macro_gap} {
+  error "the south arm is too narrow: [format %.2f $corner_gap] um between queue and path memories"
+}
+
+# Schedule memory: in the inner corner under the notch, flush with the notch's
+# south edge and below the beam pins, which reach it on M5 over its block
+set schedule_x $arm_x
+set schedule_y [expr {$arm_y - $schedule_h}]
 place_at [dict get $roles schedule] $schedule_x $schedule_y R0
 
 # Halos: no cells within 2 um of a macro
@@ -170,9 +176,10 @@ proc place_pin_row {names edge edge_at start pitch layer} {
   }
 }
 
-# LLR input: west edge, below the slot buffers, centred in the free band
+# LLR input: west edge, between the mask memory and the slot buffers, centred
+# in the free band
 set names [port_names [dict get $pin_groups west]]
-set band_low $arm_y
+set band_low [expr {$queue_y + $queue_h + $macro_halo}]
 set band_high [expr {$slot_y - $macro_halo}]
 set start [expr {($band_low + $band_high - ([llength $names] - 1) * $pin_pitch) / 2}]
 if {$start < $band_low} {
@@ -183,9 +190,6 @@ place_pin_row $names west 0 $start $pin_pitch $pin_layer_horizontal
 # Symbol timing: the south end of the notch's west edge, from the inner corner up
 set names [port_names [dict get $pin_groups notch_west]]
 place_pin_row $names east $arm_x [expr {$arm_y + 1.0}] $pin_pitch $pin_layer_horizontal
-if {$arm_y + 1.0 + [llength $names] * $pin_pitch > $schedule_y - $macro_halo} {
-  error "symbol pins run into the schedule memory"
-}
 
 # Beam command: the west end of the notch's south edge, from the inner corner east
 set names [port_names [dict get $pin_groups notch_south]]

@@ -34,11 +34,9 @@ set macro_roles {
 set slot_channel 20.0
 set mask_channel 18.0
 set queue_channel 20.0
-set traceback_channel 18.0
 set path_channel 24.0
 set crossbar_channel 18.0
 set regbank_strip 14.0
-set schedule_lift 14.0
 
 # Pins, in order along each edge
 set pin_layer_horizontal M4
