@@ -54,3 +54,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# scan ports in function, and every port in scan shift, at 30% of their clock
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["llr_*", "sym_*", "beam_*", "s_axi_*", "irq", "scan_*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
