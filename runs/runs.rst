@@ -28,3 +28,13 @@ wires are estimated from placement. Cells count every instance but taps.
      - not routed
      - 12,561.6
      - 94,334
+   * - r02
+     - 001c193
+     - detailed placement
+     - -69.3
+     - -840.0
+     - 0.0
+     - not routed
+     - not routed
+     - 9,659.2
+     - 73,085
