@@ -195,6 +195,18 @@ A 512-point candidate with ``K = 164`` takes at most 2,000 core cycles from
 the start of one candidate to the start of the next in a back-to-back run
 (the bench's ``FIGURE candidate_cycles``).
 
+*Organisation.* Each path has its own two-port memory, which holds stages 8,
+7 and 6 of its LLRs in pair order and the partial sums that leaf 255 needs.
+Every path reads those stages through an 8 x 8 crossbar of 64-bit words at
+the memory that its pointer for the stage names, and writes only its own
+memory (lazy copy). A 64-bit word carries four pairs, so these stages run at
+four outputs a cycle. Stages 5 to 1 are flops read through the same
+pointers, and the partial sums of stages 0 to 6 are copied from the parent
+at each survivor selection. A frozen leaf takes one cycle and an information
+leaf two: the first forms the 16 child metrics and their comparisons, the
+second ranks and selects. A 512-point candidate with ``K = 164`` takes 1,866
+cycles at 4 processing elements per path and 1,738 at 8.
+
 Traceback, CRC and DCI extraction
 ---------------------------------
 
@@ -569,3 +581,76 @@ hold buffer. The macros are therefore clocked about 40 ps ahead of the flops
 that drive them. This costs 40 ps of setup on the short paths into the
 macros and gives 40 ps to the read data, which comes out of the macro late.
 ``scan_en`` has a buffer tree of its own.
+
+Size
+----
+
+``PE_PER_PATH`` sets the processing elements of each path and is the
+design's size lever, from 4 to 8. It was first synthesized at 8, which gave
+78,200 cells, 60,700 of them in the decoder. Stage 6 then moved from flops
+into the path memories, which removed 4,088 flops and about 9,700 cells for
+80 more cycles a candidate at 8 elements. With the lever at 4, the design
+synthesizes to 64,600 cells (12,200 registers) and places to 73,100
+instances without taps. The lever is set to 4 because it comes nearest the
+planned 50,000 cells, and a 512-point candidate then takes 1,866 cycles,
+under the limit of 2,000.
+
+=================== ======== ======== =========
+unit                estimate placed   at 8 PEs
+=================== ======== ======== =========
+list decoder        28,000   47,600   55,600
+rate recovery       5,000    6,000
+extraction          4,500    6,000
+register bank,      4,000    4,000
+bridge
+beam schedule       1,500    600
+=================== ======== ======== =========
+
+The decoder is larger than the plan's estimate because its flop stages 5 to
+1, the partial-sum copies at each survivor selection and the crossbar read
+ports hold about 7,900 registers and their multiplexers. This is the
+function the plan chose, so the corrected estimate for the design as placed
+is 73,000 instances before the clock tree and hold buffers. Counts are from
+run r02.
+
+Floorplan
+---------
+
+The outline is an L: a box 1.6 times as wide as it is tall with the north-east
+quarter missing for the beam controller. The box is 269.57 x 168.48 um, so
+each arm is 84.24 um high and the L holds 34,062.6 um2. Heights move in
+4.32 um steps, so that rows, M4 tracks and the notch's edges line up. The 18
+macros with 2 um halos take 13,318.8 um2, and the placed cells of run r02
+(9,659.2 um2 with taps) fill 46.5% of the 20,781.7 um2 that is left.
+
+Every macro has its signal pins on one long side on M4, and its orientation
+(N or FN) turns that side east or west. Macros therefore stand in facing
+pairs around a pin channel. A channel is at least 18 um wide, because two
+2 um halos must leave rows of 14 um or more, which is the shortest row that
+gets a tap. Macros are otherwise abutted. All positions below are the
+south-west corners, with x east and y north.
+
+================== ============================== =========================================
+macros             place                          reason
+================== ============================== =========================================
+slot buffers       north band of the west arm,    next to the LLR pins and rate recovery
+                   two facing pairs, 20 um
+                   channels
+traceback          one column of two, backed onto pins face east into a 19.5 um channel
+                   the last slot buffer, x 106.9  along the notch, next to extraction
+mask, queue        band at y 14.0 in the south    queue's east end toward the decoder
+                   arm, mask at the west end
+path memories      two groups of four in the      four paths' processing elements in each
+                   south-east arm, columns at     group's 24 um channel, the crossbar in
+                   x 170.1 to 269.6, y 0 to 67.2  the 18 um between groups
+schedule           under the notch's south edge   next to the beam pins
+                   at x 134.8
+================== ============================== =========================================
+
+The LLR pins stand on the west edge between the mask memory and the slot
+buffers. The symbol pins run up the notch's west edge from the inner corner,
+and the beam pins run east along the notch's south edge from the inner
+corner. Clocks, resets, test pins and the AXI4-Lite port stand on the south
+edge, test and clocks to the west. The M1 rails join straps on M5 to M7 and
+an M8 and M9 mesh whose M9 straps are the block's supply pins. Signals use M2
+to M7.
