@@ -110,7 +110,7 @@ def main():
         "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(args.clocks)}",
-        # Glitch and crossing guards need a single clock.
+        # The pulse and crossing guards take one clock, and the design has two.
         "control_rule: off",
         f"budget_wall_s: {args.wall}",
         f"threads: {threads}",

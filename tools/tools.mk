@@ -49,8 +49,8 @@ PNR_RUN      = $(PNR) -threads $(TOOL_THREADS) -exit
 SIM_RUN      = $(SIM) sim --threads $(TOOL_THREADS)
 EQUIV_RUN    = python3 $(TOOLS_DIR)/equiv.py --ref-tool $(SYNTH) --equiv-tool $(EQUIV) --threads $(TOOL_THREADS)
 EQUIV_WALL_S ?= 3600
-EQUIV_CLOCKS := clk s_axi_aclk
-EQUIV_HOLD   := scan_en=0
+EQUIV_CLOCKS ?= clk s_axi_aclk
+EQUIV_HOLD   ?= scan_en=0
 
 _tools_goal := $(.DEFAULT_GOAL)
 
@@ -66,7 +66,7 @@ $(SYN_NETLIST): $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT)
 	$(SYNTH_RUN) > $(SYN_DIR)/synth.log 2>&1 || { tail -20 $(SYN_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-04[0-2]|PROOF-001" $(SYN_DIR)/synth.log
 
-.PHONY: syn syn-report syn-equiv sdc-report lint sim
+.PHONY: syn syn-report syn-equiv place-equiv sdc-report lint sim
 syn: $(SYN_NETLIST)
 
 syn-report: $(SYN_NETLIST)
@@ -83,6 +83,21 @@ syn-equiv: $(EQUIV_NETLIST)
 	  --stages $(SYN_STAGES) --wall $(EQUIV_WALL_S) \
 	  $(if $(EQUIV_REMOVE_PORTS),--remove-port $(EQUIV_REMOVE_PORTS)) \
 	  $(if $(EQUIV_IGNORED_CELLS),--ignore-cells $(EQUIV_IGNORED_CELLS))
+
+# Equivalence of the placed design. Taps and fillers have no function and stay
+# out of the export, and the stitched scan outputs are compared in neither.
+PLACED_DB      ?= $(BUILD_ROOT)/flow/5_detail_place.odb
+PLACED_NETLIST := $(SYN_DIR)/placed/$(TOP_MODULE).placed.v
+PHYSICAL_CELLS ?= TAPCELL_* FILLER* DECAP*
+$(PLACED_NETLIST): $(PLACED_DB)
+	@rm -f $@ && mkdir -p $(dir $@)
+	NETLIST_DB=$< NETLIST_OUT=$@ NETLIST_REMOVE="$(PHYSICAL_CELLS)" \
+	  $(PNR_RUN) $(PROJECT_ROOT)/scripts/write_netlist.tcl > $(SYN_DIR)/placed/export.log 2>&1
+
+place-equiv: $(PLACED_NETLIST)
+	$(EQUIV_RUN) --top $(TOP_MODULE) --netlist $(PLACED_NETLIST) --work $(SYN_DIR)/placed/equiv \
+	  --rtl $(SYN_RTL_COPY) --libs $(SYNTH_LIBS) $(LIBS_SS_SLVT) --clocks $(EQUIV_CLOCKS) --hold $(EQUIV_HOLD) \
+	  --remove-port scan_out --stages $(SYN_STAGES) --wall $(EQUIV_WALL_S)
 
 # Both modes' constraints on the synthesis netlist, as OpenSTA reads them
 sdc-report: $(SYN_NETLIST)
