@@ -23,9 +23,9 @@ set_clock_uncertainty -hold 33 -from [get_clocks core_clk] -to [get_clocks reg_c
 set_clock_uncertainty -hold 33 -from [get_clocks reg_clk]  -to [get_clocks core_clk]
 
 # Test pins
-# Test mode bypasses the reset synchronizers and opens every clock gate.
+# Test mode bypasses the reset synchronizers, so the resets act directly.
 set_case_analysis 1 [get_ports test_mode]
-# Scan chains shift on every edge in this mode.
+# The chains shift on every edge, and the clock gates' test pins hold them open.
 set_case_analysis 1 [get_ports scan_en]
 # The tester holds both resets released while it shifts.
 set_case_analysis 1 [get_ports {rst_n s_axi_aresetn}]

@@ -34,7 +34,7 @@ def kind(cell):
     if cell.startswith(("DFF", "SDF")):
         return "flops"
     if cell.startswith("ICG"):
-        return "gates"
+        return "clock_gates"
     if cell.startswith("fake"):
         return "macros"
     return "logic"
@@ -82,12 +82,12 @@ def main():
         sys.exit(f"unit_cells: no cell instances in {args.netlist}")
     missing = [unit for unit in UNITS if unit not in counts]
 
-    rows = [f"{'unit':<16} {'cells':>8} {'flops':>7} {'gates':>6} {'macros':>7} {'area um2':>10}"]
+    rows = [f"{'unit':<16} {'cells':>8} {'flops':>7} {'clock gates':>12} {'macros':>7} {'area um2':>10}"]
     for unit in UNITS + ["top"]:
         row = counts.get(unit, Counter())
-        rows.append(f"{unit:<16} {row['cells']:>8} {row['flops']:>7} {row['gates']:>6} {row['macros']:>7} {area[unit]:>10.1f}")
+        rows.append(f"{unit:<16} {row['cells']:>8} {row['flops']:>7} {row['clock_gates']:>12} {row['macros']:>7} {area[unit]:>10.1f}")
     total = sum(counts.values(), Counter())
-    rows.append(f"{'total':<16} {total['cells']:>8} {total['flops']:>7} {total['gates']:>6} {total['macros']:>7} {sum(area.values()):>10.1f}")
+    rows.append(f"{'total':<16} {total['cells']:>8} {total['flops']:>7} {total['clock_gates']:>12} {total['macros']:>7} {sum(area.values()):>10.1f}")
     std = sum(number for key, number in vt.items() if key != "macro")
     rows.append("")
     rows.append("Vt of standard cells: " + ", ".join(f"{key} {100.0 * number / std:.1f}%" for key, number in sorted(vt.items()) if key != "macro"))
