@@ -114,7 +114,9 @@ module scr_beam_sched (
   logic [27:0] ram_rdata;
 
   assign ram_ce = strobe || sw_grant || sf_grant;
-  assign ram_we = sw_grant || (sf_grant && sf_write);
+  // Writes are gated by the logic reset, and a firmware write is answered at the
+  // edge that takes it, so an access cut by a core reset leaves no trace.
+  assign ram_we = (sw_grant || (sf_grant && sf_write)) && rst_n;
 
   always_comb begin
     if (strobe) begin
@@ -161,7 +163,7 @@ module scr_beam_sched (
   // Read pipeline
   logic apply_read;
   logic firmware_read;
-  logic firmware_done;
+  logic firmware_read_done;
   logic apply;
   logic [27:0] entry;
   logic entry_clk;
@@ -170,16 +172,14 @@ module scr_beam_sched (
     if (!rst_n) begin
       apply_read <= 1'b0;
       firmware_read <= 1'b0;
-      firmware_done <= 1'b0;
+      firmware_read_done <= 1'b0;
       apply <= 1'b0;
-      sf_ack <= 1'b0;
       beam_valid <= 1'b0;
     end else begin
       apply_read <= strobe && valid_read;
       firmware_read <= sf_grant && !sf_write;
-      firmware_done <= sf_grant;
+      firmware_read_done <= firmware_read;
       apply <= apply_read;
-      sf_ack <= firmware_done;
       beam_valid <= apply;
     end
   end
@@ -204,6 +204,7 @@ module scr_beam_sched (
   end
 
   assign sf_rdata = {flag, 3'b000, entry};
+  assign sf_ack = (sf_grant && sf_write) || firmware_read_done;
 
   // Beam command
   logic beam_clk;

@@ -151,7 +151,8 @@ module scr_core_bridge (
   // Access sequence
   // While either domain is in reset, the seen and answer toggles follow the
   // request toggle, so nothing is acted on late and a request in flight is
-  // answered with an error. An access that is waiting on its unit when the
+  // answered with an error. A request answered before the reset keeps its
+  // answer. An access that is waiting on its unit when the
   // register domain resets still completes there. Its late answer carries the
   // toggle value of the reset, which a new request never matches.
   logic op_mask;
@@ -168,7 +169,7 @@ module scr_core_bridge (
       rq_pop <= 1'b0;
       req_seen <= req_tgl;
       ack_tgl <= req_tgl;
-      ack_err <= 1'b1;
+      ack_err <= ack_err || ack_tgl != req_tgl;
     end else begin
       mk_req <= 1'b0;
       sf_req <= 1'b0;
@@ -217,7 +218,7 @@ module scr_core_bridge (
       if (!reg_rst_n) begin
         req_seen <= req_tgl;
         ack_tgl <= req_tgl;
-        ack_err <= 1'b1;
+        ack_err <= ack_err || ack_tgl != req_tgl;
       end
     end
   end

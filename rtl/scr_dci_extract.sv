@@ -228,6 +228,6 @@ module scr_dci_extract (
     .rq_pop       (rq_pop)
   );
 
-  assign xt_busy = job_pending || traceback_busy || !post_idle;
+  assign xt_busy = dec_done || job_pending || traceback_busy || !post_idle;
 
 endmodule

@@ -45,8 +45,12 @@ module scr_scl_mask (
   assign issue_firmware = state == PORT_IDLE && !decoder_pending && firmware_pending;
 
   // Memory port
-  assign ce = issue_decoder || issue_firmware || (state == PORT_FIRMWARE && firmware_we);
-  assign we = state == PORT_FIRMWARE;
+  // A firmware write is taken at the edge that also answers it, and never while
+  // the core is in reset, so an access cut by a core reset leaves no trace.
+  assign ce = issue_decoder || issue_firmware || (state == PORT_FIRMWARE && firmware_we && rst_n);
+  assign we = state == PORT_FIRMWARE && rst_n;
+  assign mk_ack = state == PORT_FIRMWARE;
+  assign mk_rdata = rdata[32 * firmware_addr[2:0] +: 32];
   assign addr = issue_decoder ? decoder_word : firmware_addr[8:3];
 
   always_comb begin
@@ -71,9 +75,7 @@ module scr_scl_mask (
       firmware_pending <= 1'b0;
       loaded <= 1'b0;
       ready <= 1'b0;
-      mk_ack <= 1'b0;
     end else begin
-      mk_ack <= 1'b0;
       loaded <= 1'b0;
       ready <= (ready || loaded) && !load;
       if (load) begin
@@ -99,7 +101,6 @@ module scr_scl_mask (
           state <= PORT_IDLE;
         end
         default: begin
-          mk_ack <= 1'b1;
           state <= PORT_IDLE;
         end
       endcase
@@ -114,9 +115,6 @@ module scr_scl_mask (
       firmware_we <= mk_we;
       firmware_addr <= mk_addr;
       firmware_data <= mk_wdata;
-    end
-    if (state == PORT_FIRMWARE) begin
-      mk_rdata <= rdata[32 * firmware_addr[2:0] +: 32];
     end
   end
 

@@ -83,10 +83,10 @@ module tb_beam_sched;
   end
 
   // Reference. Each edge is replayed two edges late, when every request that
-  // landed at it has been acknowledged: an extraction write lands at the edge that
-  // samples sw_ack, a firmware access at the edge two before the one that samples
-  // sf_ack, and a strobe reads at the edge after the one that sampled it. Its
-  // command is then due at the next edge.
+  // landed at it has been acknowledged: an extraction or firmware write lands at
+  // the edge that samples its acknowledge, a firmware read at the edge two before
+  // the one that samples sf_ack, and a strobe reads at the edge after the one that
+  // sampled it. Its command is then due at the next edge.
   logic [27:0] ref_entry [64];
   bit ref_valid [64];
   bit ref_known [64];
@@ -95,6 +95,12 @@ module tb_beam_sched;
   bit sw_line [3];
   logic [5:0] sw_addr_line [3];
   logic [27:0] sw_data_line [3];
+  bit sf_line [3];
+  bit sf_landed;
+  logic [5:0] sf_landed_addr;
+  logic [27:0] sf_landed_data;
+  logic [5:0] sf_addr_line [3];
+  logic [27:0] sf_data_line [3];
   bit expect_command;
   logic [27:0] expect_entry;
   logic [27:0] last_command = 28'h0;
@@ -109,12 +115,24 @@ module tb_beam_sched;
   logic [31:0] last_read;
 
   task automatic reference_reset();
+    // Writes that landed before the reset keep their data, but not their flag
+    for (int i = 1; i >= 0; i--) begin
+      if (sw_line[i]) begin
+        ref_entry[sw_addr_line[i]] = sw_data_line[i];
+        ref_known[sw_addr_line[i]] = 1'b1;
+      end
+      if (sf_line[i]) begin
+        ref_entry[sf_addr_line[i]] = sf_data_line[i];
+        ref_known[sf_addr_line[i]] = 1'b1;
+      end
+    end
     for (int e = 0; e < 64; e++) begin
       ref_valid[e] = 1'b0;
     end
     for (int i = 0; i < 3; i++) begin
       strobe_line[i] = 1'b0;
       sw_line[i] = 1'b0;
+      sf_line[i] = 1'b0;
     end
     expect_command = 1'b0;
   endtask
@@ -152,11 +170,17 @@ module tb_beam_sched;
         ref_valid[sw_addr_line[1]] = 1'b1;
         ref_known[sw_addr_line[1]] = 1'b1;
       end
+      if (sf_line[1]) begin
+        ref_entry[sf_addr_line[1]] = sf_data_line[1];
+        ref_valid[sf_addr_line[1]] = 1'b1;
+        ref_known[sf_addr_line[1]] = 1'b1;
+      end
+      sf_landed = 1'b0;
       if (sf_ack) begin
         if (sf_write_pending) begin
-          ref_entry[sf_addr_pending] = sf_data_pending;
-          ref_valid[sf_addr_pending] = 1'b1;
-          ref_known[sf_addr_pending] = 1'b1;
+          sf_landed = 1'b1;
+          sf_landed_addr = sf_addr_pending;
+          sf_landed_data = sf_data_pending;
         end else if (sf_read_pending) begin
           last_read = sf_rdata;
           if (sf_rdata[31:28] != {ref_valid[sf_addr_pending], 3'b000}
@@ -179,9 +203,15 @@ module tb_beam_sched;
         sw_line[i] = sw_line[i - 1];
         sw_addr_line[i] = sw_addr_line[i - 1];
         sw_data_line[i] = sw_data_line[i - 1];
+        sf_line[i] = sf_line[i - 1];
+        sf_addr_line[i] = sf_addr_line[i - 1];
+        sf_data_line[i] = sf_data_line[i - 1];
       end
       strobe_line[0] = sym_strobe;
       strobe_addr_line[0] = {sym_slot[1:0], sym_index};
+      sf_line[0] = sf_landed;
+      sf_addr_line[0] = sf_landed_addr;
+      sf_data_line[0] = sf_landed_data;
       sw_line[0] = sw_req && sw_ack;
       sw_addr_line[0] = sw_addr;
       sw_data_line[0] = sw_data;
