@@ -53,7 +53,6 @@ module scr_scl_decoder #(
   localparam logic [6:0] ADDR_L6 = 7'd56;
 
   localparam logic [1:0] SRC_CHANNEL = 2'd1;
-  localparam logic [1:0] SRC_LEAF = 2'd2;
 
   // Beat fields used by the processing elements, then by the read side
   typedef struct packed {
@@ -451,7 +450,6 @@ module scr_scl_decoder #(
   data_t      data_beat;
   control_t   pe;
   pe_t        pe_next;
-  pe_t        leaf_pe;
   logic       leaf_on;
   logic       leaf_info;
   logic       leaf_left;
@@ -465,14 +463,8 @@ module scr_scl_decoder #(
   logic       mem_wen;
   logic [6:0] mem_waddr;
 
-  always_comb begin
-    leaf_pe = '0;
-    leaf_pe.control.src = SRC_LEAF;
-    leaf_pe.control.g = 1'b1;
-  end
-
-  assign pe_next = beat_flop ? beat_now.data.pe :
-                   (leaf_go || phase == PH_LEAF_WAIT) ? leaf_pe : data_beat.pe;
+  // Leaves have their own g units, so the processing elements idle then
+  assign pe_next = beat_flop ? beat_now.data.pe : data_beat.pe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -512,36 +504,62 @@ module scr_scl_decoder #(
   assign cq_rd_en = read_beat.data.cqrd;
   assign cq_rd_addr = read_beat.data.cqaddr;
 
-  // Stage and chunk decodes of the beat in the processing elements, registered
-  // because they fan out to every read port and lane
+  // Stage and chunk decodes of the next beat in the processing elements. The
+  // clock gates take one registered copy, and every lane of every path takes
+  // its own copy further down, because one copy cannot drive all read ports
+  // and lanes within the cycle.
+  logic [7:0]     dec5_next;
+  logic [NC4-1:0] dec4_next;
+  logic [NC3-1:0] dec3_next;
+  logic           dec2_next;
+  logic           dec1_next;
   logic [7:0]     dec5;
   logic [NC4-1:0] dec4;
   logic [NC3-1:0] dec3;
   logic           dec2;
   logic           dec1;
-  logic [15:0]    dec6;
-  logic [31:0]    dec7;
   logic [15:0]    dec_low;
   logic           stored_sums;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int w = 0; w < 8; w++) begin
-      dec5[w] <= pe_next.stage == 4'd5 && pe_next.chunk == 6'(w);
+      dec5_next[w] = pe_next.stage == 4'd5 && pe_next.chunk == 6'(w);
     end
     for (int c = 0; c < NC4; c++) begin
-      dec4[c] <= pe_next.stage == 4'd4 && pe_next.chunk == 6'(c);
+      dec4_next[c] = pe_next.stage == 4'd4 && pe_next.chunk == 6'(c);
     end
     for (int c = 0; c < NC3; c++) begin
-      dec3[c] <= pe_next.stage == 4'd3 && pe_next.chunk == 6'(c);
+      dec3_next[c] = pe_next.stage == 4'd3 && pe_next.chunk == 6'(c);
     end
-    dec2 <= pe_next.stage == 4'd2;
-    dec1 <= pe_next.stage == 4'd1;
+    dec2_next = pe_next.stage == 4'd2;
+    dec1_next = pe_next.stage == 4'd1;
+  end
+
+  // The same stage 5 to 7 decodes of the beat in the read stage
+  logic [7:0]  read_dec5;
+  logic [15:0] read_dec6;
+  logic [31:0] read_dec7;
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      read_dec5[w] = read_beat.data.pe.stage == 4'd5 && read_beat.data.pe.chunk == 6'(w);
+    end
     for (int e = 0; e < 16; e++) begin
-      dec6[e] <= pe_next.stage == 4'd6 && pe_next.chunk == 6'(e);
-      dec_low[e] <= pe_next.chunk[3:0] == 4'(e);
+      read_dec6[e] = read_beat.data.pe.stage == 4'd6 && read_beat.data.pe.chunk == 6'(e);
     end
     for (int e = 0; e < 32; e++) begin
-      dec7[e] <= pe_next.stage >= 4'd7 && pe_next.chunk[4:0] == 5'(e);
+      read_dec7[e] = read_beat.data.pe.stage >= 4'd7 && read_beat.data.pe.chunk[4:0] == 5'(e);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dec5 <= dec5_next;
+    dec4 <= dec4_next;
+    dec3 <= dec3_next;
+    dec2 <= dec2_next;
+    dec1 <= dec1_next;
+    for (int e = 0; e < 16; e++) begin
+      dec_low[e] <= pe_next.chunk[3:0] == 4'(e);
     end
     stored_sums <= pe_next.stage == 4'd8 && !pe_next.chunk[5];
   end
@@ -580,7 +598,8 @@ module scr_scl_decoder #(
   logic [31:0]  wdata_hi [8];
   logic [7:0]   y [8][P];
   logic [15:0]  rport [8][P];
-  logic [7:0]   curptr [8];
+  logic [7:0]   curptr [8][P];
+  logic [7:0]   curptr_next [8];
   logic [7:0]   field_onehot [8];
   logic [2:0]   pointer [8][8];
   logic [15:0]  metric [8];
@@ -595,6 +614,7 @@ module scr_scl_decoder #(
   logic [7:0][15:0] new_metric;
   logic [7:0]       new_bit;
   logic [7:0][7:0]  new_parent;
+  logic [7:0][15:0] new_child;
   logic [31:0]      trace;
 
   // Stage 5 flops, one clock gate per quad
@@ -786,6 +806,18 @@ module scr_scl_decoder #(
     logic [2:0]   parent_pointer [8];
     logic [7:0]   next_pointer;
     logic [7:0]   field_pointer;
+    logic [7:0]   leaf_llr [2];
+    logic [7:0]   child_llr [16];
+    logic         lane_raw [P];
+    logic [NC4-1:0] lane_dec4 [P];
+    logic [NC3-1:0] lane_dec3 [P];
+    logic         lane_dec2 [P];
+    logic         lane_dec1 [P];
+    logic         lane_channel [P];
+    logic         lane_g [P];
+    logic         far_next [P];
+    logic         far_early [P];
+    logic         far_partial [P];
 
     // Path memory
     scr_sram_128x64 u_mem (
@@ -802,9 +834,46 @@ module scr_scl_decoder #(
       raw[p] <= mem_rdata;
     end
 
+    // A long beat's partial sum from stages 5 to 7 is formed while the beat
+    // is in the read stage and passed along with it. The partial sums hold
+    // still from the leaf to the end of the op, and the read stage is empty
+    // whenever a flop beat is issued, after a drain or a leaf.
+    always_comb begin
+      for (int k = 0; k < P; k++) begin
+        far_next[k] = 1'b0;
+        if (k < 4) begin
+          for (int w = 0; w < 8; w++) begin
+            far_next[k] = far_next[k] | (read_dec5[w] & psum[p][31 + 4 * w + k % 4]);
+          end
+          for (int e = 0; e < 16; e++) begin
+            far_next[k] = far_next[k] | (read_dec6[e] & psum[p][63 + 4 * e + k % 4]);
+          end
+          for (int e = 0; e < 32; e++) begin
+            far_next[k] = far_next[k] | (read_dec7[e] & sums7[4 * e + k % 4]);
+          end
+        end
+      end
+    end
+
+    // Selects of every lane, copies of the beat's decodes and of the pointer
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < P; k++) begin
+        lane_raw[k] <= pe_next.control.raw;
+        lane_dec4[k] <= dec4_next;
+        lane_dec3[k] <= dec3_next;
+        lane_dec2[k] <= dec2_next;
+        lane_dec1[k] <= dec1_next;
+        lane_channel[k] <= pe_next.control.src == SRC_CHANNEL;
+        lane_g[k] <= pe_next.control.g;
+        far_early[k] <= far_next[k];
+        far_partial[k] <= far_early[k];
+        curptr[p][k] <= curptr_next[p];
+      end
+    end
+
     // Read port offered to every path: the memory word or a flop chunk. Memory
-    // beats are of stages 5 to 8, which leave dec1 to dec4 low, so the terms are
-    // ORed without a select level.
+    // beats are of stages 5 to 8, which leave the stage 1 to 4 selects low, so
+    // the terms are ORed without a select level.
     for (genvar k = 0; k < P; k++) begin : g_port
       logic [7:0] port_a;
       logic [7:0] port_b;
@@ -813,28 +882,28 @@ module scr_scl_decoder #(
         port_a = '0;
         port_b = '0;
         if (k < 4) begin
-          port_a = {8{pe.raw}} & raw[p][(16 * k) % 64 +: 8];
-          port_b = {8{pe.raw}} & raw[p][(16 * k + 8) % 64 +: 8];
+          port_a = {8{lane_raw[k]}} & raw[p][(16 * k) % 64 +: 8];
+          port_b = {8{lane_raw[k]}} & raw[p][(16 * k + 8) % 64 +: 8];
         end
         for (int c = 0; c < NC4; c++) begin
           if (c * P + k < 16) begin
-            port_a = port_a | ({8{dec4[c]}} & lam5[p][(c * P + k) % 16]);
-            port_b = port_b | ({8{dec4[c]}} & lam5[p][16 + (c * P + k) % 16]);
+            port_a = port_a | ({8{lane_dec4[k][c]}} & lam5[p][(c * P + k) % 16]);
+            port_b = port_b | ({8{lane_dec4[k][c]}} & lam5[p][16 + (c * P + k) % 16]);
           end
         end
         for (int c = 0; c < NC3; c++) begin
           if (c * P + k < 8) begin
-            port_a = port_a | ({8{dec3[c]}} & lam4[p][(c * P + k) % 8]);
-            port_b = port_b | ({8{dec3[c]}} & lam4[p][8 + (c * P + k) % 8]);
+            port_a = port_a | ({8{lane_dec3[k][c]}} & lam4[p][(c * P + k) % 8]);
+            port_b = port_b | ({8{lane_dec3[k][c]}} & lam4[p][8 + (c * P + k) % 8]);
           end
         end
         if (k < 4) begin
-          port_a = port_a | ({8{dec2}} & lam3[p][k % 4]);
-          port_b = port_b | ({8{dec2}} & lam3[p][4 + k % 4]);
+          port_a = port_a | ({8{lane_dec2[k]}} & lam3[p][k % 4]);
+          port_b = port_b | ({8{lane_dec2[k]}} & lam3[p][4 + k % 4]);
         end
         if (k < 2) begin
-          port_a = port_a | ({8{dec1}} & lam2[p][k % 2]);
-          port_b = port_b | ({8{dec1}} & lam2[p][2 + k % 2]);
+          port_a = port_a | ({8{lane_dec1[k]}} & lam2[p][k % 2]);
+          port_b = port_b | ({8{lane_dec1[k]}} & lam2[p][2 + k % 2]);
         end
       end
 
@@ -851,53 +920,34 @@ module scr_scl_decoder #(
       always_comb begin
         pointed = '0;
         for (int q = 0; q < 8; q++) begin
-          pointed = pointed | ({16{curptr[p][q]}} & rport[q][k]);
+          pointed = pointed | ({16{curptr[p][k][q]}} & rport[q][k]);
         end
       end
 
       assign operand[k] = pointed;
-
-      always_comb begin
-        case (pe.src)
-          SRC_CHANNEL: {b, a} = channel[k];
-          SRC_LEAF: {b, a} = (k < 2) ? {lam1[p][1], lam1[p][0]} : 16'd0;
-          default: {b, a} = pointed;
-        endcase
-      end
+      assign {b, a} = lane_channel[k] ? channel[k] : pointed;
 
       // Partial sum of this lane
       always_comb begin
-        partial = 1'b0;
+        partial = far_partial[k];
         for (int c = 0; c < NC4; c++) begin
           if (c * P + k < 16) begin
-            partial = partial | (dec4[c] & psum[p][15 + (c * P + k) % 16]);
+            partial = partial | (lane_dec4[k][c] & psum[p][15 + (c * P + k) % 16]);
           end
         end
         for (int c = 0; c < NC3; c++) begin
           if (c * P + k < 8) begin
-            partial = partial | (dec3[c] & psum[p][7 + (c * P + k) % 8]);
+            partial = partial | (lane_dec3[k][c] & psum[p][7 + (c * P + k) % 8]);
           end
         end
         if (k < 4) begin
-          partial = partial | (dec2 & psum[p][3 + k % 4]);
-          for (int w = 0; w < 8; w++) begin
-            partial = partial | (dec5[w] & psum[p][31 + 4 * w + k % 4]);
-          end
-          for (int e = 0; e < 16; e++) begin
-            partial = partial | (dec6[e] & psum[p][63 + 4 * e + k % 4]);
-          end
-          for (int e = 0; e < 32; e++) begin
-            partial = partial | (dec7[e] & sums7[4 * e + k % 4]);
-          end
+          partial = partial | (lane_dec2[k] & psum[p][3 + k % 4]);
           for (int e = 0; e < 16; e++) begin
             partial = partial ^ (stored_sums & dec_low[e] & stored[4 * e + k % 4]);
           end
         end
         if (k < 2) begin
-          partial = partial | (dec1 & psum[p][1 + k % 2]);
-        end
-        if (pe.src == SRC_LEAF) begin
-          partial = k == 1;
+          partial = partial | (lane_dec1[k] & psum[p][1 + k % 2]);
         end
       end
 
@@ -905,7 +955,7 @@ module scr_scl_decoder #(
         .a           (a),
         .b           (b),
         .partial_sum (partial),
-        .g_op        (pe.g),
+        .g_op        (lane_g[k]),
         .y           (y[p][k])
       );
     end
@@ -961,17 +1011,33 @@ module scr_scl_decoder #(
     assign sort_metric[p] = metric[p];
     assign sort_penalized[p] = penalized[p];
 
+    // Right-leaf LLRs for u = 0 and 1, g of stage 1
+    for (genvar u = 0; u < 2; u++) begin : g_leaf
+      scr_scl_pe u_pe (
+        .a           (lam1[p][0]),
+        .b           (lam1[p][1]),
+        .partial_sum (1'(u)),
+        .g_op        (1'b1),
+        .y           (leaf_llr[u])
+      );
+    end
+
     // Both right-leaf LLRs, registered in the first cycle of an information leaf
     always_ff @(posedge clk) begin
       if (leaf_on && leaf_info) begin
-        right_options[p] <= {y[p][1 % P], y[p][0]};
+        right_options[p] <= {leaf_llr[1], leaf_llr[0]};
       end
+    end
+
+    // The survivor takes the LLR of its child c = 2q + u
+    for (genvar c = 0; c < 16; c++) begin : g_child
+      assign child_llr[c] = right_options[c / 2][8 * (c % 2) +: 8];
     end
 
     always_comb begin
       right_llr = '0;
-      for (int q = 0; q < 8; q++) begin
-        right_llr = right_llr | ({8{new_parent[p][q]}} & right_options[q][8 * new_bit[p] +: 8]);
+      for (int c = 0; c < 16; c++) begin
+        right_llr = right_llr | ({8{new_child[p][c]}} & child_llr[c]);
       end
     end
 
@@ -989,7 +1055,7 @@ module scr_scl_decoder #(
       end else if (frozen_on) begin
         ubit[p] <= 1'b0;
         if (leaf_left) begin
-          llr[p] <= y[p][0];
+          llr[p] <= leaf_llr[0];
         end
       end
     end
@@ -1023,12 +1089,16 @@ module scr_scl_decoder #(
           pointer[p][f] <= parent_pointer[f];
         end
       end
-      // A long op takes its pointer when its first beat reaches the data
-      // stage, so that the beats of the op before it still see theirs.
+    end
+
+    // A long op takes its pointer when its first beat reaches the data stage,
+    // so that the beats of the op before it still see theirs.
+    always_comb begin
+      curptr_next[p] = curptr[p][0];
       if (first_beat && beat_flop) begin
-        curptr[p] <= from_leaf ? next_pointer : 8'(1) << p;
+        curptr_next[p] = from_leaf ? next_pointer : 8'(1) << p;
       end else if (data_beat.cp_load) begin
-        curptr[p] <= data_beat.cp_leaf ? 8'(1) << pointer[p][data_beat.cp_field] : 8'(1) << p;
+        curptr_next[p] = data_beat.cp_leaf ? 8'(1) << pointer[p][data_beat.cp_field] : 8'(1) << p;
       end
     end
   end
@@ -1045,6 +1115,7 @@ module scr_scl_decoder #(
     .new_metric (new_metric),
     .new_bit    (new_bit),
     .new_parent (new_parent),
+    .new_child  (new_child),
     .trace      (trace)
   );
 

@@ -12,6 +12,7 @@ module scr_scl_sorter (
   output logic [7:0][15:0] new_metric,
   output logic [7:0]       new_bit,
   output logic [7:0][7:0]  new_parent,
+  output logic [7:0][15:0] new_child,
   output logic [31:0]      trace
 );
 
@@ -24,7 +25,6 @@ module scr_scl_sorter (
   logic [PAIRS-1:0]        not_above_q;
   logic [15:0][15:0]       beats;
   logic [15:0][3:0]        rank;
-  logic [7:0][15:0]        select;
 
   scr_clock_gate u_gate (
     .clk     (clk),
@@ -82,7 +82,7 @@ module scr_scl_sorter (
     end
     for (int r = 0; r < 8; r++) begin
       for (int c = 0; c < 16; c++) begin
-        select[r][c] = rank[c] == 4'(r);
+        new_child[r][c] = rank[c] == 4'(r);
       end
     end
   end
@@ -94,11 +94,11 @@ module scr_scl_sorter (
       new_metric[r] = '0;
       new_bit[r] = 1'b0;
       for (int c = 0; c < 16; c++) begin
-        new_metric[r] = new_metric[r] | ({16{select[r][c]}} & child_q[c]);
-        new_bit[r] = new_bit[r] | (select[r][c] & c[0]);
+        new_metric[r] = new_metric[r] | ({16{new_child[r][c]}} & child_q[c]);
+        new_bit[r] = new_bit[r] | (new_child[r][c] & c[0]);
       end
       for (int p = 0; p < 8; p++) begin
-        new_parent[r][p] = select[r][2 * p] | select[r][2 * p + 1];
+        new_parent[r][p] = new_child[r][2 * p] | new_child[r][2 * p + 1];
       end
       trace[4 * r + 3] = new_bit[r];
       for (int p = 0; p < 8; p++) begin
