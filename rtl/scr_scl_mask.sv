@@ -53,9 +53,15 @@ module scr_scl_mask (
   assign mk_rdata = rdata[32 * firmware_addr[2:0] +: 32];
   assign addr = issue_decoder ? decoder_word : firmware_addr[8:3];
 
+  // Lane insert by a loop over the lanes, because one front end misreads a part
+  // select on the left whose offset is a signal.
   always_comb begin
     wdata = rdata;
-    wdata[32 * firmware_addr[2:0] +: 32] = firmware_data;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (firmware_addr[2:0] == 3'(lane)) begin
+        wdata[32 * lane +: 32] = firmware_data;
+      end
+    end
   end
 
   scr_sram_64x256 u_mem (
