@@ -6,13 +6,14 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(PROJECT_ROOT)/tools/tools.mk
 include $(PROJECT_ROOT)/flow/flow.mk
+-include $(PROJECT_ROOT)/flow/backend.mk
 
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/amagasaki_scr.toml
 OUT     := $(BUILD_ROOT)
 
-.PHONY: all cases model-test units bench xcheck place early floorplan-check ci signoff clean
+.PHONY: all cases model-test units xcheck place early ci clean
 
 all: flow-place
 
@@ -31,12 +32,23 @@ units:
 	tests/unit/beam_sched/run.sh
 	tests/unit/top/run.sh
 
+# Four-state check: no control output unknown after reset
+xcheck:
+	@mkdir -p $(BUILD_ROOT)
+	$(MAKE) -s sim SIM_FILES=tb/xcheck_files.f SIM_TOP=amagasaki_scr_xcheck_tb > $(BUILD_ROOT)/xcheck.log 2>&1 || { tail $(BUILD_ROOT)/xcheck.log; exit 1; }
+	@grep -v "^make" $(BUILD_ROOT)/xcheck.log | tail -n 1 | grep -qx "BENCH PASS" || { tail $(BUILD_ROOT)/xcheck.log; exit 1; }
+	@tail -n 3 $(BUILD_ROOT)/xcheck.log | grep -v "^make"
+
 # Placement for CI: the flow through detailed placement with its checks
 place: flow-place
 
 # Constraints and taps on the placed design
 early: flow-detail-place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_detail_place.def --out $(OUT)/signoff/early
+
+# Continuous integration: function, synthesis, placement, equivalence, early sign-off
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD_ROOT)/*

@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# Runs every CI step, counts the results and ends with a summary line.
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log"
+  fi
+}
+
+step model make model-test
+step xcheck make xcheck
+step function signoff run signoff/amagasaki_scr.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+step synthesis make syn
+step placement make flow-place
+step equivalence make place-equiv
+step early make early
+
+echo "ci: ${failures[*]:-no failures}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
