@@ -71,7 +71,7 @@
       "+test=workload",
       "+test=vectors +cases=levels,lengths,modes",
       "+test=vectors +cases=noisy,crc_fail,rnti,side,side",
-      "+test=vectors +cases=skip,interleaved,drop",
+      "+test=vectors +cases=skip,interleaved,drop,punctured",
       "+test=registers",
       "+test=schedule",
       "+test=collisions",

@@ -377,6 +377,20 @@ def build_scenarios():
         s.send(1, random_payload(rng, 76), amplitude=60)
     scenarios.append(s)
 
+    # Heavy puncturing at low SNR: many zero LLRs meet every path's elements
+    s = Scenario("punctured", "Heavily punctured 512-point and 256-point candidates at low SNR, "
+                 "so that zero LLRs reach the processing elements of every path.",
+                 num_cce=32, cur_slot=150, scr_id=0x0ACE, scr_rnti=0x0BED, crc_rnti=0x0CAB)
+    shapes = [(1, 2 * index, 9 if index % 3 else 8, 40 + 8 * index) for index in range(12)]
+    for agg, cce, logn, k_info in shapes:
+        s.candidate(agg, cce, logn, k_info)
+    s.coreset(slot=151, seed=130)
+    punctured_rng = np.random.default_rng(20261223)
+    for index, (agg, cce, logn, k_info) in enumerate(shapes):
+        s.send(index, random_payload(punctured_rng, k_info - 24), amplitude=28, snr=1.0 + 0.25 * (index % 4),
+               seed=6000 + index)
+    scenarios.append(s)
+
     # Throughput workload
     s = Scenario("workload", "Sixteen candidates of N = 512 and K = 164 back to back, all passing.",
                  num_cce=32, cur_slot=20, scr_id=0x03A1, scr_rnti=0x7E01, crc_rnti=0x7E01, workload=True)
