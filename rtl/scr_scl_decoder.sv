@@ -381,7 +381,7 @@ module scr_scl_decoder #(
         end
         PH_PSUM: begin
           beat <= beat + 6'd1;
-          if (beat[0]) begin
+          if (beat[1]) begin
             beat <= '0;
             phase <= PH_OP;
           end
@@ -482,7 +482,7 @@ module scr_scl_decoder #(
       pe <= pe_next.control;
       leaf_on <= leaf_go;
       select_on <= leaf_on && leaf_info;
-      psum_on <= phase == PH_PSUM;
+      psum_on <= phase == PH_PSUM && beat[1:0] != 2'd0;
       mem_wen <= (pe.on && pe.mwr) || psum_on;
       cq_pop <= data_beat.cqlast;
     end
@@ -495,7 +495,7 @@ module scr_scl_decoder #(
       leaf_t <= leaf[0] ? lowest_one(leaf + 9'd1) : 4'd0;
     end
     select_t <= leaf_t;
-    psum_word <= beat[0];
+    psum_word <= beat[1];
     mem_waddr <= psum_on ? ADDR_PS7 + {6'd0, psum_word} : pe.waddr;
   end
 
@@ -535,21 +535,34 @@ module scr_scl_decoder #(
     dec1_next = pe_next.stage == 4'd1;
   end
 
-  // The same stage 5 to 7 decodes of the beat in the read stage
-  logic [7:0]  read_dec5;
-  logic [15:0] read_dec6;
-  logic [31:0] read_dec7;
+  // Selects of the stage 2 to 6 partial sums for the beat in the read stage.
+  // A stage 7 or 8 beat takes the stage 7 sum of quad e, which is the XOR of
+  // stage s sums wherever bit s - 2 of e is clear, so those beats share the
+  // stage 5 and 6 selects and add selects for stages 2 to 4.
+  logic        read_s7;
+  logic [15:0] pick6;
+  logic [7:0]  pick5;
+  logic [3:0]  pick4;
+  logic [1:0]  pick3;
+  logic        pick2;
 
   always_comb begin
-    for (int w = 0; w < 8; w++) begin
-      read_dec5[w] = read_beat.data.pe.stage == 4'd5 && read_beat.data.pe.chunk == 6'(w);
-    end
+    read_s7 = read_beat.data.pe.stage >= 4'd7;
     for (int e = 0; e < 16; e++) begin
-      read_dec6[e] = read_beat.data.pe.stage == 4'd6 && read_beat.data.pe.chunk == 6'(e);
+      pick6[e] = (read_beat.data.pe.stage == 4'd6 && read_beat.data.pe.chunk == 6'(e)) ||
+                 (read_s7 && read_beat.data.pe.chunk[4:0] == 5'(e));
     end
-    for (int e = 0; e < 32; e++) begin
-      read_dec7[e] = read_beat.data.pe.stage >= 4'd7 && read_beat.data.pe.chunk[4:0] == 5'(e);
+    for (int w = 0; w < 8; w++) begin
+      pick5[w] = (read_beat.data.pe.stage == 4'd5 && read_beat.data.pe.chunk == 6'(w)) ||
+                 (read_s7 && read_beat.data.pe.chunk[3:0] == 4'(w));
     end
+    for (int v = 0; v < 4; v++) begin
+      pick4[v] = read_s7 && read_beat.data.pe.chunk[2:0] == 3'(v);
+    end
+    for (int v = 0; v < 2; v++) begin
+      pick3[v] = read_s7 && read_beat.data.pe.chunk[1:0] == 2'(v);
+    end
+    pick2 = read_s7 && !read_beat.data.pe.chunk[0];
   end
 
   always_ff @(posedge clk) begin
@@ -590,7 +603,7 @@ module scr_scl_decoder #(
   logic [7:0]   lam2 [8][4];
   logic [7:0]   lam1 [8][2];
   logic [126:0] psum [8];
-  logic [254:0] chain [8];
+  logic [126:0] chain [8];
   logic [126:0] psum_next [8];
   logic [63:0]  raw [8];
   logic [63:0]  wdata [8];
@@ -599,7 +612,7 @@ module scr_scl_decoder #(
   logic [7:0]   y [8][P];
   logic [15:0]  rport [8][P];
   logic [7:0]   curptr [8][P];
-  logic [7:0]   curptr_next [8];
+  logic [7:0]   flop_pointer [8];
   logic [7:0]   field_onehot [8];
   logic [2:0]   pointer [8][8];
   logic [15:0]  metric [8];
@@ -796,12 +809,14 @@ module scr_scl_decoder #(
     logic [63:0]  mem_rdata;
     logic [15:0]  operand [P];
     logic [63:0]  stored;
-    logic [127:0] sums7;
+    logic [7:0]   low_sums;
+    logic [7:0]   low_sums_q;
     logic [63:0]  psum_data;
-    logic [6:0]   left_mag;
     logic         left_hard;
-    logic [6:0]   leaf_mag;
-    logic [16:0]  sum;
+    logic [7:0]   sum_a;
+    logic [7:0]   sum_b;
+    logic [7:0]   sum_right;
+    logic [8:0]   metric_top;
     logic [7:0]   right_llr;
     logic [2:0]   parent_pointer [8];
     logic [7:0]   next_pointer;
@@ -815,9 +830,13 @@ module scr_scl_decoder #(
     logic         lane_dec1 [P];
     logic         lane_channel [P];
     logic         lane_g [P];
-    logic         far_next [P];
-    logic         far_early [P];
+    logic         far_high [P];
+    logic         far_low [P];
+    logic         far_high_q [P];
+    logic         far_low_q [P];
     logic         far_partial [P];
+    logic [7:0]   long_pointer;
+    logic         long_load;
 
     // Path memory
     scr_sram_128x64 u_mem (
@@ -835,23 +854,47 @@ module scr_scl_decoder #(
     end
 
     // A long beat's partial sum from stages 5 to 7 is formed while the beat
-    // is in the read stage and passed along with it. The partial sums hold
-    // still from the leaf to the end of the op, and the read stage is empty
-    // whenever a flop beat is issued, after a drain or a leaf.
+    // is in the read stage and passed along with it, in two halves that are
+    // joined in the data stage. The partial sums hold still from the leaf to
+    // the end of the op, and the read stage is empty whenever a flop beat is
+    // issued, after a drain or a leaf.
     always_comb begin
+      logic stage6;
+      logic stage5;
+      logic stage4;
+      logic stage3;
+      logic tail;
       for (int k = 0; k < P; k++) begin
-        far_next[k] = 1'b0;
+        stage6 = 1'b0;
+        stage5 = 1'b0;
+        stage4 = 1'b0;
+        stage3 = 1'b0;
+        tail = 1'b0;
         if (k < 4) begin
-          for (int w = 0; w < 8; w++) begin
-            far_next[k] = far_next[k] | (read_dec5[w] & psum[p][31 + 4 * w + k % 4]);
-          end
           for (int e = 0; e < 16; e++) begin
-            far_next[k] = far_next[k] | (read_dec6[e] & psum[p][63 + 4 * e + k % 4]);
+            stage6 = stage6 | (pick6[e] & psum[p][63 + 4 * e + k % 4]);
           end
-          for (int e = 0; e < 32; e++) begin
-            far_next[k] = far_next[k] | (read_dec7[e] & sums7[4 * e + k % 4]);
+          for (int w = 0; w < 8; w++) begin
+            stage5 = stage5 | (pick5[w] & psum[p][31 + 4 * w + k % 4]);
           end
+          for (int v = 0; v < 4; v++) begin
+            stage4 = stage4 | (pick4[v] & psum[p][15 + 4 * v + k % 4]);
+          end
+          for (int v = 0; v < 2; v++) begin
+            stage3 = stage3 | (pick3[v] & psum[p][7 + 4 * v + k % 4]);
+          end
+          // Stages 1 and 0 depend on the lane only
+          tail = ubit[p];
+          if (k % 2 == 0) begin
+            tail = tail ^ psum[p][0];
+          end
+          if (k / 2 % 2 == 0) begin
+            tail = tail ^ psum[p][1 + k % 2];
+          end
+          tail = (read_s7 & tail) ^ (pick2 & psum[p][3 + k % 4]);
         end
+        far_high[k] = stage6 ^ stage5;
+        far_low[k] = (stage4 ^ stage3) ^ tail;
       end
     end
 
@@ -865,9 +908,14 @@ module scr_scl_decoder #(
         lane_dec1[k] <= dec1_next;
         lane_channel[k] <= pe_next.control.src == SRC_CHANNEL;
         lane_g[k] <= pe_next.control.g;
-        far_early[k] <= far_next[k];
-        far_partial[k] <= far_early[k];
-        curptr[p][k] <= curptr_next[p];
+        far_high_q[k] <= far_high[k];
+        far_low_q[k] <= far_low[k];
+        far_partial[k] <= far_high_q[k] ^ far_low_q[k];
+        if (first_beat && beat_flop) begin
+          curptr[p][k] <= flop_pointer[p];
+        end else if (long_load) begin
+          curptr[p][k] <= long_pointer;
+        end
       end
     end
 
@@ -916,6 +964,7 @@ module scr_scl_decoder #(
       logic [7:0]  a;
       logic [7:0]  b;
       logic        partial;
+      logic        stored_bit;
 
       always_comb begin
         pointed = '0;
@@ -942,13 +991,19 @@ module scr_scl_decoder #(
         end
         if (k < 4) begin
           partial = partial | (lane_dec2[k] & psum[p][3 + k % 4]);
-          for (int e = 0; e < 16; e++) begin
-            partial = partial ^ (stored_sums & dec_low[e] & stored[4 * e + k % 4]);
-          end
         end
         if (k < 2) begin
           partial = partial | (lane_dec1[k] & psum[p][1 + k % 2]);
         end
+
+        // Stage 8 beats never select stage 1, so the stored sum goes last
+        stored_bit = 1'b0;
+        if (k < 4) begin
+          for (int e = 0; e < 16; e++) begin
+            stored_bit = stored_bit | (dec_low[e] & stored[4 * e + k % 4]);
+          end
+        end
+        partial = partial ^ (stored_sums & stored_bit);
       end
 
       scr_scl_pe u_pe (
@@ -974,16 +1029,43 @@ module scr_scl_decoder #(
       localparam int WIDTH = 1 << s;
       localparam int OFFSET = WIDTH - 1;
 
-      assign chain[p][2 * WIDTH - 1 +: WIDTH] = psum[p][OFFSET +: WIDTH] ^ chain[p][OFFSET +: WIDTH];
-      assign chain[p][3 * WIDTH - 1 +: WIDTH] = chain[p][OFFSET +: WIDTH];
+      if (s < 6) begin : g_next
+        assign chain[p][2 * WIDTH - 1 +: WIDTH] = psum[p][OFFSET +: WIDTH] ^ chain[p][OFFSET +: WIDTH];
+        assign chain[p][3 * WIDTH - 1 +: WIDTH] = chain[p][OFFSET +: WIDTH];
+      end
+
       assign psum_next[p][OFFSET +: WIDTH] = (t_now == 4'(s)) ? chain[p][OFFSET +: WIDTH] :
                                                                   psum[p][OFFSET +: WIDTH];
     end
 
-    assign sums7 = chain[p][127 +: 128] ^ {128{ubit[p]}};
+    // Stage 7 sums into the path memory, half a block a word. Bit j is the
+    // XOR of stage s sums wherever bit s of j is clear. The first of the three
+    // psum beats only registers the terms of stages 0 to 2 with the leaf bit,
+    // because the partial sums of an information leaf settle in it.
+    always_comb begin
+      logic middle;
+      for (int i = 0; i < 8; i++) begin
+        low_sums[i] = 1'b0;
+        for (int s = 0; s < 3; s++) begin
+          if (!i[s]) begin
+            low_sums[i] = low_sums[i] ^ psum[p][(1 << s) - 1 + i % (1 << s)];
+          end
+        end
+      end
+      for (int j = 0; j < 64; j++) begin
+        middle = 1'b0;
+        for (int s = 3; s < 6; s++) begin
+          if (!j[s]) begin
+            middle = middle ^ psum[p][(1 << s) - 1 + j % (1 << s)];
+          end
+        end
+        psum_data[j] = low_sums_q[j % 8] ^ (middle ^ (!psum_word & psum[p][63 + j]));
+      end
+    end
 
-    // Stage 7 sums into the path memory
-    assign psum_data = psum_word ? sums7[127:64] : sums7[63:0];
+    always_ff @(posedge clk) begin
+      low_sums_q <= low_sums ^ {8{ubit[p]}};
+    end
 
     always_ff @(posedge lo_gclk) begin
       for (int q = 0; q < 4; q++) begin
@@ -1001,13 +1083,34 @@ module scr_scl_decoder #(
       assign wdata[p][16 * q +: 16] = {wdata_hi[p][8 * q +: 8], wdata_lo[p][8 * q +: 8]};
     end
 
-    // Leaf LLR: f of stage 1 on the left leaf, the registered g on the right
-    assign left_mag = (lam1[p][0][6:0] < lam1[p][1][6:0]) ? lam1[p][0][6:0] : lam1[p][1][6:0];
-    assign left_hard = (lam1[p][0][7] ^ lam1[p][1][7]) && left_mag != 7'd0;
-    assign leaf_mag = leaf_left ? left_mag : llr[p][6:0];
+    // Leaf LLR: f of stage 1 on the left leaf, the registered g on the right.
+    // The left leaf adds the smaller magnitude, so both sums are formed
+    // alongside the compare to keep it off the sorter's path.
+    assign left_hard = (lam1[p][0][7] ^ lam1[p][1][7]) && lam1[p][0][6:0] != 7'd0 && lam1[p][1][6:0] != 7'd0;
     assign hard[p] = leaf_left ? left_hard : llr[p][7];
-    assign sum = {1'b0, metric[p]} + {10'd0, leaf_mag};
-    assign penalized[p] = sum[16] ? 16'hffff : sum[15:0];
+    assign sum_a = {1'b0, metric[p][6:0]} + {1'b0, lam1[p][0][6:0]};
+    assign sum_b = {1'b0, metric[p][6:0]} + {1'b0, lam1[p][1][6:0]};
+    assign sum_right = {1'b0, metric[p][6:0]} + {1'b0, llr[p][6:0]};
+    assign metric_top = metric[p][15:7] + 9'd1;
+
+    // Only the low seven bits wait for the LLR, the carry picks the top
+    always_comb begin
+      logic [7:0] sum;
+      if (!leaf_left) begin
+        sum = sum_right;
+      end else if (lam1[p][0][6:0] < lam1[p][1][6:0]) begin
+        sum = sum_a;
+      end else begin
+        sum = sum_b;
+      end
+      if (!sum[7]) begin
+        penalized[p] = {metric[p][15:7], sum[6:0]};
+      end else if (&metric[p][15:7]) begin
+        penalized[p] = 16'hffff;
+      end else begin
+        penalized[p] = {metric_top, sum[6:0]};
+      end
+    end
     assign sort_metric[p] = metric[p];
     assign sort_penalized[p] = penalized[p];
 
@@ -1092,14 +1195,13 @@ module scr_scl_decoder #(
     end
 
     // A long op takes its pointer when its first beat reaches the data stage,
-    // so that the beats of the op before it still see theirs.
-    always_comb begin
-      curptr_next[p] = curptr[p][0];
-      if (first_beat && beat_flop) begin
-        curptr_next[p] = from_leaf ? next_pointer : 8'(1) << p;
-      end else if (data_beat.cp_load) begin
-        curptr_next[p] = data_beat.cp_leaf ? 8'(1) << pointer[p][data_beat.cp_field] : 8'(1) << p;
-      end
+    // so that the beats of the op before it still see theirs. The pointer is
+    // decoded in the read stage, and its field cannot change between the two.
+    assign flop_pointer[p] = from_leaf ? next_pointer : 8'(1) << p;
+
+    always_ff @(posedge clk) begin
+      long_load <= read_beat.data.cp_load;
+      long_pointer <= read_beat.data.cp_leaf ? 8'(1) << pointer[p][read_beat.data.cp_field] : 8'(1) << p;
     end
   end
 
