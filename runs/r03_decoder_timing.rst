@@ -28,18 +28,18 @@ The decoder needs one more cycle a candidate (1,867 at 4 elements).
 Results
 -------
 
-=============================== =========== =========== ===========
-figure                          r02         intermediate r03
-=============================== =========== =========== ===========
-setup WNS, SS, placement wires  -69.3 ps    -130.4 ps   -44.3 ps
-setup TNS                       -840.0 ps   -1,072.6 ps -225.0 ps
-failing endpoints               42          26          13
-hold worst slack                13.1 ps     9.4 ps      18.1 ps
-synthesized cells               64,611      63,358      63,151
-placed instances, no taps       73,085      71,720      71,300
-decoder after placement         47,571      46,720      46,587
-utilization                     46.5%       46.8%       46.8%
-=============================== =========== =========== ===========
+============================== ========= ============ =========
+figure                         r02       intermediate r03
+============================== ========= ============ =========
+setup WNS, SS, placement wires -69.3 ps  -130.4 ps    -44.3 ps
+setup TNS                      -840.0 ps -1,072.6 ps  -225.0 ps
+failing endpoints              42        26           13
+hold worst slack               13.1 ps   9.4 ps       18.1 ps
+synthesized cells              64,611    63,358       63,151
+placed instances, no taps      73,085    71,720       71,300
+decoder after placement        47,571    46,720       46,587
+utilization                    46.5%     46.8%        46.8%
+============================== ========= ============ =========
 
 The intermediate run is the first round of changes on the tree as it then
 stood, where weak cells on the shared pointer logic cost 130 ps.
