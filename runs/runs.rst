@@ -38,3 +38,13 @@ wires are estimated from placement. Cells count every instance but taps.
      - not routed
      - 9,659.2
      - 73,085
+   * - r03
+     - c8cb5fd
+     - detailed placement
+     - -44.3
+     - -225.0
+     - 0.0
+     - not routed
+     - not routed
+     - 9,686.7
+     - 71,300
