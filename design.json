@@ -70,7 +70,7 @@
     "plusargs": [
       "+test=workload",
       "+test=vectors +cases=levels,lengths,modes",
-      "+test=vectors +cases=noisy,crc_fail,rnti,side,side",
+      "+test=vectors +cases=noisy,crc_fail,rnti,side,side,rescue",
       "+test=vectors +cases=skip,interleaved,drop,punctured",
       "+test=registers",
       "+test=schedule",

@@ -218,11 +218,11 @@ class Scenario:
             counts["late"], counts["skip"], counts["drop"], ranks)
 
 
-def list_rescue(agg, logn, k_info, snr, amplitude, scr_id, scr_rnti, rnti, first_seed, payload):
+def list_rescue(agg, logn, k_info, snr, amplitude, scr_id, scr_rnti, rnti, first_seed, payload, cce=0):
     """First noise seed whose DCI passes on a path of rank above 0."""
     level = 1 << agg
     cce_map = list(range(32))
-    cand = {"agg": agg, "cce": 0, "mask": 0, "logn": logn, "k": k_info}
+    cand = {"agg": agg, "cce": cce, "mask": 0, "logn": logn, "k": k_info}
     frozen = model.frozen_set(1 << logn, k_info, model.CCE_LLRS * level)
     for seed in range(first_seed, first_seed + 5000):
         buffer = [0] * (32 * model.CCE_LLRS)
@@ -387,8 +387,25 @@ def build_scenarios():
     s.coreset(slot=151, seed=130)
     punctured_rng = np.random.default_rng(20261223)
     for index, (agg, cce, logn, k_info) in enumerate(shapes):
-        s.send(index, random_payload(punctured_rng, k_info - 24), amplitude=28, snr=1.0 + 0.25 * (index % 4),
+        s.send(index, random_payload(punctured_rng, k_info - 24), amplitude=4, snr=1.0 + 0.25 * (index % 4),
                seed=6000 + index)
+    scenarios.append(s)
+
+    # List rescues: every DCI passes only on a path of rank above 0, so the
+    # survivors' lineage runs through every path's storage
+    s = Scenario("rescue", "Sixteen DCIs at low SNR, each found only on a path of rank above 0.",
+                 num_cce=4, cur_slot=170, scr_id=0x0D0E, scr_rnti=0x0F10, crc_rnti=0x1112)
+    rescue_rng = np.random.default_rng(20261224)
+    shapes = [(0, index, 6, 36 + 4 * index) for index in range(4)]
+    for agg, cce, logn, k_info in shapes:
+        s.candidate(agg, cce, logn, k_info)
+    for coreset in range(4):
+        s.coreset(slot=171 + coreset, seed=140 + coreset)
+        for index, (agg, cce, logn, k_info) in enumerate(shapes):
+            payload = random_payload(rescue_rng, k_info - 24)
+            seed = list_rescue(agg, logn, k_info, -2.0, 32, s.scr_id, s.scr_rnti, s.crc_rnti,
+                               7000 + 1000 * (4 * coreset + index), payload, cce=cce)
+            s.send(index, payload, amplitude=32, snr=-2.0, seed=seed)
     scenarios.append(s)
 
     # Throughput workload
