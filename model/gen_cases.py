@@ -393,19 +393,19 @@ def build_scenarios():
 
     # List rescues: every DCI passes only on a path of rank above 0, so the
     # survivors' lineage runs through every path's storage
-    s = Scenario("rescue", "Sixteen DCIs at low SNR, each found only on a path of rank above 0.",
-                 num_cce=4, cur_slot=170, scr_id=0x0D0E, scr_rnti=0x0F10, crc_rnti=0x1112)
+    s = Scenario("rescue", "Sixteen 512-point DCIs at -7 dB, each found only on a path of rank above 0.",
+                 num_cce=16, cur_slot=170, scr_id=0x0D0E, scr_rnti=0x0F10, crc_rnti=0x1112)
     rescue_rng = np.random.default_rng(20261224)
-    shapes = [(0, index, 6, 36 + 4 * index) for index in range(4)]
+    shapes = [(2, 4 * index, 9, 56 + 8 * index) for index in range(4)]
     for agg, cce, logn, k_info in shapes:
         s.candidate(agg, cce, logn, k_info)
     for coreset in range(4):
         s.coreset(slot=171 + coreset, seed=140 + coreset)
         for index, (agg, cce, logn, k_info) in enumerate(shapes):
             payload = random_payload(rescue_rng, k_info - 24)
-            seed = list_rescue(agg, logn, k_info, -2.0, 32, s.scr_id, s.scr_rnti, s.crc_rnti,
+            seed = list_rescue(agg, logn, k_info, -7.0, 32, s.scr_id, s.scr_rnti, s.crc_rnti,
                                7000 + 1000 * (4 * coreset + index), payload, cce=cce)
-            s.send(index, payload, amplitude=32, snr=-2.0, seed=seed)
+            s.send(index, payload, amplitude=32, snr=-7.0, seed=seed)
     scenarios.append(s)
 
     # Throughput workload
