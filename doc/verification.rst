@@ -1,0 +1,85 @@
+Verification
+============
+
+The Python model in ``model/`` follows the specification bit for bit and
+writes the vectors in ``tests/cases/`` (``make cases``). The self-checking
+testbench in ``tb/`` was written from the specification and drives only the
+block's ports. The sign-off command runs it in Verilator, and the project's
+simulator runs it too, in four states.
+
+Testbench runs
+--------------
+
+================================================ ==================================================
+run                                              what it checks
+================================================ ==================================================
+``+test=workload``                               16 back-to-back 512-point candidates with
+                                                 ``K = 164``, prints ``FIGURE candidate_cycles``
+                                                 and gives the activity for power
+``+test=vectors`` with ``levels,lengths,modes``  every aggregation level, N from 32 to 512,
+                                                 repetition, puncturing and shortening
+``+test=vectors`` with ``noisy,crc_fail,rnti,``  low SNR, CRC failure of every path, the RNTI
+``side,side,rescue``                             mask, side-control DCIs across the slot wrap,
+                                                 late DCIs, list rescues at ranks 1 to 7
+``+test=vectors`` with ``skip,interleaved,``     ill-formed candidates, an interleaved CCE map,
+``drop,punctured``                               dropped CORESETs, heavy puncturing
+``+test=registers``                              every register, byte strobes, every SLVERR case,
+                                                 the windows
+``+test=schedule``                               valid flags, wrap of the table, strobe meeting
+                                                 a write, strobe in the first cycle after reset
+``+test=collisions``                             the cases of "Requests that meet" in the
+                                                 interface
+``+test=reset_core``, ``reset_reg``,             each reset alone and both together in
+``reset_both``                                   mid-traffic, at the minimum length, with an
+                                                 access in the first cycle after each
+``+test=crossings``                              every core-domain access and interrupt event
+                                                 launched in both core phases
+================================================ ==================================================
+
+Records are compared word by word against the model (all but ``RQ_TIME``),
+with the counters and the schedule. A concurrent assertion holds the beam
+command to the 4th edge after its strobe. Every port is checked in each
+cycle of each reset's assertion and release.
+
+Coverage and mutants
+--------------------
+
+All runs together reach over 90% of the RTL's lines and branches. The
+mutant bars are 26 of 30 drawn over all modules and 14 of 20 in control
+logic, and both are met. Two mutants of the draw survive. One removes the
+result queue's guard against a pop when empty, which the ports cannot reach
+because the bridge never pops an empty queue. The other inverts the slot
+compare of result-queue entry 2, and is listed as a weakness of the bench:
+its records are compared in posting order, but no run yet keeps the queue
+full across its wrap while firmware pops at random. The ``punctured`` and
+``rescue`` scenarios were added to catch earlier survivors in the
+processing elements, the survivor select and a path memory's write data.
+
+The project's own checks
+------------------------
+
+Each check below was run once on a bad input and failed, as listed.
+
+================================== ============================================ ===========================================
+check                              what it holds                                seen to fail on
+================================== ============================================ ===========================================
+model self-checks                  CRC check values, round trips, tie order,    three broken copies of the model (reversed
+(``make model-test``)              saturation order, vector files               tie order, late saturation, wrong CRC)
+four-state check (``make xcheck``) no control output unknown after reset        a stub that drives ``irq`` unknown
+floorplan check                    utilization, halos, pin edges and order,     a moved pin, swapped pins, a turned macro,
+(``scripts/check_floorplan.py``)   macro orientation and channels, layers       a cell in a halo, a macro gap of 7 um,
+                                                                                layers up to M8
+placement stop checks              unconstrained endpoints, constraints that    a misspelled port in the constraints, a
+(``flow/checks.tcl``)              match nothing, illegal macros, unconnected   removed output delay, a turned macro, a
+                                   supplies, broken scan chains                 disconnected macro supply pin
+equivalence (``make place-equiv``) placed netlist equal to the RTL              an XOR changed to XNOR, an older netlist
+unit benches (``make units``)      each unit against the model's unit vectors   corrupted expected words, planted RTL faults
+================================== ============================================ ===========================================
+
+Not run yet
+-----------
+
+Gate-level simulation of the netlists, the scan shift simulation through
+every chain and the clock slew measurement on the final layout belong to the
+whole sign-off run, which has not passed yet. Their state is in
+``signoff/pending`` and the README.
