@@ -26,9 +26,11 @@ run                                              what it checks
 ``+test=registers``                              every register, byte strobes, every SLVERR case,
                                                  the windows
 ``+test=schedule``                               valid flags, wrap of the table, strobe meeting
-                                                 a write, strobe in the first cycle after reset
+                                                 a firmware or an extraction write, strobe in
+                                                 the first cycle after reset
 ``+test=collisions``                             the cases of "Requests that meet" in the
-                                                 interface
+                                                 interface, and the result queue held full
+                                                 across its wrap with random pops
 ``+test=reset_core``, ``reset_reg``,             each reset alone and both together in
 ``reset_both``                                   mid-traffic, at the minimum length, with an
                                                  access in the first cycle after each
@@ -46,12 +48,12 @@ Coverage and mutants
 
 All runs together reach over 90% of the RTL's lines and branches. The
 mutant bars are 26 of 30 drawn over all modules and 14 of 20 in control
-logic, and both are met. Two mutants of the draw survive. One removes the
-result queue's guard against a pop when empty, which the ports cannot reach
-because the bridge never pops an empty queue. The other inverts the slot
-compare of result-queue entry 2, and is listed as a weakness of the bench:
-its records are compared in posting order, but no run yet keeps the queue
-full across its wrap while firmware pops at random. The ``punctured`` and
+logic, and both are met. One mutant of the draw survives. It removes the result
+queue's guard against a pop when empty, which the ports cannot reach because
+the bridge never pops an empty queue. A second survivor, an inverted slot
+compare of result-queue entry 2, was answered by a run that holds the queue
+full across its wrap while firmware pops at random, which catches that fault
+at every entry. The ``punctured`` and
 ``rescue`` scenarios were added to catch earlier survivors in the
 processing elements, the survivor select and a path memory's write data.
 

@@ -1048,6 +1048,82 @@ module amagasaki_scr_tb;
     end
   endtask
 
+  // Reader that lets the result queue fill before it pops, at every fourth
+  // record and at random, and otherwise pops after a random wait. A record
+  // that was not in the full queue must carry a later RQ_TIME than a CYCLE
+  // read while the queue was full.
+  bit reader_holds = 1'b0;
+  int queue_fills = 0;
+
+  task automatic read_records_held();
+    logic [31:0] words [8];
+    logic [31:0] cycle;
+    logic [31:0] full_cycle [0:149];
+    bit          seen_full [0:149];
+    int count;
+    bit busy;
+    int kept;
+    int wanted;
+    int remaining;
+    int guard;
+    for (int r = 0; r < record_count; r++) seen_full[r] = 1'b0;
+    kept = 0;
+    queue_fills = 0;
+    for (int r = 0; r < record_count; r++) begin
+      remaining = record_count - r;
+      if (r % 4 == 0 || random_range(0, 2, DRAW_RECORDS) == 0) begin
+        wanted = remaining < 4 ? remaining : 4;
+      end else begin
+        reg_steps(random_range(0, 600, DRAW_RECORDS));
+        wanted = 1;
+      end
+      count = 0;
+      guard = 0;
+      while (count < wanted) begin
+        status_count(count, busy);
+        if (count < kept)
+          fail($sformatf("result count fell from %0d to %0d without a pop", kept, count));
+        if (count > remaining)
+          fail($sformatf("result count %0d with %0d records of %s left", count, remaining,
+                         case_name));
+        kept = count;
+        if (++guard > reader_guard) begin
+          fail($sformatf("result queue of %s never held %0d records", case_name, wanted));
+          finish_bench();
+        end
+      end
+
+      // Full queue: the next posting must wait for the pop
+      if (count == 4) begin
+        read_register(ADDR_CYCLE, cycle);
+        queue_fills++;
+        if (r + 4 < record_count) begin
+          seen_full[r + 4] = 1'b1;
+          full_cycle[r + 4] = cycle;
+        end
+        status_count(count, busy);
+        if (count != 4) fail($sformatf("full result queue dropped to %0d without a pop", count));
+      end
+
+      read_head(words);
+      for (int j = 0; j < 7; j++)
+        if (words[j] !== expected_word(r, j))
+          fail($sformatf("%s record %0d word %0d is %h, expected %h (%0d in the queue)", case_name,
+                         r, j, words[j], expected_word(r, j), count));
+      if (seen_full[r] && words[7] <= full_cycle[r])
+        fail($sformatf("%s record %0d posted at cycle %0d, but the queue was full at cycle %0d",
+                       case_name, r, words[7], full_cycle[r]));
+      if (r > 0 && r < 64 && words[7] <= 32'(record_times[r - 1]))
+        fail($sformatf("%s record %0d posted at cycle %0d, before the record ahead of it",
+                       case_name, r, words[7]));
+      check_record_entries(r, words);
+      if (r < 64) record_times[r] = longint'(words[7]);
+      write_register(ADDR_RQ_POP, 32'h0);
+      kept = count - 1;
+    end
+    note($sformatf("result queue of %s held full %0d times", case_name, queue_fills));
+  endtask
+
   task automatic wait_idle();
     int count;
     bit busy;
@@ -1234,7 +1310,8 @@ module amagasaki_scr_tb;
     fork
       stream_beats(0, beat_count);
       begin
-        read_records();
+        if (reader_holds) read_records_held();
+        else read_records();
         mask_traffic_run = 1'b0;
       end
       if (mask_traffic) run_mask_traffic();
@@ -1706,6 +1783,140 @@ module amagasaki_scr_tb;
                      first_flag, last_flag, transitions));
   endtask
 
+  // A strobe meets an extraction write of the same entry. The strobe's slot
+  // is the DCI's target slot, so a strobe that comes before the DCI's late
+  // decision makes it late. The outcomes must follow in this order: late DCI,
+  // strobe applies the old entry and the new one stays valid, strobe applies
+  // the new entry.
+  int extraction_outcomes [$];
+
+  task automatic strobe_extraction_pass(longint launch, logic [5:0] address, logic [7:0] slot,
+                                        logic [27:0] old_entry, logic [27:0] new_entry,
+                                        output int outcome);
+    logic [31:0] words [8];
+    logic [31:0] data;
+    longint seen;
+    int beams_before;
+    bit late;
+    bit others_match;
+    start_pass(0);
+    fork
+      stream_beats(0, beat_count);
+      begin
+        write_sched(address, old_entry);
+        if (core_edge - pass_start >= launch) fail("schedule write ended after the strobe was due");
+        while (core_edge - pass_start < launch) core_step();
+        beams_before = beam_count;
+        strobe_unknown(slot, address[3:0], 1'b1, 1'b1);
+      end
+    join
+    poll_count(1, seen);
+    core_steps(40);
+    read_head(words);
+    read_register(ADDR_SCHED + 16'(4 * address), data);
+    late = words[0][8];
+    others_match = (words[0] & ~32'h100) === (expected_word(0, 0) & ~32'h100);
+    for (int j = 1; j < 7; j++) if (words[j] !== expected_word(0, j)) others_match = 1'b0;
+    if (!others_match) fail($sformatf("record beside a strobe at cycle %0d differs from record 0", launch));
+    if (late && beam_count == beams_before + 1 && last_beam == old_entry && data === {4'h0, old_entry})
+      outcome = 0;
+    else if (!late && beam_count == beams_before + 1 && last_beam == old_entry &&
+             data === {4'h8, new_entry})
+      outcome = 1;
+    else if (!late && beam_count == beams_before + 1 && last_beam == new_entry && data[31] === 1'b0)
+      outcome = 2;
+    else begin
+      outcome = 3;
+      fail($sformatf("strobe at cycle %0d beside an extraction write: late %b, %0d commands, last %h, entry %h (old %h new %h)",
+                     launch, late, beam_count - beams_before, last_beam, data, old_entry, new_entry));
+    end
+    sched_state[address] = ENTRY_UNKNOWN;
+  endtask
+
+  task automatic sweep_strobe_extraction();
+    logic [31:0] words [8];
+    logic [31:0] later [8];
+    logic [5:0][5:0]  addresses;
+    logic [5:0][27:0] entries;
+    logic [5:0][5:0]  later_addresses;
+    logic [5:0][27:0] later_entries;
+    logic [5:0] address;
+    logic [7:0] slot;
+    logic [27:0] new_entry;
+    longint first_seen;
+    longint launch;
+    longint coarse [$];
+    int outcome;
+    int outcome_at [longint];
+    int writes;
+    int later_writes;
+    int chosen;
+    bit ordered;
+    load_case("side");
+    gap_percent = 0;
+    axi_delay_max = 0;
+    axi_phase = 0;
+
+    // Last entry of the first record that no later record writes
+    for (int j = 0; j < 7; j++) words[j] = expected_word(0, j);
+    writes = record_writes(words[0], words[1], {words[2], words[3], words[4], words[5], words[6]},
+                           addresses, entries);
+    chosen = -1;
+    for (int w = 0; w < writes; w++) begin
+      bit rewritten;
+      rewritten = 1'b0;
+      for (int r = 1; r < record_count; r++) begin
+        for (int j = 0; j < 7; j++) later[j] = expected_word(r, j);
+        later_writes = record_writes(later[0], later[1], {later[2], later[3], later[4], later[5],
+                                     later[6]}, later_addresses, later_entries);
+        for (int v = 0; v < later_writes; v++)
+          if (later_addresses[v] == addresses[w]) rewritten = 1'b1;
+      end
+      if (!rewritten) chosen = w;
+    end
+    if (chosen < 0) begin
+      fail("every entry of the first record of side is written again");
+      return;
+    end
+    address = addresses[chosen];
+    new_entry = entries[chosen];
+    slot = meta_lines[1][7:0] + 8'((4 + int'(address[5:4]) - int'(meta_lines[1][1:0])) % 4);
+
+    // Time of the first record, then a coarse sweep and a fine one where
+    // the outcome changes
+    start_pass(0);
+    fork
+      stream_beats(0, beat_count);
+      poll_count(1, first_seen);
+    join
+    for (longint offset = -72; offset <= 8; offset += 4) begin
+      launch = first_seen + offset;
+      strobe_extraction_pass(launch, address, slot, ~new_entry, new_entry, outcome);
+      outcome_at[launch] = outcome;
+      coarse.push_back(launch);
+    end
+    for (int i = 1; i < coarse.size(); i++)
+      if (outcome_at[coarse[i]] != outcome_at[coarse[i - 1]])
+        for (longint step = 1; step < 4; step++) begin
+          strobe_extraction_pass(coarse[i - 1] + step, address, slot, ~new_entry, new_entry, outcome);
+          outcome_at[coarse[i - 1] + step] = outcome;
+        end
+
+    // Outcomes in launch order
+    extraction_outcomes.delete();
+    ordered = 1'b1;
+    foreach (outcome_at[time_key]) begin
+      if (extraction_outcomes.size() > 0 && outcome_at[time_key] < extraction_outcomes[$])
+        ordered = 1'b0;
+      extraction_outcomes.push_back(outcome_at[time_key]);
+    end
+    note($sformatf("strobes on entry %0d around the first record, in launch order: %p", address,
+                   extraction_outcomes));
+    if (!ordered || extraction_outcomes[0] != 0 || extraction_outcomes[$] != 2)
+      fail("strobe and extraction write sweep did not show the outcomes in order");
+    reset_both();
+  endtask
+
   task automatic test_schedule();
     logic [27:0] entry;
     logic [7:0] slot;
@@ -1761,6 +1972,7 @@ module amagasaki_scr_tb;
       sweep_strobe_write(1'b0);
       sweep_read_strobe();
     end
+    sweep_strobe_extraction();
   endtask
 
   // Collisions between firmware, events and the data path
@@ -1979,6 +2191,15 @@ module amagasaki_scr_tb;
     reset_both();
   endtask
 
+  task automatic run_held(string name);
+    reader_holds = 1'b1;
+    axi_phase = 2;
+    axi_delay_max = 1;
+    run_scenario(name);
+    if (queue_fills < 4) fail($sformatf("result queue of %s held full only %0d times", name, queue_fills));
+    reader_holds = 1'b0;
+  endtask
+
   task automatic test_collisions();
     axi_phase = 0;
     axi_delay_max = 0;
@@ -1997,6 +2218,10 @@ module amagasaki_scr_tb;
 
     sweep_pop_posting();
     sweep_firmware_dci();
+
+    // Result queue held full across many postings and pops
+    run_held("workload");
+    run_held("rescue");
   endtask
 
   // Resets in mid-traffic
@@ -2526,6 +2751,140 @@ module amagasaki_scr_tb;
       fail("core reset sweep did not cover both outcomes of a transfer");
   endtask
 
+  // Interrupt events of the core against firmware's clear. A first pass
+  // clears the cause after every rise of irq, times the rises and counts
+  // them against the counter. Each later pass launches one clear around the
+  // chosen event, with the bit still set by the event before it, and the
+  // outcomes must follow as for slot_drop: dip, same cycle (exactly once),
+  // cleared.
+  longint pass_reg_start = 0;
+  longint rise_edges [32];
+  int     rise_count = 0;
+  bit     watch_rises = 1'b0;
+
+  task automatic event_pass(int shift, logic [7:0] slot_step, int cause);
+    start_pass(shift);
+    if (slot_step != 8'd0) strobe(cur_slot + slot_step, 4'd0);
+    write_register(ADDR_IRQ_ENABLE, 32'(1) << cause);
+    reg_step();
+    core_steps(shift);
+    pass_start = core_edge;
+    pass_reg_start = reg_edge;
+  endtask
+
+  task automatic time_rises(int cause);
+    rise_count = 0;
+    while (watch_rises) begin
+      @(reg_sample);
+      if (irq === 1'b1 && watch_rises) begin
+        if (rise_count < 32) rise_edges[rise_count] = reg_edge + 1 - pass_reg_start;
+        rise_count++;
+        write_register(ADDR_IRQ_STATUS, 32'(1) << cause);
+        reg_steps(2);
+      end
+    end
+  endtask
+
+  task automatic pop_until_idle();
+    int count;
+    bit busy;
+    int guard;
+    busy = 1'b1;
+    count = 1;
+    guard = 0;
+    while (busy || count != 0) begin
+      status_count(count, busy);
+      if (count != 0) write_register(ADDR_RQ_POP, 32'h0);
+      if (++guard > reader_guard) begin
+        fail({"block never went idle after ", case_name});
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic sweep_core_event(string name, int cause, int streams, logic [7:0] slot_step,
+                                  int events, logic [15:0] counter, int chosen);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit aborted;
+    bit dipped;
+    longint rise;
+    int outcome [10];
+    int same_cycle;
+    bit ordered;
+    string text;
+    load_case(name);
+    gap_percent = 0;
+    axi_delay_max = 0;
+    axi_phase = 0;
+    for (int shift = 0; shift < 2; shift++) begin
+
+      // Rises with a clear after each
+      event_pass(shift, slot_step, cause);
+      watch_rises = 1'b1;
+      fork
+        time_rises(cause);
+        begin
+          repeat (streams) stream_beats(0, beat_count);
+          pop_until_idle();
+          reg_steps(20);
+          watch_rises = 1'b0;
+        end
+      join
+      if (rise_count != events)
+        fail($sformatf("IRQ_STATUS bit %0d rose %0d times over %0d events of %s, core phase %0d",
+                       cause, rise_count, events, name, shift));
+      if (counter != 16'h0) begin
+        read_register(counter, data);
+        if (data !== 32'(events))
+          fail($sformatf("counter %h is %0d after %0d events of %s", counter, data, events, name));
+      end
+      if (rise_count <= chosen || rise_count > 32) continue;
+      rise = rise_edges[chosen];
+      text = "";
+      for (int i = 0; i < rise_count; i++) text = {text, $sformatf(" %0d", rise_edges[i])};
+      note($sformatf("bit %0d rises at register cycles%s", cause, text));
+      if (rise - rise_edges[chosen - 1] < 40 ||
+          (chosen + 1 < rise_count && rise_edges[chosen + 1] - rise < 40))
+        fail($sformatf("events of bit %0d too close together for the sweep", cause));
+
+      // Clear swept over the chosen event
+      for (int k = 0; k < 10; k++) begin
+        event_pass(shift, slot_step, cause);
+        dipped = 1'b0;
+        fork
+          repeat (streams) stream_beats(0, beat_count);
+          begin
+            while (reg_edge - pass_reg_start < rise - 8 + k) reg_step();
+            axi_write(ADDR_IRQ_STATUS, 32'(1) << cause, 4'hF, resp, aborted);
+          end
+          begin
+            while (reg_edge - pass_reg_start < rise - 10) reg_step();
+            if (irq !== 1'b1) fail($sformatf("irq low before the clear of bit %0d", cause));
+            repeat (34) begin
+              @(reg_sample);
+              if (irq !== 1'b1) dipped = 1'b1;
+            end
+          end
+        join
+        read_register(ADDR_IRQ_STATUS, data);
+        outcome[k] = data[cause] ? (dipped ? 0 : 1) : 2;
+      end
+      same_cycle = 0;
+      ordered = outcome[0] == 0 && outcome[9] == 2;
+      for (int k = 0; k < 10; k++) begin
+        if (outcome[k] == 1) same_cycle++;
+        if (k > 0 && outcome[k] < outcome[k - 1]) ordered = 1'b0;
+      end
+      note($sformatf("bit %0d against its clear, core phase %0d: outcomes %p", cause, shift, outcome));
+      if (!ordered || same_cycle != 1)
+        fail($sformatf("bit %0d against its clear, core phase %0d: outcomes %p", cause, shift,
+                       outcome));
+    end
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
+    reset_both();
+  endtask
+
   task automatic test_crossings();
     axi_delay_max = 0;
     for (int i = 0; i < 5; i++) count_base[i] = '0;
@@ -2536,6 +2895,11 @@ module amagasaki_scr_tb;
       sweep_reset_transfer(kind, 1'b1);
       sweep_reset_transfer(kind, 1'b0);
     end
+
+    // Events from extraction, each in both core phases
+    sweep_core_event("crc_fail", IRQ_CRC_FAIL, 2, 8'd0, 6, ADDR_FAIL_COUNT, 1);
+    sweep_core_event("skip", IRQ_SLOT_DONE, 2, 8'd0, 2, 16'h0, 1);
+    sweep_core_event("side", IRQ_DCI_LATE, 1, 8'd128, 5, ADDR_LATE_COUNT, 1);
   endtask
 
   // Main
