@@ -1,0 +1,98 @@
+# Layout stages from the clock tree to GDS, and their checks; included after flow/flow.mk
+
+# Stages read the placement from FLOW_BUILD. BACK_BUILD moves everything after
+# it to another folder, for trials while the placement changes.
+BACK_BUILD ?= $(FLOW_BUILD)
+BACK_TIMEOUT ?= 3600
+SIGNOFF ?= signoff
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SIGNOFF_BACK_OUT ?= $(BUILD_ROOT)/signoff/back
+
+BACK_COMMON := $(FLOW_COMMON) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/checks.tcl
+
+define back_stage
+	@mkdir -p $(BACK_BUILD)
+	cd $(BACK_BUILD) && FLOW_BUILD=$(BACK_BUILD) $(2) timeout $(BACK_TIMEOUT) $(PNR_RUN) $(FLOW_DIR)/$(1).tcl \
+	  > $(BACK_BUILD)/$(3).log 2>&1 \
+	  || { tail -n 30 $(BACK_BUILD)/$(3).log; echo "stage $(3) failed, see $(BACK_BUILD)/$(3).log"; exit 1; }
+endef
+
+ifneq ($(abspath $(BACK_BUILD)),$(abspath $(FLOW_BUILD)))
+$(BACK_BUILD)/5_detail_place.odb: $(FLOW_BUILD)/5_detail_place.odb
+	@mkdir -p $(BACK_BUILD)
+	cp $< $@
+endif
+
+$(BACK_BUILD)/6_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/macros.tcl $(BACK_COMMON) $(SDC_FUNC) \
+                         $(BACK_BUILD)/5_detail_place.odb
+	$(call back_stage,cts,,6_cts)
+
+$(BACK_BUILD)/7_global_route.odb: $(FLOW_DIR)/route.tcl $(BACK_BUILD)/6_cts.odb
+	$(call back_stage,route,ROUTE_STEP=global,7_global_route)
+
+$(BACK_BUILD)/8_detail_route.odb: $(FLOW_DIR)/route.tcl $(BACK_BUILD)/7_global_route.odb
+	$(call back_stage,route,ROUTE_STEP=detail,8_detail_route)
+
+$(BACK_BUILD)/9_final.odb: $(FLOW_DIR)/finish.tcl $(BACK_BUILD)/8_detail_route.odb
+	$(call back_stage,finish,,9_final)
+
+# The sign-off reads these two
+$(BACK_BUILD)/final.def: $(BACK_BUILD)/9_final.odb
+	cp $(BACK_BUILD)/9_final.def $@
+
+$(BACK_BUILD)/final.gds: $(FLOW_DIR)/merge_gds.py $(BACK_BUILD)/final.def
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/merge_gds.py --def $(BACK_BUILD)/final.def --top $(TOP_MODULE) \
+	  --platform $(ASAP7_DIR) --macro-lefs $(MACRO_LEFS) \
+	  --cell-gds $(foreach flavour,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	  --out $@ > $(BACK_BUILD)/final.gds.log 2>&1 || { cat $(BACK_BUILD)/final.gds.log; exit 1; }
+	@tail -n 1 $(BACK_BUILD)/final.gds.log
+
+$(BACK_BUILD)/final.png: $(FLOW_DIR)/image.tcl $(BACK_BUILD)/final.def
+	cd $(BACK_BUILD) && IMAGE_DEF=$(BACK_BUILD)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -threads $(TOOL_THREADS) -exit $(FLOW_DIR)/image.tcl > $(BACK_BUILD)/final.image.log 2>&1
+
+# Views of the block, one session a corner
+VIEW_CORNERS := slow typical fast
+$(BACK_BUILD)/views/$(TOP_MODULE)_%.lib: $(FLOW_DIR)/views.tcl $(SDC_FUNC) $(BACK_BUILD)/9_final.odb
+	@mkdir -p $(BACK_BUILD)/views
+	$(call back_stage,views,VIEW_CORNER=$*,views/$*)
+
+# Checks of the final layout
+back-check-vt: $(BACK_BUILD)/final.def
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_vt.py --def $(BACK_BUILD)/final.def --max-share 25
+
+back-check-pins: $(BACK_BUILD)/final.def
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_pins.py --def $(BACK_BUILD)/final.def --settings $(FLOW_DIR)/settings.tcl \
+	  --platform $(ASAP7_DIR) --table $(BACK_BUILD)/final.notch_pins.txt
+
+back-check-clocks: $(BACK_BUILD)/9_final.odb
+	@status=0; for corner in $(VIEW_CORNERS); do for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	  log=$(BACK_BUILD)/clock_slew.$$corner.$$(basename $$sdc .sdc).log; \
+	  (cd $(BACK_BUILD) && FLOW_BUILD=$(BACK_BUILD) CLOCK_CORNER=$$corner CLOCK_SDC=$$sdc \
+	    timeout $(BACK_TIMEOUT) $(PNR_RUN) $(PROJECT_ROOT)/scripts/clock_slew.tcl > $$log 2>&1) || status=1; \
+	  grep -E "^(FAIL|clock slew|func|shift|core_clk|reg_clk|macros)" $$log || { echo "FAIL no result in $$log"; status=1; }; \
+	done; done; exit $$status
+
+back-check-scan: $(BACK_BUILD)/9_final.odb
+	SCAN_THREADS=$(TOOL_THREADS) $(PROJECT_ROOT)/scripts/scan_shift.sh $(BACK_BUILD)/9_final.v $(BACK_BUILD)/scan
+
+.PHONY: flow-cts flow-global-route flow-detail-route flow-final flow-gds flow-final-image flow-views flow-back \
+        back-check back-check-vt back-check-pins back-check-clocks back-check-scan back-signoff back-clean
+
+flow-cts: $(BACK_BUILD)/6_cts.odb
+flow-global-route: $(BACK_BUILD)/7_global_route.odb
+flow-detail-route: $(BACK_BUILD)/8_detail_route.odb
+flow-final: $(BACK_BUILD)/final.def
+flow-gds: $(BACK_BUILD)/final.gds
+flow-final-image: $(BACK_BUILD)/final.png
+flow-views: $(foreach corner,$(VIEW_CORNERS),$(BACK_BUILD)/views/$(TOP_MODULE)_$(corner).lib)
+flow-back: flow-gds flow-final-image
+
+back-check: back-check-vt back-check-pins back-check-clocks back-check-scan
+
+# Timing, limits and clocks by the sign-off, on the final DEF and GDS in build/flow
+back-signoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run $(CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_BACK_OUT)
+
+back-clean:
+	rm -rf $(BACK_BUILD)/[6-9]_* $(BACK_BUILD)/final.* $(BACK_BUILD)/views $(BACK_BUILD)/scan $(BACK_BUILD)/clock_slew.*.log

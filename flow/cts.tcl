@@ -1,0 +1,263 @@
+# Clock trees, macro clock taps, and setup and hold repair at both corners
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/macros.tcl
+set_thread_count $thread_count
+source $::env(FLOW_DIR)/corners.tcl
+read_db $build_dir/5_detail_place.odb
+
+# The scan swap gave the flops their names without the escapes on their
+# brackets (q[6]$_DFF_P_ where OpenROAD reads q\[6\]$_DFF_P_ from the netlist).
+# The sign-off's timing then finds no parasitics for the pins of these flops,
+# so they get the escaped names back.
+set renamed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[regexp {(^|[^\\])[][]} $name]} {
+    set escaped [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
+    if {![$inst rename $escaped]} {
+      error "$name cannot be renamed to $escaped"
+    }
+    incr renamed
+  }
+}
+puts "instances renamed to escaped brackets: $renamed"
+
+read_sdc $::env(SDC_FUNC)
+source $::env(FLOW_DIR)/parasitics.tcl
+
+# Clock wires are routed on M4 to M7, so they are priced at M5 rather than at
+# the platform's mean, which is nearly three times too resistive.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set clock_nets [lmap port {clk s_axi_aclk} { [$block findBTerm $port] getNet }]
+
+# Macro clock pins off the tree
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] in $clock_nets} {
+      lappend macro_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
+
+# Register trees. The slew aim is set at the slow corner, with room for the
+# routed wires, so that the clock pins stay under 60 ps at the typical one.
+# An aim of 55 ps left a leaf at 76 ps after routing.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 45
+# The same aim for the gates' clock inputs, which -max_slew leaves out
+set_max_transition $clock_max_slew -clock_path [all_clocks]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -no_inverters
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean clock arrival at the flops of one clock, at the slow corner
+proc flop_latency {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered -cells] -filter "is_clock==1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival < 1e6} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  expr {$count ? $sum / $count : 0.0}
+}
+
+# Macro taps. Each macro gets a buffer of its own at its clock pins, fed from
+# an ungated core clock tree net, so that it is clocked ahead of the flops that
+# drive its inputs by the lead. A tap beyond the reach gets a repeater where the
+# branch leaves the tree, so the long branch loads neither the tree nor its
+# slew. The delay from a tap to the macro is first guessed from the distance,
+# then fitted to the timer's arrivals and the taps are chosen again.
+set macro_lead 40.0
+set macro_buffer BUFx12f_ASAP7_75t_L
+set tap_reach 30.0
+set units [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $macro_buffer]
+
+# Ungated nets of the core clock tree: those reached from the port through
+# buffers alone. Nets behind a clock gate stop when the gate does.
+set taps {}
+set frontier [list [[$block findBTerm clk] getNet]]
+while {$frontier ne ""} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    if {![string match BUF* [[$cell getMaster] getName]]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set arrival [get_property [get_pins [$cell getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      set points [lmap pin [$net getITerms] { lrange [$pin getAvgXY] 1 2 }]
+      lappend taps [list $net $arrival $points]
+    } elseif {[$iterm isInputSignal]} {
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+  }
+}
+if {$taps eq ""} {
+  error "no buffer in the ungated core clock tree to hang the macros on"
+}
+
+set pins_by_macro {}
+foreach iterm $macro_clock_pins {
+  dict lappend pins_by_macro [[$iterm getInst] getName] $iterm
+}
+
+# Hang every macro on the tap that the delay model (ps at 0 um, ps per um)
+# puts nearest its target. Returns, for each macro, what the model is fitted
+# on: the tap's arrival and the distance.
+proc hang_macros {model} {
+  global block units taps pins_by_macro tap_reach buffer_master macro_halo tap_target
+  lassign $model base per_um
+  set hung {}
+  set index 0
+  dict for {macro pins} $pins_by_macro {
+    set pin_x 0.0
+    set pin_y 0.0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found x y
+      set pin_x [expr {$pin_x + $x / [llength $pins]}]
+      set pin_y [expr {$pin_y + $y / [llength $pins]}]
+    }
+    set best ""
+    foreach tap $taps {
+      lassign $tap net arrival points
+      set nearest ""
+      foreach point $points {
+        lassign $point x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $x $y]
+        }
+      }
+      lassign $nearest distance tap_x tap_y
+      # Long branches cost a little beyond their delay, for their slew.
+      set cost [expr {abs($arrival + $base + $per_um * $distance - $tap_target) + 0.1 * $distance}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $net $arrival $distance $tap_x $tap_y]
+      }
+    }
+    lassign $best cost tap_net arrival distance tap_x tap_y
+
+    set created {}
+    if {$distance > $tap_reach} {
+      set repeater [odb::dbInst_create $block $buffer_master macro_clock_repeater_$index]
+      set branch [odb::dbNet_create $block macro_clock_branch_$index]
+      $branch setSigType CLOCK
+      [$repeater findITerm A] connect $tap_net
+      [$repeater findITerm Y] connect $branch
+      $repeater setLocation [expr {int($tap_x)}] [expr {int($tap_y)}]
+      $repeater setPlacementStatus PLACED
+      lappend created $repeater $branch
+      set tap_net $branch
+    }
+
+    # The buffer sits outside the macro's halo, level with its clock pins.
+    set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
+    set clock_net [odb::dbNet_create $block macro_clock_$index]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm Y] connect $clock_net
+    foreach iterm $pins {
+      $iterm connect $clock_net
+    }
+    set box [[$block findInst $macro] getBBox]
+    set offset [expr {round(($macro_halo + 1.0) * $units)}]
+    set x [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? [$box xMin] - $offset : [$box xMax] + $offset}]
+    $buffer setLocation [expr {max(0, min($x, [[$block getDieArea] xMax] - $offset))}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    lappend created $buffer $clock_net
+    dict set hung $macro [list $arrival $distance $created]
+    puts [format "macro tap %s: %d pins on %s, %.1f ps at the tap, %.1f um away" $macro [llength $pins] \
+      [$tap_net getName] $arrival $distance]
+    incr index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  return $hung
+}
+
+proc macro_arrival {macro} {
+  set arrivals [lmap pin [get_pins -of_objects [get_cells $macro] -filter "is_clock==1"] {
+    get_property $pin arrival_max_rise
+  }]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+set tap_target [expr {[flop_latency core_clk] - $macro_lead}]
+set hung [hang_macros {60.0 0.5}]
+
+# Delay model fitted by least squares
+set sums {0.0 0.0 0.0 0.0 0}
+foreach {macro entry} $hung {
+  lassign $entry arrival distance
+  set delay [expr {[macro_arrival $macro] - $arrival}]
+  lassign $sums sx sy sxx sxy n
+  set sums [list [expr {$sx + $distance}] [expr {$sy + $delay}] [expr {$sxx + $distance * $distance}] \
+    [expr {$sxy + $distance * $delay}] [expr {$n + 1}]]
+}
+lassign $sums sx sy sxx sxy n
+set per_um [expr {max(0.0, ($n * $sxy - $sx * $sy) / max(1e-9, $n * $sxx - $sx * $sx))}]
+set base [expr {($sy - $per_um * $sx) / $n}]
+puts [format "macro branch delay: %.1f ps + %.2f ps/um" $base $per_um]
+
+# Taken apart and hung again on the fitted model
+foreach {macro entry} $hung {
+  foreach object [lindex $entry 2] {
+    if {[string match *dbInst* $object]} {
+      odb::dbInst_destroy $object
+    } else {
+      odb::dbNet_destroy $object
+    }
+  }
+}
+set tap_target [expr {[flop_latency core_clk] - $macro_lead}]
+set hung [hang_macros [list $base $per_um]]
+foreach macro [dict keys $hung] {
+  puts [format "macro clock %s: %.1f ps, target %.1f ps" $macro [macro_arrival $macro] $tap_target]
+}
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_corner_slack stdout tree
+
+# Setup at the slow corner, then hold at all three. The hold buffers are
+# weak cells, so limits are repaired once more behind them.
+set hold_margin 10
+repair_limits
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+repair_limits
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_corner_slack stdout repaired
+
+global_connect
+write_db $build_dir/6_cts.odb
+write_def $build_dir/6_cts.def

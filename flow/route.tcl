@@ -1,0 +1,149 @@
+# Global routing with timing repair, or detailed routing (ROUTE_STEP)
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/checks.tcl
+set_thread_count $thread_count
+source $::env(FLOW_DIR)/corners.tcl
+set route_step $::env(ROUTE_STEP)
+
+switch $route_step {
+  global {
+    read_db $build_dir/6_cts.odb
+  }
+  detail {
+    read_db $build_dir/7_global_route.odb
+  }
+  default {
+    error "ROUTE_STEP is '$route_step', not global or detail"
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $::env(FLOW_DIR)/parasitics.tcl
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+
+# Global routing: capacity kept back on the crowded lower layers
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$max_signal_layer 0.15
+set hold_margin 10
+
+if {$route_step eq "global"} {
+  global_route -congestion_iterations 100 -congestion_report_file $build_dir/7_global_route.congestion.rpt
+  estimate_parasitics -global_routing
+  report_corner_slack stdout routed
+
+  # Repair on the global routes, which are rerouted where cells changed
+  global_route -start_incremental
+  repair_limits
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  repair_limits
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/7_global_route.congestion.rpt
+
+  check_placement
+  estimate_parasitics -global_routing
+  report_corner_slack stdout repaired
+
+  # ASAP7's technology LEF has no antenna rules, so this finds nothing
+  # unless the rules change.
+  if {[check_antennas] > 0} {
+    repair_antennas
+    check_placement
+  }
+
+  global_connect
+  write_guides $build_dir/7_global_route.guide
+  write_db $build_dir/7_global_route.odb
+  write_def $build_dir/7_global_route.def
+  exit
+}
+
+# Macro pins are 24 nm squares between the macros' own M4 supply stripes. A
+# via dropped onto one from an M5 track right above it breaks the stripes'
+# end-of-line and corner spacing, so M5 is kept clear over each pin column
+# while routing, and the pins are reached on M4 from outside the macro.
+set block [ord::get_db_block]
+set m5 [[ord::get_db_tech] findLayer M5]
+set clearance [expr {round(0.02 * [$block getDbUnitsPerMicron])}]
+set pin_keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set columns {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer box
+      if {[$layer getName] ne "M4"} {
+        continue
+      }
+      set key [$box xMin],[$box xMax]
+      if {![dict exists $columns $key]} {
+        dict set columns $key [list [$box yMin] [$box yMax]]
+      }
+      lassign [dict get $columns $key] low high
+      dict set columns $key [list [expr {min($low, [$box yMin])}] [expr {max($high, [$box yMax])}]]
+    }
+  }
+  dict for {key span} $columns {
+    lassign [split $key ,] x1 x2
+    lassign $span y1 y2
+    lappend pin_keepouts [odb::dbObstruction_create $block $m5 [expr {$x1 - $clearance}] \
+      [expr {$y1 - $clearance}] [expr {$x2 + $clearance}] [expr {$y2 + $clearance}]]
+  }
+}
+puts "M5 kept clear over [llength $pin_keepouts] macro pin columns"
+
+# Detailed routing
+set drc_report $build_dir/8_detail_route.drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+extract_parasitics
+write_spef $build_dir/8_detail_route.spef
+read_spef $build_dir/8_detail_route.spef
+report_corner_slack stdout routed
+
+# Hold and setup repair on extracted wires, then an incremental route of the
+# nets whose pins changed. The margin is wider than before routing because
+# the sign-off extracts the layout anew.
+set routed_hold_margin 15
+# Setup repair is left out where setup is met, since it then trades the
+# slack for area on every path.
+global_route -start_incremental
+if {[lindex [corner_slack slow max] 0] < 0} {
+  repair_timing -setup
+}
+repair_timing -hold -hold_margin $routed_hold_margin
+repair_limits
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+
+foreach keepout $pin_keepouts {
+  odb::dbObstruction_destroy $keepout
+}
+detailed_route -check_only -output_drc $drc_report
+set violations 0
+set report [open $drc_report]
+foreach line [split [read $report] \n] {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  }
+}
+close $report
+puts "router violations: $violations"
+
+global_connect
+write_db $build_dir/8_detail_route.odb
+write_def $build_dir/8_detail_route.def
+
+extract_parasitics
+write_spef $build_dir/8_detail_route.spef
+read_spef $build_dir/8_detail_route.spef
+report_corner_slack stdout extracted
