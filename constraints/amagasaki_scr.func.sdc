@@ -1,7 +1,11 @@
 # Amagasaki-SCR, mode func (ps, fF)
 
+# Core period; the timing ECO times the same constraints at 983.04 MHz
 set core_period 1050.067
-set reg_period  2100.134
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+set reg_period [expr {2 * $core_period}]
 
 # Clocks
 create_clock -name core_clk -period $core_period -waveform [list 0 [expr {$core_period / 2}]] [get_ports clk]

@@ -1,0 +1,85 @@
+# Timing ECO of the routed base: 983.04 MHz, resizing and threshold swaps only
+include = "signoff/amagasaki_scr.limits.toml"
+name = "amagasaki_scr-eco"
+design = "design.json"
+patience = 3
+
+related_clocks = [["core_clk", "reg_clk"]]
+
+[files]
+synth = "build/syn/amagasaki_scr.synth.v"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
+
+# modes, with the core clock at 8 times the NR base rate
+[[mode]]
+name = "func"
+sdc = ["constraints/amagasaki_scr.func.sdc"]
+vars = { CORE_PERIOD_PS = "1017.253" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/amagasaki_scr.shift.sdc"]
+
+# the ECO's own clock target, tighter than the base's
+[[timing.clock]]
+name = ["clk", "core_clk"]
+modes = ["func"]
+period_ns = 1.01726
+uncertainty_ns = [0.008, 0.0305]
+
+[[timing.clock]]
+name = ["s_axi_aclk", "reg_clk"]
+modes = ["func"]
+period_ns = 2.03451
+uncertainty_ns = [0.008, 0.061]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["llr_*", "sym_*", "beam_*", "s_axi_*", "irq", "scan_*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# function, floorplan, pins, macros, grid and clock tree stay as routed
+[frozen]
+start = "build/eco/start.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the ECO may only resize cells, change their threshold and add buffers"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own domain's two-flop synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
