@@ -55,9 +55,9 @@ proc report_corner_slack {channel label} {
 # Electrical repair. Scan enable and test mode are held constant in both
 # modes, so the timer gives their trees no slew; the case analysis is lifted
 # while the limits are repaired, since the sign-off checks those nets too.
-proc repair_limits {} {
+proc repair_limits {args} {
   set held [get_ports {scan_en test_mode}]
   unset_case_analysis $held
-  repair_design -case_ports
+  repair_design {*}$args
   set_case_analysis 0 $held
 }

@@ -7,23 +7,6 @@ set_thread_count $thread_count
 source $::env(FLOW_DIR)/corners.tcl
 read_db $build_dir/5_detail_place.odb
 
-# The scan swap gave the flops their names without the escapes on their
-# brackets (q[6]$_DFF_P_ where OpenROAD reads q\[6\]$_DFF_P_ from the netlist).
-# The sign-off's timing then finds no parasitics for the pins of these flops,
-# so they get the escaped names back.
-set renamed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[regexp {(^|[^\\])[][]} $name]} {
-    set escaped [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
-    if {![$inst rename $escaped]} {
-      error "$name cannot be renamed to $escaped"
-    }
-    incr renamed
-  }
-}
-puts "instances renamed to escaped brackets: $renamed"
-
 read_sdc $::env(SDC_FUNC)
 source $::env(FLOW_DIR)/parasitics.tcl
 
@@ -58,8 +41,10 @@ set clock_max_skew 25
 set clock_max_slew 45
 # The same aim for the gates' clock inputs, which -max_slew leaves out
 set_max_transition $clock_max_slew -clock_path [all_clocks]
+# Leaf clusters are kept to 30 um across. Wider ones spanned the traceback and
+# path memory columns, and one such leaf net routed to 224 um and 94 ps.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -no_inverters
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -no_inverters -sink_clustering_max_diameter 30
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

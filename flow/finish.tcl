@@ -48,7 +48,7 @@ if {$filled_sites != $row_sites} {
 
 # Router rules on the filled layout
 set drc_report $build_dir/9_final.drc.rpt
-detailed_route -check_only -output_drc $drc_report
+drt::check_drc -output_file $drc_report
 set violations 0
 set report [open $drc_report]
 foreach line [split [read $report] \n] {

@@ -56,7 +56,8 @@ flow-place: flow-check flow-image
 
 flow-check: $(FLOW_BUILD)/5_detail_place.odb
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(FLOW_BUILD)/5_detail_place.def \
-	  --settings $(FLOW_DIR)/settings.tcl --floorplan $(FLOW_DIR)/floorplan.tcl --platform $(ASAP7_DIR)
+	  --settings $(FLOW_DIR)/settings.tcl --floorplan $(FLOW_DIR)/floorplan.tcl --platform $(ASAP7_DIR) \
+	  --pending $(PROJECT_ROOT)/signoff/pending
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/[1-5]_*

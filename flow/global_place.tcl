@@ -20,8 +20,8 @@ global_placement -timing_driven -density $place_density
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # Port buffers and electrical repair. Scan enable and test mode are held
-# constant in this mode, which both commands leave alone unless told, but they
-# switch in shift.
+# constant in this mode, so the timer gives their nets no slew, but they switch
+# in shift. Their case analysis is lifted while the limits are repaired.
 estimate_parasitics -placement
 buffer_ports
 set block [ord::get_db_block]
@@ -29,7 +29,10 @@ foreach port {scan_en test_mode} {
   insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell $port_buffer \
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
-repair_design -case_ports
+set held [get_ports {scan_en test_mode}]
+unset_case_analysis $held
+repair_design
+set_case_analysis 0 $held
 global_connect
 
 write_db $build_dir/4_global_place.odb

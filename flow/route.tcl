@@ -119,7 +119,10 @@ if {[lindex [corner_slack slow max] 0] < 0} {
   repair_timing -setup
 }
 repair_timing -hold -hold_margin $routed_hold_margin
-repair_limits
+# The nets that change here are routed afresh after the repair, often longer
+# than estimated (an ICG's test enable reached 355 ps against 320), so the
+# limits are kept with a margin.
+repair_limits -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -128,7 +131,7 @@ detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 foreach keepout $pin_keepouts {
   odb::dbObstruction_destroy $keepout
 }
-detailed_route -check_only -output_drc $drc_report
+drt::check_drc -output_file $drc_report
 set violations 0
 set report [open $drc_report]
 foreach line [split [read $report] \n] {

@@ -24,11 +24,14 @@ set scan_in_tie [odb::dbNet_create $block scan_in_tie]
 
 # Swap every flop but the reset synchronizers' for its scan twin. Both kinds
 # give QN as the sampled input (Liberty: QN = IQN, next_state = !D), so the
-# connections stay as they are.
+# connections stay as they are. Names come from the database, because the
+# timer's names drop the escapes of bracketed flop names and the parasitics
+# would then miss their pins.
 set swapped {}
 foreach cell [all_registers -edge_triggered -cells] {
-  set name [get_full_name $cell]
-  set master [get_property $cell ref_name]
+  set inst [sta::sta_to_db_inst $cell]
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
   if {[string match ${scan_exempt}* $master] || [[$db findMaster $master] isBlock]} {
     continue
   }
@@ -42,7 +45,6 @@ foreach cell [all_registers -edge_triggered -cells] {
     error "$name: $master has no scan twin"
   }
 
-  set inst [$block findInst $name]
   set nets {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {

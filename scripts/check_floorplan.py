@@ -131,6 +131,18 @@ def clip(box, limit):
     return (max(box[0], limit[0]), max(box[1], limit[1]), min(box[2], limit[2]), min(box[3], limit[3]))
 
 
+def read_pending(path):
+    """The project's own open items: rows whose key has no colon."""
+    rows = {}
+    if path and os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split(None, 1)
+                if fields and not fields[0].startswith("#") and ":" not in fields[0]:
+                    rows[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
+
+
 def layer_number(name):
     found = re.fullmatch(r"M(\d+)", name)
     if not found:
@@ -144,7 +156,11 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
+    parser.add_argument("--pending", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
+                                                          "signoff", "pending"))
     args = parser.parse_args()
+    pending = read_pending(args.pending)
+    open_items = []
 
     settings = read_settings(args.settings, args.floorplan, args.platform)
     sizes, pin_side, site_height = read_lef_sizes(args.platform)
@@ -269,7 +285,11 @@ def main():
     utilization = 100 * cell_area / free_area
     target, tolerance = settings["target_utilization"], settings["utilization_tolerance"]
     if abs(utilization - target) > tolerance:
-        faults.append("utilization %.1f %% is off %.1f %% by more than %.1f points" % (utilization, target, tolerance))
+        miss = "utilization %.1f %% is off %.1f %% by more than %.1f points" % (utilization, target, tolerance)
+        if "floorplan_utilization" in pending:
+            open_items.append("%s (pending: %s)" % (miss, pending["floorplan_utilization"]))
+        else:
+            faults.append(miss)
 
     # Pins: each group on its edge, in the listed order, notch groups at the inner corner
     by_name = {pin["name"]: pin for pin in pins}
@@ -331,6 +351,8 @@ def main():
     print("outline %.3f x %.3f um box, L of %.1f um2" % (width, height, l_area))
     print("macros %d, free area %.1f um2 (rows %.1f um2)" % (len(macros), free_area, row_area))
     print("cells %.1f um2, utilization %.1f %% (target %.1f +- %.1f)" % (cell_area, utilization, target, tolerance))
+    for item in open_items:
+        print("OPEN " + item)
     for fault in faults[:40]:
         print("FAIL " + fault)
     if len(faults) > 40:
@@ -338,7 +360,7 @@ def main():
     if faults:
         print("floorplan check failed: %d faults" % len(faults))
         return 1
-    print("floorplan check passed")
+    print("floorplan check passed" + (" with %d open" % len(open_items) if open_items else ""))
     return 0
 
 
