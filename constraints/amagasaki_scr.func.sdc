@@ -95,7 +95,7 @@ set clears [all_registers -async_pins]
 # Both resets assert at any time and clear the synchronizer flops directly.
 # Their paths to the clear pins are bounded to one core period, whatever the
 # clock latency.
-set_max_delay 1050.07 -ignore_clock_latency -from $resets -to $clears
+set_max_delay $core_period -ignore_clock_latency -from $resets -to $clears
 # Release is asynchronous to both clocks and the two-flop synchronizers take
 # it up, so removal at the clear pins is not checked.
 set_false_path -hold -from $resets -to $clears

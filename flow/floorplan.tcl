@@ -85,24 +85,28 @@ lassign [dict get $roles candidate_queue] queue0 queue1
 place_at $queue0 $queue0_x $queue_y MY
 place_at $queue1 $queue1_x $queue_y R0
 
-# Path memories: two groups of four flush with the south edge, each two facing
-# columns around the processing elements of its paths, the crossbar between
-set group_w [expr {2 * $path_w + $path_channel}]
-set group_x [list [expr {$box_width - 2 * $group_w - $crossbar_channel}] [expr {$box_width - $group_w}]]
-set path 0
-foreach name [dict get $roles path_memory] {
-  set x [lindex $group_x [expr {$path / 4}]]
-  set y [expr {($path % 2) * $path_h}]
-  if {$path % 4 < 2} {
-    place_at $name $x $y MY
-  } else {
-    place_at $name [expr {$x + $path_w + $path_channel}] $y R0
-  }
-  incr path
+# Path memories: two groups of four, one macro high and side by side rather
+# than stacked, so that a north-south cut through the south arm meets one
+# memory at most and keeps about 50 um open on M2 to M4. The first group hangs
+# from the notch's south edge as back-to-back pairs around one channel, the
+# second stands in the south-east corner as two facing pairs.
+set upper_x [expr {$queue1_x + $queue_w + $min_macro_gap}]
+set upper_y [expr {floor(($arm_y - $path_h) / 0.048 + 1e-6) * 0.048}]
+set upper_w [expr {4 * $path_w + $upper_path_channel}]
+set lower_w [expr {4 * $path_w + 2 * $lower_path_channel}]
+set lower_x [expr {$box_width - $lower_w}]
+if {$upper_x + $upper_w > $lower_x} {
+  error "path memory groups overlap by [format %.2f [expr {$upper_x + $upper_w - $lower_x}]] um east to west"
 }
-if {$arm_y - 2 * $path_h < $min_macro_gap} {
-  error "path memory columns leave [expr {$arm_y - 2 * $path_h}] um below the notch"
-}
+lassign [dict get $roles path_memory] path0 path1 path2 path3 path4 path5 path6 path7
+place_at $path0 $upper_x $upper_y R0
+place_at $path1 [expr {$upper_x + $path_w}] $upper_y MY
+place_at $path2 [expr {$upper_x + 2 * $path_w + $upper_path_channel}] $upper_y R0
+place_at $path3 [expr {$upper_x + 3 * $path_w + $upper_path_channel}] $upper_y MY
+place_at $path4 $lower_x 0 MY
+place_at $path5 [expr {$lower_x + $path_w + $lower_path_channel}] 0 R0
+place_at $path6 [expr {$lower_x + 2 * $path_w + $lower_path_channel}] 0 MY
+place_at $path7 [expr {$lower_x + 3 * $path_w + 2 * $lower_path_channel}] 0 R0
 
 # Traceback pair: one column backed onto the last slot buffer, pins east into
 # the channel along the notch's west edge, next to extraction at the inner corner
@@ -116,17 +120,9 @@ if {$traceback_channel_w < $min_macro_gap + 2 * $macro_halo} {
   error "traceback channel along the notch is only [format %.2f $traceback_channel_w] um"
 }
 
-# The inner corner's logic (survivor select, metrics, decoder control) sits
-# between the queue band and the first path group.
-set corner_gap [expr {[lindex $group_x 0] - $queue1_x - $queue_w}]
-puts "inner corner gap [format %.2f $corner_gap] um"
-if {$corner_gap < $min_macro_gap} {
-  error "the south arm is too narrow: [format %.2f $corner_gap] um between queue and path memories"
-}
-
-# Schedule memory: in the inner corner under the notch, flush with the notch's
-# south edge and below the beam pins, which reach it on M5 over its block
-set schedule_x $arm_x
+# Schedule memory: flush with the east edge under the notch, pins west into
+# the open area above the second path group
+set schedule_x [expr {$box_width - $schedule_w}]
 set schedule_y [expr {$arm_y - $schedule_h}]
 place_at [dict get $roles schedule] $schedule_x $schedule_y R0
 
@@ -160,12 +156,27 @@ proc port_names {patterns} {
   return $names
 }
 
+# A pin beside a supply strap of its layer breaks the strap's wide-metal and
+# end-of-line spacing, so such pins move on to the first track clear of it.
+# The straps of a layer alternate between the supplies at half their pitch.
+set strap_keepouts {}
+foreach {layer width pitch offset} $grid_straps {
+  dict set strap_keepouts $layer [list $offset [expr {$pitch / 2}] [expr {$width / 2 + 0.14}]]
+}
+
 proc place_pin_row {names edge edge_at start pitch layer} {
+  global strap_keepouts
   set depth 0.2
   set width 0.024
   set along $start
   foreach name $names {
     set track [expr {round(($along - 0.012) / 0.048) * 0.048 + 0.012}]
+    if {[dict exists $strap_keepouts $layer]} {
+      lassign [dict get $strap_keepouts $layer] offset step clearance
+      while {abs($track - $offset - round(($track - $offset) / $step) * $step) < $clearance} {
+        set track [expr {$track + 0.048}]
+      }
+    }
     switch $edge {
       west   { place_pin -pin_name $name -layer $layer -location [list [expr {$edge_at + $depth / 2}] $track] -pin_size [list $depth $width] }
       east   { place_pin -pin_name $name -layer $layer -location [list [expr {$edge_at - $depth / 2}] $track] -pin_size [list $depth $width] }
@@ -217,17 +228,62 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# The notch's blockage on the pin layers steps back 0.1 um from the notch's
-# edges. Where it touches the pins there, the router's checker reads each pin
-# as a short and an end-of-line fault.
+# The notch's blockage on the pin layers is cut back 0.1 um at each pin on
+# its edges. Where it touches a pin, the router's checker reads the pin as a
+# short and an end-of-line fault, and a blockage stepped back along the whole
+# edge lets other wires come closer to the notch than its outline allows.
 set inset [expr {round(0.1 * $units)}]
+set cut_half [expr {round(0.1 * $units)}]
+set notch_pins [dict create]
+foreach {group layer} [list notch_west $pin_layer_horizontal notch_south $pin_layer_vertical] {
+  foreach name [port_names [dict get $pin_groups $group]] {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    if {$layer eq $pin_layer_horizontal} {
+      dict lappend notch_pins $layer [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      dict lappend notch_pins $layer [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+
+proc block_notch {layer x1 y1 x2 y2} {
+  if {$x2 > $x1 && $y2 > $y1} {
+    odb::dbObstruction_create [ord::get_db_block] $layer $x1 $y1 $x2 $y2
+  }
+}
+
+# On M2 it steps back 0.04 um from the west edge, because the rails that end
+# at the notch's corners break their end-of-line keep-out against it.
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   set layer [$box getTechLayer]
-  if {[$obstruction getInstance] eq "NULL" && [$layer getName] in [list $pin_layer_horizontal $pin_layer_vertical]} {
-    set corners [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] [$box xMax] [$box yMax]]
-    odb::dbObstruction_destroy $obstruction
-    odb::dbObstruction_create $block $layer {*}$corners
+  set name [$layer getName]
+  if {[$obstruction getInstance] ne "NULL" || ($name ne "M2" && ![dict exists $notch_pins $name])} {
+    continue
+  }
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+  odb::dbObstruction_destroy $obstruction
+  if {$name eq "M2"} {
+    block_notch $layer [expr {$x1 + round(0.04 * $units)}] $y1 $x2 $y2
+    continue
+  }
+  set start [expr {$name eq $pin_layer_horizontal ? $y1 : $x1}]
+  foreach centre [lsort -integer [dict get $notch_pins $name]] {
+    set low [expr {$centre - $cut_half}]
+    set high [expr {$centre + $cut_half}]
+    if {$name eq $pin_layer_horizontal} {
+      block_notch $layer $x1 $start $x2 $low
+      block_notch $layer [expr {$x1 + $inset}] $low $x2 $high
+    } else {
+      block_notch $layer $start $y1 $low $y2
+      block_notch $layer $low [expr {$y1 + $inset}] $high $y2
+    }
+    set start $high
+  }
+  if {$name eq $pin_layer_horizontal} {
+    block_notch $layer $x1 $start $x2 $y2
+  } else {
+    block_notch $layer $start $y1 $x2 $y2
   }
 }
 

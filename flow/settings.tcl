@@ -34,8 +34,8 @@ set macro_roles {
 set slot_channel 20.0
 set mask_channel 18.0
 set queue_channel 20.0
-set path_channel 24.0
-set crossbar_channel 18.0
+set upper_path_channel 18.0
+set lower_path_channel 16.0
 set regbank_strip 14.0
 
 # Pins, in order along each edge
