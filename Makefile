@@ -7,6 +7,7 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(PROJECT_ROOT)/tools/tools.mk
 include $(PROJECT_ROOT)/flow/flow.mk
 -include $(PROJECT_ROOT)/flow/backend.mk
+-include $(PROJECT_ROOT)/flow/eco.mk
 
 PYTHON  ?= python3
 SIGNOFF ?= signoff

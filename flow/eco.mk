@@ -1,0 +1,51 @@
+# Timing ECO of the routed base at 983.04 MHz, included after flow/backend.mk
+
+# ECO_BASE holds the routed base (9_final.odb), ECO_BUILD the round's results.
+# The sign-off configuration reads build/eco, so trials go elsewhere.
+ECO_BASE ?= $(BACK_BUILD)
+ECO_BUILD ?= $(BUILD_ROOT)/eco
+ECO_PERIOD_PS ?= 1017.253
+ECO_CONFIG ?= signoff/amagasaki_scr_eco.toml
+ECO_SIGNOFF_OUT ?= $(BUILD_ROOT)/signoff/eco
+ECO_NETLIST := $(ECO_BUILD)/$(TOP_MODULE).eco.v
+
+$(ECO_BUILD)/9_eco.odb: $(FLOW_DIR)/eco.tcl $(BACK_COMMON) $(SDC_FUNC) $(ECO_BASE)/9_final.odb
+	@mkdir -p $(ECO_BUILD)
+	cd $(ECO_BUILD) && FLOW_BUILD=$(ECO_BASE) ECO_BUILD=$(ECO_BUILD) CORE_PERIOD_PS=$(ECO_PERIOD_PS) \
+	  timeout $(BACK_TIMEOUT) $(PNR_RUN) $(FLOW_DIR)/eco.tcl > $(ECO_BUILD)/9_eco.log 2>&1 \
+	  || { tail -n 30 $(ECO_BUILD)/9_eco.log; echo "ECO failed, see $(ECO_BUILD)/9_eco.log"; exit 1; }
+
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/9_eco.odb
+	cp $(ECO_BUILD)/9_eco.def $@
+
+$(ECO_BUILD)/final.gds: $(FLOW_DIR)/merge_gds.py $(ECO_BUILD)/final.def
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/merge_gds.py --def $(ECO_BUILD)/final.def --top $(TOP_MODULE) \
+	  --platform $(ASAP7_DIR) --macro-lefs $(MACRO_LEFS) \
+	  --cell-gds $(foreach flavour,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	  --out $@ > $(ECO_BUILD)/final.gds.log 2>&1 || { cat $(ECO_BUILD)/final.gds.log; exit 1; }
+	@tail -n 1 $(ECO_BUILD)/final.gds.log
+
+.PHONY: eco eco-check-vt eco-equiv eco-signoff eco-clean
+
+# The round's record ends with the SLVT share of its layout.
+eco: $(ECO_BUILD)/final.gds eco-check-vt
+	@cat $(ECO_BUILD)/eco_record.txt
+
+eco-check-vt: $(ECO_BUILD)/final.def
+	@$(PYTHON) $(PROJECT_ROOT)/scripts/check_vt.py --def $(ECO_BUILD)/final.def --max-share 25 \
+	  > $(ECO_BUILD)/vt.txt; status=$$?; cat $(ECO_BUILD)/vt.txt; \
+	  sed -i '/^threshold voltages/,$$d' $(ECO_BUILD)/eco_record.txt; \
+	  { echo; echo "threshold voltages"; cat $(ECO_BUILD)/vt.txt; } >> $(ECO_BUILD)/eco_record.txt; exit $$status
+
+# The routed netlist against the RTL, as the placed one is proved. It holds
+# SLVT cells, and its stitched scan outputs are compared in neither.
+eco-equiv: $(ECO_BUILD)/9_eco.odb
+	$(MAKE) --no-print-directory syn-equiv EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_WORK=$(ECO_BUILD)/equiv \
+	  EQUIV_REMOVE_PORTS=scan_out SYNTH_LIBS="$(SYNTH_LIBS) $(LIBS_SS_SLVT)"
+
+eco-signoff: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run $(ECO_CONFIG) --only slack,electrical,clocks,frozen,routing \
+	  --out $(ECO_SIGNOFF_OUT) -j 4
+
+eco-clean:
+	rm -rf $(ECO_BUILD)
