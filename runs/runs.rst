@@ -48,3 +48,23 @@ wires are estimated from placement. Cells count every instance but taps.
      - not routed
      - 9,686.7
      - 71,300
+   * - r04
+     - a6509be
+     - routed, sign-off subset
+     - +42.4
+     - 0.0
+     - +3.8
+     - 0
+     - 2 (sign-off)
+     - 9,665
+     - 71,146
+   * - r05
+     - 3f028dc
+     - routed
+     - +39.5
+     - 0.0
+     - +16.6
+     - 0
+     - 2 (router)
+     - 9,704.9
+     - 71,000
