@@ -67,4 +67,4 @@ wires are estimated from placement. Cells count every instance but taps.
      - 0
      - 2 (router)
      - 9,704.9
-     - 71,000
+     - 71,324
