@@ -126,8 +126,8 @@ the second.
        their inputs from 28 to 78 ps, which pushes the hold buffers towards
        11,800 instead of 6,000.
      - medium
-     - The macros are clocked about 40 ps ahead of the flops. This costs
-       setup at macro inputs, where paths are short, and gives time to macro
-       read data.
-     - clock-tree run record (insertion delay per group, hold buffers per
-       macro group)
+     - The macros are clocked about 40 ps ahead of the flops, from the
+       ungated tree. This costs setup at macro inputs, where paths are short,
+       and gives time to macro read data.
+     - runs r04 and r05: the macros lead the flop mean by 26 to 54 ps, and
+       the hold buffers in front of the macros fell from 1,400 to 160

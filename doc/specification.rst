@@ -582,6 +582,14 @@ that drive them. This costs 40 ps of setup on the short paths into the
 macros and gives 40 ps to the read data, which comes out of the macro late.
 ``scan_en`` has a buffer tree of its own.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit c8cb5fd, after the placed and routed runs r03 to
+r05 judged it. The outline was then derived from the placed cell area, as
+the floorplan section gives. A later RTL change needs a reason from a
+report, a review or a failing test.
+
 Size
 ----
 
@@ -620,32 +628,38 @@ The outline is an L: a box 1.6 times as wide as it is tall with the north-east
 quarter missing for the beam controller. The box is 269.57 x 168.48 um, so
 each arm is 84.24 um high and the L holds 34,062.6 um2. Heights move in
 4.32 um steps, so that rows, M4 tracks and the notch's edges line up. The 18
-macros with 2 um halos take 13,318.8 um2, and the placed cells of run r02
-(9,659.2 um2 with taps) fill 46.5% of the 20,781.7 um2 that is left.
+macros with their 2 um halos take 12,999.7 um2, less than their sum because
+abutted macros share halos.
 
 Every macro has its signal pins on one long side on M4, and its orientation
 (N or FN) turns that side east or west. Macros therefore stand in facing
-pairs around a pin channel. A channel is at least 18 um wide, because two
-2 um halos must leave rows of 14 um or more, which is the shortest row that
-gets a tap. Macros are otherwise abutted. All positions below are the
-south-west corners, with x east and y north.
+pairs around a pin channel, or back to back. A channel is 16 to 20 um wide,
+so that the rows between the 2 um halos are at least 12 um long and take a
+tap cap at each end. All positions below are south-west corners in um, with
+x east and y north.
 
-================== ============================== =========================================
-macros             place                          reason
-================== ============================== =========================================
-slot buffers       north band of the west arm,    next to the LLR pins and rate recovery
-                   two facing pairs, 20 um
-                   channels
-traceback          one column of two, backed onto pins face east into a 19.5 um channel
-                   the last slot buffer, x 106.9  along the notch, next to extraction
-mask, queue        band at y 14.0 in the south    queue's east end toward the decoder
-                   arm, mask at the west end
-path memories      two groups of four in the      four paths' processing elements in each
-                   south-east arm, columns at     group's 24 um channel, the crossbar in
-                   x 170.1 to 269.6, y 0 to 67.2  the 18 um between groups
-schedule           under the notch's south edge   next to the beam pins
-                   at x 134.8
-================== ============================== =========================================
+================== ================================ =========================================
+macros             place                            reason
+================== ================================ =========================================
+slot buffers       north band of the west arm, two  next to the LLR pins and rate recovery
+                   facing pairs, 20 um channels
+traceback          one column of two at x 106.9,    pins face east into a 19.5 um channel
+                   backed onto the last slot buffer along the notch, next to extraction
+mask, queue        band at y 14.0 in the south arm, queue's east end toward the decoder
+                   mask at the west end
+path memories 0-3  hanging from the notch's south   one macro high, so the south arm keeps
+                   edge at x 151.8, back-to-back    about 50 um open on M2 to M4 at every
+                   pairs around an 18 um channel    north-south cut
+path memories 4-7  south-east corner at x 204.1,    crossbar and processing elements in the
+                   two facing pairs, 16 um channels open diagonal between the two groups
+schedule           east edge under the notch        above the second path group
+================== ================================ =========================================
+
+The first arrangement stacked the path memories two high in the south-east
+arm. They blocked M1 to M4 over 67 um of the arm's 84 um, and global routing
+overflowed where about 2,000 nets had to cross into that arm (runs r04 and
+r05). The placed cells of run r05 (9,704.9 um2 with taps) fill 46.2% of the
+area left by the macros and halos.
 
 The LLR pins stand on the west edge between the mask memory and the slot
 buffers. The symbol pins run up the notch's west edge from the inner corner,

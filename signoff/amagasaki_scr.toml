@@ -67,3 +67,9 @@ name = ["llr_*", "sym_*", "beam_*", "s_axi_*", "irq", "scan_*"]
 modes = ["shift"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
+
+# AXI4-Lite responses are OKAY or SLVERR only, so bit 0 of both is always 0
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), as the interface specifies"

@@ -83,3 +83,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# AXI4-Lite responses are OKAY or SLVERR only, so bit 0 of both is always 0
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), as the interface specifies"
