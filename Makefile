@@ -14,7 +14,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/amagasaki_scr.toml
 OUT     := $(BUILD_ROOT)
 
-.PHONY: all cases model-test units xcheck place early ci clean
+.PHONY: all cases model-test units xcheck place early ci signoff clean
 
 all: flow-place
 
@@ -50,6 +50,13 @@ early: flow-detail-place
 # Continuous integration: function, synthesis, placement, equivalence, early sign-off
 ci:
 	scripts/ci.sh
+
+# Everything from a clean checkout: base to GDS, its sign-off and own checks,
+# then the timing ECO and its sign-off
+signoff: model-test xcheck units
+	$(MAKE) syn flow-place flow-back back-check
+	-$(SIGNOFF) run $(CONFIG) --out $(OUT)/signoff/full
+	$(MAKE) eco eco-equiv eco-signoff
 
 clean:
 	rm -rf $(BUILD_ROOT)/*

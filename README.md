@@ -10,36 +10,44 @@ every symbol strobe the block drives the beam command of that slot and
 symbol. It has 18 SRAM macros and runs at 952.32 MHz, with an AXI4-Lite
 register port on a half-rate clock.
 
-![placed layout](runs/r03_decoder_timing.png)
+![routed layout](runs/r05_routed_46.png)
 
-The block is **not signed off**. The tables below give each target and the
-run that measured it, with the commit of each run in `runs/runs.rst`.
+The block is **not signed off**. The table gives each target and the run that
+measured it; `runs/runs.rst` gives the commit of each run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 952.32 MHz | -44.3 ps at placement, not routed | r03 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 952.32 MHz | met after routing, setup +39.5 ps | r05 |
+| hold, SS and FF | no violation | +16.6 ps at FF | r05 |
 | candidate cycles, 512-point, K = 164 | at most 2,000 | 1,867 | sign-off bench |
 | beam command after its strobe | at most 5 cycles | 4 cycles | bench assertion |
-| cells as placed | about 50,000 | 71,300 (no taps) | r03 |
-| SRAM macros | 18 | 18 | r03 |
-| utilization over the area left by macros and halos | 46% | 46.8% | r03 |
-| SLVT share of cells | at most 25% | 0% (synthesis) | r03 |
-| static IR drop per rail | at most 2% | not yet measured | |
-| hold at FF | no violation | not yet measured | |
-| ECO at 983.04 MHz | signed off | not started | |
+| cells as placed | about 50,000 | 71,300 without taps | r05 |
+| SRAM macros | 18 | 18 | r05 |
+| utilization over the area left by macros and halos | 46% | 46.2% | r05 |
+| SLVT share of cells | at most 25% | 8.2% | r05 |
+| router violations | none | 2 (traceback column) | r05 |
+| static IR drop per rail | at most 2% | see the sign-off record | r06 |
+| ECO at 983.04 MHz | signed off | trial on r04's outline only | r04 |
 
 ## What is closed and what is open
 
 Closed: the specification and the reference model, the whole RTL at full
-size, the self-checking testbench (11 runs, all passing, throughput figure
-1,867), line and branch coverage over 90%, mutants at both bars, constraints of both modes, the
-synthesis netlist proved equal to the RTL, the L floorplan at 46%
-utilization with macros, pins, power grid, scan swap and stitching, and
-placement with its checks.
+size (frozen at commit c8cb5fd), the self-checking testbench (11 runs, all
+passing), line and branch coverage over 90%, mutants at both bars,
+constraints of both modes, the synthesis and placed netlists proved equal to
+the RTL, the L floorplan at 46% with macros, pins, power grid, scan swap and
+stitching, the clock trees with the macros clocked ahead of the flops,
+routing and GDS with timing met at every corner, and the project's own
+layout checks (SLVT share, notch pin order, clock slew, scan shift through
+all eight chains).
 
-Open: the clock trees, routing, GDS and the first whole sign-off run, and the
-timing ECO to 983.04 MHz. Every open item of the sign-off stands in
-`signoff/pending` with its figure.
+Open: every item that the first whole sign-off run failed, listed in
+`signoff/pending` with its figure and in run record r06, among them the two
+router violations where the traceback memories meet. The timing ECO to
+983.04 MHz has a scripted stage that was run and proved on the earlier
+base of r04 (one hold buffer added, equivalence proved, sign-off passed but
+for routing), and has not been run on the 46% base. The block is not signed
+off at either clock.
 
 ## Building
 
@@ -55,7 +63,9 @@ listed in `tools/README.rst`.
 | `make units` | the unit benches |
 | `make syn` | the synthesis netlist in `build/syn/` |
 | `make flow-place` | floorplan to detailed placement in `build/flow/`, with the floorplan check and a picture |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off run and the project's own checks |
+| `make flow-back back-check` | clock trees, routing, GDS and views in `build/flow/`, and the project's own layout checks |
+| `make eco eco-equiv eco-signoff` | the timing ECO on the routed base, its equivalence and its sign-off |
+| `make signoff` | every stage from a clean checkout to GDS, the ECO, the sign-off runs and the project's own checks |
 
 `build/` holds every result and is never committed.
 
