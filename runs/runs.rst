@@ -68,3 +68,13 @@ wires are estimated from placement. Cells count every instance but taps.
      - 2 (router)
      - 9,704.9
      - 71,324
+   * - r06
+     - 3f028dc
+     - whole sign-off run
+     - +55.1
+     - 0.0
+     - +12.6
+     - 0
+     - 2 (sign-off)
+     - 10,414
+     - 71,324

@@ -17,16 +17,16 @@ measured it; `runs/runs.rst` gives the commit of each run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 952.32 MHz | met after routing, setup +39.5 ps | r05 |
-| hold, SS and FF | no violation | +16.6 ps at FF | r05 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 952.32 MHz | met, setup +55.1 ps at sign-off | r06 |
+| hold, SS and FF | no violation | +12.6 ps at sign-off | r06 |
 | candidate cycles, 512-point, K = 164 | at most 2,000 | 1,867 | sign-off bench |
 | beam command after its strobe | at most 5 cycles | 4 cycles | bench assertion |
 | cells as placed | about 50,000 | 71,300 without taps | r05 |
 | SRAM macros | 18 | 18 | r05 |
 | utilization over the area left by macros and halos | 46% | 46.2% | r05 |
 | SLVT share of cells | at most 25% | 8.2% | r05 |
-| router violations | none | 2 (traceback column) | r05 |
-| static IR drop per rail | at most 2% | see the sign-off record | r06 |
+| routing, DRC, LVS | clean | 2 M4 spacing faults; DRC and LVS pass | r06 |
+| static IR drop per rail | at most 2% | 2.71% VDD, 4.18% VSS | r06 |
 | ECO at 983.04 MHz | signed off | trial on r04's outline only | r04 |
 
 ## What is closed and what is open
@@ -41,9 +41,15 @@ routing and GDS with timing met at every corner, and the project's own
 layout checks (SLVT share, notch pin order, clock slew, scan shift through
 all eight chains).
 
-Open: every item that the first whole sign-off run failed, listed in
-`signoff/pending` with its figure and in run record r06, among them the two
-router violations where the traceback memories meet. The timing ECO to
+The first whole sign-off run (r06) passed 24 checks, among them slack at
+every corner and mode, clocks, electrical, DRC, LVS, gate simulation,
+equivalence, power and mutants.
+
+Open: the items that r06 failed, each in `signoff/pending` with its figure:
+the reset crossing seen through a consensus term of the synthesized
+test-mode bypass, two M4 spacing faults where the traceback memories meet,
+static drop in the south-east corner (2.71% and 4.18% against 2%), and the
+sign-off record file. The timing ECO to
 983.04 MHz has a scripted stage that was run and proved on the earlier
 base of r04 (one hold buffer added, equivalence proved, sign-off passed but
 for routing), and has not been run on the 46% base. The block is not signed
