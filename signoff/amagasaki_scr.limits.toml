@@ -81,3 +81,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_candidate_cycles"
 max = 2000
+
+# outline at RTL freeze: the L's bounding box, 269.568 x 168.48 um, from 46%
+# utilization over the area left by macros and halos
+[[goal]]
+figure = "die_area_um2"
+max = 45417
