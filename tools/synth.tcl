@@ -36,6 +36,10 @@ read_sdc -read_dir $::env(SYN_SDC_DIR) $::env(SYN_SDC)
 
 # Instantiated kit cells stay, including clock gates that look always enabled
 set placed [get_cells -hierarchical -filter {ref_name =~ ICGx* || ref_name =~ DFFASRHQN*}]
+# and the reset synchronizers' test-mode bypass (inverter and AND-OR cells)
+foreach pattern {*u_test_mode_n *u_port_bypass *u_logic_bypass} {
+  lappend placed {*}[get_cells -hierarchical $pattern]
+}
 if {[llength $placed]} {
   set_dont_touch $placed
 }
