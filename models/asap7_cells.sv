@@ -41,3 +41,26 @@ module DFFASRHQNx1_ASAP7_75t_R (
   end
 
 endmodule
+
+// Inverter
+module INVx1_ASAP7_75t_R (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = ~A;
+
+endmodule
+
+// AND-OR, two pairs
+module AO22x1_ASAP7_75t_R (
+  output logic Y,
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule

@@ -39,8 +39,33 @@ module scr_reset_sync (
     logic_stage1 <= logic_stage0;
   end
 
-  // Bypass in test mode
-  assign port_rst_n  = test_mode ? rst_pin_n : sync_rst_n;
-  assign logic_rst_n = test_mode ? rst_pin_n : logic_stage1;
+  // Bypass in test mode, built from kit cells so that synthesis cannot fold
+  // it into the logic behind it. With test_mode at 0 the AND term that holds
+  // rst_pin_n is constant 0, so in function the pin reaches only the two
+  // synchronizer flops; a multiplexer written as an expression was merged
+  // with its fan-out into a gate with a consensus term (rst_pin_n and the
+  // clocked stage), which let the pin through in every mode.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_mode_n (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_port_bypass (
+    .A1 (test_mode),
+    .A2 (rst_pin_n),
+    .B1 (test_mode_n),
+    .B2 (sync_rst_n),
+    .Y  (port_rst_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_logic_bypass (
+    .A1 (test_mode),
+    .A2 (rst_pin_n),
+    .B1 (test_mode_n),
+    .B2 (logic_stage1),
+    .Y  (logic_rst_n)
+  );
 
 endmodule
