@@ -52,11 +52,17 @@ ci:
 	scripts/ci.sh
 
 # Everything from a clean checkout: base to GDS, its sign-off and own checks,
-# then the timing ECO and its sign-off
+# then the timing ECO and its sign-off. The ECO runs after a failed base
+# sign-off too, but the target ends non-zero when any level failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of figures.
+SIGNOFF_FLAGS ?=
+
 signoff: model-test xcheck units
 	$(MAKE) syn flow-place flow-back back-check
-	-$(SIGNOFF) run $(CONFIG) --out $(OUT)/signoff/full
-	$(MAKE) eco eco-equiv eco-signoff
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(OUT)/signoff/full || { status=1; echo "make signoff: base sign-off failed"; }; \
+	$(MAKE) eco eco-equiv eco-signoff || { status=1; echo "make signoff: ECO or its sign-off failed"; }; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_ROOT)/*

@@ -64,7 +64,7 @@ listed in `tools/README.rst`.
 
 | command | result |
 |---|---|
-| `bash .ci/run` | the test command: model checks, four-state check, bench, mutants and coverage, synthesis, placement, equivalence, early sign-off |
+| `make ci` | the test command: model checks, four-state check, bench, mutants and coverage, synthesis, placement, equivalence, early sign-off (`.ci/run` installs what it needs and then runs it) |
 | `make cases` | regenerates the vectors in `tests/cases/` from the model |
 | `make units` | the unit benches |
 | `make syn` | the synthesis netlist in `build/syn/` |
