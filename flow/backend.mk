@@ -51,6 +51,12 @@ $(BACK_BUILD)/final.png: $(FLOW_DIR)/image.tcl $(BACK_BUILD)/final.def
 	cd $(BACK_BUILD) && IMAGE_DEF=$(BACK_BUILD)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -threads $(TOOL_THREADS) -exit $(FLOW_DIR)/image.tcl > $(BACK_BUILD)/final.image.log 2>&1
 
+# Picture of the final layout: macros by role, cells shaded by unit
+$(BACK_BUILD)/final.layout.png: $(PROJECT_ROOT)/scripts/layout_picture.py $(BACK_BUILD)/final.def
+	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/layout_picture.py --def $(BACK_BUILD)/final.def --out $@ \
+	  --title "$(TOP_MODULE), routed" \
+	  --lef $(foreach flavour,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(MACRO_LEFS)
+
 # Views of the block, one session a corner
 VIEW_CORNERS := slow typical fast
 $(BACK_BUILD)/views/$(TOP_MODULE)_%.lib: $(FLOW_DIR)/views.tcl $(SDC_FUNC) $(BACK_BUILD)/9_final.odb
@@ -76,7 +82,7 @@ back-check-clocks: $(BACK_BUILD)/9_final.odb
 back-check-scan: $(BACK_BUILD)/9_final.odb
 	SCAN_THREADS=$(TOOL_THREADS) $(PROJECT_ROOT)/scripts/scan_shift.sh $(BACK_BUILD)/9_final.v $(BACK_BUILD)/scan
 
-.PHONY: flow-cts flow-global-route flow-detail-route flow-final flow-gds flow-final-image flow-views flow-back \
+.PHONY: flow-cts flow-global-route flow-detail-route flow-final flow-gds flow-final-image flow-layout-picture flow-views flow-back \
         back-check back-check-vt back-check-pins back-check-clocks back-check-scan back-signoff back-clean
 
 flow-cts: $(BACK_BUILD)/6_cts.odb
@@ -85,8 +91,9 @@ flow-detail-route: $(BACK_BUILD)/8_detail_route.odb
 flow-final: $(BACK_BUILD)/final.def
 flow-gds: $(BACK_BUILD)/final.gds
 flow-final-image: $(BACK_BUILD)/final.png
+flow-layout-picture: $(BACK_BUILD)/final.layout.png
 flow-views: $(foreach corner,$(VIEW_CORNERS),$(BACK_BUILD)/views/$(TOP_MODULE)_$(corner).lib)
-flow-back: flow-gds flow-final-image
+flow-back: flow-gds flow-final-image flow-layout-picture
 
 back-check: back-check-vt back-check-pins back-check-clocks back-check-scan
 
