@@ -113,7 +113,8 @@ place_at $path7 [expr {$lower_x + 3 * $path_w + 2 * $lower_path_channel}] 0 R0
 set traceback_x [expr {3 * $slot_w + 2 * $slot_channel}]
 set traceback_x [expr {$traceback_x + $slot_w}]
 lassign [dict get $roles traceback] traceback0 traceback1
-place_at $traceback0 $traceback_x [on_m4_grid [expr {$box_height - 2 * $traceback_h}]] MY
+set traceback0_y [expr {floor(($box_height - 2 * $traceback_h - $traceback_gap) / 0.048 + 1e-6) * 0.048}]
+place_at $traceback0 $traceback_x $traceback0_y MY
 place_at $traceback1 $traceback_x [on_m4_grid [expr {$box_height - $traceback_h}]] MY
 set traceback_channel_w [expr {$arm_x - $traceback_x - $traceback_w}]
 if {$traceback_channel_w < $min_macro_gap + 2 * $macro_halo} {

@@ -36,6 +36,9 @@ set mask_channel 18.0
 set queue_channel 20.0
 set upper_path_channel 18.0
 set lower_path_channel 16.0
+# The traceback pair stands end to end, and abutted it puts one memory's VSS
+# pin row 48 nm from the other's VDD row on M4. The gap keeps the rows apart.
+set traceback_gap 0.96
 set regbank_strip 14.0
 
 # Pins, in order along each edge
@@ -74,8 +77,8 @@ set grid_straps {
   M5 0.120 5.4  0.300
   M6 0.288 5.4  0.513
   M7 0.544 10.8 1.200
-  M8 1.600 21.6 4.000
-  M9 1.600 21.6 4.000
+  M8 1.600 10.8 1.400
+  M9 1.600 10.8 2.600
 }
 # Via arrays between upper straps must keep the cut spacing of the deck.
 set grid_cut_pitch {

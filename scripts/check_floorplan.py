@@ -207,9 +207,13 @@ def main():
     for (x1, y1), (x2, y2) in zip(die, die[1:] + die[:1]):
         edges.append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
 
-    def check_gap(what, distance):
+    # Pins lie on east or west edges only, so two macros stacked end to end may
+    # also stand a sealed gap apart: no wider than their halos, so no cell fits.
+    def check_gap(what, distance, sealed_ok=False):
         if distance < -eps:
             faults.append("%s overlap" % what)
+        elif sealed_ok and eps < distance <= 2 * halo + eps:
+            return
         elif eps < distance < gap - eps:
             faults.append("%s are %.3f um apart, under %.1f and not abutted" % (what, distance, gap))
 
@@ -221,7 +225,7 @@ def main():
             if a[1] < b[3] - eps and b[1] < a[3] - eps:
                 check_gap(what, max(b[0] - a[2], a[0] - b[2]))
             elif a[0] < b[2] - eps and b[0] < a[2] - eps:
-                check_gap(what, max(b[1] - a[3], a[1] - b[3]))
+                check_gap(what, max(b[1] - a[3], a[1] - b[3]), sealed_ok=True)
         for x1, y1, x2, y2 in edges:
             what = "macro %s and the die edge at %s" % (first["name"], "x %.3f" % x1 if x1 == x2 else "y %.3f" % y1)
             if x1 == x2 and a[1] < y2 - eps and y1 < a[3] - eps:
