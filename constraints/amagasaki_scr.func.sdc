@@ -1,7 +1,8 @@
 # Amagasaki-SCR, mode func (ps, fF)
 
 # Core period; the timing ECO times the same constraints at 983.04 MHz
-set core_period 1050.067
+set base_period 1050.067
+set core_period $base_period
 if {[info exists ::env(CORE_PERIOD_PS)]} {
   set core_period $::env(CORE_PERIOD_PS)
 }
@@ -17,14 +18,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Uncertainty
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core_clk]
-set_clock_uncertainty -setup [expr {0.03 * $reg_period}]  [get_clocks reg_clk]
+# Setup uncertainty is 3% of the base period at either clock rate. At the
+# ECO's 1017.253 ps that is 31.5 ps against 30.5 ps, so both revisions are
+# held to the one figure that the limits give for core_clk.
+set core_uncertainty [expr {0.03 * $base_period}]
+set reg_uncertainty [expr {0.03 * 2 * $base_period}]
+set_clock_uncertainty -setup $core_uncertainty [get_clocks core_clk]
+set_clock_uncertainty -setup $reg_uncertainty  [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk reg_clk}]
 
 # The two clock pins may arrive up to 25 ps apart, so every path between the
 # clocks carries 25 ps more than the capturing clock's own uncertainty.
-set_clock_uncertainty -setup [expr {0.03 * $reg_period + 25}]  -from [get_clocks core_clk] -to [get_clocks reg_clk]
-set_clock_uncertainty -setup [expr {0.03 * $core_period + 25}] -from [get_clocks reg_clk]  -to [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {$reg_uncertainty + 25}]  -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_clock_uncertainty -setup [expr {$core_uncertainty + 25}] -from [get_clocks reg_clk]  -to [get_clocks core_clk]
 set_clock_uncertainty -hold 33 -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_clock_uncertainty -hold 33 -from [get_clocks reg_clk]  -to [get_clocks core_clk]
 
