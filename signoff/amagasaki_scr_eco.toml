@@ -1,7 +1,7 @@
 # Timing ECO of the routed base: 983.04 MHz, resizing and threshold swaps only
 include = "signoff/amagasaki_scr.limits.toml"
 name = "amagasaki_scr-eco"
-design = "design.json"
+design = "design_eco.json"
 patience = 3
 
 related_clocks = [["core_clk", "reg_clk"]]
@@ -21,18 +21,9 @@ vars = { CORE_PERIOD_PS = "1017.253" }
 name = "shift"
 sdc = ["constraints/amagasaki_scr.shift.sdc"]
 
-# the ECO's own clock target, tighter than the base's
-[[timing.clock]]
-name = ["clk", "core_clk"]
-modes = ["func"]
-period_ns = 1.01726
-uncertainty_ns = [0.008, 0.0305]
-
-[[timing.clock]]
-name = ["s_axi_aclk", "reg_clk"]
-modes = ["func"]
-period_ns = 2.03451
-uncertainty_ns = [0.008, 0.061]
+# The clock targets are the design description's (1.017253 and 2.034506 ns).
+# The locked limits' clock entries bind first and stay as they are: their
+# period is the longest allowed and their uncertainty the least.
 
 [[timing.port]]
 name = ["scan_*"]
@@ -50,6 +41,9 @@ output_pct = [0.0, 30.0]
 [frozen]
 start = "build/eco/start.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+# M8 and M9 hold only the grid, and V7 and V8 only its vias; macro places and
+# the grid below M8 are compared by the project's own check
+layers = ["M8", "M9", "V7", "V8"]
 reason = "the ECO may only resize cells, change their threshold and add buffers"
 
 [[macro]]
