@@ -8,6 +8,7 @@ include $(PROJECT_ROOT)/tools/tools.mk
 include $(PROJECT_ROOT)/flow/flow.mk
 -include $(PROJECT_ROOT)/flow/backend.mk
 -include $(PROJECT_ROOT)/flow/eco.mk
+-include $(PROJECT_ROOT)/flow/handoff.mk
 
 PYTHON  ?= python3
 SIGNOFF ?= signoff

@@ -1,54 +1,250 @@
 Integration notes
 =================
 
-Amagasaki-SCR is delivered as one hardened block, ``amagasaki_scr``, with its
-GDS, LEF, Liberty views for the slow and fast corners, netlist, SPEF and the
-constraints of both modes. These notes list what the repeater's top must
-provide for the block to work as specified.
+Amagasaki-SCR is delivered as one hardened block, ``amagasaki_scr``, in two
+revisions. The base runs ``core_clk`` at 952.32 MHz. The timing ECO runs it
+at 983.04 MHz and was made on the routed base by resizing cells and adding a
+few buffers, so it keeps the base's outline, pins, macros and power grid.
+These notes list what the repeater's top must provide for the block to work
+as specified, and which views it should read for each revision.
+
+Views
+-----
+
+``make handoff`` copies and writes the views of both revisions into
+``build/handoff``, one folder a revision (``make handoff-base`` and
+``make handoff-eco`` make one of them). It reads each revision's final
+database and never starts the layout flow, so that database must exist.
+
+========== ========================= ========================== ===============================
+revision   ``core_clk``              folder                     Liberty libraries
+========== ========================= ========================== ===============================
+base       952.32 MHz (1,050.067 ps) ``build/handoff/base``     ``amagasaki_scr_base_slow``,
+                                                                ``_typical``, ``_fast``
+timing ECO 983.04 MHz (1,017.253 ps) ``build/handoff/eco``      ``amagasaki_scr_eco_slow``,
+                                                                ``_typical``, ``_fast``
+========== ========================= ========================== ===============================
+
+Each folder holds the routed database, the GDS, the abstract LEF, the
+netlist without taps, fillers and decaps, the SPEF, the constraints of both
+modes and the three timing models (SS, TT and FF). Its ``README.txt`` names
+the files it was made from and gives their checksums. Take all files of a revision from its own folder,
+because the ECO's netlist and parasitics differ from the base's.
+
+Each timing model is written in a session of its own with only its corner
+loaded, because with several corners loaded the fast model takes the slow
+clock-to-output and hides hold misses at the top. The models are written
+without the ports' driving cell, so the top's own drivers count once. They
+model the function mode at the revision's period. The models leave out the
+block's reset exceptions, so they show setup and hold checks on ``rst_n``
+and ``s_axi_aresetn`` that the block does not need. Time both pins as
+asynchronous at the top, as the block's constraints do.
+
+The constraint files are written out resolved at the revision's period, with
+no helper script to source. Each port budget is counted from a register
+clock pin inside the block (``-reference_pin``), so the files serve flat
+timing with the netlist and SPEF. Scan shift is timed that way too, with the
+``shift`` constraints.
 
 Clocks
 ------
 
-``clk`` carries ``core_clk`` at 952.32 MHz (1,050.067 ps). ``s_axi_aclk``
-carries ``reg_clk`` at half that rate from the same clock generator, with each
-rising edge on a rising edge of ``clk``. The block times every path between
-the two clocks as one core cycle with 25 ps of extra uncertainty, so the top
-must deliver the two pins within 25 ps of each other at every corner. Both
-pins carry the 100 MHz shift clock in scan shift.
+``clk`` carries ``core_clk`` and ``s_axi_aclk`` carries ``reg_clk`` at half
+that rate. Both come from the repeater's one clock generator at a fixed
+phase, each rising edge of ``s_axi_aclk`` on a rising edge of ``clk``. The
+block times every path between the two clocks as one core cycle with 25 ps
+of extra uncertainty, so the top must deliver the two pins within 25 ps of
+each other at every corner, in both revisions. Both pins carry the 100 MHz
+shift clock in scan shift.
 
-The ECO revision runs ``core_clk`` at 983.04 MHz (1,017.253 ps) and
-``reg_clk`` at half of it, with the same 25 ps rule.
+Inside the block each clock has its own tree, and the two trees are not
+balanced against each other. The block's own timing covers the paths
+between them, given the 25 ps at the pins. The top balances the pins, not
+the registers.
+
+The port budgets count from the mean clock arrival at the block's registers,
+so the top should clock the flops at the other end of each port at about
+that time. Any difference comes out of the top's share of the period. The
+insertion delay below is the mean clock arrival at the block's port
+registers, from the clocks check of sign-off run r06. The timing models also
+carry the earliest and latest clock tree paths of each pin.
+
+========== ========== ==================== ==========================
+revision   corner     ``clk`` (core_clk)   ``s_axi_aclk`` (reg_clk)
+========== ========== ==================== ==========================
+base (r06) SS         343.9 ps             216.1 ps
+base (r06) TT         256.9 ps             160.1 ps
+base (r06) FF         207.8 ps             129.1 ps
+timing ECO SS, TT, FF to be filled         to be filled
+========== ========== ==================== ==========================
+
+The ECO leaves the clock tree's cells and places as they are, but its
+arrivals are to be filled from the clocks check of its own sign-off run.
 
 Resets
 ------
 
-``rst_n`` and ``s_axi_aresetn`` are asynchronous and active low. Each must be
-held low for at least 8 cycles of its own clock. They can be asserted alone,
-in any order, in any cycle. The handshake outputs of a domain drop in the same
-cycle as its reset pin, and the first transfer after release is taken at the
-5th edge after the pin rises.
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the register domain.
+Both are asynchronous and active low, and each can be asserted alone, in any
+order and in any cycle. Each pin clears a two-flop synchronizer of its own
+domain directly, whose output gates the domain's handshake outputs and then
+passes two more flops before it resets the domain's logic synchronously.
+Release is taken up by the synchronizer, so the top needs no timing on it.
+
+=================================== ================ =======================
+figure                              ``rst_n``        ``s_axi_aresetn``
+=================================== ================ =======================
+minimum low time                    8 core cycles    8 register cycles
+minimum low time, base              8.40 ns          16.80 ns
+minimum low time, timing ECO        8.14 ns          16.28 ns
+handshake outputs low after the pin same cycle       same cycle
+logic in reset after the pin falls  3rd edge         3rd edge
+synchronizer released               2nd edge         2nd edge
+logic out of reset                  4th edge         4th edge
+first transfer after the pin rises  5th edge         5th edge
+=================================== ================ =======================
+
+Edges are rising edges of the domain's own clock, counted from the pin's
+change. The low time covers the 3 edges to assert, one edge of synchronous
+reset, and the 4-stage beam pipeline, which must empty with ``beam_valid``
+low. A core reset alone clears all core state and answers core-domain AXI
+accesses with SLVERR. A register reset alone returns the configuration to
+its reset values, while work in flight completes. In ``test_mode`` both
+resets bypass the synchronizers and act directly.
 
 Ports and timing
 ----------------
 
-The block's pin budgets are shares of the clock period, counted from the mean
-clock arrival at its registers: LLR input 35%, symbol timing 45%, beam command
-40%, AXI4-Lite and ``irq`` 55%. The top's own logic and wires must fit in the
-rest of each period. Each port is characterized with a ``BUFx2_ASAP7_75t_R``
-driver and a 4 fF load.
+Each port budget is the share of its clock's period that the block leaves to
+the top: the input delay of an input, or the output delay of an output,
+counted from the mean clock arrival at the block's registers. The top's own
+logic and wires must fit in that share, and the block uses the rest. Every
+port also has a minimum delay of 0, so the top closes hold on its side of
+each port path from the same reference. The figures below are those of the
+resolved constraints of each revision.
+
+============================================== ===== ===== ========= ========
+port group                                     clock share base (ps) ECO (ps)
+============================================== ===== ===== ========= ========
+LLR input (``llr_*`` inputs and ``llr_ready``) core  35%   367.5     356.0
+symbol timing (``sym_*``)                      core  45%   472.5     457.8
+beam command (``beam_*``)                      core  40%   420.0     406.9
+scan ports, idle in function                   core  30%   315.0     305.2
+AXI4-Lite (``s_axi_*``) and ``irq``            reg   55%   1,155.1   1,119.0
+============================================== ===== ===== ========= ========
+
+In scan shift every port has 30% of the 10,000 ps shift period (3,000 ps).
+The resets are bounded inside the block to one core period from the pin to
+the synchronizer flops (1,050.1 ps in the base, 1,017.3 ps in the ECO),
+whatever the clock latency. The block's constraints drive each input with a
+``BUFx2_ASAP7_75t_R`` and load each port with 4 fF.
+
+Notch pin order
+~~~~~~~~~~~~~~~
 
 The symbol timing and beam command pins stand on the two inner edges of the
-notch that holds the beam controller. The pin order of each notch edge is
-recorded with the layout (``runs/``), and the beam controller's pins should
-follow it to keep the wires short. The beam command is sampled by the beam
-controller exactly 4 core cycles after the strobe.
+notch that holds the beam controller, and the beam controller's pins should
+follow their order to keep the wires short. The beam command is sampled by
+the beam controller exactly 4 core cycles after the strobe. Both revisions
+have the same pins.
+
+.. pin order begin
+
+Generated by ``scripts/pin_order.py`` from the routed base DEF of run r06.
+
+Symbol timing pins, up the notch's west edge from the inner corner:
+
+===== ================ ===== ======= ====== ================
+order port             layer x (um)  y (um) from corner (um)
+===== ================ ===== ======= ====== ================
+1     ``sym_strobe``   M4    134.684 85.260 1.020
+2     ``sym_index[0]`` M4    134.684 85.836 1.596
+3     ``sym_index[1]`` M4    134.684 86.412 2.172
+4     ``sym_index[2]`` M4    134.684 86.988 2.748
+5     ``sym_index[3]`` M4    134.684 87.564 3.324
+6     ``sym_slot[0]``  M4    134.684 88.140 3.900
+7     ``sym_slot[1]``  M4    134.684 88.716 4.476
+8     ``sym_slot[2]``  M4    134.684 89.292 5.052
+9     ``sym_slot[3]``  M4    134.684 89.868 5.628
+10    ``sym_slot[4]``  M4    134.684 90.444 6.204
+11    ``sym_slot[5]``  M4    134.684 91.020 6.780
+12    ``sym_slot[6]``  M4    134.684 91.596 7.356
+13    ``sym_slot[7]``  M4    134.684 92.172 7.932
+===== ================ ===== ======= ====== ================
+
+Beam command pins, east along the notch's south edge from the inner corner:
+
+===== ================ ===== ======= ====== ================
+order port             layer x (um)  y (um) from corner (um)
+===== ================ ===== ======= ====== ================
+1     ``beam_valid``   M5    135.804 84.140 1.020
+2     ``beam_id[0]``   M5    136.380 84.140 1.596
+3     ``beam_id[1]``   M5    136.956 84.140 2.172
+4     ``beam_id[2]``   M5    137.532 84.140 2.748
+5     ``beam_id[3]``   M5    138.204 84.140 3.420
+6     ``beam_id[4]``   M5    138.684 84.140 3.900
+7     ``beam_id[5]``   M5    139.260 84.140 4.476
+8     ``beam_id[6]``   M5    139.836 84.140 5.052
+9     ``beam_id[7]``   M5    140.412 84.140 5.628
+10    ``beam_bh[0]``   M5    140.988 84.140 6.204
+11    ``beam_bh[1]``   M5    141.564 84.140 6.780
+12    ``beam_bh[2]``   M5    142.140 84.140 7.356
+13    ``beam_bh[3]``   M5    142.716 84.140 7.932
+14    ``beam_gain[0]`` M5    143.628 84.140 8.844
+15    ``beam_gain[1]`` M5    143.868 84.140 9.084
+16    ``beam_gain[2]`` M5    144.444 84.140 9.660
+17    ``beam_gain[3]`` M5    145.020 84.140 10.236
+18    ``beam_gain[4]`` M5    145.596 84.140 10.812
+19    ``beam_gain[5]`` M5    146.316 84.140 11.532
+20    ``beam_ul``      M5    146.748 84.140 11.964
+21    ``beam_fwd``     M5    147.324 84.140 12.540
+22    ``beam_tag[0]``  M5    147.900 84.140 13.116
+23    ``beam_tag[1]``  M5    148.476 84.140 13.692
+24    ``beam_tag[2]``  M5    149.052 84.140 14.268
+25    ``beam_tag[3]``  M5    149.628 84.140 14.844
+26    ``beam_tag[4]``  M5    150.204 84.140 15.420
+27    ``beam_tag[5]``  M5    150.780 84.140 15.996
+28    ``beam_tag[6]``  M5    151.740 84.140 16.956
+29    ``beam_tag[7]``  M5    151.932 84.140 17.148
+===== ================ ===== ======= ====== ================
+
+.. pin order end
 
 Power
 -----
 
-The block's supplies, ``VDD`` and ``VSS``, are reached on M9. The block's own
-static drop is held within its share of the 2% limit, which the top must
-allow for when it sums the drops of its levels.
+The block's supplies, ``VDD`` and ``VSS``, are reached on its M9 straps,
+which run north to south. Over the west arm they run the block's full
+height, and over the south arm they end at y = 83.24 um, below the notch.
+The pin list of the DEF and LEF also holds the ends of the lower rails and
+straps where they meet the outline, but the top connects on M9. The table
+gives the straps of the routed base of run r06, which are 1.6 um wide and
+21.6 um apart for each net, with the two nets 10.8 um apart. The grid
+settings set the pitch of each revision, so take the straps from the LEF of
+the revision in use.
+
+==== ===== ====== ============================================
+pin  layer straps lower left x of each strap (um)
+==== ===== ====== ============================================
+VDD  M9    12     14.0 to 251.6
+VSS  M9    13     3.2 to 262.4
+==== ===== ====== ============================================
+
+The block may take 2% of the supply per rail as static drop, counted from
+its M9 pins with ideal supplies on them. The top must add its own drop to
+those pins when it sums the drops of its levels. The figures below are from
+the IR check of the sign-off run named.
+
+========== ======================================= =======================================
+revision   ``VDD``                                 ``VSS``
+========== ======================================= =======================================
+base (r06) 2.71% (19.0 mV), at path memory 6       4.18% (29.2 mV), at the schedule memory
+timing ECO to be filled                            to be filled
+========== ======================================= =======================================
+
+The ECO's figures are to be filled from the IR check of its own sign-off run.
+Both base figures are over the block's own limit of 2%. The top must budget
+the figures of the revision it takes.
 
 Test
 ----

@@ -25,10 +25,10 @@ $(ECO_BUILD)/final.gds: $(FLOW_DIR)/merge_gds.py $(ECO_BUILD)/final.def
 	  --out $@ > $(ECO_BUILD)/final.gds.log 2>&1 || { cat $(ECO_BUILD)/final.gds.log; exit 1; }
 	@tail -n 1 $(ECO_BUILD)/final.gds.log
 
-.PHONY: eco eco-check-vt eco-equiv eco-signoff eco-clean
+.PHONY: eco eco-check-vt eco-check-frozen eco-equiv eco-signoff eco-clean
 
 # The round's record ends with the SLVT share of its layout.
-eco: $(ECO_BUILD)/final.gds eco-check-vt
+eco: $(ECO_BUILD)/final.gds eco-check-vt eco-check-frozen
 	@cat $(ECO_BUILD)/eco_record.txt
 
 eco-check-vt: $(ECO_BUILD)/final.def
@@ -36,6 +36,10 @@ eco-check-vt: $(ECO_BUILD)/final.def
 	  > $(ECO_BUILD)/vt.txt; status=$$?; cat $(ECO_BUILD)/vt.txt; \
 	  sed -i '/^threshold voltages/,$$d' $(ECO_BUILD)/eco_record.txt; \
 	  { echo; echo "threshold voltages"; cat $(ECO_BUILD)/vt.txt; } >> $(ECO_BUILD)/eco_record.txt; exit $$status
+
+# Macros and the power grid below M8 as the base left them
+eco-check-frozen: $(ECO_BUILD)/final.def
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_frozen_layout.py --start $(ECO_BUILD)/start.def --end $(ECO_BUILD)/final.def
 
 # The routed netlist against the RTL, as the placed one is proved. It holds
 # SLVT cells, and its stitched scan outputs are compared in neither.
