@@ -57,6 +57,49 @@ proc serpentine {insts band} {
   lmap entry [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] { lindex $entry 2 }
 }
 
+# The clock gate behind a clock pin, or "" where the clock comes from the
+# port ungated
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Flops of one clock gate follow each other along a chain, the gates taken
+# from south to north. A step between two gated branches sees their skew
+# (13.6 ps on average at FF in run r05), and three of four such steps took
+# a hold buffer, against one in fifty inside a branch.
+proc gate_serpentine {insts band} {
+  set groups {}
+  foreach inst $insts {
+    dict lappend groups [clock_gate [$inst findITerm CLK]] $inst
+  }
+  set ranked {}
+  dict for {gate members} $groups {
+    set rows [lmap inst $members { lindex [$inst getLocation] 1 }]
+    lappend ranked [list [expr {[tcl::mathop::+ {*}$rows] / double([llength $rows])}] $members]
+  }
+  set chain {}
+  foreach entry [lsort -real -index 0 $ranked] {
+    lappend chain {*}[serpentine [lindex $entry 1] $band]
+  }
+  return $chain
+}
+
 # Split a domain into chains of equal length by east-west position
 proc split_chains {insts count band} {
   set by_x [lsort -command {apply {{a b} {
@@ -67,7 +110,7 @@ proc split_chains {insts count band} {
   for {set index 0} {$index < $count} {incr index} {
     set first [expr {$index * $total / $count}]
     set last [expr {($index + 1) * $total / $count - 1}]
-    lappend chains [serpentine [lrange $by_x $first $last] $band]
+    lappend chains [gate_serpentine [lrange $by_x $first $last] $band]
   }
   return $chains
 }
