@@ -26,6 +26,25 @@ foreach {lower upper cut_pitch} $grid_cut_pitch {
   add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch $cut_pitch
 }
 
+# Dense straps over the memories that draw the most current for their size.
+# Each path memory takes 9.2 mA through M4 pin rows 8.4 um long, which one
+# M5 strap a net at 5.4 um left to carry up to 8 um sideways (6 mV). The
+# schedule memory takes 4.4 mA in the corner under the notch, where one M6
+# strap a net crosses its 6 um height.
+define_pdn_grid -name path_memories -voltage_domains CORE -macro \
+  -cells fakeregfile_128x64 -halo $macro_halo
+add_pdn_stripe -grid path_memories -layer M5 -width 0.120 -pitch 1.08 -offset 0.27
+add_pdn_connect -grid path_memories -layers {M4 M5}
+add_pdn_connect -grid path_memories -layers {M5 M6}
+
+define_pdn_grid -name schedule -voltage_domains CORE -macro \
+  -cells fakeram7_64x28 -halo $macro_halo
+add_pdn_stripe -grid schedule -layer M5 -width 0.120 -pitch 1.08 -offset 0.27
+add_pdn_stripe -grid schedule -layer M6 -width 0.288 -pitch 1.08 -offset 0.27
+add_pdn_connect -grid schedule -layers {M4 M5}
+add_pdn_connect -grid schedule -layers {M5 M6}
+add_pdn_connect -grid schedule -layers {M6 M7}
+
 # Macros: their supply pins run across them on M4 under an obstruction of
 # M1 to M4, so the core's M5 straps reach them from above.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
