@@ -108,25 +108,119 @@ write_spef $build_dir/8_detail_route.spef
 read_spef $build_dir/8_detail_route.spef
 report_corner_slack stdout routed
 
+# Signal nets that the router left with a violation are ripped up and routed
+# again from their guides, since the last rounds rarely move wires that are
+# already in place. Where a cell is named, every net on its pins goes too, so
+# that its pins get new access points, and in the second pass the cell is
+# padded by a site on each side and legalized, because a pin that stays
+# where it is may have no legal access at all. Supply nets are never touched.
+proc violation_sources {drc_report} {
+  set block [ord::get_db_block]
+  set report [open $drc_report]
+  set text [read $report]
+  close $report
+  set nets {}
+  set insts {}
+  foreach source [regexp -all -inline {net:\S+} $text] {
+    set net [$block findNet [string range $source 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  foreach source [regexp -all -inline {inst:\S+} $text] {
+    set inst [$block findInst [string range $source 5 end]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+      lappend insts $inst
+    }
+  }
+  list [lsort -unique $nets] [lsort -unique $insts]
+}
+
+proc rip_up {nets} {
+  set ripped 0
+  foreach net [lsort -unique $nets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr ripped
+  }
+  return $ripped
+}
+
+proc clean_routes {drc_report} {
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    lassign [violation_sources $drc_report] nets insts
+    if {![llength $nets] && ![llength $insts]} {
+      break
+    }
+    set moved 0
+    if {$pass == 2 && [llength $insts]} {
+      global_route -start_incremental
+      set places {}
+      foreach inst [[ord::get_db_block] getInsts] {
+        dict set places $inst [$inst getLocation]
+      }
+      set names [lmap inst $insts { $inst getName }]
+      set_placement_padding -instances $names -left 1 -right 1
+      detailed_placement
+      set_placement_padding -instances $names -left 0 -right 0
+      dict for {inst place} $places {
+        if {[$inst getLocation] ne $place} {
+          lappend insts $inst
+          incr moved
+        }
+      }
+      puts "padded [llength $names] cells, $moved cells moved"
+    }
+    foreach inst [lsort -unique $insts] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+    set ripped [rip_up $nets]
+    if {$pass == 2 && [llength $insts]} {
+      global_route -end_incremental
+    }
+    puts "rerouting $ripped nets with violations, pass $pass"
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  }
+}
+
 # Hold and setup repair on extracted wires, then an incremental route of the
 # nets whose pins changed. The margin is wider than before routing because
-# the sign-off extracts the layout anew.
+# the sign-off extracts the layout anew. Setup repair works only below a
+# margin of 20 ps, where a few long rerouted nets tend to stand (an INVx1
+# driving 23 fF in one run), and a second round takes those that the first
+# round's routes made. Left free it trades slack for area on every path.
 set routed_hold_margin 15
-# Setup repair is left out where setup is met, since it then trades the
-# slack for area on every path.
-global_route -start_incremental
-if {[lindex [corner_slack slow max] 0] < 0} {
-  repair_timing -setup
+set routed_setup_margin 20
+for {set round 1} {$round <= 2} {incr round} {
+  global_route -start_incremental
+  if {[lindex [corner_slack slow max] 0] < $routed_setup_margin} {
+    repair_timing -setup -setup_margin $routed_setup_margin
+  }
+  repair_timing -hold -hold_margin $routed_hold_margin
+  # The nets that change here are routed afresh after the repair, often
+  # longer than estimated (an ICG's test enable reached 355 ps against 320),
+  # so the limits are kept with a margin.
+  repair_limits -slew_margin 20 -cap_margin 20
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  clean_routes $drc_report
+
+  extract_parasitics
+  write_spef $build_dir/8_detail_route.spef
+  read_spef $build_dir/8_detail_route.spef
+  report_corner_slack stdout "round $round"
+  if {[lindex [corner_slack slow max] 0] >= $routed_setup_margin} {
+    break
+  }
 }
-repair_timing -hold -hold_margin $routed_hold_margin
-# The nets that change here are routed afresh after the repair, often longer
-# than estimated (an ICG's test enable reached 355 ps against 320), so the
-# limits are kept with a margin.
-repair_limits -slew_margin 20 -cap_margin 20
-detailed_placement
-check_placement
-global_route -end_incremental
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 
 foreach keepout $pin_keepouts {
   odb::dbObstruction_destroy $keepout
@@ -146,7 +240,4 @@ global_connect
 write_db $build_dir/8_detail_route.odb
 write_def $build_dir/8_detail_route.def
 
-extract_parasitics
-write_spef $build_dir/8_detail_route.spef
-read_spef $build_dir/8_detail_route.spef
 report_corner_slack stdout extracted
