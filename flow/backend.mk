@@ -79,11 +79,28 @@ back-check-clocks: $(BACK_BUILD)/9_final.odb
 	  grep -E "^(FAIL|clock slew|func|shift|core_clk|reg_clk|macros)" $$log || { echo "FAIL no result in $$log"; status=1; }; \
 	done; done; exit $$status
 
+# Clock insertion, skew and macro lead at every corner and mode
+back-clock-tree: $(BACK_BUILD)/9_final.odb
+	@status=0; for corner in $(VIEW_CORNERS); do for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	  mode=$$(basename $$sdc .sdc); mode=$${mode##*.}; log=$(BACK_BUILD)/clock_tree.$$corner.$$mode.log; \
+	  (cd $(BACK_BUILD) && FLOW_BUILD=$(BACK_BUILD) CLOCK_CORNER=$$corner CLOCK_SDC=$$sdc \
+	    timeout $(BACK_TIMEOUT) $(PNR_RUN) $(PROJECT_ROOT)/scripts/clock_tree.tcl > $$log 2>&1) || status=1; \
+	  grep -E "^(FAIL|clock )" $$log || { echo "FAIL no result in $$log"; status=1; }; \
+	done; done; exit $$status
+
+# Hold buffers by the path class they fix, at the fast corner in function
+back-hold-buffers: $(BACK_BUILD)/9_final.odb
+	cd $(BACK_BUILD) && FLOW_BUILD=$(BACK_BUILD) HOLD_SDC=$(SDC_FUNC) HOLD_TABLE=$(BACK_BUILD)/hold_buffers.tsv \
+	  timeout $(BACK_TIMEOUT) $(PNR_RUN) $(PROJECT_ROOT)/scripts/hold_buffers.tcl > $(BACK_BUILD)/hold_buffers.log 2>&1 \
+	  || { tail -n 20 $(BACK_BUILD)/hold_buffers.log; exit 1; }
+	@grep -E "^(FAIL|hold_buffers )" $(BACK_BUILD)/hold_buffers.log
+
 back-check-scan: $(BACK_BUILD)/9_final.odb
 	SCAN_THREADS=$(TOOL_THREADS) $(PROJECT_ROOT)/scripts/scan_shift.sh $(BACK_BUILD)/9_final.v $(BACK_BUILD)/scan
 
 .PHONY: flow-cts flow-global-route flow-detail-route flow-final flow-gds flow-final-image flow-layout-picture flow-views flow-back \
-        back-check back-check-vt back-check-pins back-check-clocks back-check-scan back-signoff back-clean
+        back-check back-check-vt back-check-pins back-check-clocks back-check-scan back-clock-tree back-hold-buffers \
+        back-signoff back-clean
 
 flow-cts: $(BACK_BUILD)/6_cts.odb
 flow-global-route: $(BACK_BUILD)/7_global_route.odb
@@ -95,11 +112,12 @@ flow-layout-picture: $(BACK_BUILD)/final.layout.png
 flow-views: $(foreach corner,$(VIEW_CORNERS),$(BACK_BUILD)/views/$(TOP_MODULE)_$(corner).lib)
 flow-back: flow-gds flow-final-image flow-layout-picture
 
-back-check: back-check-vt back-check-pins back-check-clocks back-check-scan
+back-check: back-check-vt back-check-pins back-check-clocks back-check-scan back-clock-tree
 
 # Timing, limits and clocks by the sign-off, on the final DEF and GDS in build/flow
 back-signoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run $(CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_BACK_OUT)
 
 back-clean:
-	rm -rf $(BACK_BUILD)/[6-9]_* $(BACK_BUILD)/final.* $(BACK_BUILD)/views $(BACK_BUILD)/scan $(BACK_BUILD)/clock_slew.*.log
+	rm -rf $(BACK_BUILD)/[6-9]_* $(BACK_BUILD)/final.* $(BACK_BUILD)/views $(BACK_BUILD)/scan $(BACK_BUILD)/clock_slew.*.log \
+	  $(BACK_BUILD)/clock_tree.*.log $(BACK_BUILD)/hold_buffers.*
