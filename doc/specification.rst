@@ -644,7 +644,9 @@ macros             place                            reason
 slot buffers       north band of the west arm, two  next to the LLR pins and rate recovery
                    facing pairs, 20 um channels
 traceback          one column of two at x 106.9,    pins face east into a 19.5 um channel
-                   backed onto the last slot buffer along the notch, next to extraction
+                   backed onto the last slot buffer along the notch, next to extraction;
+                   0.96 um apart end to end         abutted, one memory's VSS row stood
+                                                    48 nm from the other's VDD row on M4
 mask, queue        band at y 14.0 in the south arm, queue's east end toward the decoder
                    mask at the west end
 path memories 0-3  hanging from the notch's south   one macro high, so the south arm keeps
@@ -665,6 +667,83 @@ The LLR pins stand on the west edge between the mask memory and the slot
 buffers. The symbol pins run up the notch's west edge from the inner corner,
 and the beam pins run east along the notch's south edge from the inner
 corner. Clocks, resets, test pins and the AXI4-Lite port stand on the south
-edge, test and clocks to the west. The M1 rails join straps on M5 to M7 and
-an M8 and M9 mesh whose M9 straps are the block's supply pins. Signals use M2
-to M7.
+edge, test and clocks to the west. Signals use M2 to M7.
+
+Power grid
+----------
+
+The M1 and M2 rails join straps on M5 to M7 and an M8 and M9 mesh whose M9
+straps are the block's supply pins. The static drop is judged at 0.7 V from
+ideal supplies on those pins, and each rail may lose 2%, which is 14 mV.
+
+Most of the current is drawn by the memories. The sign-off's workload gives
+107 mW in all (run r06), of which 95 mW is in the memories once the limits'
+fixed power is added to their Liberty power. A path memory draws 6.5 mW, or
+9.2 mA, on 281 um2, against 0.7 uA/um2 for the standard cells. The regions
+that matter are these, from ``scripts/grid_estimate.py`` on the power and
+layout of run r06:
+
+================== ======== ======== ======== ==========
+region             area     memories cells    density
+================== ======== ======== ======== ==========
+south-east arm     5,515    41.4 mA  2.1 mA   7.9 uA/um2
+upper path group   2,034    37.0 mA  0.7 mA   18.5 uA/um2
+west arm           22,708   57.5 mA  10.6 mA  3.0 uA/um2
+================== ======== ======== ======== ==========
+
+We take the sheet resistances from the kit's per-micron figures at minimum
+width: 0.49 ohm/sq on M4, 0.46 on M5, 0.38 on M6 and 0.40 on M7 (M8 and M9
+taken as M7). A cut is 11.8 ohm on V4 and V5, 8.2 on V6 and V7, and 6.3 on
+V8. A memory is reached through its M4 supply rows (45 a net on a path
+memory, 0.096 um wide), the M5 straps that cross them, the M6 straps that
+cross those, and M7 to M9 above. The estimate takes each layer at its worst
+spot and adds the layers, so it is a bound rather than a figure:
+
+=========================== ==== ==== ==== ==== ==== ==== ==== ==== ======
+drop to one memory (mV)     M8   M7   V6   M6   V5   M5   V4   M4   sum
+=========================== ==== ==== ==== ==== ==== ==== ==== ==== ======
+path memory, grid of r06    2.5  3.7  0.2  5.5  9.1  3.9  1.2  4.4  30.4
+path memory, grid now       0.3  0.9  0.2  5.5  1.3  0.6  0.2  0.0  9.0
+schedule, grid of r06       2.5  3.7  0.6  15.7 13.0 5.2  1.4  0.6  42.7
+schedule, grid now          0.3  0.9  0.1  3.1  0.4  0.0  0.2  0.0  5.2
+=========================== ==== ==== ==== ==== ==== ==== ==== ==== ======
+
+The path memory shows where the drop of r06 came from. Only one or two M5
+straps a net at 5.4 um cross its 8.36 um width, so its 9.2 mA passes
+through a few M5 to M6 vias and along M4 rows up to 8 um long. The mesh at
+21.6 um adds 6 mV, because M7 and M8 then carry the arm's current 10.8 um
+sideways. The schedule memory, 14.63 by 6 um in the corner under the notch,
+has only one M6 strap a net across it, so all of its 4.4 mA passes along
+that strap to the nearest M7 strap.
+
+VSS dropped half again as much as VDD at the schedule memory in r06 (29.2
+against 19.0 mV) because of one missing strap. The M8 straps were laid from
+the die's south edge at 21.6 um, so VDD had a strap at y 79.6, over the
+memory, while VSS had its nearest at y 68.8. Its next one, at y 90.4, lies
+in the notch and was cut away, so the memory's VSS current came 12 um up an
+M7 strap (8.8 ohm). More straps everywhere would not have mended that.
+
+The grid is therefore:
+
+===== ======== ========= ====================================================
+layer width    pitch     where
+===== ======== ========= ====================================================
+M5    0.12 um  5.4 um    everywhere, and 1.08 um over the path memories and
+                         the schedule memory
+M6    0.288 um 5.4 um    everywhere, and 1.08 um over the schedule memory
+M7    0.544 um 10.8 um   everywhere
+M8    1.6 um   10.8 um   offset so that both nets have a strap within 2 um of
+                         the south arm's north and south edges
+M9    1.6 um   10.8 um   the supply pins, both nets within 2.4 um of the east
+                         edge
+===== ======== ========= ====================================================
+
+The pitches are those of the net. The two nets alternate, so a strap of the
+other net lies halfway between. The estimate above puts both memories under
+10 mV. The sign-off's drop check, run on trial layouts, gave 18.6 mV with
+the denser mesh alone (VSS at the schedule memory), 13.9 mV with the
+schedule memory's straps added (VSS at path memory 7), and 10.0 mV on VSS
+and 7.7 mV on VDD with the path memories' straps as well (run r07 gives
+each trial). M6 keeps its pitch over the path memories because the
+estimate leaves 5.5 mV there, within the budget, and the signals that cross
+the path groups east to west run on M6.
