@@ -43,7 +43,7 @@ add_pdn_stripe -grid schedule -layer M5 -width 0.120 -pitch 1.08 -offset 0.27
 add_pdn_stripe -grid schedule -layer M6 -width 0.288 -pitch 1.08 -offset 0.27
 add_pdn_connect -grid schedule -layers {M4 M5}
 add_pdn_connect -grid schedule -layers {M5 M6}
-add_pdn_connect -grid schedule -layers {M6 M7}
+add_pdn_connect -grid schedule -layers {M6 M7} -cut_pitch [lindex $grid_cut_pitch 2]
 
 # Macros: their supply pins run across them on M4 under an obstruction of
 # M1 to M4, so the core's M5 straps reach them from above.
