@@ -63,6 +63,7 @@ signoff: model-test xcheck units
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(OUT)/signoff/full || { status=1; echo "make signoff: base sign-off failed"; }; \
 	$(MAKE) eco eco-equiv eco-signoff || { status=1; echo "make signoff: ECO or its sign-off failed"; }; \
+	$(MAKE) handoff back-hold-buffers || { status=1; echo "make signoff: hand-off views failed"; }; \
 	exit $$status
 
 clean:

@@ -6,7 +6,9 @@ requirements and the plan, and again later from the plan and the requirements
 alone. Each finding below holds a case that fails on the plan as it stood. The
 table gives the fix that the specification now carries and the test or run
 that covers it. Findings R1 to R7 come from the first review and S1 to S5 from
-the second.
+the second. T1 to T12 come from the review of the floorplan and grid change
+that closed the routing and drop misses of run r06 (traceback gap, M8 and M9
+mesh at 10.8 um, dense straps over the path and schedule memories).
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +133,98 @@ the second.
        and gives time to macro read data.
      - runs r04 and r05: the macros lead the flop mean by 26 to 54 ps, and
        the hold buffers in front of the macros fell from 1,400 to 160
+
+   * - T1
+     - The grid table claimed both nets within 2 um of the south arm's
+       edges. With the nets alternating 5.4 um apart no offset can do that,
+       so the document did not describe the grid that was built.
+     - medium
+     - The table now gives each net's strap centres (VSS at y 1.4 + 10.8 k,
+       VDD 5.4 um above) and which net lies near which edge.
+     - specification, power grid section, read against the routed DEF's
+       special nets of run r08
+   * - T2
+     - The layer estimate was called a bound, yet it gives 5.2 mV for the
+       schedule memory where the sign-off measures 10.0 mV, and it does not
+       say where the measured worst points are.
+     - medium
+     - The estimate is now called an estimate that ranks causes, its strap
+       counts are stated (1 a net at 5.4 um, 7 at 1.08 um over a path
+       memory), and the measured worst point of each rail is given.
+     - run r07 drop maps, ``scripts/grid_estimate.py``
+   * - T3
+     - The drop is judged at the typical corner and 0.7 V, while every
+       target holds at SS and 0.63 V, where 2% is 12.6 mV.
+     - high
+     - The drop check was run at SS as well (run r08 record). The repeater
+       top must add its own drop to the block's, which the integration
+       notes state.
+     - run r08, drop check at SS
+   * - T4
+     - The M9 mesh at 10.8 um doubles the supply pins (about 50 against 25),
+       which the repeater top must meet on M9, and the block's drop assumes
+       each M9 strap ideal along its length.
+     - medium
+     - The integration notes list the supply pins of the routed base and
+       say that the figure holds with the top's M9 on every strap.
+     - ``doc/integration.rst``, LEF of the hand-off
+   * - T5
+     - No trial separates the M8 offset from the pitch change, so the
+       doubled pins are not shown to be needed.
+     - low
+     - Not tried. The estimate gives the pitch change 5 mV at a path memory
+       (M8 2.5 to 0.3, M7 3.7 to 0.9), which the budget could not spare
+       before the memories had their own straps.
+     - open
+   * - T6
+     - The 0.96 um gap between the traceback memories can be routed
+       through and joins the pin channel to the area west of the column.
+     - low
+     - Wires in the gap are legal, and the halos keep cells out of it.
+     - sign-off routing and DRC of run r08
+   * - T7
+     - Dense M5 straps take about half the M5 tracks over each path memory,
+       and must not reach into the pin channels.
+     - medium
+     - The straps are a macro grid and stay within the memories' outlines.
+       The routed runs r07 and r08 have no overflow and no router
+       violation, and setup slack did not fall at the path memories.
+     - runs r07 and r08
+   * - T8
+     - M6 at 1.08 um nearly closes M6 over the schedule memory, and the
+       floorplan text said every macro has its pins on a long side, which
+       is not so for the schedule memory (14.63 by 6 um).
+     - low
+     - The text now says the pins are on the west side, the short side for
+       the schedule memory. No signal needs to cross it on M6, since it
+       stands in the corner.
+     - specification, floorplan section, run r08 routing
+   * - T9
+     - The schedule memory stands about 110 um from the beam scheduler's
+       cells, and the floorplan cannot move in the ECO.
+     - low
+     - The beam command has 4 registered cycles against a limit of 5, and
+       no schedule path is among the 112 endpoints under 30 ps at 1017 ps.
+     - ECO run r09, path list before the first round
+   * - T10
+     - The straps now come within 1 to 2 um of the notch and east edges,
+       where the beam controller abuts.
+     - low
+     - The block's LEF carries every shape, and the top checks its own
+       spacing to it.
+     - hand-off LEF
+   * - T11
+     - VSS stays 30% above VDD after the change (10.0 against 7.7 mV).
+     - low
+     - VSS's nearest M8 strap lies 7.2 um below the notch edge against
+       VDD's 1.8 um, so the schedule memory's VSS current crosses more M6
+       and M7. Both rails are within the limit.
+     - run r07 drop maps
+   * - T12
+     - The memory power behind the drop is the Liberty power plus the
+       requirements' figure, several times the figure alone.
+     - note
+     - The sign-off's limits add the figure to the Liberty power, so the
+       analysis is more pessimistic than the requirements' figures alone.
+       The block meets 2% either way.
+     - run r07 power report

@@ -48,8 +48,7 @@ eco-equiv: $(ECO_BUILD)/9_eco.odb
 	  EQUIV_REMOVE_PORTS=scan_out SYNTH_LIBS="$(SYNTH_LIBS) $(LIBS_SS_SLVT)"
 
 eco-signoff: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
-	cd $(PROJECT_ROOT) && $(SIGNOFF) run $(ECO_CONFIG) --only slack,electrical,clocks,frozen,routing \
-	  --out $(ECO_SIGNOFF_OUT) -j 4
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
 
 eco-clean:
 	rm -rf $(ECO_BUILD)

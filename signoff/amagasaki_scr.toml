@@ -11,6 +11,10 @@ synth = "build/syn/amagasaki_scr.synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# Power and static drop at SS, 0.63 V, where every target of the block holds
+[power]
+corner = "SS"
+
 # modes
 [[mode]]
 name = "func"

@@ -11,6 +11,10 @@ synth = "build/syn/amagasaki_scr.synth.v"
 def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
+# Power and static drop at SS, 0.63 V, where every target of the block holds
+[power]
+corner = "SS"
+
 # modes, with the core clock at 8 times the NR base rate
 [[mode]]
 name = "func"
