@@ -78,3 +78,13 @@ wires are estimated from placement. Cells count every instance but taps.
      - 2 (sign-off)
      - 10,414
      - 71,324
+   * - r07
+     - 28b543e
+     - whole sign-off run
+     - +50.0
+     - 0.0
+     - +17.3
+     - 0
+     - 3 (sign-off routing), 52 V6 (DRC)
+     - 10,007
+     - 76,178
