@@ -582,6 +582,33 @@ that drive them. This costs 40 ps of setup on the short paths into the
 macros and gives 40 ps to the read data, which comes out of the macro late.
 ``scan_en`` has a buffer tree of its own.
 
+The figures below are measured on the routed base of run r08 by
+``scripts/clock_tree.tcl`` (``make back-clock-tree``), from the clock pin to
+each register's clock pin, with extracted wires. Function and scan shift
+give the same figures, since both modes use the same trees. Skew is the
+spread over all registers of the clock, and the gated figure is the worst
+spread inside one clock gate's branch (102 branches on ``core_clk``).
+
+============ ======= ======================== ======= ============== ==================
+clock        corner  insertion min/mean/max   skew    gated branch   macro lead
+============ ======= ======================== ======= ============== ==================
+``core_clk`` SS      351.9 / 371.0 / 400.5 ps 48.5 ps 28.2 ps        7.6 to 94.4 ps
+``core_clk`` TT      262.0 / 275.4 / 298.1 ps 36.1 ps 22.8 ps        7.0 to 68.1 ps
+``core_clk`` FF      210.7 / 221.5 / 240.1 ps 29.4 ps 19.8 ps        6.8 to 53.6 ps
+``reg_clk``  SS      220.3 / 222.0 / 223.7 ps 3.4 ps  2.5 ps         no macros
+``reg_clk``  TT      160.4 / 164.8 / 166.3 ps 5.9 ps  2.3 ps         no macros
+``reg_clk``  FF      126.2 / 132.8 / 134.9 ps 8.7 ps  2.2 ps         no macros
+============ ======= ======================== ======= ============== ==================
+
+The macro lead is the mean flop arrival minus a macro's clock arrival. The
+path memories get the least of it, because the tree builder's delay model
+misses their short clock branch, so their input paths took most of the 592
+hold buffers that sit in front of macros. ``reg_clk``'s tree is about
+150 ps shorter than ``core_clk``'s at SS and 89 ps at FF, so a path from a
+``reg_clk`` register into a ``core_clk`` register must be that much longer
+to meet hold. Those paths took 542 hold buffers in run r07. Balancing the
+two trees was not tried.
+
 RTL freeze
 ----------
 
@@ -631,8 +658,9 @@ each arm is 84.24 um high and the L holds 34,062.6 um2. Heights move in
 macros with their 2 um halos take 12,999.7 um2, less than their sum because
 abutted macros share halos.
 
-Every macro has its signal pins on one long side on M4, and its orientation
-(N or FN) turns that side east or west. Macros therefore stand in facing
+Every macro has its signal pins on its west side on M4, the long side of
+all but the schedule memory (14.63 by 6 um), and its orientation (N or FN)
+turns that side east or west. Macros therefore stand in facing
 pairs around a pin channel, or back to back. A channel is 16 to 20 um wide,
 so that the rows between the 2 um halos are at least 12 um long and take a
 tap cap at each end. All positions below are south-west corners in um, with
@@ -691,13 +719,25 @@ upper path group   2,034    37.0 mA  0.7 mA   18.5 uA/um2
 west arm           22,708   57.5 mA  10.6 mA  3.0 uA/um2
 ================== ======== ======== ======== ==========
 
+The memories' power is their Liberty power at the typical corner plus the
+fixed figure that the requirements give for each kind (1.2 mW for a path
+memory, 0.4 mW for the schedule memory), because the sign-off's limits add
+that figure rather than replace the Liberty power. The drop is therefore
+worked from currents several times those of the requirements' figures
+alone. The regions are boxes: the south-east arm is the strip east of x
+204.1 that holds path memories 4 to 7 and the schedule memory, and the
+upper path group is the box of path memories 0 to 3 with their channel.
+
 We take the sheet resistances from the kit's per-micron figures at minimum
 width: 0.49 ohm/sq on M4, 0.46 on M5, 0.38 on M6 and 0.40 on M7 (M8 and M9
 taken as M7). A cut is 11.8 ohm on V4 and V5, 8.2 on V6 and V7, and 6.3 on
 V8. A memory is reached through its M4 supply rows (45 a net on a path
 memory, 0.096 um wide), the M5 straps that cross them, the M6 straps that
-cross those, and M7 to M9 above. The estimate takes each layer at its worst
-spot and adds the layers, so it is a bound rather than a figure:
+cross those, and M7 to M9 above. The estimate counts the straps of one net
+that cross the memory (1 at 5.4 um and 7 at 1.08 um over a path memory),
+takes each layer with simple feed-point formulas and adds the layers. It
+ranks the causes but is not a bound: it gives 5.2 mV for the schedule
+memory, where the sign-off measured 10.0 mV.
 
 =========================== ==== ==== ==== ==== ==== ==== ==== ==== ======
 drop to one memory (mV)     M8   M7   V6   M6   V5   M5   V4   M4   sum
@@ -732,15 +772,18 @@ M5    0.12 um  5.4 um    everywhere, and 1.08 um over the path memories and
                          the schedule memory
 M6    0.288 um 5.4 um    everywhere, and 1.08 um over the schedule memory
 M7    0.544 um 10.8 um   everywhere
-M8    1.6 um   10.8 um   offset so that both nets have a strap within 2 um of
-                         the south arm's north and south edges
-M9    1.6 um   10.8 um   the supply pins, both nets within 2.4 um of the east
-                         edge
+M8    1.6 um   10.8 um   VSS centred at y 1.4 + 10.8 k and VDD 5.4 um above,
+                         so that VDD's last strap in the south arm lies at
+                         y 82.4 under the notch and VSS's first at y 1.4
+M9    1.6 um   10.8 um   the supply pins, VSS at x 2.6 + 10.8 k and VDD
+                         5.4 um east, VDD's last at x 267.2 by the east edge
 ===== ======== ========= ====================================================
 
 The pitches are those of the net. The two nets alternate, so a strap of the
-other net lies halfway between. The estimate above puts both memories under
-10 mV. The sign-off's drop check, run on trial layouts, gave 18.6 mV with
+other net lies halfway between, and no offset can put both nets near the
+same edge. Near the notch edge VDD is 1.8 um away and VSS 7.2 um, which the
+schedule memory's own M6 straps bridge. The estimate above puts both
+memories near 10 mV or under. The sign-off's drop check, run on trial layouts, gave 18.6 mV with
 the denser mesh alone (VSS at the schedule memory), 13.9 mV with the
 schedule memory's straps added (VSS at path memory 7), and 10.0 mV on VSS
 and 7.7 mV on VDD with the path memories' straps as well (run r07 gives
