@@ -76,12 +76,26 @@ placement stop checks              unconstrained endpoints, constraints that    
                                    supplies, broken scan chains                 disconnected macro supply pin
 equivalence (``make place-equiv``) placed netlist equal to the RTL              an XOR changed to XNOR, an older netlist
 unit benches (``make units``)      each unit against the model's unit vectors   corrupted expected words, planted RTL faults
+scan shift                         a pattern through all eight chains of the    a chain of a trial netlist whose count of
+(``make back-check-scan``)         routed netlist, with the chains' inversions  inversions was wrong (902 of 1,806 bits)
+SLVT share (``scripts/check_vt.py``) SLVT at most 25% of logic cells            a limit of 5% against the 8.0% measured
+notch pins (``scripts/check_pins.py``) symbol and beam pins on the notch edges  ``beam_id[0]`` and ``beam_id[1]`` swapped
+                                   in order
+clock slew                         slew at every clock pin at each corner and   not yet run on a bad input (a gap in this
+(``scripts/clock_slew.tcl``)       mode against the constraints' limit          table)
+clock tree figures                 insertion, skew and macro lead of each       a clock with its tree cut (no sinks), a
+(``scripts/clock_tree.tcl``)       clock, fails when one cannot be measured     clock with ideal latency
+frozen layout of the ECO           macros and the grid below M8 as in the base  a macro moved 0.54 um, an M5 strap
+(``scripts/check_frozen_layout.py``)                                            shortened, a truncated DEF
+pin order (``scripts/pin_order.py``) the notch pin table of the integration     a pin off its edge, a renamed pin, a
+                                   notes equals the routed DEF's                changed coordinate in the notes
+``make signoff``                   ends non-zero when a level fails             a sign-off command that fails
 ================================== ============================================ ===========================================
 
-Not run yet
------------
+Pictures
+--------
 
-Gate-level simulation of the netlists, the scan shift simulation through
-every chain and the clock slew measurement on the final layout belong to the
-whole sign-off run, which has not passed yet. Their state is in
-``signoff/pending`` and the README.
+``scripts/layout_picture.py`` draws the macros by role and the cells by unit
+from a DEF, and ``scripts/drop_map.py`` draws both rails' static drop from the
+sign-off's results. Each fails on a truncated or empty input rather than
+drawing a partial picture.
