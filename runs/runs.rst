@@ -88,3 +88,13 @@ wires are estimated from placement. Cells count every instance but taps.
      - 3 (sign-off routing), 52 V6 (DRC)
      - 10,007
      - 76,178
+   * - r08
+     - 7b6d8af
+     - whole sign-off run, SIGNOFF PASS
+     - +50.0
+     - 0.0
+     - +17.2
+     - 0
+     - 0
+     - 10,006
+     - 76,166

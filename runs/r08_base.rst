@@ -1,0 +1,54 @@
+r08: the base signed off at 952.32 MHz
+======================================
+
+The layout of commit 7b6d8af was built by ``make flow-place flow-back
+back-check`` and judged by the whole sign-off run, ``signoff run
+signoff/amagasaki_scr.toml --record``, in 23 minutes. It differs from r07 by
+the deck's cut pitch on the schedule memory's M6 to M7 vias, the strip that
+keeps other wires off the notch blockage's corners while routing, and power
+and drop judged at SS. The verdict is SIGNOFF PASS, and the run wrote
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  crossings    3 of 3 items passed, 143 s
+   PASS  slack        39 of 39 items passed, 262 s
+   PASS  lvs          7 of 7 items passed, 342 s
+   PASS  routing      5 of 5 items passed, 555 s
+   PASS  drc          3 of 3 items passed, 784 s
+   PASS  ir           2 of 2 items passed, 875 s
+   PASS  clocks       16 of 16 items passed, 1363 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS amagasaki_scr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+============================== ============ ============ ==============
+figure                         r06          r08          limit
+============================== ============ ============ ==============
+setup slack, SS                +55.1 ps     +50.0 ps     0
+hold slack, FF                 +12.6 ps     +17.2 ps     0
+static drop, worst rail        4.18% (TT)   1.78% (SS)   2%
+routing faults at sign-off     2            0            0
+placed cells                   80,902       76,166
+cell area                      10,414 um2   10,006 um2
+utilization                    46.4%        45.5%        46% +- 3
+power (SS in r08, TT in r06)   107.1 mW     105.1 mW
+hold buffers                   8,154        2,769
+============================== ============ ============ ==============
+
+The drop is 7.8 mV on VDD at path memory 1 and 11.2 mV on VSS at the
+schedule memory, out of 12.6 mV at 0.63 V:
+
+.. image:: r08_drop.png
+
+The own checks on the same layout passed: SLVT share 8.0%, notch pins in
+order, clock slew at every corner and mode, the scan shift pattern through
+all eight chains (12,879 flops), and the floorplan check. The clock figures
+of the specification's clock tree section come from this layout. The hold
+buffers break down as 1,094 on scan shift, 587 into macros, 542 between the
+clocks, 330 at ports and 216 between flops.
+
+Not checked here: the ECO, which run r09 judges on this base.
+
+.. image:: r08_base.png
+
+.. image:: r08_routed.png
