@@ -79,6 +79,11 @@ back-check-clocks: $(BACK_BUILD)/9_final.odb
 	  grep -E "^(FAIL|clock slew|func|shift|core_clk|reg_clk|macros)" $$log || { echo "FAIL no result in $$log"; status=1; }; \
 	done; done; exit $$status
 
+# The integration notes' notch pin order against the routed DEF
+back-check-pin-order: $(BACK_BUILD)/final.def
+	$(PYTHON) $(PROJECT_ROOT)/scripts/pin_order.py --def $(BACK_BUILD)/final.def --doc $(PROJECT_ROOT)/doc/integration.rst \
+	  --settings $(FLOW_DIR)/settings.tcl --platform $(ASAP7_DIR) --check
+
 # Clock insertion, skew and macro lead at every corner and mode
 back-clock-tree: $(BACK_BUILD)/9_final.odb
 	@status=0; for corner in $(VIEW_CORNERS); do for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
@@ -99,7 +104,7 @@ back-check-scan: $(BACK_BUILD)/9_final.odb
 	SCAN_THREADS=$(TOOL_THREADS) $(PROJECT_ROOT)/scripts/scan_shift.sh $(BACK_BUILD)/9_final.v $(BACK_BUILD)/scan
 
 .PHONY: flow-cts flow-global-route flow-detail-route flow-final flow-gds flow-final-image flow-layout-picture flow-views flow-back \
-        back-check back-check-vt back-check-pins back-check-clocks back-check-scan back-clock-tree back-hold-buffers \
+        back-check back-check-vt back-check-pins back-check-pin-order back-check-clocks back-check-scan back-clock-tree back-hold-buffers \
         back-signoff back-clean
 
 flow-cts: $(BACK_BUILD)/6_cts.odb
@@ -112,7 +117,7 @@ flow-layout-picture: $(BACK_BUILD)/final.layout.png
 flow-views: $(foreach corner,$(VIEW_CORNERS),$(BACK_BUILD)/views/$(TOP_MODULE)_$(corner).lib)
 flow-back: flow-gds flow-final-image flow-layout-picture
 
-back-check: back-check-vt back-check-pins back-check-clocks back-check-scan back-clock-tree
+back-check: back-check-vt back-check-pins back-check-pin-order back-check-clocks back-check-scan back-clock-tree
 
 # Timing, limits and clocks by the sign-off, on the final DEF and GDS in build/flow
 back-signoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
