@@ -90,7 +90,7 @@ set_dont_touch $tree_cells
 puts "clock tree cells kept: [llength $tree_cells]"
 
 # Setup repair, with a margin for the sign-off's own extraction. At 1017 ps
-# the routed base has 112 endpoints under 30 ps: the sorter's pairwise
+# the routed base has about 110 endpoints under 30 ps: the sorter's pairwise
 # comparisons, the partial sums into the processing elements and the path
 # memories' write data in the decoder, and two rate recovery controls. A
 # margin of 15 ps takes all of those that the repair can reach, not only

@@ -98,3 +98,13 @@ wires are estimated from placement. Cells count every instance but taps.
      - 0
      - 10,006
      - 76,166
+   * - r09
+     - 7b6d8af
+     - ECO at 983.04 MHz, whole sign-off run, SIGNOFF PASS
+     - +29.0
+     - 0.0
+     - +14.7
+     - 0
+     - 0
+     - 10,006
+     - 76,166

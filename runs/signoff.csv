@@ -13,3 +13,17 @@ amagasaki_scr,setup_slack_ns,0.050032
 amagasaki_scr,synth_cells,63509
 amagasaki_scr,timed_endpoints,55576
 amagasaki_scr,wire_length_um,727722
+amagasaki_scr-eco,bench_candidate_cycles,1867
+amagasaki_scr-eco,cell_area_um2,10006.4
+amagasaki_scr-eco,core_area_um2,45416.8
+amagasaki_scr-eco,die_area_um2,45416.8
+amagasaki_scr-eco,excepted_endpoints,8
+amagasaki_scr-eco,exceptions,7
+amagasaki_scr-eco,hold_slack_ns,0.0147
+amagasaki_scr-eco,max_delays_ns,1.01725
+amagasaki_scr-eco,period_ns,1.01725
+amagasaki_scr-eco,power_mw,107.537
+amagasaki_scr-eco,setup_slack_ns,0.02903
+amagasaki_scr-eco,synth_cells,63509
+amagasaki_scr-eco,timed_endpoints,55576
+amagasaki_scr-eco,wire_length_um,727598
