@@ -42,8 +42,24 @@ schedule memory, out of 12.6 mV at 0.63 V:
 
 The own checks on the same layout passed: SLVT share 8.0%, notch pins in
 order, clock slew at every corner and mode, the scan shift pattern through
-all eight chains (12,879 flops), and the floorplan check. The clock figures
-of the specification's clock tree section come from this layout. The hold
+all eight chains (12,879 flops), and the floorplan check. The clock figures,
+from ``make back-clock-tree`` on this layout (function and scan shift are
+equal):
+
+============ ======= ======================== ======= ============== ==================
+clock        corner  insertion min/mean/max   skew    gated branch   macro lead
+============ ======= ======================== ======= ============== ==================
+``core_clk`` SS      351.9 / 371.0 / 400.5 ps 48.5 ps 28.2 ps        7.6 to 94.4 ps
+``core_clk`` TT      262.0 / 275.4 / 298.1 ps 36.1 ps 22.8 ps        7.0 to 68.1 ps
+``core_clk`` FF      210.7 / 221.5 / 240.1 ps 29.4 ps 19.8 ps        6.8 to 53.6 ps
+``reg_clk``  SS      220.3 / 222.0 / 223.7 ps 3.4 ps  2.5 ps         no macros
+``reg_clk``  TT      160.4 / 164.8 / 166.3 ps 5.9 ps  2.3 ps         no macros
+``reg_clk``  FF      126.2 / 132.8 / 134.9 ps 8.7 ps  2.2 ps         no macros
+============ ======= ======================== ======= ============== ==================
+
+The sign-off's clocks check agrees: port-register skew 15.4 ps on
+``core_clk`` at SS against the 52.5 ps allowed, and clock pin slew at most
+29.5 ps at TT against 60 ps. The hold
 buffers break down as 1,094 on scan shift, 587 into macros, 542 between the
 clocks, 330 at ports and 216 between flops.
 
