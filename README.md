@@ -14,9 +14,9 @@ clock. It comes in two revisions from one routed database: the base at
 ![layout: macros by role, cells by unit](runs/r08_base.png)
 
 The base is **signed off** at 952.32 MHz: the whole sign-off run r08 on
-commit 7b6d8af gave SIGNOFF PASS. The timing ECO is **signed off** at 983.04 MHz: the whole sign-off run r09
-of its own configuration, on the routed base of r08, gave SIGNOFF PASS.
-Both are inside the 25% SLVT cap.
+commit 7b6d8af gave SIGNOFF PASS. The timing ECO is **signed off** at
+983.04 MHz: the whole sign-off run r09 of its own configuration, on the
+routed base of r08, gave SIGNOFF PASS. Both are inside the 25% SLVT cap.
 
 | target | limit | base, 952.32 MHz | ECO, 983.04 MHz |
 |---|---|---|---|
@@ -24,7 +24,7 @@ Both are inside the 25% SLVT cap.
 | hold, SS and FF | 0 | +17.2 ps (r08) | +14.7 ps (r09) |
 | candidate cycles, 512-point, K = 164 | at most 2,000 | 1,867 (r08 bench) | 1,867 (RTL unchanged) |
 | beam command after its strobe | at most 5 cycles | 4 cycles (bench assertion) | 4 cycles |
-| cells as placed | about 50,000 | 76,166 with the tree and buffers, 63,509 synthesized (r08) | 76,166, 26 resized or swapped (r09) |
+| cells as placed | about 50,000 (corrected estimate 73,000, see the specification) | 76,166 with the tree and buffers, 63,509 synthesized (r08) | 76,166, 26 resized or swapped (r09) |
 | SRAM macros | 18 | 18 | 18 |
 | utilization over the area left by macros and halos | 46% | 45.5% (r08) | 45.5% (r09) |
 | die area (the L's bounding box) | at most 45,417 um2 | 45,417 um2 (r08) | same outline |
@@ -47,7 +47,7 @@ gate, routing and GDS, and the sign-off of the base. The project's own
 checks pass on the base: scan shift through all eight chains, four-state
 check, floorplan and utilization, SLVT share, notch pin order, clock slew,
 and the clock tree figures. The timing ECO closed in one round
-of 26 threshold swaps and one resize, proved equal to the RTL, with its
+of 25 threshold swaps and one resize, proved equal to the RTL, with its
 frozen table and the own check of macros and grid passing.
 
 Open: nothing is listed in `signoff/pending`. Weaknesses that are known and
