@@ -81,8 +81,8 @@ scan shift                         a pattern through all eight chains of the    
 SLVT share (``scripts/check_vt.py``) SLVT at most 25% of logic cells            a limit of 5% against the 8.0% measured
 notch pins (``scripts/check_pins.py``) symbol and beam pins on the notch edges  ``beam_id[0]`` and ``beam_id[1]`` swapped
                                    in order
-clock slew                         slew at every clock pin at each corner and   not yet run on a bad input (a gap in this
-(``scripts/clock_slew.tcl``)       mode against the constraints' limit          table)
+clock slew                         slew at every clock pin at each corner and   the placed design before its clock tree
+(``scripts/clock_slew.tcl``)       mode against the constraints' limit          (``CLOCK_STAGE=5_detail_place``, 30 ns)
 clock tree figures                 insertion, skew and macro lead of each       a clock with its tree cut (no sinks), a
 (``scripts/clock_tree.tcl``)       clock, fails when one cannot be measured     clock with ideal latency
 frozen layout of the ECO           macros and the grid below M8 as in the base  a macro moved 0.54 um, an M5 strap

@@ -51,8 +51,7 @@ of 25 threshold swaps and one resize, proved equal to the RTL, with its
 frozen table and the own check of macros and grid passing.
 
 Open: nothing is listed in `signoff/pending`. Weaknesses that are known and
-not failures: the clock slew check has not been seen to fail on a bad
-input, the two clock trees are not balanced (reg_clk paths into core_clk
+not failures: the two clock trees are not balanced (reg_clk paths into core_clk
 registers take 542 hold buffers), the path memories get less clock lead
 than the other macros, and the drop estimate in the specification is not a
 bound. The sign-off's drop analysis adds the requirements' memory power to
