@@ -35,6 +35,18 @@ power (SS in r08, TT in r06)   107.1 mW     105.1 mW
 hold buffers                   8,154        2,769
 ============================== ============ ============ ==============
 
+The crossing check's table (``crossings/crossings.tsv``) lists only the
+synchronizer flops behind either reset pin, so the kit-cell bypass holds in
+the register domain's synchronizer as well as the core's:
+
+.. code-block:: text
+
+   mode  from           clock         to                   clock     entry
+   func  rst_n          asynchronous  u_core_reset.u_sync0 core_clk  reset/rst_n
+   func  rst_n          asynchronous  u_core_reset.u_sync1 core_clk  reset/rst_n
+   func  s_axi_aresetn  asynchronous  u_reg_reset.u_sync0  core_clk  reset/rst_n
+   func  s_axi_aresetn  asynchronous  u_reg_reset.u_sync1  core_clk  reset/rst_n
+
 The drop is 7.8 mV on VDD at path memory 1 and 11.2 mV on VSS at the
 schedule memory, out of 12.6 mV at 0.63 V:
 
