@@ -108,3 +108,13 @@ wires are estimated from placement. Cells count every instance but taps.
      - 0
      - 10,006
      - 76,166
+   * - r10
+     - aab2e90
+     - release: make signoff from a clean checkout, both levels SIGNOFF PASS
+     - +50.0 (base), +29.0 (ECO)
+     - 0.0
+     - +17.2 (base), +14.7 (ECO)
+     - 0
+     - 0
+     - 10,006
+     - 76,166

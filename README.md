@@ -90,3 +90,13 @@ listed in `tools/README.rst`.
 - `doc/verification.rst`: bench runs, coverage, mutants and the project's own checks
 - `runs/runs.rst`: the table of runs, with a record of each
 
+
+## Release 1.0
+
+Release 1.0 is commit aab2e90, judged by run r10: `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout rebuilt both revisions to
+GDS, ran the project's own checks, and gave SIGNOFF PASS on the release
+bars for the base (`amagasaki_scr`, 952.32 MHz) and the timing ECO
+(`amagasaki_scr-eco`, 983.04 MHz), with every figure within the record of
+runs r08 and r09, and wrote the hand-off views of both. Nothing is open in
+`signoff/pending`. Later commits change only documents and run records.
