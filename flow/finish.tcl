@@ -65,9 +65,7 @@ write_verilog $build_dir/9_final.v
 write_verilog -include_pwr_gnd $build_dir/9_final.pwr.v
 
 # Extracted timing at both corners
-extract_parasitics
-write_spef $build_dir/9_final.spef
-read_spef $build_dir/9_final.spef
+read_routed_parasitics $build_dir/9_final.def $build_dir/9_final.spef
 set report [open $build_dir/9_final.timing.rpt w]
 report_corner_slack $report final
 close $report

@@ -8,3 +8,16 @@ foreach {layer resistance} $upper_layer_resistance {
 }
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The router's own extraction reads about 9% more wire capacitance than the
+# sign-off's extractor on the same rules file, which costs some 18 ps of setup
+# on the worst path at SS. Routed timing therefore reads a SPEF from
+# OpenROAD's extractor. It can't open this database, so it gets a DEF, which
+# must be written after the last change to the layout.
+proc read_routed_parasitics {def spef} {
+  set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+    $openroad -no_splash -threads $::thread_count -exit $::env(FLOW_DIR)/extract.tcl \
+    > [file rootname $spef].extract.log 2>@1
+  read_spef $spef
+}

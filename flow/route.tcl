@@ -148,9 +148,8 @@ puts "notch edges kept clear but for [llength $west_pins] and [llength $south_pi
 # Detailed routing
 set drc_report $build_dir/8_detail_route.drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-extract_parasitics
-write_spef $build_dir/8_detail_route.spef
-read_spef $build_dir/8_detail_route.spef
+write_def $build_dir/8_detail_route.def
+read_routed_parasitics $build_dir/8_detail_route.def $build_dir/8_detail_route.spef
 report_corner_slack stdout routed
 
 # Signal nets that the router left with a violation are ripped up and routed
@@ -258,9 +257,8 @@ for {set round 1} {$round <= 2} {incr round} {
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   clean_routes $drc_report
 
-  extract_parasitics
-  write_spef $build_dir/8_detail_route.spef
-  read_spef $build_dir/8_detail_route.spef
+  write_def $build_dir/8_detail_route.def
+  read_routed_parasitics $build_dir/8_detail_route.def $build_dir/8_detail_route.spef
   report_corner_slack stdout "round $round"
   if {[lindex [corner_slack slow max] 0] >= $routed_setup_margin} {
     break
