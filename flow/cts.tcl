@@ -62,6 +62,70 @@ proc flop_latency {clock} {
   expr {$count ? $sum / $count : 0.0}
 }
 
+# Register clock delay. The register tree is about 150 ps shorter than the
+# core tree, so a chain of the trees' own buffers goes in at its root until
+# the mean arrivals meet. The chain scales with the trees across corners.
+set delay_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set reg_net [[$block findBTerm s_axi_aclk] getNet]
+set reg_loads {}
+foreach iterm [$reg_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend reg_loads $iterm
+  }
+}
+lassign [[lindex $reg_loads 0] getAvgXY] found chain_x chain_y
+set chain_tail $reg_net
+set chain {}
+set gap [expr {[flop_latency core_clk] - [flop_latency reg_clk]}]
+puts [format "register clock: %.1f ps behind the core clock" $gap]
+while {$gap > 0} {
+  set stage [llength $chain]
+  if {$stage >= 24} {
+    error "the register clock delay chain does not close a gap of $gap ps"
+  }
+  set buffer [odb::dbInst_create $block $delay_master reg_clock_delay_$stage]
+  set net [odb::dbNet_create $block reg_clock_delayed_$stage]
+  $net setSigType CLOCK
+  foreach iterm $reg_loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $chain_tail
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($chain_x)}] [expr {int($chain_y)}]
+  $buffer setPlacementStatus PLACED
+  lappend chain $buffer
+  set chain_tail $net
+  estimate_parasitics -placement
+  set last_gap $gap
+  set gap [expr {[flop_latency core_clk] - [flop_latency reg_clk]}]
+  puts [format "register clock delay stage %d: %.1f ps behind" $stage $gap]
+
+  # The last stage goes back out if it overshoots by more than it closed.
+  if {$gap < 0 && -$gap > $last_gap} {
+    set buffer [lindex $chain end]
+    set chain [lrange $chain 0 end-1]
+    set net $chain_tail
+    set chain_tail [expr {$chain eq "" ? $reg_net : [[[lindex $chain end] findITerm Y] getNet]}]
+    foreach iterm $reg_loads {
+      $iterm disconnect
+      $iterm connect $chain_tail
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    estimate_parasitics -placement
+    set gap $last_gap
+    break
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+if {$chain ne ""} {
+  set_dont_touch [get_cells [lmap buffer $chain { $buffer getName }]]
+}
+puts [format "register clock delay: %d stages, core clock %.1f ps, register clock %.1f ps" \
+  [llength $chain] [flop_latency core_clk] [flop_latency reg_clk]]
+
 # Macro taps. Each macro gets a buffer of its own at its clock pins, fed from
 # an ungated core clock tree net, so that it is clocked ahead of the flops that
 # drive its inputs by the lead. A tap beyond the reach gets a repeater where the
