@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF_BACK_OUT ?= $(BUILD_ROOT)/signoff/back
 
-BACK_COMMON := $(FLOW_COMMON) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/checks.tcl
+BACK_COMMON := $(FLOW_COMMON) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/extract.tcl
 
 define back_stage
 	@mkdir -p $(BACK_BUILD)
@@ -100,11 +100,17 @@ back-hold-buffers: $(BACK_BUILD)/9_final.odb
 	  || { tail -n 20 $(BACK_BUILD)/hold_buffers.log; exit 1; }
 	@grep -E "^(FAIL|hold_buffers )" $(BACK_BUILD)/hold_buffers.log
 
+# Spare groups: members, ties and reach, with their map
+back-check-spares: $(BACK_BUILD)/final.def
+	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/spare_map.py --def $(BACK_BUILD)/final.def --settings $(FLOW_DIR)/settings.tcl \
+	  --lef $(foreach flavour,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(MACRO_LEFS) \
+	  --table $(BACK_BUILD)/final.spares.rst --png $(BACK_BUILD)/final.spares.png
+
 back-check-scan: $(BACK_BUILD)/9_final.odb
 	SCAN_THREADS=$(TOOL_THREADS) $(PROJECT_ROOT)/scripts/scan_shift.sh $(BACK_BUILD)/9_final.v $(BACK_BUILD)/scan
 
 .PHONY: flow-cts flow-global-route flow-detail-route flow-final flow-gds flow-final-image flow-layout-picture flow-views flow-back \
-        back-check back-check-vt back-check-pins back-check-pin-order back-check-clocks back-check-scan back-clock-tree back-hold-buffers \
+        back-check back-check-vt back-check-pins back-check-pin-order back-check-clocks back-check-scan back-clock-tree back-hold-buffers back-check-spares \
         back-signoff back-clean
 
 flow-cts: $(BACK_BUILD)/6_cts.odb
@@ -117,7 +123,7 @@ flow-layout-picture: $(BACK_BUILD)/final.layout.png
 flow-views: $(foreach corner,$(VIEW_CORNERS),$(BACK_BUILD)/views/$(TOP_MODULE)_$(corner).lib)
 flow-back: flow-gds flow-final-image flow-layout-picture
 
-back-check: back-check-vt back-check-pins back-check-pin-order back-check-clocks back-check-scan back-clock-tree
+back-check: back-check-vt back-check-pins back-check-pin-order back-check-clocks back-check-scan back-clock-tree back-check-spares
 
 # Timing, limits and clocks by the sign-off, on the final DEF and GDS in build/flow
 back-signoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds

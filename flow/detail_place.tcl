@@ -8,6 +8,7 @@ read_db $build_dir/4_global_place.odb
 
 read_constraints $::env(SDC_FUNC)
 source $::env(FLOW_DIR)/parasitics.tcl
+source $::env(FLOW_DIR)/spares.tcl
 
 detailed_placement
 optimize_mirroring
@@ -61,6 +62,8 @@ foreach inst [$block getInsts] {
   if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
     set unit taps
     set tap_area [expr {$tap_area + $area}]
+  } elseif {[string match spare_* $name]} {
+    set unit spares
   } elseif {[regexp {^hold[0-9]} $name]} {
     set unit hold_buffers
   } elseif {[regexp {^(input|output)[0-9]+} $name]} {

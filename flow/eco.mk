@@ -37,7 +37,7 @@ eco-check-vt: $(ECO_BUILD)/final.def
 	  sed -i '/^threshold voltages/,$$d' $(ECO_BUILD)/eco_record.txt; \
 	  { echo; echo "threshold voltages"; cat $(ECO_BUILD)/vt.txt; } >> $(ECO_BUILD)/eco_record.txt; exit $$status
 
-# Macros and the power grid below M8 as the base left them
+# Macros, the power grid below M8 and the spare cells as the base left them
 eco-check-frozen: $(ECO_BUILD)/final.def
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_frozen_layout.py --start $(ECO_BUILD)/start.def --end $(ECO_BUILD)/final.def
 

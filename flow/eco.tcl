@@ -37,9 +37,7 @@ set drc_report $eco_dir/start.drc.rpt
 drt::check_drc -output_file $drc_report
 set start_violations [count_violations $drc_report]
 
-extract_parasitics
-write_spef $eco_dir/start.spef
-read_spef $eco_dir/start.spef
+read_routed_parasitics $eco_dir/start.def $eco_dir/start.spef
 set start_slack {}
 foreach corner $timing_corners {
   foreach kind {max min} {
@@ -88,6 +86,19 @@ foreach net [$block getNets] {
 set tree_cells [lsort -unique $tree_cells]
 set_dont_touch $tree_cells
 puts "clock tree cells kept: [llength $tree_cells]"
+
+# Spare cells
+set spare_cells {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_cells [$inst getName]
+  }
+}
+if {$spare_cells eq ""} {
+  error "the base has no spare cells"
+}
+set_dont_touch $spare_cells
+puts "spare cells kept: [llength $spare_cells]"
 
 # Setup repair, with a margin for the sign-off's own extraction. At 1017 ps
 # the routed base has about 110 endpoints under 30 ps: the sorter's pairwise
@@ -347,9 +358,7 @@ write_verilog $eco_dir/9_eco.v
 write_verilog -remove_cells {TAPCELL_* FILLER* DECAP*} $eco_dir/$design_top.eco.v
 
 # Extracted timing at all corners, before and after
-extract_parasitics
-write_spef $eco_dir/9_eco.spef
-read_spef $eco_dir/9_eco.spef
+read_routed_parasitics $eco_dir/9_eco.def $eco_dir/9_eco.spef
 set report [open $eco_dir/9_eco.timing.rpt w]
 report_corner_slack $report eco
 close $report

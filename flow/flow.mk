@@ -10,7 +10,7 @@ FLOW_NETLIST ?= $(SYN_NETLIST)
 OPENROAD     ?= openroad
 PYTHON       ?= python3
 
-export FLOW_DIR FLOW_BUILD FLOW_NETLIST TOP_MODULE SDC_FUNC
+export FLOW_DIR FLOW_BUILD FLOW_NETLIST TOP_MODULE SDC_FUNC OPENROAD
 export FLOW_PLATFORM := $(ASAP7_DIR)
 
 FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/parasitics.tcl
@@ -35,7 +35,7 @@ $(FLOW_BUILD)/4_global_place.odb: $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_
                                   $(SDC_FUNC) $(FLOW_BUILD)/3_pdn.odb
 	$(call flow_stage,global_place,4_global_place)
 
-$(FLOW_BUILD)/5_detail_place.odb: $(FLOW_DIR)/detail_place.tcl $(FLOW_BUILD)/4_global_place.odb
+$(FLOW_BUILD)/5_detail_place.odb: $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/spares.tcl $(FLOW_BUILD)/4_global_place.odb
 	$(call flow_stage,detail_place,5_detail_place)
 
 $(FLOW_BUILD)/5_detail_place.png: $(FLOW_DIR)/image.tcl $(FLOW_BUILD)/5_detail_place.odb

@@ -96,3 +96,13 @@ set max_signal_layer M7
 # Placement
 set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_R
+
+# Spare cells
+# The kit has no 2:1 mux, so AO22x1 with one of the inverters stands in.
+set spare_pitch 30.0
+set spare_reach 25.0
+set spare_flavour R
+set spare_masters {
+  INVx1 INVx1 BUFx2 NAND2xp5 NAND2xp5 NOR2xp33 NOR2xp33 AO21x1 OA21x2
+  AOI22xp5 OAI22xp5 AO22x1 XOR2xp5 SDFHx1 SDFHx1 DFFASRHQNx1
+}

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks that an ECO left the macros and the power grid of a layout as they were."""
+"""Checks that an ECO left the macros, the power grid and the spare cells of a layout as they were."""
 
 import argparse
 import fnmatch
@@ -8,6 +8,7 @@ import sys
 from collections import Counter, defaultdict
 
 MACRO_PATTERNS = ("fakeram*", "fakeregfile*")
+SPARE_PATTERN = "spare_*"
 DEFAULT_LAYERS = "M1-M7,V1-V7"
 SHOWN_DIFFERENCES = 20
 
@@ -38,7 +39,7 @@ def via_cut_layer(tokens):
 
 
 class Layout:
-    def __init__(self, path, macro_patterns):
+    def __init__(self, path, macro_patterns, spare_pattern):
         self.path = path
         self.design = None
         self.units = None
@@ -46,7 +47,11 @@ class Layout:
         self.macros = {}
         self.shapes = defaultdict(set)
         self.nets = []
+        self.spares = {}
+        self.spare_pins = {}
+        self.spare_nets = {}
         self.macro_match = re.compile("|".join(fnmatch.translate(pattern) for pattern in macro_patterns))
+        self.spare_match = re.compile(fnmatch.translate(spare_pattern))
 
 
 # Statements
@@ -61,7 +66,8 @@ def read_component(layout, tokens):
     if len(tokens) < 3 or tokens[0] != "-":
         raise ValueError("unreadable component: %s" % " ".join(tokens[:6]))
     name, master = tokens[1], tokens[2]
-    if not layout.macro_match.match(master):
+    spare = bool(layout.spare_match.match(name))
+    if not spare and not layout.macro_match.match(master):
         return
     place = None
     for index, token in enumerate(tokens):
@@ -69,9 +75,12 @@ def read_component(layout, tokens):
             place = (token, int(tokens[index + 2]), int(tokens[index + 3]), tokens[index + 5])
         elif token == "UNPLACED":
             place = (token, None, None, None)
-    if place is None:
+    if spare:
+        layout.spares[name] = (master,) + (place or ("UNPLACED", None, None, None))
+    elif place is None:
         raise ValueError("macro %s has no placement" % name)
-    layout.macros[name] = (master,) + place
+    else:
+        layout.macros[name] = (master,) + place
 
 
 def read_point(tokens, index, last):
@@ -201,29 +210,74 @@ def read_special_net(layout, tokens):
         close_wire()
 
 
+def read_connections(words, connections):
+    """Adds the ( instance pin ) pairs among words to connections, and gives False once the net's options begin."""
+    index = 0
+    while index < len(words):
+        if words[index] == "(":
+            end = words.index(")", index) if ")" in words[index:] else index
+            if end - index < 3:
+                raise ValueError("unreadable connection: %s" % " ".join(words[index:index + 4]))
+            connections.append((words[index + 1], words[index + 2]))
+            index = end + 1
+        elif words[index] in ("+", ";"):
+            return False
+        else:
+            raise ValueError("unreadable connection: %s" % " ".join(words[index:index + 4]))
+    return True
+
+
+def keep_spare_connections(layout, net, connections):
+    if layout.spare_match.match(net):
+        layout.spare_nets[net] = set(connections)
+    for instance, pin in connections:
+        if layout.spare_match.match(instance):
+            layout.spare_pins[(instance, pin)] = net
+
+
 READERS = {"VIAS": read_via, "COMPONENTS": read_component, "SPECIALNETS": read_special_net}
 
 
-def read_layout(path, macro_patterns):
-    """Streams the DEF and keeps only its vias, macros and special wiring."""
-    layout = Layout(path, macro_patterns)
+def read_layout(path, macro_patterns, spare_pattern):
+    """Streams the DEF and keeps only its vias, macros, special wiring, spare cells and their connections."""
+    layout = Layout(path, macro_patterns, spare_pattern)
     section = None
     statement = []
     finished = set()
+    net = None
     with open(path, errors="replace") as handle:
         for line in handle:
             words = line.split()
             if not words:
                 continue
+
+            # Net connections, wiring passed over
+            if section == "NETS":
+                if net is None:
+                    if words[0] == "END" and words[1:2] == ["NETS"]:
+                        finished.add(section)
+                        section = None
+                        continue
+                    if words[0] != "-" or len(words) < 2:
+                        raise ValueError("unreadable net: %s" % " ".join(words[:6]))
+                    net, connections, collecting = words[1], [], True
+                    words = words[2:]
+                if collecting:
+                    collecting = read_connections(words, connections)
+                if line.rstrip().endswith(";"):
+                    keep_spare_connections(layout, net, connections)
+                    net = None
+                continue
+
             if section is None:
                 if words[0] == "DESIGN" and len(words) > 1:
                     layout.design = words[1]
                 elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"] and len(words) > 3:
                     layout.units = int(words[3])
-                elif words[0] in READERS:
+                elif words[0] in READERS or words[0] == "NETS":
                     section = words[0]
                     statement = []
-                elif words[0] in ("END", "NETS") and {"COMPONENTS", "SPECIALNETS"} <= finished:
+                elif words[:2] == ["END", "DESIGN"] or {"COMPONENTS", "SPECIALNETS", "NETS"} <= finished:
                     break
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -238,6 +292,8 @@ def read_layout(path, macro_patterns):
                 statement = []
     if section is not None:
         raise ValueError("%s does not end" % section)
+    if "NETS" not in finished:
+        raise ValueError("no NETS section, so the spare cells' connections are unknown")
     if layout.design is None or layout.units is None:
         raise ValueError("no DESIGN or UNITS statement, so this is no DEF")
     if "COMPONENTS" not in finished or not layout.macros:
@@ -265,21 +321,26 @@ def main():
     parser.add_argument("--layers", default=DEFAULT_LAYERS,
                         help="layers of the special wiring to compare (default %(default)s)")
     parser.add_argument("--macros", nargs="+", default=MACRO_PATTERNS, help="masters that are macros")
+    parser.add_argument("--spares", default=SPARE_PATTERN,
+                        help="instances and nets that are spare (default %(default)s)")
     args = parser.parse_args()
 
     layouts = []
     for path in (args.start, args.end):
         try:
-            layouts.append(read_layout(path, args.macros))
+            layouts.append(read_layout(path, args.macros, args.spares))
         except (OSError, ValueError, IndexError) as error:
             print("FAIL cannot read %s: %s" % (path, error))
             return 2
     start, end = layouts
     for layout in (start, end):
-        print("%s: design %s, %d macros, special nets %s" % (layout.path, layout.design, len(layout.macros),
-                                                             " ".join(layout.nets)))
+        print("%s: design %s, %d macros, %d spare cells, special nets %s"
+              % (layout.path, layout.design, len(layout.macros), len(layout.spares), " ".join(layout.nets)))
     if start.design != end.design:
         print("FAIL the layouts are of %s and %s" % (start.design, end.design))
+        return 2
+    if not start.spares:
+        print("FAIL the start layout has no spare cells (%s)" % args.spares)
         return 2
     if start.units != end.units:
         print("FAIL the layouts have %d and %d units a micron" % (start.units, end.units))
@@ -303,6 +364,45 @@ def main():
                 places.append("%s %s %s %s" % (master, status, at, orient))
             differences.append("macro %s: %s in the start, %s in the end" % (name, places[0], places[1]))
     print("macros compared: %d" % len(set(start.macros) | set(end.macros)))
+
+    # Spare cells and their pins
+    def where(place):
+        master, status, x, y, orient = place
+        at = "unplaced" if x is None else "(%.3f, %.3f)" % (x / units, y / units)
+        return "%s %s %s %s" % (master, status, at, orient or "")
+
+    for name in sorted(set(start.spares) | set(end.spares)):
+        if name not in start.spares or name not in end.spares:
+            total += 1
+            differences.append("spare %s is only in the %s layout" % (name, "start" if name in start.spares else "end"))
+        elif start.spares[name] != end.spares[name]:
+            total += 1
+            differences.append("spare %s: %s in the start, %s in the end"
+                               % (name, where(start.spares[name]), where(end.spares[name])))
+    for instance, pin in sorted(set(start.spare_pins) | set(end.spare_pins)):
+        before, after = start.spare_pins.get((instance, pin)), end.spare_pins.get((instance, pin))
+        if before != after:
+            total += 1
+            differences.append("spare %s pin %s: %s in the start, %s in the end"
+                               % (instance, pin, "on " + before if before else "open",
+                                  "on " + after if after else "open"))
+
+    # Other pins on the spare nets
+    for net in sorted(set(start.spare_nets) | set(end.spare_nets)):
+        if net not in start.spare_nets or net not in end.spare_nets:
+            total += 1
+            differences.append("spare net %s is only in the %s layout"
+                               % (net, "start" if net in start.spare_nets else "end"))
+            continue
+        for label, extra in (("start", start.spare_nets[net] - end.spare_nets[net]),
+                             ("end", end.spare_nets[net] - start.spare_nets[net])):
+            for instance, pin in sorted(extra):
+                if not start.spare_match.match(instance):
+                    total += 1
+                    differences.append("spare net %s reaches %s %s only in the %s layout" % (net, instance, pin, label))
+    print("spare cells compared: %d, with %d connected pins on %d spare nets"
+          % (len(set(start.spares) | set(end.spares)), len(set(start.spare_pins) | set(end.spare_pins)),
+             len(set(start.spare_nets) | set(end.spare_nets))))
 
     # Special wiring, by net and layer
     compared = layer_list(args.layers)
