@@ -32,6 +32,7 @@ units:
 	tests/unit/rate_recovery/run.sh
 	tests/unit/extract/run.sh
 	tests/unit/beam_sched/run.sh
+	tests/unit/result_queue/run.sh
 	tests/unit/top/run.sh
 
 # Four-state check: no control output unknown after reset
