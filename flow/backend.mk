@@ -100,6 +100,13 @@ back-hold-buffers: $(BACK_BUILD)/9_final.odb
 	  || { tail -n 20 $(BACK_BUILD)/hold_buffers.log; exit 1; }
 	@grep -E "^(FAIL|hold_buffers )" $(BACK_BUILD)/hold_buffers.log
 
+# Cells of each stage by origin, and those added after synthesis
+back-added-cells: $(BACK_BUILD)/9_final.odb
+	cd $(BACK_BUILD) && ADDED_BUILD=$(BACK_BUILD) ADDED_NETLIST=$(FLOW_NETLIST) ADDED_TABLE=$(BACK_BUILD)/added_cells.txt \
+	  timeout $(BACK_TIMEOUT) $(PNR_RUN) $(PROJECT_ROOT)/scripts/added_cells.tcl > $(BACK_BUILD)/added_cells.log 2>&1 \
+	  || { tail -n 20 $(BACK_BUILD)/added_cells.log; exit 1; }
+	@cat $(BACK_BUILD)/added_cells.txt
+
 # Spare groups: members, ties and reach, with their map
 back-check-spares: $(BACK_BUILD)/final.def
 	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/spare_map.py --def $(BACK_BUILD)/final.def --settings $(FLOW_DIR)/settings.tcl \
@@ -110,7 +117,7 @@ back-check-scan: $(BACK_BUILD)/9_final.odb
 	SCAN_THREADS=$(TOOL_THREADS) $(PROJECT_ROOT)/scripts/scan_shift.sh $(BACK_BUILD)/9_final.v $(BACK_BUILD)/scan
 
 .PHONY: flow-cts flow-global-route flow-detail-route flow-final flow-gds flow-final-image flow-layout-picture flow-views flow-back \
-        back-check back-check-vt back-check-pins back-check-pin-order back-check-clocks back-check-scan back-clock-tree back-hold-buffers back-check-spares \
+        back-check back-check-vt back-check-pins back-check-pin-order back-check-clocks back-check-scan back-clock-tree back-hold-buffers back-check-spares back-added-cells \
         back-signoff back-clean
 
 flow-cts: $(BACK_BUILD)/6_cts.odb

@@ -17,7 +17,7 @@ UNITS = [
     ("u_beam_sched", "beam scheduler", 0xE15759),
     ("u_regbank", "register bank", 0xB07AA1),
     ("u_core_bridge", "core bridge", 0x76B7B2),
-    ("other", "buffers, top level", 0x8C8C8C),
+    ("other", "added by the layout", 0x8C8C8C),
 ]
 
 # Instance name pattern and label of each macro role, on names with the escapes
