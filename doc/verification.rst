@@ -48,49 +48,78 @@ Coverage and mutants
 
 All runs together reach over 90% of the RTL's lines and branches. The
 mutant bars are 26 of 30 drawn over all modules and 14 of 20 in control
-logic, and both are met. One mutant of the draw survives. It removes the result
-queue's guard against a pop when empty, which the ports cannot reach because
-the bridge never pops an empty queue. A second survivor, an inverted slot
+logic, and both are met. One mutant of the draw survives. It holds the result
+queue's guard ``count != 3'd0`` at 1, so that a pop on an empty queue wraps
+the count to 7. The ports cannot reach it, because the bridge asserts
+``rq_pop`` only when it saw the queue non-empty, and nothing else pops. The
+sign-off's proof of that does not finish within its minute.
+
+The unit bench of the result queue (``tests/unit/result_queue``, in
+``make units``) sees the mutant. It drives the queue's own ports with random
+pushes and pops, about 3,000 of the pops on an empty queue, and checks the
+count, ``full`` and the head record against its own model in every cycle.
+With the guard stuck at 1 it fails at the first empty pop after reset
+(``rq_count 7, expected 0``). The sign-off cannot count it: tried as an
+extra bench, it ran, but the mutant check mutates only its own flattened copy
+of the top, so the queue under the unit bench was never mutated and the
+survivor stayed. Extra benches also do not count at a release. The survivor
+therefore stands in the sign-off's figures (29 of 30), within the bar.
+
+A second survivor, an inverted slot
 compare of result-queue entry 2, was answered by a run that holds the queue
 full across its wrap while firmware pops at random, which catches that fault
 at every entry. The ``punctured`` and
 ``rescue`` scenarios were added to catch earlier survivors in the
 processing elements, the survivor select and a path memory's write data.
 
+The unit bench never pushes into a full queue, because extraction waits
+while the queue is full, so a push and a pop together at full is not tested.
+
 The project's own checks
 ------------------------
 
 Each check below was run once on a bad input and failed, as listed.
 
-================================== ============================================ ===========================================
-check                              what it holds                                seen to fail on
-================================== ============================================ ===========================================
-model self-checks                  CRC check values, round trips, tie order,    three broken copies of the model (reversed
-(``make model-test``)              saturation order, vector files               tie order, late saturation, wrong CRC)
-four-state check (``make xcheck``) no control output unknown after reset        a stub that drives ``irq`` unknown
-floorplan check                    utilization, halos, pin edges and order,     a moved pin, swapped pins, a turned macro,
-(``scripts/check_floorplan.py``)   macro orientation and channels, layers       a cell in a halo, a macro gap of 7 um,
-                                                                                layers up to M8
-placement stop checks              unconstrained endpoints, constraints that    a misspelled port in the constraints, a
-(``flow/checks.tcl``)              match nothing, illegal macros, unconnected   removed output delay, a turned macro, a
-                                   supplies, broken scan chains                 disconnected macro supply pin
-equivalence (``make place-equiv``) placed netlist equal to the RTL              an XOR changed to XNOR, an older netlist
-unit benches (``make units``)      each unit against the model's unit vectors   corrupted expected words, planted RTL faults
-scan shift                         a pattern through all eight chains of the    a chain of a trial netlist whose count of
-(``make back-check-scan``)         routed netlist, with the chains' inversions  inversions was wrong (902 of 1,806 bits)
-SLVT share (``scripts/check_vt.py``) SLVT at most 25% of logic cells            a limit of 5% against the 8.0% measured
-notch pins (``scripts/check_pins.py``) symbol and beam pins on the notch edges  ``beam_id[0]`` and ``beam_id[1]`` swapped
-                                   in order
-clock slew                         slew at every clock pin at each corner and   the placed design before its clock tree
-(``scripts/clock_slew.tcl``)       mode against the constraints' limit          (``CLOCK_STAGE=5_detail_place``, 30 ns)
-clock tree figures                 insertion, skew and macro lead of each       a clock with its tree cut (no sinks), a
-(``scripts/clock_tree.tcl``)       clock, fails when one cannot be measured     clock with ideal latency
-frozen layout of the ECO           macros and the grid below M8 as in the base  a macro moved 0.54 um, an M5 strap
-(``scripts/check_frozen_layout.py``)                                            shortened, a truncated DEF
-pin order (``scripts/pin_order.py``) the notch pin table of the integration     a pin off its edge, a renamed pin, a
-                                   notes equals the routed DEF's                changed coordinate in the notes
-``make signoff``                   ends non-zero when a level fails             a sign-off command that fails
-================================== ============================================ ===========================================
+====================================== ============================================== =============================================
+check                                  what it holds                                  seen to fail on
+====================================== ============================================== =============================================
+model self-checks                      CRC check values, round trips, tie order,      three broken copies of the model (reversed
+(``make model-test``)                  saturation order, vector files                 tie order, late saturation, wrong CRC)
+four-state check (``make xcheck``)     no control output unknown after reset          a stub that drives ``irq`` unknown
+floorplan check                        utilization, halos, pin edges and order,       a moved pin, swapped pins, a turned macro,
+(``scripts/check_floorplan.py``)       macro orientation and channels, layers         a cell in a halo, a macro gap of 7 um,
+                                                                                      layers up to M8
+placement stop checks                  unconstrained endpoints, constraints that      a misspelled port in the constraints, a
+(``flow/checks.tcl``)                  match nothing, illegal macros, unconnected     removed output delay, a turned macro, a
+                                       supplies, broken scan chains                   disconnected macro supply pin
+equivalence (``make place-equiv``)     placed netlist equal to the RTL                an XOR changed to XNOR, an older netlist
+unit benches (``make units``)          each unit against the model's unit vectors     corrupted expected words, planted RTL faults
+scan shift                             a pattern through all eight chains of the      a chain of a trial netlist whose count of
+(``make back-check-scan``)             routed netlist, with the chains' inversions    inversions was wrong (902 of 1,806 bits)
+SLVT share (``scripts/check_vt.py``)   SLVT at most 25% of logic cells                a limit of 5% against the 8.0% measured
+notch pins (``scripts/check_pins.py``) symbol and beam pins on the notch edges        ``beam_id[0]`` and ``beam_id[1]`` swapped
+                                       in order
+clock slew                             slew at every clock pin at each corner and     the placed design before its clock tree
+(``scripts/clock_slew.tcl``)           mode against the constraints' limit            (``CLOCK_STAGE=5_detail_place``, 30 ns)
+clock tree figures                     insertion, skew and macro lead of each         a clock with its tree cut (no sinks), a
+(``scripts/clock_tree.tcl``)           clock, fails when one cannot be measured       clock with ideal latency
+frozen layout of the ECO               macros, spares and the grid below M8 as in
+                                       the base  a macro moved 0.54 um, an M5 strap
+(``scripts/check_frozen_layout.py``)                                                  shortened, a truncated DEF
+pin order (``scripts/pin_order.py``)   the notch pin table of the integration         a pin off its edge, a renamed pin, a
+                                       notes equals the routed DEF's                  changed coordinate in the notes
+``make signoff``                       ends non-zero when a level fails               a sign-off command that fails
+result queue unit bench                count, ``full`` and head record of the         the queue with its pop guard stuck at 1
+(``tests/unit/result_queue``)          queue against a model, empty pops included     (``RESULT_QUEUE_RTL`` names the copy)
+spare cells                            every group's 16 spares and two ties, inputs   a group with an open input, a spare output
+(``scripts/spare_map.py``,             on the right tie, outputs open, every row      on a logic net, a missing group (reach
+``make back-check-spares``)            point within 25 um of a group                  26.1 um), a resized spare, SETN on the
+                                                                                      low tie, an unplaced spare
+spare cells in the ECO                 spares keep master, place, orientation and     a spare resized, one moved 0.216 um, one
+(``scripts/check_frozen_layout.py``)   connections of the base                        input moved onto a logic net
+cells added after synthesis            every instance of every stage in a class,      a missing stage database, three foreign
+(``scripts/added_cells.tcl``)          the stage logs' counts against the names       cells (reported as unclassified)
+====================================== ============================================== =============================================
 
 Pictures
 --------
