@@ -93,7 +93,10 @@ def main():
     args = parser.parse_args()
 
     text, cells, aliases = read_netlist(args.netlist)
-    scan_flops = {name for name, (master, _) in cells.items() if master.startswith("SDF")}
+    # Spare flops have their clocks and scan inputs tied and stand on no chain.
+    spare_flops = {name for name, (master, _) in cells.items()
+                   if master.startswith("SDF") and re.match(r"\\?spare_[0-9]+_", name)}
+    scan_flops = {name for name, (master, _) in cells.items() if master.startswith("SDF")} - spare_flops
     on_chains = []
     with open("%s/chains.svh" % args.out_dir, "w") as header:
         lengths, inverts = [], []
@@ -107,7 +110,7 @@ def main():
         header.write("localparam bit ChainInverts [%d] = '{%s};\n" % (CHAINS, ", ".join(map(str, inverts))))
     if len(on_chains) != len(set(on_chains)) or set(on_chains) != scan_flops:
         raise ValueError("%d chain places for %d scan flops" % (len(on_chains), len(scan_flops)))
-    print("%d scan flops, each on one chain" % len(scan_flops))
+    print("%d scan flops, each on one chain, and %d spare flops on none" % (len(scan_flops), len(spare_flops)))
 
     kept = []
     for statement in re.split(r"(?<=;)", text):
