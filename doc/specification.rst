@@ -540,6 +540,12 @@ judged at FF. Uncertainty is 3% of the period for setup (31.5 ps on
 ``core_clk``, 63 ps on ``reg_clk``) and 8 ps for hold, and 25 ps more on
 every path between the clocks.
 
+The flow times its routed layouts with parasitics from the same extractor
+and rules as the sign-off. Its own extraction had read 9.4% more wire
+capacitance and 18 ps less setup slack at SS, so it repaired paths that
+passed (run r11). Its worst slack now equals the sign-off's within 1 ps at
+SS and 3 ps at TT and FF.
+
 =================== ===== ==========================================
 port group          share outside delay
 =================== ===== ==========================================
@@ -582,7 +588,33 @@ that drive them. This costs 40 ps of setup on the short paths into the
 macros and gives 40 ps to the read data, which comes out of the macro late.
 ``scan_en`` has a buffer tree of its own.
 
-The figures below are measured on the routed base of run r08 by
+The register tree is far smaller than the core tree (745 sinks and 7
+levels against 12,138 sinks and 11 levels), so on its own it reaches its
+registers about 150 ps earlier at SS. The two clocks come from one generator
+at a fixed phase, so the top treats them as one clock, and inside the block
+we balance them too. Once both trees are built, the flow puts a chain of
+``BUFx4`` LVT cells, the smallest of the trees' own buffers, between
+``s_axi_aclk`` and the root of the register tree. It adds one stage at a time
+until the mean arrival at the register flops reaches the core clock's, with
+wires estimated from the placement at SS. A stage adds about 25 ps, and the
+last one stays only if it overshoots by less than it closed. On the base it
+took six stages. The tree builder has no setting that aims one tree at
+another's latency, so the delay is added after it, where it can be measured.
+
+The chain tracks the trees across corners because it is built from the same
+cells, driving the same kind of load, as the trees' own levels. The core
+tree's mean insertion falls by a factor of 1.66 from SS to FF and the
+register tree's, chain included, by 1.68, so the two stay within 5 ps at
+every corner. Both modes use the same trees, so scan shift is balanced the
+same way.
+
+With the clocks balanced, a path between them sees only the skew of the two
+trees' leaves, and hold between the clocks took 199 buffers instead of 542.
+The port budgets count from the mean register arrival of each clock, so the
+AXI4-Lite budgets moved with the register tree by themselves. The chain's six
+cells switch at the register clock's rate and cost no measurable power.
+
+The figures below are measured on the routed base of run r12 by
 ``scripts/clock_tree.tcl`` (``make back-clock-tree``), from the clock pin to
 each register's clock pin, with extracted wires. Function and scan shift
 give the same figures, since both modes use the same trees. Skew is the
@@ -592,22 +624,22 @@ spread inside one clock gate's branch (102 branches on ``core_clk``).
 ============ ======= ======================== ======= ============== ==================
 clock        corner  insertion min/mean/max   skew    gated branch   macro lead
 ============ ======= ======================== ======= ============== ==================
-``core_clk`` SS      351.9 / 371.0 / 400.5 ps 48.5 ps 28.2 ps        7.6 to 94.4 ps
-``core_clk`` TT      262.0 / 275.4 / 298.1 ps 36.1 ps 22.8 ps        7.0 to 68.1 ps
-``core_clk`` FF      210.7 / 221.5 / 240.1 ps 29.4 ps 19.8 ps        6.8 to 53.6 ps
-``reg_clk``  SS      220.3 / 222.0 / 223.7 ps 3.4 ps  2.5 ps         no macros
-``reg_clk``  TT      160.4 / 164.8 / 166.3 ps 5.9 ps  2.3 ps         no macros
-``reg_clk``  FF      126.2 / 132.8 / 134.9 ps 8.7 ps  2.2 ps         no macros
+``core_clk`` SS      357.5 / 371.6 / 397.6 ps 40.2 ps 25.2 ps        5.1 to 60.7 ps
+``core_clk`` TT      265.6 / 277.3 / 300.1 ps 34.6 ps 20.7 ps        2.0 to 46.0 ps
+``core_clk`` FF      213.6 / 223.9 / 245.7 ps 32.1 ps 18.0 ps        0.0 to 38.4 ps
+``reg_clk``  SS      367.7 / 369.4 / 371.7 ps 4.0 ps  2.0 ps         no macros
+``reg_clk``  TT      270.4 / 273.9 / 276.1 ps 5.7 ps  2.2 ps         no macros
+``reg_clk``  FF      213.3 / 219.7 / 221.8 ps 8.5 ps  2.6 ps         no macros
 ============ ======= ======================== ======= ============== ==================
+
+The mean insertions differ by 2.2 ps at SS, 3.4 ps at TT and 4.2 ps at FF,
+against the aim of 15 ps. Before the chain (run r08) they differed by
+149.0 ps at SS, 110.6 ps at TT and 88.7 ps at FF.
 
 The macro lead is the mean flop arrival minus a macro's clock arrival. The
 path memories get the least of it, because the tree builder's delay model
-misses their short clock branch, so their input paths took most of the 592
-hold buffers that sit in front of macros. ``reg_clk``'s tree is about
-150 ps shorter than ``core_clk``'s at SS and 89 ps at FF, so a path from a
-``reg_clk`` register into a ``core_clk`` register must be that much longer
-to meet hold. Those paths took 542 hold buffers in run r07. Balancing the
-two trees was not tried.
+misses their short clock branch, so their input paths took most of the 526
+hold buffers that sit in front of macros.
 
 RTL freeze
 ----------
@@ -696,6 +728,73 @@ buffers. The symbol pins run up the notch's west edge from the inner corner,
 and the beam pins run east along the notch's south edge from the inner
 corner. Clocks, resets, test pins and the AXI4-Lite port stand on the south
 edge, test and clocks to the west. Signals use M2 to M7.
+
+Spare cells
+-----------
+
+A late functional fix must be possible in metal alone, so the layout carries
+groups of spare cells. A group holds what such a fix in this design needs:
+
+- two ``INVx1`` and a ``BUFx2``, to invert or repower a signal,
+- two ``NAND2xp5`` and two ``NOR2xp33``, for enables and qualifiers,
+- ``AO21x1``, ``OA21x2``, ``AOI22xp5`` and ``OAI22xp5``, the and-or forms
+  that synthesis uses most here,
+- ``AO22x1``, which with one of the inverters makes a 2:1 multiplexer, since
+  the kit has no multiplexer cell,
+- ``XOR2xp5``, for a parity or compare bit,
+- two ``SDFHx1``, the design's own register cell, and one ``DFFASRHQNx1`` as
+  in the reset synchronizers,
+- a ``TIELOx1`` and a ``TIEHIx1`` of its own.
+
+That is 16 spares and two ties, 18 instances and 2.2 um2, all RVT.
+
+Groups stand on a 30 um grid. A row point inside a grid square is at most
+30/sqrt(2) = 21.2 um from one of its corners, which leaves about 4 um of the
+25 um reach for moving a grid point onto the nearest row and for
+legalization, which spreads a group over a few um. Grid points more than
+15 um from every row lie deep inside a macro and are dropped. Groups are
+then added at the farthest row point until every row point is within 22 um
+of a group before legalization. On this floorplan 41 grid points lie on rows
+and one group is added, on the west edge at y 121.6 um, so the
+block has 42 groups, 756 cells and 93.1 um2. That is 0.98% of the
+instances and 0.92% of the standard-cell area (taps and fill left out). After
+routing, the farthest row point is 23.0 um from a group (run r12).
+
+============== ====== ================ ===========
+unit           groups spare cells      farthest
+                      (share of unit)  cell
+============== ====== ================ ===========
+list decoder   29     522 (1.12%)      20.9 um
+rate recovery  6      108 (1.77%)      22.0 um
+extraction     4      72 (1.20%)       21.8 um
+register bank  1      18 (0.59%)       19.2 um
+beam schedule  0      0                17.8 um
+bridge         0      0                18.5 um
+none           2      36               no cells
+============== ====== ================ ===========
+
+A group serves the unit with the most cells within 25 um of it, and the
+farthest cell is the distance from a unit's farthest cell to any group. The
+beam schedule and the bridge have no group of their own but lie within reach
+of their neighbours' groups. The two groups that serve no unit stand in the
+empty strip west of the notch, which the reach rule covers.
+
+Each spare's inputs go to its group's ties. The asynchronous flop's set and
+reset go to the high tie and every other input, the flops' clock and scan
+pins included, to the low tie. A fix cuts a pin from its tie net and wires
+it. Outputs are left open. The spare flops hang on no clock leaf, because a
+leaf would carry them as load and skew and clock them for nothing, and a fix
+that uses one wires its clock pin to the nearest leaf net of its unit. They
+are on no scan chain either, since a flop with a tied clock cannot shift. A
+spare flop taken into use therefore stays unscanned unless the fix also
+wires its ``SI`` and ``SE``.
+
+The spares are made after global placement and named
+``spare_NN_<cell>_<count>``, which later scripts match. They are marked
+``dont_touch``, so no repair resizes, moves or removes them, and the timing
+ECO leaves them as the base placed them. ``scripts/spare_map.py`` checks each
+group's members, ties and open outputs and the reach on the routed DEF, and
+draws the map.
 
 Power grid
 ----------
