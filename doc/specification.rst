@@ -543,8 +543,11 @@ every path between the clocks.
 The flow times its routed layouts with parasitics from the same extractor
 and rules as the sign-off. Its own extraction had read 9.4% more wire
 capacitance and 18 ps less setup slack at SS, so it repaired paths that
-passed (run r11). Its worst slack now equals the sign-off's within 1 ps at
-SS and 3 ps at TT and FF.
+passed (run r11). On the base of run r12 the flow's worst setup slack is
+3.9 ps under the sign-off's at SS and 8 to 10 ps under it at TT and FF, and
+its hold slack equals the sign-off's at every corner. The rest lies on input
+paths, whose budgets the flow counts from mean register arrivals taken with
+all three corners loaded, where the sign-off loads one at a time.
 
 =================== ===== ==========================================
 port group          share outside delay

@@ -84,13 +84,21 @@ back-check-pin-order: $(BACK_BUILD)/final.def
 	$(PYTHON) $(PROJECT_ROOT)/scripts/pin_order.py --def $(BACK_BUILD)/final.def --doc $(PROJECT_ROOT)/doc/integration.rst \
 	  --settings $(FLOW_DIR)/settings.tcl --platform $(ASAP7_DIR) --check
 
-# Clock insertion, skew and macro lead at every corner and mode
+# Clock insertion, skew and macro lead at every corner and mode, and the
+# register clock's mean insertion within CLOCK_BALANCE_PS of the core clock's
+CLOCK_BALANCE_PS ?= 15
 back-clock-tree: $(BACK_BUILD)/9_final.odb
 	@status=0; for corner in $(VIEW_CORNERS); do for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
 	  mode=$$(basename $$sdc .sdc); mode=$${mode##*.}; log=$(BACK_BUILD)/clock_tree.$$corner.$$mode.log; \
 	  (cd $(BACK_BUILD) && FLOW_BUILD=$(BACK_BUILD) CLOCK_CORNER=$$corner CLOCK_SDC=$$sdc \
 	    timeout $(BACK_TIMEOUT) $(PNR_RUN) $(PROJECT_ROOT)/scripts/clock_tree.tcl > $$log 2>&1) || status=1; \
 	  grep -E "^(FAIL|clock )" $$log || { echo "FAIL no result in $$log"; status=1; }; \
+	  awk -v limit=$(CLOCK_BALANCE_PS) -v file=$$log '$$1 == "clock" && $$2 ~ /^(core|reg)_clk$$/ { \
+	      for (i = 3; i < NF; i++) if ($$i == "insertion" && $$(i + 3) == "mean") mean[$$2] = $$(i + 4) } \
+	    END { if (!("core_clk" in mean) || !("reg_clk" in mean)) { print "FAIL no mean insertion in " file; exit 1 } \
+	      gap = mean["reg_clk"] - mean["core_clk"]; \
+	      printf "%s mean insertion reg_clk - core_clk %.1f ps (limit %.1f)\n", (gap > limit || -gap > limit) ? "FAIL" : "clock balance", gap, limit; \
+	      exit (gap > limit || -gap > limit) }' $$log || status=1; \
 	done; done; exit $$status
 
 # Hold buffers by the path class they fix, at the fast corner in function

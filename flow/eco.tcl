@@ -100,12 +100,12 @@ if {$spare_cells eq ""} {
 set_dont_touch $spare_cells
 puts "spare cells kept: [llength $spare_cells]"
 
-# Setup repair, with a margin for the sign-off's own extraction. At 1017 ps
-# the routed base has about 110 endpoints under 30 ps: the sorter's pairwise
-# comparisons, the partial sums into the processing elements and the path
-# memories' write data in the decoder, and two rate recovery controls. A
-# margin of 15 ps takes all of those that the repair can reach, not only
-# the one that fails. Fillers go first, so that grown cells find room.
+# Setup repair to a margin of 15 ps, so that a class of paths near the limit
+# is taken where the repair can reach it, not only the endpoint that fails.
+# On the base of release 1.0 those were the sorter's pairwise comparisons,
+# the partial sums into the processing elements, the path memories' write
+# data and two rate recovery controls. Fillers go first, so that grown cells
+# find room.
 set setup_margin 15
 set hold_margin 10
 remove_fillers

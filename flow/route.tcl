@@ -235,7 +235,8 @@ proc clean_routes {drc_report} {
 
 # Hold and setup repair on extracted wires, then an incremental route of the
 # nets whose pins changed. The margin is wider than before routing because
-# the sign-off extracts the layout anew. Setup repair works only below a
+# nets that the repair reroutes are timed on estimates until the next
+# extraction. Setup repair works only below a
 # margin of 20 ps, where a few long rerouted nets tend to stand (an INVx1
 # driving 23 fF in one run), and a second round takes those that the first
 # round's routes made. Left free it trades slack for area on every path.

@@ -25,6 +25,7 @@ step() {
 
 step model make model-test
 step xcheck make xcheck
+step units make units
 step function signoff run signoff/amagasaki_scr.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 step synthesis make syn
 step placement make flow-place

@@ -94,8 +94,10 @@ def main():
 
     text, cells, aliases = read_netlist(args.netlist)
     # Spare flops have their clocks and scan inputs tied and stand on no chain.
-    spare_flops = {name for name, (master, _) in cells.items()
-                   if master.startswith("SDF") and re.match(r"\\?spare_[0-9]+_", name)}
+    # A spare whose clock a fix has wired counts as a scan flop again.
+    spare_flops = {name for name, (master, pins) in cells.items()
+                   if master.startswith("SDF") and re.match(r"\\?spare_[0-9]+_", name)
+                   and re.match(r"\\?spare_[0-9]+_tie_low$", pins.get("CLK", ""))}
     scan_flops = {name for name, (master, _) in cells.items() if master.startswith("SDF")} - spare_flops
     on_chains = []
     with open("%s/chains.svh" % args.out_dir, "w") as header:
