@@ -118,3 +118,35 @@ wires are estimated from placement. Cells count every instance but taps.
      - 0
      - 10,006
      - 76,166
+   * - r11
+     - 307c654
+     - trials t1 and t2: spare cells, register clock delay, the flow's
+       extraction; slack and electrical checks on t2
+     - +72.5 (flow)
+     - 0.0
+     - +17.6 (flow)
+     - 0
+     - 0
+     - 10,120
+     - 76,802
+   * - r12
+     - 0bc2000
+     - base of release 1.1, whole sign-off run, SIGNOFF PASS
+     - +76.4
+     - 0.0
+     - +17.6
+     - 0
+     - 0
+     - 10,120
+     - 76,802
+   * - r13
+     - 0bc2000
+     - ECO at 983.04 MHz, no cell touched, whole sign-off run, 28 checks
+       pass, frozen refused (open tool item)
+     - +43.6
+     - 0.0
+     - +17.6
+     - 0
+     - 0
+     - 10,120
+     - 76,802
