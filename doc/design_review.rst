@@ -8,7 +8,11 @@ table gives the fix that the specification now carries and the test or run
 that covers it. Findings R1 to R7 come from the first review and S1 to S5 from
 the second. T1 to T12 come from the review of the floorplan and grid change
 that closed the routing and drop misses of run r06 (traceback gap, M8 and M9
-mesh at 10.8 um, dense straps over the path and schedule memories).
+mesh at 10.8 um, dense straps over the path and schedule memories). U1 to
+U16 come from a review of release 1.1 (register clock delay, spare cells, the
+flow's extraction and the beam scheduler left unguided) by a reviewer who had
+the requirements, the plan and the changes, and the trial layouts of run
+r11.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +232,83 @@ mesh at 10.8 um, dense straps over the path and schedule memories).
        analysis is more pessimistic than the requirements' figures alone.
        The block meets 2% either way.
      - run r07 power report
+   * - U1
+     - The integration notes gave ``s_axi_aclk`` an insertion of 206.6 ps at SS (release 1.0), while the balanced tree reaches its port registers at 345.7 ps. A top built to the old table would drive the AXI4-Lite inputs 140 ps early and eat the block's input hold.
+     - fault
+     - The arrival table, pin order, straps and drop are taken from runs r12 and r13, and the notes say that a top built for 1.0 must be balanced again.
+     - integration notes, runs r12 and r13
+   * - U2
+     - Nothing enforced the 15 ps aim. The chain is sized once at SS on estimated wires in steps of about 25 ps, and trial t1 came out 9.7 ps apart.
+     - risk
+     - ``make back-clock-tree`` fails when the mean insertions differ by more than 15 ps at any corner or mode. It was seen to fail with a limit of 3 ps.
+     - back-check in run r14
+   * - U3
+     - Balancing by the mean moves hold exposure between the clocks rather than removing it. The trees share no path, so the chain's 147 ps (SS) is derated on one side only, and 89 register-bank endpoints now need hold buffers.
+     - note
+     - No change. Hold between the clocks took 199 buffers against 542, and the derate covers the unshared chain.
+     - run r12 hold-buffer breakdown
+   * - U4
+     - The commit that added the chain quotes a tree-stage setup of -12 ps, which came from trial t1. Trial t2 and the base start at -142 ps.
+     - note
+     - The record of run r11 gives both trials. The commit text stands as written.
+     - run r11
+   * - U5
+     - SLVT rose from 8.0% to 12.5%, because repair at global routing, on estimated wires, swapped 4,914 cells for setup that the extracted layout then exceeded by 72 ps. The ECO then had nothing left to repair.
+     - risk
+     - Within the 25% cap. Listed as a weakness. Calibrating the estimates before routing to the extraction was not tried.
+     - runs r12 and r13
+   * - U6
+     - The flow and the sign-off now share one extractor, so no second extraction cross-checks it, and the 9.4% gap between the two extractors is not explained.
+     - risk
+     - Listed as a weakness. The flow's own extraction is not kept as a shadow figure.
+     - run r11
+   * - U7
+     - Reach is measured to a group's centre. Legalization spreads two groups by 13 um, and the nearest ``DFFASRHQNx1`` to one row point is 27.1 um away.
+     - risk
+     - Listed as a weakness. The reach to each kind of spare is not checked.
+     - run r12 spare map
+   * - U8
+     - Every spare is RVT at the smallest drive, every group is alike whatever the density around it, and there is no spare clock gate. At 983.04 MHz the decoder keeps about 40 ps, which a spare on its paths may not meet.
+     - risk
+     - Listed as a weakness. No trial metal-only fix was made.
+     - none
+   * - U9
+     - One tie cell drives about 41 inputs of its group, and nothing limits its fanout. A fix must cut one pin off that net without opening the rest.
+     - risk
+     - Listed as a weakness. The router connects each pin at its own access point, so a cut of the pin's via leaves the rest joined, but that was not checked net by net.
+     - none
+   * - U10
+     - Antenna rules are not checked on the tie nets, which reach M6.
+     - note
+     - The kit's technology LEF has no antenna rules, so the sign-off marks antenna not applicable. DRC is clean.
+     - run r12 DRC
+   * - U11
+     - The scan check exempted every scan flop named ``spare_*``, so a spare taken into use without scan would pass.
+     - risk
+     - Only spare flops whose clock is still on a tie net are exempt. A copy with one spare clock wired to ``clk`` failed.
+     - scan shift in run r14
+   * - U12
+     - The choice of no placement guide rests on placements that were not routed, and the path's length is set by the schedule memory's place under the notch's east end.
+     - note
+     - No change, because the release keeps the macros and their places. Every stage of the path keeps at least 186 ps at SS.
+     - run r11
+   * - U13
+     - The result queue's unit bench was not in CI, and push at full and reset during a push are not exercised.
+     - note
+     - CI runs ``make units``. The gaps are listed in the verification notes.
+     - CI
+   * - U14
+     - The renewed ``runs/signoff.csv`` and the README still carried release 1.0 while the layout had changed.
+     - risk
+     - Both are committed with runs r12 and r13, and the README names the runs.
+     - run r14 record check
+   * - U15
+     - Path memories 4 and 5 get no clock lead at FF, so their input hold rests on hold buffers.
+     - note
+     - Hold passes with 526 buffers in front of macros. Listed as a weakness.
+     - run r12
+   * - U16
+     - The targets were checked again with the changes in place: utilization, SLVT share, hold and drop.
+     - note
+     - All met (45.8%, 12.5%, +17.6 ps, 1.78%).
+     - run r12
