@@ -119,6 +119,10 @@ spare cells in the ECO                 spares keep master, place, orientation an
 (``scripts/check_frozen_layout.py``)   connections of the base                        input moved onto a logic net
 cells added after synthesis            every instance of every stage in a class,      a missing stage database, three foreign
 (``scripts/added_cells.tcl``)          the stage logs' counts against the names       cells (reported as unclassified)
+clock balance                          mean insertion of ``reg_clk`` within 15 ps of  a limit of 3 ps against the 3.4 ps at TT
+(``make back-clock-tree``)             ``core_clk``'s at every corner and mode
+scan chains and spare flops            spare flops with tied clocks on no chain,      a copy with one spare flop's clock on
+(``tests/scan/prepare.py``)            every other scan flop on exactly one           ``clk``
 ====================================== ============================================== =============================================
 
 Pictures
