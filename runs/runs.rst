@@ -150,3 +150,14 @@ wires are estimated from placement. Cells count every instance but taps.
      - 0
      - 10,120
      - 76,802
+   * - r14
+     - f71a3c1
+     - release 1.1: make signoff from a clean checkout, base SIGNOFF PASS,
+       ECO failed on its open tool item only
+     - +76.4 (base), +43.6 (ECO)
+     - 0.0
+     - +17.6
+     - 0
+     - 0
+     - 10,120
+     - 76,802

@@ -133,3 +133,16 @@ bars for the base (`amagasaki_scr`, 952.32 MHz) and the timing ECO
 (`amagasaki_scr-eco`, 983.04 MHz), with every figure within the record of
 runs r08 and r09, and wrote the hand-off views of both. Nothing is open in
 `signoff/pending`. Later commits change only documents and run records.
+
+## Release 1.1
+
+Release 1.1 is commit f71a3c1, judged by run r14: `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout rebuilt both revisions to GDS
+with the balanced clock trees and the spare cells, ran the project's own
+checks, and wrote the hand-off views of both. The base (`amagasaki_scr`,
+952.32 MHz) gave SIGNOFF PASS on the release bars, with every figure within
+the record of run r12. The timing ECO (`amagasaki_scr-eco`, 983.04 MHz)
+changed no cell and passed 28 of its checks, and failed the release bars on
+its one open tool item, the frozen check that refuses a layout equal to its
+start. Release 1.0 stays buildable from its own commit. Later commits change
+only documents and run records.
