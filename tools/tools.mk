@@ -46,6 +46,8 @@ SYNTH_SCRIPT := $(TOOLS_DIR)/synth.tcl
 SYNTH_RUN    = $(SYNTH) $(SYNTH_SCRIPT)
 SYNTH_EFFORT ?= high
 PNR_RUN      = $(PNR) -threads $(TOOL_THREADS) -exit
+PNR_HOOKS   ?= $(TOOLS_DIR)/pnr_hooks.tcl
+export PNR_HOOKS
 SIM_RUN      = $(SIM) sim --threads $(TOOL_THREADS)
 EQUIV_RUN    = python3 $(TOOLS_DIR)/equiv.py --ref-tool $(SYNTH) --equiv-tool $(EQUIV) --threads $(TOOL_THREADS)
 EQUIV_WALL_S ?= 3600
