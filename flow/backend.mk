@@ -27,7 +27,7 @@ $(BACK_BUILD)/6_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/macros.tcl $(BACK_COMMO
                          $(BACK_BUILD)/5_detail_place.odb
 	$(call back_stage,cts,,6_cts)
 
-$(BACK_BUILD)/7_global_route.odb: $(FLOW_DIR)/route.tcl $(BACK_BUILD)/6_cts.odb
+$(BACK_BUILD)/7_global_route.odb: $(FLOW_DIR)/route.tcl $(FLOW_DIR)/wire_rc.tcl $(BACK_BUILD)/6_cts.odb
 	$(call back_stage,route,ROUTE_STEP=global,7_global_route)
 
 $(BACK_BUILD)/8_detail_route.odb: $(FLOW_DIR)/route.tcl $(BACK_BUILD)/7_global_route.odb
@@ -115,6 +115,28 @@ back-added-cells: $(BACK_BUILD)/9_final.odb
 	  || { tail -n 20 $(BACK_BUILD)/added_cells.log; exit 1; }
 	@cat $(BACK_BUILD)/added_cells.txt
 
+# Wire values per layer measured on the routed base, and the estimates at
+# placement and global routing against its extraction, on the worst 1,000
+# setup endpoints. WIRE_RC_OUT gets the values for flow/wire_rc.tcl.
+WIRE_RC_BUILD ?= $(BACK_BUILD)/wire_rc
+WIRE_RC_OUT ?= $(WIRE_RC_BUILD)/wire_rc.tcl
+wire_rc_run = cd $(BACK_BUILD) && FLOW_BUILD=$(BACK_BUILD) $(1) timeout $(BACK_TIMEOUT) $(PNR_RUN) $(PROJECT_ROOT)/scripts/wire_rc.tcl
+WIRE_RC_PY = $(PYTHON) $(PROJECT_ROOT)/scripts/wire_rc.py --def $(BACK_BUILD)/9_final.def --extracted $(BACK_BUILD)/9_final.spef
+back-wire-rc: $(BACK_BUILD)/9_final.odb
+	@mkdir -p $(WIRE_RC_BUILD)
+	$(WIRE_RC_PY) --fit-out $(WIRE_RC_BUILD)/fit.tcl > $(WIRE_RC_BUILD)/fit.txt
+	$(call wire_rc_run,WIRE_OUT=$(WIRE_RC_BUILD)/fit WIRE_CANDIDATE=$(WIRE_RC_BUILD)/fit.tcl) > $(WIRE_RC_BUILD)/fit.log 2>&1 \
+	  || { tail -n 20 $(WIRE_RC_BUILD)/fit.log; exit 1; }
+	$(WIRE_RC_PY) --estimates candidate_global_route=$(WIRE_RC_BUILD)/fit/candidate_global_route.spef \
+	  --critical $(WIRE_RC_BUILD)/fit/critical_nets.txt --scale-kind candidate_global_route --scaled-out $(WIRE_RC_OUT) \
+	  > $(WIRE_RC_BUILD)/scale.txt
+	$(call wire_rc_run,WIRE_OUT=$(WIRE_RC_BUILD)/scaled WIRE_CANDIDATE=$(WIRE_RC_OUT)) > $(WIRE_RC_BUILD)/scaled.log 2>&1 \
+	  || { tail -n 20 $(WIRE_RC_BUILD)/scaled.log; exit 1; }
+	$(WIRE_RC_PY) --estimates placement=$(WIRE_RC_BUILD)/scaled/placement.spef \
+	  global_route=$(WIRE_RC_BUILD)/scaled/global_route.spef candidate_global_route=$(WIRE_RC_BUILD)/scaled/candidate_global_route.spef \
+	  --critical $(WIRE_RC_BUILD)/scaled/critical_nets.txt --endpoints $(WIRE_RC_BUILD)/scaled \
+	  --kinds placement global_route candidate_global_route | tee $(WIRE_RC_BUILD)/wire_rc.txt
+
 # Spare groups: members, ties and reach, with their map
 back-check-spares: $(BACK_BUILD)/final.def
 	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/spare_map.py --def $(BACK_BUILD)/final.def --settings $(FLOW_DIR)/settings.tcl \
@@ -125,7 +147,7 @@ back-check-scan: $(BACK_BUILD)/9_final.odb
 	SCAN_THREADS=$(TOOL_THREADS) $(PROJECT_ROOT)/scripts/scan_shift.sh $(BACK_BUILD)/9_final.v $(BACK_BUILD)/scan
 
 .PHONY: flow-cts flow-global-route flow-detail-route flow-final flow-gds flow-final-image flow-layout-picture flow-views flow-back \
-        back-check back-check-vt back-check-pins back-check-pin-order back-check-clocks back-check-scan back-clock-tree back-hold-buffers back-check-spares back-added-cells \
+        back-check back-check-vt back-check-pins back-check-pin-order back-check-clocks back-check-scan back-clock-tree back-hold-buffers back-check-spares back-added-cells back-wire-rc \
         back-signoff back-clean
 
 flow-cts: $(BACK_BUILD)/6_cts.odb

@@ -23,11 +23,22 @@ read_sdc $::env(SDC_FUNC)
 source $::env(FLOW_DIR)/parasitics.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 
+# Estimates on the global routes take the values measured on a routed,
+# extracted layout. Set after the rules, they replace the rules' forecast,
+# which read the worst setup slack 73 ps under the extraction.
+source $::env(FLOW_DIR)/wire_rc.tcl
+
 # Global routing: capacity kept back on the crowded lower layers
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$max_signal_layer 0.15
 set hold_margin 10
+
+# Repair options that the tool adds, from the hooks named by PNR_HOOKS
+set global_route_setup_options {}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
 
 if {$route_step eq "global"} {
   global_route -congestion_iterations 100 -congestion_report_file $build_dir/7_global_route.congestion.rpt
@@ -37,7 +48,7 @@ if {$route_step eq "global"} {
   # Repair on the global routes, which are rerouted where cells changed
   global_route -start_incremental
   repair_limits
-  repair_timing -setup
+  repair_timing -setup {*}$global_route_setup_options
   repair_timing -hold -hold_margin $hold_margin
   repair_limits
   detailed_placement
