@@ -23,7 +23,7 @@ $(BACK_BUILD)/5_detail_place.odb: $(FLOW_BUILD)/5_detail_place.odb
 	cp $< $@
 endif
 
-$(BACK_BUILD)/6_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/macros.tcl $(BACK_COMMON) $(SDC_FUNC) \
+$(BACK_BUILD)/6_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/macros.tcl $(BACK_COMMON) $(SDC_FUNC) \
                          $(BACK_BUILD)/5_detail_place.odb
 	$(call back_stage,cts,,6_cts)
 

@@ -295,6 +295,8 @@ report_clock_skew
 report_clock_latency
 report_corner_slack stdout tree
 
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
 # Setup at the slow corner, then hold at all three. The hold buffers are
 # weak cells, so limits are repaired once more behind them.
 set hold_margin 10
