@@ -33,7 +33,10 @@ $(BACK_BUILD)/7_global_route.odb: $(FLOW_DIR)/route.tcl $(FLOW_DIR)/wire_rc.tcl 
 $(BACK_BUILD)/8_detail_route.odb: $(FLOW_DIR)/route.tcl $(BACK_BUILD)/7_global_route.odb
 	$(call back_stage,route,ROUTE_STEP=detail,8_detail_route)
 
-$(BACK_BUILD)/9_final.odb: $(FLOW_DIR)/finish.tcl $(BACK_BUILD)/8_detail_route.odb
+$(BACK_BUILD)/8_recover.odb: $(FLOW_DIR)/recover.tcl $(BACK_BUILD)/8_detail_route.odb
+	$(call back_stage,recover,,8_recover)
+
+$(BACK_BUILD)/9_final.odb: $(FLOW_DIR)/finish.tcl $(BACK_BUILD)/8_recover.odb
 	$(call back_stage,finish,,9_final)
 
 # The sign-off reads these two
@@ -146,13 +149,14 @@ back-check-spares: $(BACK_BUILD)/final.def
 back-check-scan: $(BACK_BUILD)/9_final.odb
 	SCAN_THREADS=$(TOOL_THREADS) $(PROJECT_ROOT)/scripts/scan_shift.sh $(BACK_BUILD)/9_final.v $(BACK_BUILD)/scan
 
-.PHONY: flow-cts flow-global-route flow-detail-route flow-final flow-gds flow-final-image flow-layout-picture flow-views flow-back \
+.PHONY: flow-cts flow-global-route flow-detail-route flow-recover flow-final flow-gds flow-final-image flow-layout-picture flow-views flow-back \
         back-check back-check-vt back-check-pins back-check-pin-order back-check-clocks back-check-scan back-clock-tree back-hold-buffers back-check-spares back-added-cells back-wire-rc \
         back-signoff back-clean
 
 flow-cts: $(BACK_BUILD)/6_cts.odb
 flow-global-route: $(BACK_BUILD)/7_global_route.odb
 flow-detail-route: $(BACK_BUILD)/8_detail_route.odb
+flow-recover: $(BACK_BUILD)/8_recover.odb
 flow-final: $(BACK_BUILD)/final.def
 flow-gds: $(BACK_BUILD)/final.gds
 flow-final-image: $(BACK_BUILD)/final.png

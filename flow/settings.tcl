@@ -97,6 +97,12 @@ set max_signal_layer M7
 set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_R
 
+# Threshold recovery after routing: setup guard at SS, headroom of each
+# pass over it, and the hold floor at FF, in ps
+set recovery_guard 30.0
+set recovery_headroom {60 40 25 15 8 4 2}
+set recovery_hold_floor 15.0
+
 # Spare cells
 # The kit has no 2:1 mux, so AO22x1 with one of the inverters stands in.
 set spare_pitch 30.0
