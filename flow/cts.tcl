@@ -46,6 +46,43 @@ set_max_transition $clock_max_slew -clock_path [all_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -no_inverters -sink_clustering_max_diameter 30
 set_propagated_clock [all_clocks]
+
+# The tree builder can leave a clock gate far out on another cluster's net.
+# One 77 um from its buffer routed to 63 ps at TT, over the limit of 60 ps,
+# while its estimate stood at 52 ps at SS, so gates beyond twice the leaf
+# diameter get a repeater of their own beside them.
+set gate_reach 60.0
+set gate_repeaters 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron]) <= $gate_reach} {
+      continue
+    }
+    set repeater [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$iterm getName]] \
+      -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+      -buffer_name clock_gate_repeater -net_name clock_gate_feed]
+    [[[sta::sta_to_db_inst $repeater] findITerm Y] getNet] setSigType CLOCK
+    incr gate_repeaters
+  }
+}
+puts "clock gates given a repeater: $gate_repeaters"
 estimate_parasitics -placement
 
 # Mean clock arrival at the flops of one clock, at the slow corner
@@ -135,6 +172,11 @@ puts [format "register clock delay: %d stages, core clock %.1f ps, register cloc
 set macro_lead 40.0
 set macro_buffer BUFx12f_ASAP7_75t_L
 set tap_reach 30.0
+
+# A tree net takes at most three macro branches. Each adds a BUFx12f input
+# and its wire to the net, and a leaf that took six reached 63.5 ps at the
+# clock gate at its far end at TT, over the limit of 60 ps.
+set taps_per_net 3
 set units [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $macro_buffer]
 
@@ -176,9 +218,10 @@ foreach iterm $macro_clock_pins {
 # puts nearest its target. Returns, for each macro, what the model is fitted
 # on: the tap's arrival and the distance.
 proc hang_macros {model} {
-  global block units taps pins_by_macro tap_reach buffer_master macro_halo tap_target
+  global block units taps pins_by_macro tap_reach buffer_master macro_halo tap_target taps_per_net
   lassign $model base per_um
   set hung {}
+  set used {}
   set index 0
   dict for {macro pins} $pins_by_macro {
     set pin_x 0.0
@@ -191,6 +234,9 @@ proc hang_macros {model} {
     set best ""
     foreach tap $taps {
       lassign $tap net arrival points
+      if {[dict exists $used $net] && [dict get $used $net] >= $taps_per_net} {
+        continue
+      }
       set nearest ""
       foreach point $points {
         lassign $point x y
@@ -207,6 +253,7 @@ proc hang_macros {model} {
       }
     }
     lassign $best cost tap_net arrival distance tap_x tap_y
+    dict incr used $tap_net
 
     set created {}
     if {$distance > $tap_reach} {

@@ -249,11 +249,11 @@ proc clean_routes {drc_report} {
 # nets that the repair reroutes are timed on estimates until the next
 # extraction. Setup repair works only below a
 # margin of 20 ps, where a few long rerouted nets tend to stand (an INVx1
-# driving 23 fF in one run), and a second round takes those that the first
-# round's routes made. Left free it trades slack for area on every path.
+# driving 23 fF in one run), and each later round takes those that the
+# routes before it made. Left free it trades slack for area on every path.
 set routed_hold_margin 15
 set routed_setup_margin 20
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   if {[lindex [corner_slack slow max] 0] < $routed_setup_margin} {
     repair_timing -setup -setup_margin $routed_setup_margin
@@ -272,7 +272,13 @@ for {set round 1} {$round <= 2} {incr round} {
   write_def $build_dir/8_detail_route.def
   read_routed_parasitics $build_dir/8_detail_route.def $build_dir/8_detail_route.spef
   report_corner_slack stdout "round $round"
-  if {[lindex [corner_slack slow max] 0] >= $routed_setup_margin} {
+
+  # A net routed afresh can still come out over a slew or capacitance
+  # limit (a gate input at 321.9 ps against 320 in one run), so the rounds
+  # go on until none is left.
+  set limit_faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "round $round: $limit_faults slew and capacitance violations"
+  if {[lindex [corner_slack slow max] 0] >= $routed_setup_margin && $limit_faults == 0} {
     break
   }
 }
