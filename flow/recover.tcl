@@ -125,7 +125,6 @@ proc higher_master {name} {
 
 # Names of the cells that drive a net with a slew or capacitance violation
 proc limit_drivers {} {
-  set block [ord::get_db_block]
   set drivers {}
   foreach check {-max_slew -max_capacitance} {
     sta::redirect_string_begin
@@ -134,17 +133,12 @@ proc limit_drivers {} {
       if {![string match *VIOLATED* $line]} {
         continue
       }
-      set name [lindex [split [string trim $line]] 0]
-      set slash [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-      if {$slash < 0 || $inst eq "NULL"} {
+      set pin [get_pins -quiet [lindex [split [string trim $line]] 0]]
+      if {$pin eq ""} {
         continue
       }
-      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          lappend drivers [[$iterm getInst] getName]
-        }
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+        lappend drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
       }
     }
   }
@@ -218,8 +212,10 @@ foreach headroom $recovery_headroom {
   }
 
   # A path under the guard that no cell of this pass is on was slowed by the
-  # load of a cell on its nets. Those cells and the path's own go back to
-  # where they started.
+  # load of a cell on its nets, by the slew of a side input, whose worst slew
+  # the timer carries through the gate, or by a flop on its flops' clock
+  # leaves, whose clock pin loads the leaf a little differently at each
+  # threshold. Those cells and the path's own go back to where they started.
   while {[worst slow max] < min($start_setup, $recovery_guard)} {
     set back {}
     foreach path [find_timing_paths -path_delay max -slack_max [expr {min($start_setup, $recovery_guard)}] \
@@ -227,7 +223,23 @@ foreach headroom $recovery_headroom {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
         foreach cell [get_cells -quiet -of_objects [concat $pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]]] {
-          lappend back [get_full_name $cell]
+          set inst [sta::sta_to_db_inst $cell]
+          lappend back [$inst getName]
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              foreach driver [[$input getNet] getITerms] {
+                if {[$driver isOutputSignal]} {
+                  lappend back [[$driver getInst] getName]
+                }
+              }
+            }
+          }
+          set clock [$inst findITerm CLK]
+          if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+            foreach load [[$clock getNet] getITerms] {
+              lappend back [[$load getInst] getName]
+            }
+          }
         }
       }
     }

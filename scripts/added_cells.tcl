@@ -31,6 +31,7 @@ set flow_stages {
   6_cts           cts
   7_global_route  groute
   8_detail_route  droute
+  8_recover       recover
   9_final         final
 }
 set stages [setting ADDED_STAGES [dict keys $flow_stages]]
