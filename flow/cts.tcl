@@ -342,13 +342,16 @@ report_clock_skew
 report_clock_latency
 report_corner_slack stdout tree
 
-source $::env(FLOW_DIR)/scan_restitch.tcl
-
 # Setup at the slow corner, then hold at all three. The hold buffers are
 # weak cells, so limits are repaired once more behind them.
 set hold_margin 10
 repair_limits
 repair_timing -setup -repair_tns 100
+
+# The chains are ordered against the tree ahead of hold repair, which is
+# what the order is for, and after setup repair, which then sees the same
+# netlist as without it.
+source $::env(FLOW_DIR)/scan_restitch.tcl
 repair_timing -hold -hold_margin $hold_margin
 repair_limits
 detailed_placement

@@ -251,6 +251,9 @@ foreach headroom $recovery_headroom {
       set name
     }]
     if {![llength $back]} {
+      if {[worst slow max] >= min($start_setup, $recovery_guard) - $recovery_tolerance} {
+        break
+      }
       error "setup slack [worst slow max] ps is under the guard on paths that no swap touched"
     }
     foreach name $back {
@@ -299,7 +302,7 @@ state end
 close $record
 
 set setup [worst slow max]
-if {$setup < min($start_setup, $recovery_guard)} {
+if {$setup < min($start_setup, $recovery_guard) - $recovery_tolerance} {
   error "setup slack $setup ps is under the guard of $recovery_guard ps after the recovery"
 }
 

@@ -102,6 +102,9 @@ set port_buffer BUFx2_ASAP7_75t_R
 set recovery_guard 30.0
 set recovery_headroom {60 40 25 15 8 4 2}
 set recovery_hold_floor 15.0
+# The timer carries a swap's slew and load a little beyond the cells that
+# the stage can trace back, so a path may lose this much.
+set recovery_tolerance 0.5
 
 # Spare cells
 # The kit has no 2:1 mux, so AO22x1 with one of the inverters stands in.
