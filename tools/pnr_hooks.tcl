@@ -1,4 +1,18 @@
-# Options of laypnr's own, read by flow/route.tcl through PNR_HOOKS
+# Commands and options of laypnr's own, for the layout scripts through PNR_HOOKS
+
+# Estimates foretell the extraction from its rules file
+proc use_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+# A trial that is taken back whole, wires included
+proc trial_begin {} {
+  begin_trial
+}
+
+proc trial_undo {} {
+  end_trial -undo
+}
 
 # Ahead of detailed routing, laypnr's setup repair sizes all cells together
 # for slack and area (RSZ-9969), also on paths that meet. At global routing
