@@ -31,7 +31,7 @@ if {![info exists ::env(CORE_PERIOD_PS)]} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $::env(FLOW_DIR)/parasitics.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 
 set drc_report $eco_dir/start.drc.rpt
 drt::check_drc -output_file $drc_report
@@ -115,10 +115,10 @@ remove_fillers
 # their wires, while the session would route every net of a changed cell
 # again and lengthen some. The trial's other changes (a smaller size, hold
 # buffers) are left to the repair in the session.
-begin_trial
+trial_begin
 repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -skip_last_gasp
 set trial_master [cell_masters]
-end_trial -undo
+trial_undo
 set flavour_swaps 0
 dict for {name master} $trial_master {
   if {![dict exists $base_master $name] || [dict get $base_master $name] eq $master} {

@@ -10,7 +10,7 @@ read_db $build_dir/8_recover.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $::env(FLOW_DIR)/parasitics.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 
 # Fill, decap first where a gap takes one. Each threshold voltage has its own
 # implant layer, so gaps are filled with the flavour of their neighbours.

@@ -21,11 +21,11 @@ switch $route_step {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $::env(FLOW_DIR)/parasitics.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 
 # Estimates on the global routes take the values measured on a routed,
-# extracted layout. Set after the rules, they replace the rules' forecast,
-# which read the worst setup slack 73 ps under the extraction.
+# extracted layout. Set after the rules, they replace the forecast from the
+# rules, which read the worst setup slack 73 ps under the extraction.
 source $::env(FLOW_DIR)/wire_rc.tcl
 
 # Global routing: capacity kept back on the crowded lower layers
@@ -33,12 +33,6 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$max_signal_layer 0.15
 set hold_margin 10
-
-# Repair options that the tool adds, from the hooks named by PNR_HOOKS
-set global_route_setup_options {}
-if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
-  source $::env(PNR_HOOKS)
-}
 
 if {$route_step eq "global"} {
   global_route -congestion_iterations 100 -congestion_report_file $build_dir/7_global_route.congestion.rpt
@@ -281,6 +275,9 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[lindex [corner_slack slow max] 0] >= $routed_setup_margin && $limit_faults == 0} {
     break
   }
+}
+if {$limit_faults > 0 || [lindex [corner_slack slow max] 0] < 0} {
+  error "routed repair left $limit_faults slew and capacitance violations and [lindex [corner_slack slow max] 0] ps of setup slack at SS"
 }
 
 foreach keepout $pin_keepouts {

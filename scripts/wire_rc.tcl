@@ -54,7 +54,7 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$max_signal_layer 0.15
 global_route -congestion_iterations 100
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 estimate_parasitics -global_routing -spef_file $out_dir/global_route.spef
 write_endpoints global_route
 
