@@ -123,6 +123,7 @@ back-added-cells: $(BACK_BUILD)/9_final.odb
 # setup endpoints. WIRE_RC_OUT gets the values for flow/wire_rc.tcl.
 WIRE_RC_BUILD ?= $(BACK_BUILD)/wire_rc
 WIRE_RC_OUT ?= $(WIRE_RC_BUILD)/wire_rc.tcl
+WIRE_RC_SOURCE ?=
 wire_rc_run = cd $(BACK_BUILD) && FLOW_BUILD=$(BACK_BUILD) $(1) timeout $(BACK_TIMEOUT) $(PNR_RUN) $(PROJECT_ROOT)/scripts/wire_rc.tcl
 WIRE_RC_PY = $(PYTHON) $(PROJECT_ROOT)/scripts/wire_rc.py --def $(BACK_BUILD)/9_final.def --extracted $(BACK_BUILD)/9_final.spef
 back-wire-rc: $(BACK_BUILD)/9_final.odb
@@ -132,6 +133,7 @@ back-wire-rc: $(BACK_BUILD)/9_final.odb
 	  || { tail -n 20 $(WIRE_RC_BUILD)/fit.log; exit 1; }
 	$(WIRE_RC_PY) --estimates candidate_global_route=$(WIRE_RC_BUILD)/fit/candidate_global_route.spef \
 	  --critical $(WIRE_RC_BUILD)/fit/critical_nets.txt --scale-kind candidate_global_route --scaled-out $(WIRE_RC_OUT) \
+	  $(if $(WIRE_RC_SOURCE),--source " of $(WIRE_RC_SOURCE)") \
 	  > $(WIRE_RC_BUILD)/scale.txt
 	$(call wire_rc_run,WIRE_OUT=$(WIRE_RC_BUILD)/scaled WIRE_CANDIDATE=$(WIRE_RC_OUT)) > $(WIRE_RC_BUILD)/scaled.log 2>&1 \
 	  || { tail -n 20 $(WIRE_RC_BUILD)/scaled.log; exit 1; }

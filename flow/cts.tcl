@@ -189,7 +189,7 @@ while {$frontier ne ""} {
   set frontier [lrange $frontier 1 end]
   foreach iterm [$net getITerms] {
     set cell [$iterm getInst]
-    if {![string match BUF* [[$cell getMaster] getName]]} {
+    if {![string match BUF* [[$cell getMaster] getName]] || [string match clock_gate_repeater* [$cell getName]]} {
       continue
     }
     if {[$iterm isOutputSignal]} {
@@ -349,8 +349,9 @@ repair_limits
 repair_timing -setup -repair_tns 100
 
 # The chains are ordered against the tree ahead of hold repair, which is
-# what the order is for, and after setup repair, which then sees the same
-# netlist as without it.
+# what the order is for, and after setup repair. Ahead of setup repair the
+# new order had it rebuild 2,053 cones of logic instead of about 400, and the
+# equivalence checker could not settle the result.
 source $::env(FLOW_DIR)/scan_restitch.tcl
 repair_timing -hold -hold_margin $hold_margin
 repair_limits

@@ -225,12 +225,17 @@ foreach chain $chains {
   }
 
   # A chain never ends on a reset synchronizer flop, as in scan_stitch.tcl.
-  for {set position [expr {[llength $order] - 1}]} {$position > 0} {incr position -1} {
+  set last ""
+  for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
     set inst [lindex $order $position]
     if {![regexp {reset|rst|sync} [$inst getName]]} {
       set order [concat [lreplace $order $position $position] [list $inst]]
+      set last $inst
       break
     }
+  }
+  if {$last eq ""} {
+    error "chain $index has only synchronizer flops"
   }
 
   foreach inst $order {
