@@ -192,6 +192,30 @@ proc nearest_walk {insts from} {
   return $walk
 }
 
+# Where the scan output takes the new last flop. A buffer or inverter in front
+# of the port moves only while its output leads to the port alone, because
+# repair may have made a buffer on the old last flop's output that drives
+# logic too, and moving that one would hand the logic another flop.
+proc own_tail {port} {
+  set entry $port
+  set net [$port getNet]
+  while {$net ne "NULL"} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [net_driver $net]
+    if {$loads != 1 || $driver eq "" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set entry [[$driver getInst] findITerm A]
+    set net [$entry getNet]
+  }
+  return $entry
+}
+
 proc leaf_steps {flops} {
   global leaf_of
   set steps 0
@@ -252,6 +276,7 @@ foreach chain $chains {
     }
     set previous [$qn getNet]
   }
+  set tail [own_tail [$block findBTerm scan_out\[$index\]]]
   $tail disconnect
   $tail connect $previous
   puts [format "scan restitch: chain %d, %d flops on %d leaves, %d leaf steps, were %d" \
