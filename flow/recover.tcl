@@ -192,6 +192,7 @@ foreach headroom $recovery_headroom {
   }
 
   set returned 0
+  set take_back 0
   while {1} {
     set back {}
     dict for {name master} $swapped {
@@ -251,10 +252,10 @@ foreach headroom $recovery_headroom {
       set name
     }]
     if {![llength $back]} {
-      if {[worst slow max] >= min($start_setup, $recovery_guard) - $recovery_tolerance} {
-        break
+      if {[worst slow max] < min($start_setup, $recovery_guard) - $recovery_tolerance} {
+        set take_back 1
       }
-      error "setup slack [worst slow max] ps is under the guard on paths that no swap touched"
+      break
     }
     foreach name $back {
       replace_cell $name [get_lib_cells */[dict get $original $name]]
@@ -262,6 +263,16 @@ foreach headroom $recovery_headroom {
       dict set held $name 1
       incr returned
     }
+  }
+
+  # Where nothing traced back mends it, the pass is taken back whole.
+  if {$take_back} {
+    dict for {name master} $swapped {
+      replace_cell $name [get_lib_cells */$master]
+      dict set held $name 1
+    }
+    puts $record "headroom $headroom ps: pass taken back for setup at SS ([worst slow max] ps)"
+    continue
   }
 
   # Drivers of the nets that now break a slew or capacitance limit go back.

@@ -25,8 +25,14 @@ use_extraction_rules $platform_dir/rcx_patterns.rules
 
 # Estimates on the global routes take the values measured on a routed,
 # extracted layout. Set after the rules, they replace the forecast from the
-# rules, which read the worst setup slack 73 ps under the extraction.
-source $::env(FLOW_DIR)/wire_rc.tcl
+# rules, which read the worst setup slack 73 ps under the extraction. After
+# detailed routing only the nets that repair changes are estimated, and the
+# measured values, 10% low in capacitance for the long nets they were scaled
+# down for, left slew repair short there (a buffer's far loads at 369 ps
+# against 320 after three rounds), so those nets keep the forecast.
+if {$route_step eq "global"} {
+  source $::env(FLOW_DIR)/wire_rc.tcl
+}
 
 # Global routing: capacity kept back on the crowded lower layers
 set_global_routing_layer_adjustment M2 0.45
