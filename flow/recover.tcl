@@ -267,11 +267,12 @@ foreach headroom $recovery_headroom {
 
   # Where nothing traced back mends it, the pass is taken back whole.
   if {$take_back} {
+    set setup [worst slow max]
     dict for {name master} $swapped {
       replace_cell $name [get_lib_cells */$master]
       dict set held $name 1
     }
-    puts $record "headroom $headroom ps: pass taken back for setup at SS ([worst slow max] ps)"
+    puts $record "headroom $headroom ps: pass taken back for setup at SS ($setup ps)"
     continue
   }
 
