@@ -81,6 +81,7 @@ set added_classes {
   hold        "hold buffers"
   clock_tree  "clock tree buffers"
   macro_taps  "macro clock taps"
+  gate_repeaters "clock gate repeaters"
   clock_delay "register clock delay"
   spares      "spare cells and their ties"
   scan        "scan"
@@ -139,6 +140,9 @@ proc classify {name master type first_stage} {
   }
   if {[regexp {^clk(buf|load|inv)_} $name]} {
     return clock_tree
+  }
+  if {[regexp {^clock_gate_repeater[0-9]*$} $name]} {
+    return gate_repeaters
   }
   if {[regexp {^reg_clock_delay_[0-9]+$} $name]} {
     return clock_delay
