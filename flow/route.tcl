@@ -156,6 +156,13 @@ lappend pin_keepouts [odb::dbObstruction_create $block [$tech findLayer $pin_lay
   $start [expr {$arm_y - $strip}] [$die xMax] $arm_y]
 puts "notch edges kept clear but for [llength $west_pins] and [llength $south_pins] pins"
 
+# The notch's M2 blockage steps back 0.04 um from its west edge for the rails,
+# and the router then ran signal wires to within 7 nm of the outline, which
+# the sign-off reads as a spacing fault. A strip on M2 keeps them 0.05 um off
+# the edge while routing.
+lappend pin_keepouts [odb::dbObstruction_create $block [$tech findLayer M2] \
+  [expr {$arm_x - round(0.05 * $dbu)}] $arm_y [expr {$arm_x + round(0.04 * $dbu)}] [$die yMax]]
+
 # Detailed routing
 set drc_report $build_dir/8_detail_route.drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
