@@ -50,7 +50,9 @@ set_propagated_clock [all_clocks]
 # The tree builder can leave a clock gate far out on another cluster's net.
 # One 77 um from its buffer routed to 63 ps at TT, over the limit of 60 ps,
 # while its estimate stood at 52 ps at SS, so gates beyond twice the leaf
-# diameter get a repeater of their own beside them.
+# diameter get a repeater of their own. It stands halfway, so that the long
+# wire is split between the tree net and the gate's own. Beside the gate it
+# left the wire on the tree net, and another gate there reached 60.0 ps.
 set gate_reach 60.0
 set gate_repeaters 0
 foreach net [$block getNets] {
@@ -76,7 +78,8 @@ foreach net [$block getNets] {
       continue
     }
     set repeater [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$iterm getName]] \
-      -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+      -location [list [expr {($x + $driver_x) / 2.0 / [$block getDbUnitsPerMicron]}] \
+                      [expr {($y + $driver_y) / 2.0 / [$block getDbUnitsPerMicron]}]] \
       -buffer_name clock_gate_repeater -net_name clock_gate_feed]
     [[[sta::sta_to_db_inst $repeater] findITerm Y] getNet] setSigType CLOCK
     incr gate_repeaters
