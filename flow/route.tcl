@@ -260,7 +260,7 @@ proc clean_routes {drc_report} {
 # routes before it made. Left free it trades slack for area on every path.
 set routed_hold_margin 15
 set routed_setup_margin 20
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   global_route -start_incremental
   if {[lindex [corner_slack slow max] 0] < $routed_setup_margin} {
     repair_timing -setup -setup_margin $routed_setup_margin
@@ -288,6 +288,39 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[lindex [corner_slack slow max] 0] >= $routed_setup_margin && $limit_faults == 0} {
     break
   }
+}
+# A net that the rounds rebuffer can come back routed far round a crowded
+# channel (26 um apart, 45 fF of wire in one run). The nets that still break
+# a limit are routed again, globally and in detail, from scratch.
+for {set pass 1} {$pass <= 3 && $limit_faults > 0} {incr pass} {
+  set nets {}
+  foreach check {-max_slew -max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    foreach line [split [sta::redirect_string_end] \n] {
+      set pin [get_pins -quiet [lindex [split [string trim $line]] 0]]
+      if {$pin ne "" && [string match *VIOLATED* $line]} {
+        set name [get_full_name [get_nets -of_objects $pin]]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$net ne "NULL"} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  global_route -start_incremental
+  set ripped [rip_up $nets]
+  global_route -end_incremental
+  puts "limit pass $pass: $ripped nets routed again"
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  clean_routes $drc_report
+  write_def $build_dir/8_detail_route.def
+  read_routed_parasitics $build_dir/8_detail_route.def $build_dir/8_detail_route.spef
+  set limit_faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "limit pass $pass: $limit_faults slew and capacitance violations"
 }
 if {$limit_faults > 0 || [lindex [corner_slack slow max] 0] < 0} {
   error "routed repair left $limit_faults slew and capacitance violations and [lindex [corner_slack slow max] 0] ps of setup slack at SS"
