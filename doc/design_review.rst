@@ -12,7 +12,10 @@ mesh at 10.8 um, dense straps over the path and schedule memories). U1 to
 U16 come from a review of release 1.1 (register clock delay, spare cells, the
 flow's extraction and the beam scheduler left unguided) by a reviewer who had
 the requirements, the plan and the changes, and the trial layouts of run
-r11.
+r11. V1 to V17 come from a review of release 1.2 (wire estimates at global
+routing, threshold recovery and its guard, the scan re-stitch, the clock gate
+repeaters) by a reviewer who had the requirements and the changed plan and
+scripts, before the whole run r15.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +315,88 @@ r11.
      - note
      - All met (45.8%, 12.5%, +17.6 ps, 1.78%).
      - run r12
+   * - V1
+     - The 30 ps guard turns part of the recovery into work for the 983.04 MHz ECO, which then touches close to its 2% limit. On ``reg_clk`` the period falls by 65.6 ps, so one guard for both clocks spends more there.
+     - high
+     - The guard is the base's margin, as the issue of this release asks, and the ECO met 983.04 MHz within its rules on the recovered base. A 20 ps guard took it over the limit (2,013 cells), so the margin to the limit is listed as a weakness. The project counts threshold swaps against the 2%, which the requirements do not ask.
+     - runs r15, r16
+   * - V2
+     - 25 ps for a metal-only fix is the mean of the two edges of a ``BUFx2``, and a spare gate put in series costs its whole delay, about 60 ps.
+     - medium
+     - The guard covers a net rewired through a spare at its group's reach. A fix that puts a gate in series on a decoder path needs slack that the decoder's worst paths (about 20 ps) lack anyway. Listed as a weakness.
+     - specification, Threshold recovery
+   * - V3
+     - The flow-to-sign-off gap rests on one worst-path figure, and the port budgets take their reference arrival before the routed parasitics are read.
+     - medium
+     - The gap was measured again on run r15 at SS (see its record). Reading the constraints after the parasitics was not tried. Listed as a weakness.
+     - run r15
+   * - V4
+     - The recovery judges hold at FF in function mode only and on the worst endpoint, and a capture flop at a higher threshold has a larger hold requirement on ``SI``.
+     - medium
+     - ``SI`` hold arcs are unconditional, so function mode at FF times the shift steps too, and no endpoint may fall under 15 ps. Hold at SS and in shift is left to the sign-off, which passed both. The specification says so.
+     - run r15
+   * - V5
+     - A limit violation that a moved load causes stops the stage instead of being undone.
+     - low
+     - The specification now says that drivers go back and the stage stops otherwise.
+     - specification
+   * - V6
+     - The kept set rests on the clock nets' type, which nothing checks.
+     - low
+     - No change. The clock slew, balance and tree checks of r15 pass, which they would not with a gate at another threshold on a mistyped net.
+     - run r15
+   * - V7
+     - The count of matching flavours was given as 424 SLVT cells, where the kit has 212.
+     - low
+     - Corrected to 212 cells, each against both twins.
+     - specification
+   * - V8
+     - The clock gate repeater adds a buffer's delay to the gated branch after the tree is balanced, and the text said two gates take one.
+     - high
+     - The repeater stays: without it the gate's pin failed the slew limit at TT. The skew, the balance and the sign-off's clocks check of r15 pass with it (see its record). The text now says two gates take one each.
+     - run r15
+   * - V9
+     - A macro tap can land on a repeater's feed net.
+     - medium
+     - Taps now skip the repeaters' feeds. None had landed there.
+     - run r15
+   * - V10
+     - The scale of the layer values is fitted and judged on the same nets of one layout, and it applies to clock nets and hold repair too.
+     - medium
+     - The trials and r15 are other layouts: their worst setup at global routing came within 5 to 12 ps of the routed figure. Clock arrivals and hold at global routing were not compared. Listed as a weakness.
+     - run r15 and its trials
+   * - V11
+     - ``flow/wire_rc.tcl`` names run r12, but the make target had no way to write that.
+     - low
+     - ``WIRE_RC_SOURCE`` names the run in the header.
+     - make back-wire-rc
+   * - V12
+     - The routed repair stopped after its rounds without an error when faults were left.
+     - medium
+     - It now stops with an error on any slew or capacitance violation or negative setup at SS.
+     - run r15
+   * - V13
+     - The re-stitch adds ``SI`` loads after the tree's setup repair, with no figure for the chains' wire.
+     - medium
+     - Global routing repairs setup after it. The chains' wire fell from 60.9 to 55.6 mm in a trial of the tree stage.
+     - run r15
+   * - V14
+     - The re-stitch's chain-end rule passed silently where every flop matched the synchronizer names.
+     - low
+     - It now fails as the first stitch does.
+     - code
+   * - V15
+     - Trial figures had no run record.
+     - medium
+     - The record of run r15 lists its trials and their figures.
+     - run r15
+   * - V16
+     - The flow called the place-and-route tool's own commands outside ``tools/``.
+     - medium
+     - They moved into the hook file as ``use_extraction_rules``, ``trial_begin`` and ``trial_undo``, with defaults for plain OpenROAD.
+     - code
+   * - V17
+     - A comment in the tree stage gave a wrong reason for where the re-stitch runs.
+     - low
+     - Reworded.
+     - code

@@ -549,6 +549,56 @@ its hold slack equals the sign-off's at every corner. The rest lies on input
 paths, whose budgets the flow counts from mean register arrivals taken with
 all three corners loaded, where the sign-off loads one at a time.
 
+Before routing, the flow repairs on estimated wires, so the estimates must
+aim at what the extraction will show. At placement and during the clock
+tree they come from the platform's signal values (0.173 fF and 32 ohm per
+um of Steiner length). At global routing they come from the routed layers,
+with resistance and capacitance per um of each layer in
+``flow/wire_rc.tcl``. Both were measured on the routed, extracted base of
+run r12 by ``make back-wire-rc``, which compares every estimate with the
+extraction on the same layout.
+
+The measurement fits each signal net's extracted capacitance and resistance
+to its routed length on each layer and its via count (46,079 nets). The fit
+gives these values per um:
+
+===== ========== ======= ==========
+layer wire share C (fF)  R (ohm)
+===== ========== ======= ==========
+M2    11.6%      0.163   31.1
+M3    23.6%      0.135   32.9
+M4    21.9%      0.194   17.2
+M5    18.5%      0.173   17.8
+M6    17.4%      0.180   10.0
+M7    7.1%       0.157   10.6
+===== ========== ======= ==========
+
+A via adds 16.8 ohm, close to the platform's 17.2 ohm on V1 to V3. With these
+values the global routes still read the nets of the worst 1,000 setup paths
+(2,842 nets) 10% high in capacitance and 7% low in resistance, mostly long
+decoder nets on M6 and M7 that the global router leads round crowded
+regions (a 137 um net estimated at 31.6 fF, extracted at 22.8 fF). Those
+nets set the slack, so the layer values are scaled by their ratios (C by
+0.903, R by 1.075). The result, on the same layout at SS:
+
+============================== ============ ============= ============== ==========
+estimate                       worst setup  mean to the   rms to the     worst
+                               slack        extraction    extraction     endpoint
+============================== ============ ============= ============== ==========
+extraction                     +72.5 ps
+placement (platform values)    +41.8 ps     +2.5 ps       23.1 ps        -57.5 ps
+global routes, rules' forecast -0.2 ps      -30.5 ps      37.4 ps        -90.3 ps
+global routes, measured values +42.9 ps     -1.6 ps       18.8 ps        -49.6 ps
+============================== ============ ============= ============== ==========
+
+The differences are taken endpoint by endpoint over the worst 1,000. The
+placement estimate is centred on those endpoints already, so it keeps the
+platform's values. The forecast from the rules read the worst endpoint
+73 ps under the extraction, so repair at global routing had mended paths
+that the routed layout met. The measured values leave the worst endpoint
+30 ps under it, because the long nets above vary more than one scale can
+follow, while the mean is within 2 ps.
+
 =================== ===== ==========================================
 port group          share outside delay
 =================== ===== ==========================================
@@ -578,7 +628,8 @@ comes within about 5% of the period before the flow is tuned:
   limit of 5.
 
 Flops and clock buffers are RVT or LVT. SLVT is held well under the 25% cap
-in the base, so that the 983.04 MHz timing ECO has cells to swap.
+in the base, so that the 983.04 MHz timing ECO has cells to swap, and the
+threshold recovery after routing moves cells up where slack allows.
 
 Clock tree
 ----------
@@ -590,6 +641,16 @@ hold buffer. The macros are therefore clocked about 40 ps ahead of the flops
 that drive them. This costs 40 ps of setup on the short paths into the
 macros and gives 40 ps to the read data, which comes out of the macro late.
 ``scan_en`` has a buffer tree of its own.
+
+The tree builder can leave a clock gate far out on another cluster's net.
+In run r15's trials the beam scheduler's entry gate stood 77 um from its
+buffer and routed to 63 ps at TT, over the limit of 60 ps, though its
+estimate was 52 ps at SS. A clock gate more than 60 um (twice the leaf
+diameter) from its tree buffer therefore gets a ``BUFx4`` LVT repeater
+halfway between, and two gates take one each. Placed beside the gate, the
+repeater had left the long wire on the tree net, and another gate on that
+leaf reached 60.0 ps. For the same reason a tree net takes at most
+three of the macros' clock branches, where one leaf had taken six.
 
 The register tree is far smaller than the core tree (745 sinks and 7
 levels against 12,138 sinks and 11 levels), so on its own it reaches its
@@ -643,6 +704,70 @@ The macro lead is the mean flop arrival minus a macro's clock arrival. The
 path memories get the least of it, because the tree builder's delay model
 misses their short clock branch, so their input paths took most of the 526
 hold buffers that sit in front of macros.
+
+Scan chains
+-----------
+
+The chains are first stitched by location after global placement, and
+once the clock tree is built ``flow/scan_restitch.tcl`` orders each chain
+again against the tree. A chain keeps its flops and its ports but takes its
+flops leaf by leaf, the leaves depth first along the tree and the later
+branch first at each fork, and within a leaf each next flop is the nearest.
+The chain still never ends on a synchronizer flop, and no chain changes
+clock, so no lockup latch is needed.
+
+The reason is hold at FF. Two flops on different leaves see the early and
+late derates on all of the tree below their fork, about 8 ps at FF, though
+their mean arrivals differ by less than 1 ps. A shift step from ``QN`` to
+``SI`` has about 23 ps of hold slack before skew, so a step between leaves
+came out near the routed repair's 15 ps margin. In run r12, 963 of the
+1,039 shift steps that took hold buffers crossed leaves, and the shift
+paths took 1,118 of the 2,426 hold buffers. Steps between leaves fell from
+4,393 to 1,285 with the new order.
+
+Threshold recovery
+------------------
+
+Repair before routing aims at estimates, and the sizing it does is not
+taken back once the routed layout shows more slack. After routing,
+``flow/recover.tcl`` therefore moves cells one threshold up (SLVT to LVT,
+LVT to RVT) where their setup slack allows. A swap keeps the wires, because
+every flavour of a cell shares its size and pin shapes, which the stage
+checks in the LEF for each pair it uses. All 212 SLVT cells of the kit
+match their LVT and RVT twins in size and pin shapes. Clock tree cells,
+clock gates, the register clock's delay chain, the spares and their ties
+stay as they are.
+
+A cell moves up when its worst setup slack, over its data pins and all
+corners, stands above the guard by the pass's headroom (60 ps down to
+2 ps in seven passes). After each pass, any moved cell whose slack fell
+under the guard goes back and stays. So does a cell that loads a path
+that fell under the guard, and the driver of any net that broke a slew or
+capacitance limit, and the stage stops if a limit fails where no moved cell
+drives. A pass after which the worst hold slack at FF falls under 15 ps, or
+under the start where that was lower, is taken back whole. So is a pass
+that leaves setup at SS more than 0.5 ps under the guard, or under its start
+where that was lower, once every cell traced back has gone back. The timer
+carries a swap's slew and load a little further than the cells that the
+stage traces, which is what the 0.5 ps allows for. Hold at SS and in the
+shift mode is left to the sign-off, which checks both. The stage ends in an
+error if setup at SS still ends under that mark.
+
+The guard is 30 ps at SS, from two parts:
+
+- The flow's timing differs from the sign-off's. On the base of run r12 its
+  worst setup slack was 3.9 ps under the sign-off's at SS. We allow 5 ps
+  either way.
+- A later fix in metal alone on a decoder path takes a spare from the
+  nearest group, up to 23 um away, so one net of the path gains up to
+  46 um of wire, about 8 fF. The group's ``BUFx2`` RVT slows by 25 ps at SS
+  for 8.6 fF more load (2.88 to 11.52 fF at 20 ps input slew), and we take
+  that as what the fix needs.
+
+The guard is a margin for the 952.32 MHz base. It is not headroom for
+983.04 MHz, which the timing ECO finds by moving cells down again. With a
+guard of 20 ps the recovered base left the ECO 2,013 cells to touch
+(2.65%), over its limit of 2%. With 30 ps it touched 1,431 (1.88%).
 
 RTL freeze
 ----------

@@ -123,7 +123,28 @@ clock balance                          mean insertion of ``reg_clk`` within 15 p
 (``make back-clock-tree``)             ``core_clk``'s at every corner and mode
 scan chains and spare flops            spare flops with tied clocks on no chain,      a copy with one spare flop's clock on
 (``tests/scan/prepare.py``)            every other scan flop on exactly one           ``clk``
+wire estimates                         every routed net extracted, every estimate     an extracted SPEF cut short (55,496
+(``make back-wire-rc``)                covering the signal nets, every endpoint       routed nets without parasitics)
+                                       timed in each kind of estimate
+threshold recovery                     each pair of flavours shares size and pin      ``BUFx2`` against ``BUFx3`` and ``NAND2xp5``
+(``flow/recover.tcl``)                 shapes, setup at SS stays over the guard,      against ``NAND2xp33`` (no common footprint),
+                                       no new slew or capacitance violation           a trial path 0.1 ps under a 20 ps guard
+scan re-stitch                         every chain runs from ``scan_in[i]`` to        a copy with ``scan_out[3]`` disconnected
+(``flow/scan_restitch.tcl``)           ``scan_out[i]`` and holds the same flops
+                                       before and after
+routed repair (``flow/route.tcl``)     no slew or capacitance violation and no        not yet run on a bad input
+                                       negative setup at SS after its rounds
 ====================================== ============================================== =============================================
+
+The re-stitch check holds the chains, not the function. A first version of
+the re-stitch moved the buffer in front of each scan output to the new last
+flop, and on one chain that buffer also drove logic. The chains traced
+correctly and the scan shift pattern passed, but the sign-off's equivalence
+found 645 registers whose next state differed from the synthesis netlist,
+and the workload bench stopped on its watchdog (run r15). The project's
+equivalence of the ECO netlist ended without a proof on the same fault. The
+re-stitch now moves only buffers that lead to the port alone, and the
+netlist of the tree stage was then proved equal to the RTL.
 
 Pictures
 --------
