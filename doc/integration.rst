@@ -270,5 +270,8 @@ Test
 
 In scan shift, ``test_mode`` and ``scan_en`` are 1 and both clock pins carry
 the shift clock. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``,
-seven in the core domain and one in the register domain. ``test_mode`` must be
+seven in the core domain and one in the register domain. Release 1.2 orders
+each chain against the clock tree. A chain keeps its flops, but their order
+and the chain's inversions differ from 1.1, so test patterns must be
+generated again from the release's netlist. ``test_mode`` must be
 0 and ``scan_en`` 0 in function.

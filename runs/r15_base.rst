@@ -39,6 +39,9 @@ t8    the re-stitch's tail mended  +13.1  +37.6  failed       tree stage proved 
 t9    the forecast for nets        +13.1  +19.1  +24.2  4.0%  two rounds; ECO 979 cells (1.29%), +11.4 ps at
       rerouted after detailed                                 983.04 MHz, proved equal to the RTL
       routing
+t10   repeater halfway; six        +11.4  +1.3   +21.1  3.8%  one pass mended the last slew fault; clock pins
+      rounds, then a routing pass                             at most 49.2 ps at TT; ECO 1,310 cells (1.73%),
+      for the last limit faults                               +9.8 ps at 983.04 MHz, proved equal to the RTL
 ===== ============================ ====== ====== ====== ===== ================================================
 
 Figures are the flow's, in ps at SS: the worst setup slack after global
@@ -56,4 +59,10 @@ steps back for the rails, and detailed routing now keeps a strip there. A
 third one stopped at the project's clock slew check: the other clock gate on
 the leaf whose far gate had got a repeater read 60.0 ps at TT, because the
 repeater stood beside the far gate and left the long wire on the leaf. The
-repeater now stands halfway.
+repeater now stands halfway. In trial t10 on that flow, detailed
+routing's repair did not converge in three rounds: each round's new buffers
+brought one to three nets back over a limit, one of them 26 um long on
+45 fF of wire round a macro channel. The rounds now go on up to six, and
+the nets still over a limit are then routed again from global routing,
+which mended the last one in a single pass. Run r16 is the release run of
+that flow.
