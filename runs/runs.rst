@@ -161,3 +161,14 @@ wires are estimated from placement. Cells count every instance but taps.
      - 0
      - 10,120
      - 76,802
+   * - r15
+     - 6148f25
+     - trials t1 to t10 of the recovered base, and three whole runs that
+       failed (equivalence, routing, clock slew) on the way
+     - +21.1 (flow, t10)
+     - 0.0
+     - +17.3 (flow)
+     - 0
+     - 0
+     - n/a
+     - 75,876

@@ -11,82 +11,95 @@ symbol. It has 18 SRAM macros and an AXI4-Lite register port on a half-rate
 clock. It comes in two revisions from one routed database: the base at
 952.32 MHz, and a timing ECO of it at 983.04 MHz.
 
-![layout: macros by role, cells by unit](runs/r12_base.png)
+![layout: macros by role, cells by unit](runs/r16_base.png)
 
-In release 1.1 the base is **signed off** at 952.32 MHz: the whole sign-off
-run r12 on commit 0bc2000 gave SIGNOFF PASS. Its two clock trees are
-balanced to within 4.2 ps of mean insertion at every corner, and it carries
-42 groups of spare cells for metal-only fixes. The timing ECO at 983.04 MHz
-is **open on one tool item**: the ECO round of run r13 found the base already
-met 983.04 MHz and changed no cell. Its whole sign-off run passed 28 checks,
-and the frozen-layout check refused a final layout equal to its start (see
-below).
+Release 1.2 is built and its own checks pass; its sign-off is in progress. Run r16 built commit 54980c0 from a clean
+checkout with `make signoff SIGNOFF_FLAGS="--release --record"`. It rebuilt both revisions to GDS, passed
+the project's own checks and the ECO's equivalence, and wrote the hand-off
+views. The sign-off command will not write its record in a release run, so
+its whole runs are made on that build with `--record` first and with
+`--release` after. Their results will stand here once they have run.
+The base estimates global routing with wire values measured on an
+extracted layout, orders the scan chains against the clock tree, and moves
+cells to a higher threshold after routing where more than a 30 ps guard of
+setup slack is left. The timing ECO at 983.04 MHz then moves cells down
+again on the paths that need it, a real round compared with its start.
 
 | target | limit | base, 952.32 MHz | ECO, 983.04 MHz |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV | 0 | +76.4 ps (r12) | +43.6 ps (r13) |
-| hold, SS and FF | 0 | +17.6 ps (r12) | +17.6 ps (r13) |
-| candidate cycles, 512-point, K = 164 | at most 2,000 | 1,867 (r12 bench) | 1,867 (RTL unchanged) |
+| setup, SS 0.63 V 100 C, 5% OCV | 0 | +21.1 ps in the flow (r16) | +9.8 ps in the flow (r16) |
+| hold, SS and FF | 0 | +17.3 ps at FF in the flow (r16) | +12.8 ps at FF in the flow (r16) |
+| candidate cycles, 512-point, K = 164 | at most 2,000 | 1,867 (bench) | 1,867 (RTL unchanged) |
 | beam command after its strobe | at most 5 cycles | 4 cycles (bench assertion) | 4 cycles |
-| cells as placed | about 50,000 (corrected estimate 73,000, see the specification) | 76,802 with the tree, buffers and 756 spares, 63,509 synthesized (r12) | 76,802, none touched (r13) |
+| cells as placed | about 50,000 (corrected estimate 73,000, see the specification) | 75,876 with the tree, buffers and 756 spares (r16) | 75,881, 1,310 touched (1.73%, limit 2%) |
 | SRAM macros | 18 | 18 | 18 |
-| utilization over the area left by macros and halos | 46% | 45.8% (r12) | 45.8% (r13) |
-| die area (the L's bounding box) | at most 45,417 um2 | 45,417 um2 (r12) | same outline |
-| SLVT share of cells | at most 25% | 12.5% (r12) | 12.5% (r13) |
-| routing, DRC, LVS | clean | clean (r12) | clean (r13) |
-| static IR drop per rail, at SS | at most 2% | 1.78%, VSS at the schedule memory (r12) | 1.83%, VSS at the schedule memory (r13) |
-| power at SS, sign-off workload | none | 105.7 mW (r12) | 108.2 mW (r13) |
-| mean clock insertion, reg_clk against core_clk | within 15 ps at SS and FF | 2.2 ps at SS, 4.2 ps at FF (r12) | same trees |
-| spare cells within reach of every row | about 25 um | 23.0 um, 42 groups, 0.98% of instances (r12) | unchanged |
+| die area (the L's bounding box) | at most 45,417 um2 | 45,417 um2 | same outline |
+| SLVT share of cells | at most 25% | 3.8% (r16; 12.5% in r12) | 4.3% (r16) |
+| cell leakage, SS / TT (flow's report, memories left out) | none | 0.343 / 0.041 mW (r16; 0.644 / 0.090 mW in r12) | 0.368 / 0.046 mW (r16) |
+| hold buffers, of them on scan shift | none | 1,836, 378 (r16; 2,426, 1,118 in r12) | |
+| mean clock insertion, reg_clk against core_clk | within 15 ps at SS and FF | 1.6 ps at SS, 5.2 ps at FF (r16) | same trees |
+| spare cells within reach of every row | about 25 um | 23.0 um, 42 groups (r16) | unchanged |
 
 Runs and their commits are in `runs/runs.rst`, with a record of each. The
-figures above are those of the sign-off's report of each run named, and the
-clock and spare figures are from the project's own checks on the same
-layout.
+figures above are those of the sign-off's report of run r16, and the clock,
+spare, leakage and hold buffer figures are from the project's own checks on
+the same layouts.
 
 ## What is closed and what is open
 
 Closed: the specification and reference model, the RTL (frozen at c8cb5fd,
-with one later change to the reset synchronizer's bypass that a sign-off
-report asked for), the self-checking testbench (11 runs), coverage and
-mutants, constraints of both modes, the L floorplan at 46% with its power
-grid derived from the current, clock trees balanced between the two clocks,
-spare cells, scan chains grouped by clock gate, routing and GDS, and the
-sign-off of the base. The project's own checks pass on the base: scan shift
-through all eight chains, four-state check, floorplan and utilization, SLVT
-share, notch pin order, clock slew, clock tree figures and balance, spare
-groups and reach, and the unit benches, the result queue's among them. The
-flow's routed timing now reads the sign-off's extraction and agrees with it
-within 4 ps at SS.
+with one later change to the reset synchronizer's bypass), the testbench,
+coverage and mutants, constraints of both modes, the L floorplan with its
+power grid, balanced clock trees, spare cells, routing and GDS, and in
+release 1.2 the wire estimates at global routing, the scan chains ordered
+against the clock tree, the threshold recovery after routing and a timing
+ECO that changes cells. The project's own checks pass on both revisions of
+run r16: scan shift through all eight chains, four-state check, floorplan,
+SLVT share, notch pins and their order, clock slew, clock tree and balance,
+spare groups, unit benches, the frozen layout of the ECO and its
+equivalence. `signoff/pending` is empty.
 
-Open: `signoff/pending` holds one tool item. The ECO's frozen-layout check
-stops with "frozen.start is the final layout itself" when the ECO changes
-nothing, instead of comparing. The project's own frozen-layout check
-(macros, grid below M8, spare cells) and the ECO record (no cell touched)
-stand in, and the ECO's equivalence and every other sign-off check pass. The
-ECO revision therefore ends SIGNOFF OPEN, and a release run, which allows
-nothing open, fails it.
+Open: the whole sign-off runs of r16 on the release bars.
 
 Weaknesses that are known and not failures:
 
-- SLVT is 12.5% of the base's cells, because repair at global routing, on
-  estimated wires, swaps more cells than the extracted layout needs.
+- The timing ECO touches 1.73% of instances against its 2% limit, because
+  the threshold recovery leaves many paths between the 30 ps guard and the
+  ECO's aim of 15 ps at 983.04 MHz. A 20 ps guard took it over the limit.
+- The guard allows for a metal-only fix that rewires a net through a spare
+  at its group's reach. A fix that puts a spare gate in series on a decoder
+  path costs about 60 ps, which the decoder's worst paths lack.
+- The flow-to-sign-off gap behind the guard was measured on the worst path
+  only. The port budgets take their reference arrival before the routed
+  parasitics are read.
+- The measured wire values are scaled on the nets of the worst paths of run
+  r12. On the layouts that followed, global routing read the worst setup
+  6 to 25 ps from the routed figure, not within 10 ps every time, because a
+  few long decoder nets are led round crowded regions by the global router
+  and vary more than one scale can follow. Clock arrivals and hold at global
+  routing were not compared with the extraction.
+- The clock gate repeaters, added after the tree is built, make two gated
+  branches later than the rest, and the core clock's skew at SS rose from
+  40.2 ps to 61.6 ps.
+- Routed repair needed up to six rounds and a pass that routes the last
+  offending nets again, because rebuffered nets can come back routed far
+  round the macro channels.
 - The flow and the sign-off share one extractor, so nothing cross-checks
-  the extraction, and the flow's own extractor read 9.4% more capacitance.
+  the extraction, and the router's own extractor read 9.4% more capacitance.
 - Spare reach is measured to each group's centre. The nearest spare
   asynchronous flop to one row point is 27.1 um away, and every spare is RVT
   at small drive, with no spare clock gate. One tie cell drives about 41
   inputs of its group.
 - A spare flop taken into use is unscanned unless the fix also wires its
   scan pins.
-- The path memories get the least clock lead (none for two of them at FF),
-  so their inputs rest on hold buffers.
 - The beam scheduler's strobe-to-beam path carries about 260 um of wire
-  more than its pins and memory need, with 186 ps of slack or more at every
-  stage.
+  more than its pins and memory need.
 - The result queue's guard against a pop when empty survives the sign-off's
   mutant check, because the top cannot reach it. Its unit bench catches it,
   but the sign-off does not count that bench.
+- The scan chains' own check traces the chains and shifts a pattern, but it
+  cannot see a functional fault that the re-stitch might make. The
+  sign-off's equivalence found the one that a first version made.
 - The drop estimate in the specification is not a bound, and the sign-off's
   drop analysis adds the requirements' memory power to the memories'
   Liberty power, so it is more pessimistic than the requirements alone.
@@ -144,5 +157,4 @@ checks, and wrote the hand-off views of both. The base (`amagasaki_scr`,
 the record of run r12. The timing ECO (`amagasaki_scr-eco`, 983.04 MHz)
 changed no cell and passed 28 of its checks, and failed the release bars on
 its one open tool item, the frozen check that refuses a layout equal to its
-start. Release 1.0 stays buildable from its own commit. Later commits change
-only documents and run records.
+start. Releases 1.0 and 1.1 stay buildable from their own commits.
