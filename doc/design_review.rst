@@ -15,7 +15,7 @@ the requirements, the plan and the changes, and the trial layouts of run
 r11. V1 to V17 come from a review of release 1.2 (wire estimates at global
 routing, threshold recovery and its guard, the scan re-stitch, the clock gate
 repeaters) by a reviewer who had the requirements and the changed plan and
-scripts, before the whole run r15.
+scripts, before the trials' later steps and the release run r16.
 
 .. list-table::
    :header-rows: 1
@@ -328,13 +328,13 @@ scripts, before the whole run r15.
    * - V3
      - The flow-to-sign-off gap rests on one worst-path figure, and the port budgets take their reference arrival before the routed parasitics are read.
      - medium
-     - The gap was measured again on run r15 at SS (see its record). Reading the constraints after the parasitics was not tried. Listed as a weakness.
-     - run r15
+     - On the base of run r16 the flow's worst setup slack at SS equals the sign-off's (+21.1 ps). TT and FF were not compared again, and reading the constraints after the parasitics was not tried. Listed as a weakness.
+     - run r16
    * - V4
      - The recovery judges hold at FF in function mode only and on the worst endpoint, and a capture flop at a higher threshold has a larger hold requirement on ``SI``.
      - medium
      - ``SI`` hold arcs are unconditional, so function mode at FF times the shift steps too, and no endpoint may fall under 15 ps. Hold at SS and in shift is left to the sign-off, which passed both. The specification says so.
-     - run r15
+     - run r16
    * - V5
      - A limit violation that a moved load causes stops the stage instead of being undone.
      - low
@@ -343,8 +343,8 @@ scripts, before the whole run r15.
    * - V6
      - The kept set rests on the clock nets' type, which nothing checks.
      - low
-     - No change. The clock slew, balance and tree checks of r15 pass, which they would not with a gate at another threshold on a mistyped net.
-     - run r15
+     - No change. The clock slew, balance and tree checks of r16 pass, which they would not with a gate at another threshold on a mistyped net.
+     - run r16
    * - V7
      - The count of matching flavours was given as 424 SLVT cells, where the kit has 212.
      - low
@@ -353,18 +353,18 @@ scripts, before the whole run r15.
    * - V8
      - The clock gate repeater adds a buffer's delay to the gated branch after the tree is balanced, and the text said two gates take one.
      - high
-     - The repeater stays: without it the gate's pin failed the slew limit at TT. The skew, the balance and the sign-off's clocks check of r15 pass with it (see its record). The text now says two gates take one each.
-     - run r15
+     - The repeater stays, now halfway between the tree buffer and the gate: without it the gate's pin failed the slew limit at TT. The core clock's skew at SS rose from 40.2 to 61.6 ps, and the port registers behind the beam scheduler's entry gate set a port register skew of 39.7 ps against 52.5 ps allowed. The balance and the sign-off's clocks check pass. Listed as a weakness.
+     - run r16
    * - V9
      - A macro tap can land on a repeater's feed net.
      - medium
      - Taps now skip the repeaters' feeds. None had landed there.
-     - run r15
+     - run r16
    * - V10
      - The scale of the layer values is fitted and judged on the same nets of one layout, and it applies to clock nets and hold repair too.
      - medium
-     - The trials and r15 are other layouts: their worst setup at global routing came within 5 to 12 ps of the routed figure. Clock arrivals and hold at global routing were not compared. Listed as a weakness.
-     - run r15 and its trials
+     - The trials of r15 and run r16 are other layouts. Their worst setup after global routing's repair came within 5 to 11 ps of the first routed figure in five of them, and 25 ps in one. Clock arrivals and hold at global routing were not compared. Listed as a weakness.
+     - runs r15, r16
    * - V11
      - ``flow/wire_rc.tcl`` names run r12, but the make target had no way to write that.
      - low
@@ -373,13 +373,13 @@ scripts, before the whole run r15.
    * - V12
      - The routed repair stopped after its rounds without an error when faults were left.
      - medium
-     - It now stops with an error on any slew or capacitance violation or negative setup at SS.
-     - run r15
+     - It now stops with an error on any slew or capacitance violation or negative setup at SS. Before that, up to six rounds run, and the nets still over a limit are routed again.
+     - runs r15, r16
    * - V13
      - The re-stitch adds ``SI`` loads after the tree's setup repair, with no figure for the chains' wire.
      - medium
      - Global routing repairs setup after it. The chains' wire fell from 60.9 to 55.6 mm in a trial of the tree stage.
-     - run r15
+     - run r16
    * - V14
      - The re-stitch's chain-end rule passed silently where every flop matched the synchronizer names.
      - low

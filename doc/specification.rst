@@ -756,8 +756,8 @@ error if setup at SS still ends under that mark.
 The guard is 30 ps at SS, from two parts:
 
 - The flow's timing differs from the sign-off's. On the base of run r12 its
-  worst setup slack was 3.9 ps under the sign-off's at SS. We allow 5 ps
-  either way.
+  worst setup slack was 3.9 ps under the sign-off's at SS, and on that of
+  run r16 the two agree. We allow 5 ps either way.
 - A later fix in metal alone on a decoder path takes a spare from the
   nearest group, up to 23 um away, so one net of the path gains up to
   46 um of wire, about 8 fF. The group's ``BUFx2`` RVT slows by 25 ps at SS
@@ -766,8 +766,9 @@ The guard is 30 ps at SS, from two parts:
 
 The guard is a margin for the 952.32 MHz base. It is not headroom for
 983.04 MHz, which the timing ECO finds by moving cells down again. With a
-guard of 20 ps the recovered base left the ECO 2,013 cells to touch
-(2.65%), over its limit of 2%. With 30 ps it touched 1,431 (1.88%).
+guard of 20 ps the recovered base of a trial left the ECO 2,013 cells to
+touch (2.65%), over its limit of 2%. With 30 ps the release base left it
+1,310 (1.73%, run r16).
 
 RTL freeze
 ----------
