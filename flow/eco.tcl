@@ -313,6 +313,58 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The notch's blockage is cut back at each pin on its edges, and a wire of
+# another net that ends on a track inside that cut comes within the spacing
+# of the blockage's corner, which the router does not count and the sign-off
+# does. A strip 0.15 um wide along the notch's edges, open only at each pin,
+# keeps other wires off while routing.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set arm_x [expr {[$die xMax] / 2}]
+set arm_y [expr {[$die yMax] / 2}]
+set strip [expr {round(0.15 * $dbu)}]
+set pin_gap [expr {round(0.036 * $dbu)}]
+set west_pins {}
+set south_pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq $pin_layer_horizontal && [$box xMax] == $arm_x && [$box yMin] >= $arm_y} {
+        lappend west_pins [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      if {$layer eq $pin_layer_vertical && [$box yMax] == $arm_y && [$box xMin] >= $arm_x} {
+        lappend south_pins [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+set tech [ord::get_db_tech]
+set start $arm_y
+foreach centre [lsort -integer $west_pins] {
+  lappend pin_keepouts [odb::dbObstruction_create $block [$tech findLayer $pin_layer_horizontal] \
+    [expr {$arm_x - $strip}] $start $arm_x [expr {$centre - $pin_gap}]]
+  set start [expr {$centre + $pin_gap}]
+}
+lappend pin_keepouts [odb::dbObstruction_create $block [$tech findLayer $pin_layer_horizontal] \
+  [expr {$arm_x - $strip}] $start $arm_x [$die yMax]]
+set start $arm_x
+foreach centre [lsort -integer $south_pins] {
+  lappend pin_keepouts [odb::dbObstruction_create $block [$tech findLayer $pin_layer_vertical] \
+    $start [expr {$arm_y - $strip}] [expr {$centre - $pin_gap}] $arm_y]
+  set start [expr {$centre + $pin_gap}]
+}
+lappend pin_keepouts [odb::dbObstruction_create $block [$tech findLayer $pin_layer_vertical] \
+  $start [expr {$arm_y - $strip}] [$die xMax] $arm_y]
+puts "notch edges kept clear but for [llength $west_pins] and [llength $south_pins] pins"
+
+# The notch's M2 blockage steps back 0.04 um from its west edge for the rails,
+# and the router then ran signal wires to within 7 nm of the outline, which
+# the sign-off reads as a spacing fault. A strip on M2 keeps them 0.05 um off
+# the edge while routing.
+lappend pin_keepouts [odb::dbObstruction_create $block [$tech findLayer M2] \
+  [expr {$arm_x - round(0.05 * $dbu)}] $arm_y [expr {$arm_x + round(0.04 * $dbu)}] [$die yMax]]
+
 set drc_report $eco_dir/9_eco.drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 foreach keepout $pin_keepouts {
