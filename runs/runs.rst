@@ -172,3 +172,15 @@ wires are estimated from placement. Cells count every instance but taps.
      - 0
      - n/a
      - 75,876
+   * - r16
+     - 54980c0, 4cc13e0
+     - release 1.2 build from a clean checkout; base SIGNOFF PASS with its
+       record renewed; ECO 1,310 cells, 28 checks pass, 3 pins over the
+       slew limit; release bars not run
+     - +21.1 (base), +8.7 (ECO)
+     - 0.0
+     - +17.3 (base), +12.8 (ECO)
+     - 0
+     - 0
+     - 10,061
+     - 75,876

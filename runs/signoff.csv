@@ -1,29 +1,29 @@
 name,figure,value
 amagasaki_scr,bench_candidate_cycles,1867
-amagasaki_scr,cell_area_um2,10120.5
+amagasaki_scr,cell_area_um2,10061.3
 amagasaki_scr,core_area_um2,45416.8
 amagasaki_scr,die_area_um2,45416.8
 amagasaki_scr,excepted_endpoints,8
 amagasaki_scr,exceptions,7
-amagasaki_scr,hold_slack_ns,0.01762
+amagasaki_scr,hold_slack_ns,0.017337
 amagasaki_scr,max_delays_ns,1.05007
 amagasaki_scr,period_ns,1.05007
-amagasaki_scr,power_mw,105.733
-amagasaki_scr,setup_slack_ns,0.076424
+amagasaki_scr,power_mw,105.055
+amagasaki_scr,setup_slack_ns,0.021113
 amagasaki_scr,synth_cells,63509
 amagasaki_scr,timed_endpoints,55576
-amagasaki_scr,wire_length_um,725798
+amagasaki_scr,wire_length_um,738747
 amagasaki_scr-eco,bench_candidate_cycles,1867
-amagasaki_scr-eco,cell_area_um2,10120.5
+amagasaki_scr-eco,cell_area_um2,10061.6
 amagasaki_scr-eco,core_area_um2,45416.8
 amagasaki_scr-eco,die_area_um2,45416.8
 amagasaki_scr-eco,excepted_endpoints,8
 amagasaki_scr-eco,exceptions,7
-amagasaki_scr-eco,hold_slack_ns,0.01762
+amagasaki_scr-eco,hold_slack_ns,0.012792
 amagasaki_scr-eco,max_delays_ns,1.01725
 amagasaki_scr-eco,period_ns,1.01725
-amagasaki_scr-eco,power_mw,108.22
-amagasaki_scr-eco,setup_slack_ns,0.04361
+amagasaki_scr-eco,power_mw,107.598
+amagasaki_scr-eco,setup_slack_ns,0.008686
 amagasaki_scr-eco,synth_cells,63509
 amagasaki_scr-eco,timed_endpoints,55576
-amagasaki_scr-eco,wire_length_um,725798
+amagasaki_scr-eco,wire_length_um,738685

@@ -13,12 +13,14 @@ clock. It comes in two revisions from one routed database: the base at
 
 ![layout: macros by role, cells by unit](runs/r16_base.png)
 
-Release 1.2 is built and its own checks pass; its sign-off is in progress. Run r16 built commit 54980c0 from a clean
-checkout with `make signoff SIGNOFF_FLAGS="--release --record"`. It rebuilt both revisions to GDS, passed
-the project's own checks and the ECO's equivalence, and wrote the hand-off
-views. The sign-off command will not write its record in a release run, so
-its whole runs are made on that build with `--record` first and with
-`--release` after. Their results will stand here once they have run.
+In release 1.2 the base is **signed off** at 952.32 MHz and the timing ECO
+at 983.04 MHz is **open** on one electrical check (see below). Run
+r16 built commit 54980c0 from a clean checkout with `make signoff`, which
+rebuilt both revisions to GDS, passed the project's own checks and the
+ECO's equivalence, and wrote the hand-off views. The whole sign-off runs were
+then made on that build with `--record`: the base gave SIGNOFF PASS (27
+checks), and the ECO, made again with commit 4cc13e0 after its first run
+failed one routing check, gave SIGNOFF FAIL on one check: three pins over the slew limit at SS (324.2 ps against 320), with its 28 other checks passed.
 The base estimates global routing with wire values measured on an
 extracted layout, orders the scan chains against the clock tree, and moves
 cells to a higher threshold after routing where more than a 30 ps guard of
@@ -27,8 +29,8 @@ again on the paths that need it, a real round compared with its start.
 
 | target | limit | base, 952.32 MHz | ECO, 983.04 MHz |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV | 0 | +21.1 ps in the flow (r16) | +9.8 ps in the flow (r16) |
-| hold, SS and FF | 0 | +17.3 ps at FF in the flow (r16) | +12.8 ps at FF in the flow (r16) |
+| setup, SS 0.63 V 100 C, 5% OCV | 0 | +21.1 ps (r16) | +8.7 ps (r16) |
+| hold, SS and FF | 0 | +17.3 ps (r16) | +12.8 ps (r16) |
 | candidate cycles, 512-point, K = 164 | at most 2,000 | 1,867 (bench) | 1,867 (RTL unchanged) |
 | beam command after its strobe | at most 5 cycles | 4 cycles (bench assertion) | 4 cycles |
 | cells as placed | about 50,000 (corrected estimate 73,000, see the specification) | 75,876 with the tree, buffers and 756 spares (r16) | 75,881, 1,310 touched (1.73%, limit 2%) |
@@ -37,6 +39,9 @@ again on the paths that need it, a real round compared with its start.
 | SLVT share of cells | at most 25% | 3.8% (r16; 12.5% in r12) | 4.3% (r16) |
 | cell leakage, SS / TT (flow's report, memories left out) | none | 0.343 / 0.041 mW (r16; 0.644 / 0.090 mW in r12) | 0.368 / 0.046 mW (r16) |
 | hold buffers, of them on scan shift | none | 1,836, 378 (r16; 2,426, 1,118 in r12) | |
+| routing, DRC, LVS | clean | clean (r16) | clean (r16) |
+| static IR drop per rail, at SS | at most 2% | 1.78%, VSS at the schedule memory (r16) | 1.83%, VSS at the schedule memory (r16) |
+| power at SS, sign-off workload | none | 105.1 mW (r16) | 107.6 mW (r16) |
 | mean clock insertion, reg_clk against core_clk | within 15 ps at SS and FF | 1.6 ps at SS, 5.2 ps at FF (r16) | same trees |
 | spare cells within reach of every row | about 25 um | 23.0 um, 42 groups (r16) | unchanged |
 
@@ -59,7 +64,21 @@ SLVT share, notch pins and their order, clock slew, clock tree and balance,
 spare groups, unit benches, the frozen layout of the ECO and its
 equivalence. `signoff/pending` is empty.
 
-Open: the whole sign-off runs of r16 on the release bars.
+Open:
+
+- The ECO's slew limit. After its round was made again with the notch's
+  edges kept clear, three pins on nets that the round routed again read up
+  to 324.2 ps at SS against 320 ps (`u_scl_decoder._53021_/A`,
+  `u_scl_decoder.wdata_lo[2][5]$_DFF_P_/SI`). The round repairs timing but
+  not the limits of the nets it routes again, where the base's routing
+  repairs them in rounds and routes the last offenders again. That step is
+  to be given to the ECO script.
+- The release bars. The sign-off command will not write its record in a
+  release run, so the record was written by the two runs above and
+  committed, and the runs with `--release` that compare it were not made
+  in this session.
+
+`signoff/pending` is empty.
 
 Weaknesses that are known and not failures:
 
@@ -158,3 +177,14 @@ the record of run r12. The timing ECO (`amagasaki_scr-eco`, 983.04 MHz)
 changed no cell and passed 28 of its checks, and failed the release bars on
 its one open tool item, the frozen check that refuses a layout equal to its
 start. Releases 1.0 and 1.1 stay buildable from their own commits.
+
+## Release 1.2
+
+Release 1.2 is commit 54980c0 with the ECO fix of commit 4cc13e0, judged
+by run r16. The base (`amagasaki_scr`, 952.32 MHz) gave SIGNOFF PASS in a
+whole sign-off run of a clean build, with its record renewed: setup
++21.1 ps, hold +17.3 ps, drop 1.78%, SLVT 3.8% and cell leakage at SS
+0.343 mW against 0.644 mW in 1.1. The timing ECO (`amagasaki_scr-eco`,
+983.04 MHz) is a real round now (1,310 cells, 1.73%) and passed 28 checks,
+its frozen check among them, and failed one slew check by 4.2 ps. Neither
+revision has been run on the release bars yet.
