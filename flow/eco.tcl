@@ -367,6 +367,42 @@ lappend pin_keepouts [odb::dbObstruction_create $block [$tech findLayer M2] \
 
 set drc_report $eco_dir/9_eco.drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+
+# Nets routed again can come back over a slew or capacitance limit, as in
+# the base's routing, so those nets are routed once more from global
+# routing until none is left.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  write_def $eco_dir/9_eco.def
+  read_routed_parasitics $eco_dir/9_eco.def $eco_dir/9_eco.spef
+  set faults {}
+  foreach check {-max_slew -max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    foreach line [split [sta::redirect_string_end] \n] {
+      set pin [get_pins -quiet [lindex [split [string trim $line]] 0]]
+      if {$pin ne "" && [string match *VIOLATED* $line]} {
+        set name [get_full_name [get_nets -of_objects $pin]]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          dict set faults [$net getName] $net
+        }
+      }
+    }
+  }
+  puts "limit pass $pass: [dict size $faults] nets over a limit"
+  if {![dict size $faults]} {
+    break
+  }
+  global_route -start_incremental
+  dict for {name net} $faults {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+}
 foreach keepout $pin_keepouts {
   odb::dbObstruction_destroy $keepout
 }
