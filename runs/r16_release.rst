@@ -181,7 +181,18 @@ faults sit on nets that the round routed again: the first run of the round
 had routed them within the limit, and the strips along the notch moved
 them. The round repairs timing but not the limits of the nets it routes
 again, which the base's routing does in rounds and then by routing the last
-offenders again. That step is still to be given to the ECO script.
+offenders again. Commit 18e757f gives the ECO that step. Made again on the
+same base, the round touched the same 1,310 cells, found one net over a
+limit after its detailed route and cleared it in one pass (+8.1 ps at SS in
+the flow). The sign-off's electrical check alone then passed on it:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 301 s
+   SIGNOFF PARTIAL amagasaki_scr-eco (not signed off): 1 passed; not run: lock, design, bench, ...
+
+The ECO's other checks were not run again on that layout, and neither
+revision was run on the release bars.
 
 Not checked here: the flow's own extraction gap was not measured again at
 TT and FF on this layout, and clock arrivals and hold at global routing

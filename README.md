@@ -66,13 +66,14 @@ equivalence. `signoff/pending` is empty.
 
 Open:
 
-- The ECO's slew limit. After its round was made again with the notch's
-  edges kept clear, three pins on nets that the round routed again read up
-  to 324.2 ps at SS against 320 ps (`u_scl_decoder._53021_/A`,
-  `u_scl_decoder.wdata_lo[2][5]$_DFF_P_/SI`). The round repairs timing but
-  not the limits of the nets it routes again, where the base's routing
-  repairs them in rounds and routes the last offenders again. That step is
-  to be given to the ECO script.
+- The ECO's whole sign-off on its final script. Its run of r16 failed one
+  check: after the round was made again with the notch's edges kept clear,
+  three pins on nets that it routed again read up to 324.2 ps at SS against
+  320 ps. Commit 18e757f gives the ECO the base's last step, routing again
+  the nets over a limit: on the same base it found one net, cleared it in
+  one pass and touched the same 1,310 cells, and the sign-off's electrical
+  check alone then passed (13 of 13). The ECO's other checks were not run
+  again on that layout in this session.
 - The release bars. The sign-off command will not write its record in a
   release run, so the record was written by the two runs above and
   committed, and the runs with `--release` that compare it were not made
@@ -186,5 +187,6 @@ whole sign-off run of a clean build, with its record renewed: setup
 +21.1 ps, hold +17.3 ps, drop 1.78%, SLVT 3.8% and cell leakage at SS
 0.343 mW against 0.644 mW in 1.1. The timing ECO (`amagasaki_scr-eco`,
 983.04 MHz) is a real round now (1,310 cells, 1.73%) and passed 28 checks,
-its frozen check among them, and failed one slew check by 4.2 ps. Neither
-revision has been run on the release bars yet.
+its frozen check among them, and failed one slew check by 4.2 ps, which
+commit 18e757f clears (electrical check alone, see above). Neither revision
+has been run on the release bars yet.
