@@ -25,7 +25,17 @@ $(ECO_BUILD)/final.gds: $(FLOW_DIR)/merge_gds.py $(ECO_BUILD)/final.def
 	  --out $@ > $(ECO_BUILD)/final.gds.log 2>&1 || { cat $(ECO_BUILD)/final.gds.log; exit 1; }
 	@tail -n 1 $(ECO_BUILD)/final.gds.log
 
-.PHONY: eco eco-check-vt eco-check-frozen eco-equiv eco-signoff eco-clean
+# Picture of the ECO's layout with the cells that the round touched in black;
+# not part of `make eco`, so a release build runs the same steps as before
+$(ECO_BUILD)/final.layout.png: $(PROJECT_ROOT)/scripts/layout_picture.py $(ECO_BUILD)/final.def
+	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/layout_picture.py --def $(ECO_BUILD)/final.def --out $@ \
+	  --title "$(TOP_MODULE), timing ECO at 983.04 MHz" \
+	  --lef $(foreach flavour,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(MACRO_LEFS) \
+	  --mark $(ECO_BUILD)/eco_touched.txt --mark-label "cells the ECO touched"
+
+eco-picture: $(ECO_BUILD)/final.layout.png
+
+.PHONY: eco eco-check-vt eco-check-frozen eco-equiv eco-signoff eco-clean eco-picture
 
 # The round's record ends with the SLVT share of its layout.
 eco: $(ECO_BUILD)/final.gds eco-check-vt eco-check-frozen

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Picture of a placed or routed DEF: the outline, the macros by role and the cells by unit."""
+"""Picture of a placed or routed DEF: the outline, the macros by role and the cells by unit,
+and with --mark, the cells that a list names (the cells that a timing ECO touched, say)."""
 
 import argparse
 import glob
@@ -40,6 +41,10 @@ SWAPPING_ORIENTS = ("E", "W", "FE", "FW")
 # band shows its unit colour. Bins below the first band stay blank, so lone
 # buffers in the channels do not show as grey blots.
 DENSITY_BANDS = [(0.08, 0.30), (0.25, 0.50), (0.45, 0.75), (0.65, 1.00)]
+
+MARK = 0x000000
+# Marked cells are drawn at least this wide, in um, so that single cells show.
+MARK_SIDE = 0.9
 
 BACKGROUND = 0xFFFFFF
 DIE_FILL = 0xF3F3F3
@@ -212,7 +217,7 @@ def place_label(text, box, height, dbu):
 
 def read_placement(design, sizes, blocks, bin_size):
     """Macro boxes with their labels, and the cell area of every unit in each density bin."""
-    macros, bins, missing, unlabelled = [], {}, set(), []
+    macros, bins, missing, unlabelled, cells = [], {}, set(), [], {}
     cell_counts = dict((unit, 0) for unit, _, _ in UNITS)
     units = design["units"]
     for name, master, x, y, orient in design["components"]:
@@ -233,6 +238,7 @@ def read_placement(design, sizes, blocks, bin_size):
             macros.append((db.Box(x, y, x + width, y + height), label, unit))
             continue
         cell_counts[unit] += 1
+        cells[name.replace("\\", "")] = db.Box(x, y, x + width, y + height)
         key = ((x + width // 2) // bin_size, (y + height // 2) // bin_size)
         areas = bins.setdefault(key, {})
         areas[unit] = areas.get(unit, 0) + width * height
@@ -244,7 +250,24 @@ def read_placement(design, sizes, blocks, bin_size):
         raise PictureError("the DEF places no macro")
     if unlabelled:
         raise PictureError("%d macro(s) match no role: %s" % (len(unlabelled), ", ".join(unlabelled[:4])))
-    return macros, bins, cell_counts
+    return macros, bins, cell_counts, cells
+
+
+def read_marks(path, cells):
+    """Boxes of the cells that a list names, by the last word of each line. A name that
+    the DEF does not place is refused, so that a stale list cannot draw a partial picture."""
+    try:
+        with open(path) as handle:
+            names = [line.split()[-1].replace("\\", "") for line in handle if line.strip()]
+    except OSError as error:
+        raise PictureError("cannot read the mark list %s: %s" % (path, error.strerror))
+    if not names:
+        raise PictureError("the mark list %s names no cell" % path)
+    unknown = [name for name in names if name not in cells]
+    if unknown:
+        raise PictureError("%d of %d marked cells are not placed cells of the DEF (%s)"
+                           % (len(unknown), len(names), ", ".join(unknown[:3])))
+    return [cells[name] for name in sorted(set(names))]
 
 
 def shade_bins(bins, bin_size):
@@ -329,6 +352,8 @@ def main():
                         help="LEF files, or folders of them, for the cell and macro sizes")
     parser.add_argument("--width", type=int, default=1300, help="picture width in pixels")
     parser.add_argument("--bin", type=float, default=1.08, help="side of a density bin in um")
+    parser.add_argument("--mark", help="list of cells to draw in black, one a line, the name last")
+    parser.add_argument("--mark-label", default="marked cells", help="legend entry of the marked cells")
     args = parser.parse_args()
     try:
         draw(args)
@@ -342,7 +367,8 @@ def draw(args):
     units = design["units"]
     dbu = 1.0 / units
     bin_size = int(round(args.bin * units))
-    macros, bins, cell_counts = read_placement(design, sizes, blocks, bin_size)
+    macros, bins, cell_counts, cells = read_placement(design, sizes, blocks, bin_size)
+    marks = read_marks(args.mark, cells) if args.mark else []
     die = die_polygon(design["die"])
     colours = dict((unit, colour) for unit, _, colour in UNITS)
     picture = Picture(dbu, oversampling=3)
@@ -372,11 +398,22 @@ def draw(args):
         labels += place_label(label, box, label_height, dbu)
     picture.shapes(INK).insert(labels)
 
+    # Marked cells on top, each at least MARK_SIDE wide about its centre
+    side = int(round(MARK_SIDE * units))
+    marked = db.Region()
+    for box in marks:
+        centre = box.center()
+        marked.insert(db.Box(centre.x - max(side, box.width()) // 2, centre.y - max(side, box.height()) // 2,
+                             centre.x + max(side, box.width()) // 2, centre.y + max(side, box.height()) // 2))
+    if marks:
+        picture.shapes(MARK).insert(marked.merged())
+
     title = args.title or design["name"] or os.path.basename(args.def_path)
     box = die.bbox()
     summary = "%.3f x %.3f um, %s cells, %d macros" % (box.width() * dbu, box.height() * dbu,
                                                     format(sum(cell_counts.values()), ","), len(macros))
-    extent = draw_legend(picture, die, [title, summary], cell_counts, args.bin, label_height)
+    mark_note = "%s: %s" % (args.mark_label, format(len(marks), ",")) if marks else None
+    extent = draw_legend(picture, die, [title, summary], cell_counts, args.bin, label_height, mark_note)
 
     margin = 0.03 * max(extent.width(), extent.height())
     picture.save(args.out, args.width, extent.enlarged(margin, margin))
@@ -386,12 +423,13 @@ def macro_colours(colour):
     return blend(colour, 0.15), blend(colour, 0.65, 0x000000)
 
 
-def draw_legend(picture, die, heading, cell_counts, bin_side, label_height):
+def draw_legend(picture, die, heading, cell_counts, bin_side, label_height, mark_note=None):
     """Draws the legend in a free corner of the die's bounding box, shrunk a little if needed, or
     beside the die. Gives the box of die and legend in um."""
     dbu = picture.layout.dbu
     for scale in (1.0, 0.85, 0.7, 1.0):
-        legend, swatches, bounds = build_legend(heading, cell_counts, bin_side, label_height * scale, dbu)
+        legend, swatches, bounds = build_legend(heading, cell_counts, bin_side, label_height * scale, dbu,
+                                                mark_note)
         gap = int(round(1.5 * label_height * scale / dbu))
         place = legend_place(die, (bounds.width(), bounds.height()), gap)
         if place:
@@ -407,7 +445,7 @@ def draw_legend(picture, die, heading, cell_counts, bin_side, label_height):
     return (die.bbox() + bounds.transformed(shift)).to_dtype(dbu)
 
 
-def build_legend(heading, cell_counts, bin_side, label_height, dbu):
+def build_legend(heading, cell_counts, bin_side, label_height, dbu, mark_note=None):
     step = int(round(label_height * 2.0 / dbu))
     swatch = int(round(label_height * 1.4 / dbu))
     text_x = swatch + int(round(label_height / dbu))
@@ -460,6 +498,10 @@ def build_legend(heading, cell_counts, bin_side, label_height, dbu):
     # Macro key
     swatches.append(macro_colours(0x8C8C8C) + (swatch_at(0, y),))
     legend += text_line("macro, tinted by unit", label_height, text_x, y)
+    if mark_note:
+        y -= step
+        swatches.append((MARK, None, swatch_at(0, y)))
+        legend += text_line(mark_note, label_height, text_x, y)
 
     bounds = legend.bbox()
     for _, _, shape in swatches:
