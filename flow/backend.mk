@@ -111,6 +111,13 @@ back-hold-buffers: $(BACK_BUILD)/9_final.odb
 	  || { tail -n 20 $(BACK_BUILD)/hold_buffers.log; exit 1; }
 	@grep -E "^(FAIL|hold_buffers )" $(BACK_BUILD)/hold_buffers.log
 
+# Cell leakage at SS and TT, and the threshold shares, of the routed base
+back-leakage: $(BACK_BUILD)/9_final.odb
+	cd $(BACK_BUILD) && LEAK_DB=$(BACK_BUILD)/9_final.odb LEAK_SPEF=$(BACK_BUILD)/9_final.spef LEAK_LABEL=base \
+	  timeout $(BACK_TIMEOUT) $(PNR_RUN) $(PROJECT_ROOT)/scripts/leakage.tcl > $(BACK_BUILD)/leakage.log 2>&1 \
+	  || { tail -n 20 $(BACK_BUILD)/leakage.log; exit 1; }
+	@grep "^leakage " $(BACK_BUILD)/leakage.log
+
 # Cells of each stage by origin, and those added after synthesis
 back-added-cells: $(BACK_BUILD)/9_final.odb
 	cd $(BACK_BUILD) && ADDED_BUILD=$(BACK_BUILD) ADDED_NETLIST=$(FLOW_NETLIST) ADDED_TABLE=$(BACK_BUILD)/added_cells.txt \
@@ -152,7 +159,7 @@ back-check-scan: $(BACK_BUILD)/9_final.odb
 	SCAN_THREADS=$(TOOL_THREADS) $(PROJECT_ROOT)/scripts/scan_shift.sh $(BACK_BUILD)/9_final.v $(BACK_BUILD)/scan
 
 .PHONY: flow-cts flow-global-route flow-detail-route flow-recover flow-final flow-gds flow-final-image flow-layout-picture flow-views flow-back \
-        back-check back-check-vt back-check-pins back-check-pin-order back-check-clocks back-check-scan back-clock-tree back-hold-buffers back-check-spares back-added-cells back-wire-rc \
+        back-check back-check-vt back-check-pins back-check-pin-order back-check-clocks back-check-scan back-clock-tree back-hold-buffers back-check-spares back-added-cells back-wire-rc back-leakage \
         back-signoff back-clean
 
 flow-cts: $(BACK_BUILD)/6_cts.odb

@@ -25,6 +25,13 @@ $(ECO_BUILD)/final.gds: $(FLOW_DIR)/merge_gds.py $(ECO_BUILD)/final.def
 	  --out $@ > $(ECO_BUILD)/final.gds.log 2>&1 || { cat $(ECO_BUILD)/final.gds.log; exit 1; }
 	@tail -n 1 $(ECO_BUILD)/final.gds.log
 
+# Cell leakage at SS and TT, and the threshold shares, of the ECO's layout
+eco-leakage: $(ECO_BUILD)/9_eco.odb
+	cd $(ECO_BUILD) && FLOW_BUILD=$(ECO_BASE) LEAK_DB=$(ECO_BUILD)/9_eco.odb LEAK_SPEF=$(ECO_BUILD)/9_eco.spef LEAK_LABEL=eco \
+	  timeout $(BACK_TIMEOUT) $(PNR_RUN) $(PROJECT_ROOT)/scripts/leakage.tcl > $(ECO_BUILD)/leakage.log 2>&1 \
+	  || { tail -n 20 $(ECO_BUILD)/leakage.log; exit 1; }
+	@grep "^leakage " $(ECO_BUILD)/leakage.log
+
 # Picture of the ECO's layout with the cells that the round touched in black;
 # not part of `make eco`, so a release build runs the same steps as before
 $(ECO_BUILD)/final.layout.png: $(PROJECT_ROOT)/scripts/layout_picture.py $(ECO_BUILD)/final.def
@@ -35,7 +42,7 @@ $(ECO_BUILD)/final.layout.png: $(PROJECT_ROOT)/scripts/layout_picture.py $(ECO_B
 
 eco-picture: $(ECO_BUILD)/final.layout.png
 
-.PHONY: eco eco-check-vt eco-check-frozen eco-equiv eco-signoff eco-clean eco-picture
+.PHONY: eco eco-check-vt eco-check-frozen eco-equiv eco-signoff eco-clean eco-picture eco-leakage
 
 # The round's record ends with the SLVT share of its layout.
 eco: $(ECO_BUILD)/final.gds eco-check-vt eco-check-frozen
