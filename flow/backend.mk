@@ -105,8 +105,13 @@ back-clock-tree: $(BACK_BUILD)/9_final.odb
 	done; done; exit $$status
 
 # Hold buffers by the path class they fix, at the fast corner in function
+# The step that added each buffer is read from the DEFs of the repairing stages.
+HOLD_STEP_DEFS = cts=$(BACK_BUILD)/6_cts.def global_route=$(BACK_BUILD)/7_global_route.def \
+  detail_route=$(BACK_BUILD)/8_detail_route.def
+
 back-hold-buffers: $(BACK_BUILD)/9_final.odb
 	cd $(BACK_BUILD) && FLOW_BUILD=$(BACK_BUILD) HOLD_SDC=$(SDC_FUNC) HOLD_TABLE=$(BACK_BUILD)/hold_buffers.tsv \
+	  HOLD_STEPS="$(HOLD_STEP_DEFS)" \
 	  timeout $(BACK_TIMEOUT) $(PNR_RUN) $(PROJECT_ROOT)/scripts/hold_buffers.tcl > $(BACK_BUILD)/hold_buffers.log 2>&1 \
 	  || { tail -n 20 $(BACK_BUILD)/hold_buffers.log; exit 1; }
 	@grep -E "^(FAIL|hold_buffers )" $(BACK_BUILD)/hold_buffers.log
