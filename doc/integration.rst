@@ -63,7 +63,7 @@ shift clock in scan shift.
 Inside the block each clock has its own tree, and the register tree carries
 a delay at its root that brings its mean arrival at the registers to the
 core tree's. The two means differ by 1.6 ps at SS, 3.7 ps at TT and 5.2 ps
-at FF (run r16), so the top can treat the block's registers of both clocks as one
+at FF (run r17), so the top can treat the block's registers of both clocks as one
 clock with one insertion delay. The block's own timing covers the paths
 between the clocks, given the 25 ps at the pins, which the top must still
 keep.
@@ -78,16 +78,17 @@ models also carry the earliest and latest clock tree paths of each pin.
 ========== ========== ==================== ==========================
 revision   corner     ``clk`` (core_clk)   ``s_axi_aclk`` (reg_clk)
 ========== ========== ==================== ==========================
-base (r16) SS         349.4 ps             349.5 ps
-base (r16) TT         261.3 ps             259.0 ps
-base (r16) FF         211.6 ps             207.4 ps
-ECO (r16)  SS         349.4 ps             349.5 ps
-ECO (r16)  TT         261.3 ps             259.0 ps
-ECO (r16)  FF         211.6 ps             207.4 ps
+base (r17) SS         349.4 ps             349.5 ps
+base (r17) TT         261.3 ps             259.0 ps
+base (r17) FF         211.6 ps             207.4 ps
+ECO (r17)  SS         349.4 ps             349.5 ps
+ECO (r17)  TT         261.3 ps             259.0 ps
+ECO (r17)  FF         211.6 ps             207.4 ps
 ========== ========== ==================== ==========================
 
 The ECO leaves the clock tree's cells and places as they are, so its
 arrivals differ from the base's only by the loads of the cells it changed.
+Run r16 gave the same arrivals to 0.1 ps.
 
 Release 1.0 (runs r08 and r09) did not balance the trees. Its registers saw
 ``s_axi_aclk`` about 140 ps earlier than ``clk`` at SS and 80 ps earlier at
@@ -234,7 +235,7 @@ the two nets 5.4 um apart. Over the west arm they run the block's full
 height, and over the south arm they end at y = 83.24 um, below the notch.
 The pin list of the DEF and LEF also holds the ends of the lower rails and
 straps where they meet the outline, but the top connects on M9. Both
-revisions have the same straps (routed base of run r16):
+revisions have the same straps (routed base of run r17):
 
 ==== ===== ====== ============================================
 pin  layer straps lower left x of each strap (um)
@@ -254,8 +255,8 @@ fixed figures of the requirements.
 ========== ======================================= =======================================
 revision   ``VDD``                                 ``VSS``
 ========== ======================================= =======================================
-base (r16) 1.24% (7.8 mV), at path memory 1        1.78% (11.2 mV), at the schedule memory
-ECO (r16)  1.27% (8.0 mV), at path memory 1        1.83% (11.5 mV), at the schedule memory
+base (r17) 1.24% (7.8 mV), at path memory 1        1.78% (11.2 mV), at the schedule memory
+ECO (r17)  1.27% (8.0 mV), at path memory 1        1.83% (11.5 mV), at the schedule memory
 ========== ======================================= =======================================
 
 Spare cells

@@ -184,3 +184,15 @@ wires are estimated from placement. Cells count every instance but taps.
      - 0
      - 10,061
      - 75,876
+   * - r17
+     - 1973fe7
+     - release 1.2 on the release bars from a clean checkout: SIGNOFF PASS
+       for the base (29 checks) and the ECO (30 checks, 1,310 cells), both
+       records compared; own checks and hand-off views of both revisions
+     - +21.1 (base), +8.7 (ECO)
+     - 0.0
+     - +17.3 (base), +12.8 (ECO)
+     - 0
+     - 0
+     - 10,061
+     - 75,876

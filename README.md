@@ -13,14 +13,17 @@ clock. It comes in two revisions from one routed database: the base at
 
 ![layout: macros by role, cells by unit](runs/r16_base.png)
 
-In release 1.2 the base is **signed off** at 952.32 MHz and the timing ECO
-at 983.04 MHz is **open** on one electrical check (see below). Run
-r16 built commit 54980c0 from a clean checkout with `make signoff`, which
-rebuilt both revisions to GDS, passed the project's own checks and the
-ECO's equivalence, and wrote the hand-off views. The whole sign-off runs were
-then made on that build with `--record`: the base gave SIGNOFF PASS (27
-checks), and the ECO, made again with commit 4cc13e0 after its first run
-failed one routing check, gave SIGNOFF FAIL on one check: three pins over the slew limit at SS (324.2 ps against 320), with its 28 other checks passed.
+The routed base of r17 equals that of r16 byte for byte in its DEF, so the
+picture above is its layout. The ECO's layout, with the cells that its round
+touched, is in `runs/r17_eco.png`.
+
+In release 1.2 both revisions are **signed off**: the base at 952.32 MHz
+and the timing ECO at 983.04 MHz. Run r17 built commit 1973fe7 from a clean
+checkout with `make signoff SIGNOFF_FLAGS=--release`, which rebuilt both
+revisions to GDS, passed the project's own checks and the ECO's
+equivalence, gave SIGNOFF PASS on the release bars for the base (29 checks)
+and for the ECO (30 checks), each compared with the record in
+`runs/signoff.csv`, and wrote the hand-off views of both.
 The base estimates global routing with wire values measured on an
 extracted layout, orders the scan chains against the clock tree, and moves
 cells to a higher threshold after routing where more than a 30 ps guard of
@@ -29,26 +32,27 @@ again on the paths that need it, a real round compared with its start.
 
 | target | limit | base, 952.32 MHz | ECO, 983.04 MHz |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV | 0 | +21.1 ps (r16) | +8.7 ps (r16) |
-| hold, SS and FF | 0 | +17.3 ps (r16) | +12.8 ps (r16) |
+| setup, SS 0.63 V 100 C, 5% OCV | 0 | +21.1 ps (r17) | +8.7 ps (r17) |
+| hold, SS and FF | 0 | +17.3 ps (r17) | +12.8 ps (r17) |
 | candidate cycles, 512-point, K = 164 | at most 2,000 | 1,867 (bench) | 1,867 (RTL unchanged) |
 | beam command after its strobe | at most 5 cycles | 4 cycles (bench assertion) | 4 cycles |
-| cells as placed | about 50,000 (corrected estimate 73,000, see the specification) | 75,876 with the tree, buffers and 756 spares (r16) | 75,881, 1,310 touched (1.73%, limit 2%) |
+| cells as placed | about 50,000 (corrected estimate 73,000, see the specification) | 75,876 with the tree, buffers and 756 spares (r17) | 75,881, 1,310 touched (1.73%, limit 2%, r17) |
 | SRAM macros | 18 | 18 | 18 |
 | die area (the L's bounding box) | at most 45,417 um2 | 45,417 um2 | same outline |
-| SLVT share of cells | at most 25% | 3.8% (r16; 12.5% in r12) | 4.3% (r16) |
-| cell leakage, SS / TT (flow's report, memories left out) | none | 0.343 / 0.041 mW (r16; 0.644 / 0.090 mW in r12) | 0.368 / 0.046 mW (r16) |
-| hold buffers, of them on scan shift | none | 1,836, 378 (r16; 2,426, 1,118 in r12) | |
-| routing, DRC, LVS | clean | clean (r16) | clean (r16) |
-| static IR drop per rail, at SS | at most 2% | 1.78%, VSS at the schedule memory (r16) | 1.83%, VSS at the schedule memory (r16) |
-| power at SS, sign-off workload | none | 105.1 mW (r16) | 107.6 mW (r16) |
-| mean clock insertion, reg_clk against core_clk | within 15 ps at SS and FF | 1.6 ps at SS, 5.2 ps at FF (r16) | same trees |
-| spare cells within reach of every row | about 25 um | 23.0 um, 42 groups (r16) | unchanged |
+| SLVT share of cells | at most 25% | 3.8% (r17; 12.5% in r12) | 4.3% (r17) |
+| cell leakage, SS / TT (flow's report, memories left out) | none | 0.343 / 0.041 mW (r17; 0.644 / 0.090 mW in r12) | 0.368 / 0.046 mW (r17) |
+| hold buffers, of them on scan shift | none | 1,836, 378 (r17; 2,426, 1,118 in r12) | |
+| routing, DRC, LVS | clean | clean (r17) | clean (r17) |
+| static IR drop per rail, at SS | at most 2% | 1.78%, VSS at the schedule memory (r17) | 1.83%, VSS at the schedule memory (r17) |
+| power at SS, sign-off workload | none | 105.1 mW (r17) | 107.6 mW (r17) |
+| mean clock insertion, reg_clk against core_clk | within 15 ps at SS and FF | 1.6 ps at SS, 5.2 ps at FF (r17) | same trees |
+| spare cells within reach of every row | about 25 um | 23.0 um, 42 groups (r17) | unchanged |
 
 Runs and their commits are in `runs/runs.rst`, with a record of each. The
-figures above are those of the sign-off's report of run r16, and the clock,
-spare, leakage and hold buffer figures are from the project's own checks on
-the same layouts.
+figures above are those of the sign-off's reports of run r17, and the clock,
+spare, leakage and hold buffer figures are from the project's own checks and
+measurements on the same build (`make back-leakage` and `make eco-leakage`
+give the leakage).
 
 ## What is closed and what is open
 
@@ -59,27 +63,16 @@ power grid, balanced clock trees, spare cells, routing and GDS, and in
 release 1.2 the wire estimates at global routing, the scan chains ordered
 against the clock tree, the threshold recovery after routing and a timing
 ECO that changes cells. The project's own checks pass on both revisions of
-run r16: scan shift through all eight chains, four-state check, floorplan,
+run r17: scan shift through all eight chains, four-state check, floorplan,
 SLVT share, notch pins and their order, clock slew, clock tree and balance,
 spare groups, unit benches, the frozen layout of the ECO and its
 equivalence. `signoff/pending` is empty.
 
-Open:
-
-- The ECO's whole sign-off on its final script. Its run of r16 failed one
-  check: after the round was made again with the notch's edges kept clear,
-  three pins on nets that it routed again read up to 324.2 ps at SS against
-  320 ps. Commit 18e757f gives the ECO the base's last step, routing again
-  the nets over a limit: on the same base it found one net, cleared it in
-  one pass and touched the same 1,310 cells, and the sign-off's electrical
-  check alone then passed (13 of 13). The ECO's other checks were not run
-  again on that layout in this session.
-- The release bars. The sign-off command will not write its record in a
-  release run, so the record was written by the two runs above and
-  committed, and the runs with `--release` that compare it were not made
-  in this session.
-
-`signoff/pending` is empty.
+Open: no sign-off item. `signoff/pending` is empty. The record's ECO
+rows were written from the layout of commit 4cc13e0, one rerouted net away
+from the released one; r17 read the released layout within them (setup
+8.684 ps against 8.686 ps), and the sign-off will not write its record in a
+release run, so they were left as they are.
 
 Weaknesses that are known and not failures:
 
@@ -98,6 +91,13 @@ Weaknesses that are known and not failures:
   few long decoder nets are led round crowded regions by the global router
   and vary more than one scale can follow. Clock arrivals and hold at global
   routing were not compared with the extraction.
+- Of the 378 hold buffers on scan shift, 362 sit on steps that meet hold
+  on the final layout without them, and 323 were added by the repair
+  rounds after detailed routing, under whose 15 ps hold margin at FF those
+  steps then stood; likewise 342 buffers on functional paths (run r17).
+  Whether the threshold recovery or the rerouting moved them above the
+  margin was not measured. Lowering that margin or taking such buffers
+  back after the recovery was not tried.
 - The clock gate repeaters, added after the tree is built, make two gated
   branches later than the rest, and the core clock's skew at SS rose from
   40.2 ps to 61.6 ps.
@@ -140,6 +140,7 @@ listed in `tools/README.rst`.
 | `make flow-place` | floorplan to detailed placement in `build/flow/`, with the floorplan check and a picture |
 | `make flow-back back-check` | clock trees, routing and GDS in `build/flow/`, and the project's own layout checks |
 | `make eco eco-equiv eco-signoff` | the timing ECO on the routed base, its own checks, its equivalence and its sign-off |
+| `make eco-picture`, `make back-leakage`, `make eco-leakage` | the ECO's layout picture with its touched cells, and the cell leakage and threshold shares of each revision |
 | `make handoff` | the views of both revisions for the repeater's top in `build/handoff/` |
 | `make signoff` | every stage from a clean checkout to GDS for both revisions, both sign-off runs, the own checks and the hand-off views; it ends non-zero if any of them failed |
 
@@ -181,12 +182,17 @@ start. Releases 1.0 and 1.1 stay buildable from their own commits.
 
 ## Release 1.2
 
-Release 1.2 is commit 54980c0 with the ECO fix of commit 4cc13e0, judged
-by run r16. The base (`amagasaki_scr`, 952.32 MHz) gave SIGNOFF PASS in a
-whole sign-off run of a clean build, with its record renewed: setup
+Release 1.2 is commit 1973fe7, judged by run r17: `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout rebuilt both revisions to GDS,
+ran the project's own checks and wrote the hand-off views of both. The base
+(`amagasaki_scr`, 952.32 MHz) gave SIGNOFF PASS on the release bars: setup
 +21.1 ps, hold +17.3 ps, drop 1.78%, SLVT 3.8% and cell leakage at SS
 0.343 mW against 0.644 mW in 1.1. The timing ECO (`amagasaki_scr-eco`,
-983.04 MHz) is a real round now (1,310 cells, 1.73%) and passed 28 checks,
-its frozen check among them, and failed one slew check by 4.2 ps, which
-commit 18e757f clears (electrical check alone, see above). Neither revision
-has been run on the release bars yet.
+983.04 MHz) gave SIGNOFF PASS on the release bars as a real round of 1,310
+cells (1.73%), with its frozen check comparing it with its start: setup
++8.7 ps, hold +12.8 ps, SLVT 4.3% and cell leakage at SS 0.368 mW. Both
+runs compared their figures with the record that run r16 wrote. The base
+is that of commit 54980c0; the ECO gained two fixes after r16 (commits
+4cc13e0 and 18e757f), which keep its rerouted nets off the notch's edges
+and within the slew limit. Later commits add the ECO picture and the
+leakage targets, and change documents and run records.
