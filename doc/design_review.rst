@@ -1,21 +1,19 @@
 Design review
 =============
 
-The architecture was reviewed before design work by reviewers who had only the
-requirements and the plan, and again later from the plan and the requirements
-alone. Each finding below holds a case that fails on the plan as it stood. The
+The architecture was reviewed before design work from the requirements and
+the plan alone, and again later from the plan and the requirements alone. Each finding below holds a case that fails on the plan as it stood. The
 table gives the fix that the specification now carries and the test or run
 that covers it. Findings R1 to R7 come from the first review and S1 to S5 from
 the second. T1 to T12 come from the review of the floorplan and grid change
 that closed the routing and drop misses of run r06 (traceback gap, M8 and M9
 mesh at 10.8 um, dense straps over the path and schedule memories). U1 to
 U16 come from a review of release 1.1 (register clock delay, spare cells, the
-flow's extraction and the beam scheduler left unguided) by a reviewer who had
-the requirements, the plan and the changes, and the trial layouts of run
-r11. V1 to V17 come from a review of release 1.2 (wire estimates at global
+flow's extraction and the beam scheduler left unguided), made from the
+requirements, the plan and the changes, and the trial layouts of run r11. V1 to V17 come from a review of release 1.2 (wire estimates at global
 routing, threshold recovery and its guard, the scan re-stitch, the clock gate
-repeaters) by a reviewer who had the requirements and the changed plan and
-scripts, before the trials' later steps and the release run r16.
+repeaters), made from the requirements and the changed plan and scripts,
+before the trials' later steps and the release run r16.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +316,7 @@ scripts, before the trials' later steps and the release run r16.
    * - V1
      - The 30 ps guard turns part of the recovery into work for the 983.04 MHz ECO, which then touches close to its 2% limit. On ``reg_clk`` the period falls by 65.6 ps, so one guard for both clocks spends more there.
      - high
-     - The guard is the base's margin, as the issue of this release asks, and the ECO met 983.04 MHz within its rules on the recovered base. A 20 ps guard took it over the limit (2,013 cells), so the margin to the limit is listed as a weakness. The project counts threshold swaps against the 2%, which the requirements do not ask.
+     - The guard is the base's margin, as the release's scope sets it, and the ECO met 983.04 MHz within its rules on the recovered base. A 20 ps guard took it over the limit (2,013 cells), so the margin to the limit is listed as a weakness. The project counts threshold swaps against the 2%, which the requirements do not ask.
      - runs r15, r16
    * - V2
      - 25 ps for a metal-only fix is the mean of the two edges of a ``BUFx2``, and a spare gate put in series costs its whole delay, about 60 ps.

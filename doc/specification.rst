@@ -656,7 +656,7 @@ The register tree is far smaller than the core tree (745 sinks and 7
 levels against 12,138 sinks and 11 levels), so on its own it reaches its
 registers about 150 ps earlier at SS. The two clocks come from one generator
 at a fixed phase, so the top treats them as one clock, and inside the block
-we balance them too. Once both trees are built, the flow puts a chain of
+they are balanced too. Once both trees are built, the flow puts a chain of
 ``BUFx4`` LVT cells, the smallest of the trees' own buffers, between
 ``s_axi_aclk`` and the root of the register tree. It adds one stage at a time
 until the mean arrival at the register flops reaches the core clock's, with
@@ -757,12 +757,12 @@ The guard is 30 ps at SS, from two parts:
 
 - The flow's timing differs from the sign-off's. On the base of run r12 its
   worst setup slack was 3.9 ps under the sign-off's at SS, and on that of
-  run r16 the two agree. We allow 5 ps either way.
+  run r16 the two agree. The guard allows 5 ps either way.
 - A later fix in metal alone on a decoder path takes a spare from the
   nearest group, up to 23 um away, so one net of the path gains up to
   46 um of wire, about 8 fF. The group's ``BUFx2`` RVT slows by 25 ps at SS
-  for 8.6 fF more load (2.88 to 11.52 fF at 20 ps input slew), and we take
-  that as what the fix needs.
+  for 8.6 fF more load (2.88 to 11.52 fF at 20 ps input slew), and that is
+  taken as what the fix needs.
 
 The guard is a margin for the 952.32 MHz base. It is not headroom for
 983.04 MHz, which the timing ECO finds by moving cells down again. With a
@@ -956,7 +956,7 @@ alone. The regions are boxes: the south-east arm is the strip east of x
 204.1 that holds path memories 4 to 7 and the schedule memory, and the
 upper path group is the box of path memories 0 to 3 with their channel.
 
-We take the sheet resistances from the kit's per-micron figures at minimum
+The sheet resistances are taken from the kit's per-micron figures at minimum
 width: 0.49 ohm/sq on M4, 0.46 on M5, 0.38 on M6 and 0.40 on M7 (M8 and M9
 taken as M7). A cut is 11.8 ohm on V4 and V5, 8.2 on V6 and V7, and 6.3 on
 V8. A memory is reached through its M4 supply rows (45 a net on a path
