@@ -194,5 +194,6 @@ cells (1.73%), with its frozen check comparing it with its start: setup
 runs compared their figures with the record that run r16 wrote. The base
 is that of commit 54980c0; the ECO gained two fixes after r16 (commits
 4cc13e0 and 18e757f), which keep its rerouted nets off the notch's edges
-and within the slew limit. Later commits add the ECO picture and the
-leakage targets, and change documents and run records.
+and within the slew limit. Later commits add the ECO picture, the
+leakage targets and the step column of the hold buffer table, and change
+documents and run records; none of them changes a layout.
