@@ -132,8 +132,10 @@ threshold recovery                     each pair of flavours shares size and pin
 scan re-stitch                         every chain runs from ``scan_in[i]`` to        a copy with ``scan_out[3]`` disconnected
 (``flow/scan_restitch.tcl``)           ``scan_out[i]`` and holds the same flops
                                        before and after
-routed repair (``flow/route.tcl``)     no slew or capacitance violation and no        not yet run on a bad input
-                                       negative setup at SS after its rounds
+routed repair (``flow/route.tcl``)     no slew or capacitance violation and no        the function constraints with a 20 ps
+                                       negative setup at SS after its rounds          budget from ``sym_strobe`` added: stopped
+                                                                                      after six rounds at -822.5 ps at SS (run
+                                                                                      r17); the slew half not on its own
 ====================================== ============================================== =============================================
 
 The re-stitch check holds the chains, not the function. A first version of

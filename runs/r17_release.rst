@@ -163,6 +163,23 @@ gate, and about one in three of the 225 steps across gates, which carry 116
 of the buffers. Lowering the margin, or taking back the buffers whose paths
 stand above it after the recovery, was not tried in this release.
 
+Routed repair's final check on a bad input
+------------------------------------------
+
+The stage of detailed routing was run again on the global routing database
+of a second build of commit dda32d4 (same layout), with a copy of the
+function constraints that adds ``set_max_delay 20 -from [get_ports
+sym_strobe]``, a budget that no repair can meet. Its six rounds left no
+slew or capacitance violation, and the stage stopped as it should:
+
+.. code-block:: text
+
+   round 6          slow  setup worst slack   -822.5 ps  WNS   -822.5 ps  TNS   -12149.2 ps
+   round 6: 0 slew and capacitance violations
+   Error: route.tcl, 327 routed repair left 0 slew and capacitance violations and -822.543945 ps of setup slack at SS
+
+Its slew and capacitance half has not been seen to fail on its own.
+
 Not run here: the wire estimate measurement (``make back-wire-rc``), the
 added-cell breakdown and the continuous integration run, which r16 and
 commit dda32d4's CI cover for the same layout and scripts.
