@@ -134,8 +134,10 @@ scan re-stitch                         every chain runs from ``scan_in[i]`` to  
                                        before and after
 routed repair (``flow/route.tcl``)     no slew or capacitance violation and no        the function constraints with a 20 ps
                                        negative setup at SS after its rounds          budget from ``sym_strobe`` added: stopped
-                                                                                      after six rounds at -822.5 ps at SS (run
-                                                                                      r17); the slew half not on its own
+                                                                                      after six rounds at -822.5 ps at SS; a
+                                                                                      1 ps slew limit on ``sym_strobe``: stopped
+                                                                                      with 1 violation after three limit passes
+                                                                                      (both run r17)
 ====================================== ============================================== =============================================
 
 The re-stitch check holds the chains, not the function. A first version of

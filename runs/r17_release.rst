@@ -178,7 +178,21 @@ slew or capacitance violation, and the stage stopped as it should:
    round 6: 0 slew and capacitance violations
    Error: route.tcl, 327 routed repair left 0 slew and capacitance violations and -822.543945 ps of setup slack at SS
 
-Its slew and capacitance half has not been seen to fail on its own.
+With ``set_max_transition 1 [get_ports sym_strobe]`` added instead, a slew
+limit that no repair can meet at the port, the rounds and the three passes
+that route offending nets again ended with one violation, and the stage
+stopped:
+
+.. code-block:: text
+
+   round 6: 2 slew and capacitance violations
+   limit pass 1: 1 nets routed again
+   limit pass 3: 1 slew and capacitance violations
+   Error: route.tcl, 327 routed repair left 1 slew and capacitance violations and 20.909423 ps of setup slack at SS
+
+The passes route again only nets found through a cell pin: from the second
+pass on they found no net for the port's violation, so a port net over a
+limit is not routed again, only reported.
 
 Not run here: the wire estimate measurement (``make back-wire-rc``), the
 added-cell breakdown and the continuous integration run, which r16 and
