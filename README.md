@@ -98,6 +98,9 @@ Weaknesses that are known and not failures:
   Whether the threshold recovery or the rerouting moved them above the
   margin was not measured. Lowering that margin or taking such buffers
   back after the recovery was not tried.
+- The routed repair routes again the nets of cell pins over a slew or
+  capacitance limit, not those of ports: a port's violation is reported and
+  stops the flow, but is not rerouted (seen on a bad input in run r17).
 - The clock gate repeaters, added after the tree is built, make two gated
   branches later than the rest, and the core clock's skew at SS rose from
   40.2 ps to 61.6 ps.
