@@ -115,7 +115,8 @@ lint:
 # Simulation: SIM_FILES is a file list, SIM_TOP the bench
 SIM_TOP  ?= tb
 SIM_SEED ?= 1
+SIM_ARGS ?=
 sim:
-	$(SIM_RUN) -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED)
+	$(SIM_RUN) -f $(SIM_FILES) $(SIM_ARGS) --top $(SIM_TOP) --seed $(SIM_SEED)
 
 .DEFAULT_GOAL := $(_tools_goal)
