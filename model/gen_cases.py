@@ -612,6 +612,143 @@ def write_extraction_vectors(folder, cases):
     write_hex(folder, "xt_out.hex", 8, outputs, text)
 
 
+# Revision A1 scripts: firmware accesses and strobes with CTRL.sched_hold
+
+A1_SCHED_WRITE = 1
+A1_CTRL_WRITE = 2
+A1_STROBE = 3
+A1_SCHED_READ = 4
+A1_CTRL_READ = 5
+
+A1_FORMAT = [
+    "Revision A1, from reset of both domains. One step a line: [47:44] kind (1 SCHED write,",
+    "2 CTRL write, 3 strobe, 4 SCHED read, 5 CTRL read), [43:40] byte strobes of a write or",
+    "sym_index of a strobe, [39:32] entry address or sym_slot, [31:0] data written, value read,",
+    "or for a strobe [31] command expected and [27:0] its fields.",
+]
+
+
+def command_fields(command):
+    return (command["tag"] << 20 | command["forward"] << 19 | command["uplink"] << 18
+            | command["gain"] << 12 | command["backhaul"] << 8 | command["beam"])
+
+
+class HoldScript:
+    """Steps run on an A1 receiver, each stored with the model's answer."""
+
+    def __init__(self, name, text):
+        self.name = name
+        self.text = text
+        self.receiver = model.Receiver("A1")
+        self.steps = []
+
+    def sched_write(self, address, entry):
+        self.receiver.write(model.REG_SCHED + 4 * address, entry)
+        self.steps.append(A1_SCHED_WRITE << 44 | 0xF << 40 | address << 32 | entry)
+
+    def ctrl_write(self, data, strobe=0xF):
+        self.receiver.write(model.REG_CTRL, data, strobe)
+        self.steps.append(A1_CTRL_WRITE << 44 | strobe << 40 | data)
+
+    def strobe(self, slot, symbol):
+        command = self.receiver.strobe(slot, symbol)
+        expected = 0 if command is None else 1 << 31 | command_fields(command)
+        self.steps.append(A1_STROBE << 44 | symbol << 40 | slot << 32 | expected)
+        return command
+
+    def sched_read(self, address):
+        value = self.receiver.read(model.REG_SCHED + 4 * address)
+        self.steps.append(A1_SCHED_READ << 44 | address << 32 | value)
+
+    def ctrl_read(self):
+        self.steps.append(A1_CTRL_READ << 44 | self.receiver.read(model.REG_CTRL))
+
+    def write(self, folder):
+        write_hex(folder, self.name + ".hex", 12, [len(self.steps)] + self.steps, [self.text] + A1_FORMAT)
+
+
+def hold_scripted():
+    s = HoldScript("a1_hold", "Entries applied over several slots with the hold on, then off.")
+    entries = {(0, 2): 0x1A1_2311, (1, 5): 0x2B2_F3C5, (2, 13): 0x3C3_0A0F, (3, 0): 0x4D4_8000}
+    for (row, symbol), entry in entries.items():
+        s.sched_write(row << 4 | symbol, entry)
+
+    # Entry 9 used once with the hold off, so that its fields are known
+    s.sched_write(9, 0x6F6_0909)
+    s.strobe(4, 9)
+    s.ctrl_write(0x3)
+    s.ctrl_read()
+
+    # Three laps of the table, with strobes on the used entry 9
+    for slot in range(8, 20):
+        for (row, symbol) in entries:
+            if slot % 4 == row:
+                s.strobe(slot, symbol)
+        if slot % 4 == 0:
+            s.strobe(slot, 9)
+    for row, symbol in entries:
+        s.sched_read(row << 4 | symbol)
+    s.sched_read(9)
+
+    # Hold off: one more command, then none
+    s.ctrl_write(0x1)
+    s.ctrl_read()
+    s.strobe(20, 2)
+    s.strobe(24, 2)
+    s.sched_read(2)
+    s.sched_read(1 << 4 | 5)
+
+    # Byte strobes and a rewrite under the hold
+    s.ctrl_write(0x0, 0xE)
+    s.ctrl_read()
+    s.ctrl_write(0xFFFF_FFFE, 0x1)
+    s.ctrl_read()
+    s.strobe(21, 5)
+    s.sched_write(1 << 4 | 5, 0x5E5_1234)
+    s.strobe(25, 5)
+    s.strobe(29, 5)
+    s.sched_read(1 << 4 | 5)
+    s.ctrl_write(0x0)
+    s.ctrl_read()
+    s.strobe(33, 5)
+    s.strobe(37, 5)
+    s.strobe(38, 13)
+    s.strobe(39, 0)
+    for row, symbol in entries:
+        s.sched_read(row << 4 | symbol)
+    return s
+
+
+def hold_random(seed, count):
+    s = HoldScript("a1_mixed", "Random schedule writes, CTRL writes with byte strobes, strobes and reads.")
+    rng = np.random.default_rng(seed)
+    addresses = [row << 4 | symbol for row in range(4) for symbol in (1, 6, 12)]
+    for address in addresses:
+        s.sched_write(address, int(rng.integers(0, 1 << 28)))
+    for _ in range(count):
+        kind = int(rng.integers(0, 10))
+        address = addresses[int(rng.integers(0, len(addresses)))]
+        if kind < 2:
+            s.sched_write(address, int(rng.integers(0, 1 << 28)))
+        elif kind < 4:
+            strobe = 0xF if rng.integers(0, 2) else int(rng.integers(0, 16))
+            s.ctrl_write(int(rng.integers(0, 1 << 32)), strobe)
+        elif kind < 8:
+            s.strobe(address >> 4 | 4 * int(rng.integers(0, 64)), address & 0xF)
+        elif kind < 9:
+            s.sched_read(address)
+        else:
+            s.ctrl_read()
+    for address in addresses:
+        s.sched_read(address)
+    s.ctrl_read()
+    return s
+
+
+def build_hold_scripts():
+    return [hold_scripted(), hold_random(20270105, 160)]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases", help="output folder")
@@ -629,6 +766,8 @@ def main():
     write_rate_recovery_vectors(args.out, rate_recovery_vectors(rng))
     extraction = extraction_vectors(rng)
     write_extraction_vectors(args.out, extraction)
+    for script in build_hold_scripts():
+        script.write(args.out)
     if args.verbose:
         for i, case in enumerate(extraction):
             o = case["outcome"]

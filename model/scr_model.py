@@ -35,6 +35,7 @@ PI_MAX = (
 
 # Register addresses
 REG_CTRL = 0x0004
+REG_IRQ_ENABLE = 0x0010
 REG_NUM_CCE = 0x0014
 REG_NUM_CAND = 0x0018
 REG_SCR_ID = 0x001C
@@ -43,6 +44,20 @@ REG_CRC_RNTI = 0x0024
 REG_CCE_MAP = 0x0040
 REG_CAND = 0x0080
 REG_MASK = 0x1000
+REG_SCHED = 0x0800
+
+# Bits that read back from the register-domain RW registers
+REG_FIELDS = {
+    REG_IRQ_ENABLE: 0x1F, REG_NUM_CCE: 0x3F, REG_NUM_CAND: 0x1F, REG_SCR_ID: 0xFFFF,
+    REG_SCR_RNTI: 0xFFFF, REG_CRC_RNTI: 0xFFFF,
+    **{REG_CCE_MAP + 4 * j: 0x1F1F1F1F for j in range(8)},
+    **{REG_CAND + 4 * j: 0xFF0F1FFF for j in range(16)},
+}
+
+# CTRL bits by revision: enable in both, sched_hold from A1 on
+CTRL_ENABLE = 0x1
+CTRL_SCHED_HOLD = 0x2
+CTRL_FIELDS = {"A0": CTRL_ENABLE, "A1": CTRL_ENABLE | CTRL_SCHED_HOLD}
 
 
 def sat(value):
@@ -422,18 +437,28 @@ def extract(k_info, cand_index, crc_rnti, rx_slot, cur_slot, tag, metrics, words
 # Beam schedule
 
 class BeamSchedule:
+    """64 entries at {slot mod 4, symbol}. With hold set, a strobe leaves the valid flag."""
+
     def __init__(self):
         self.entries = [0] * 64
         self.valid = [False] * 64
+        self.hold = False
 
     def write(self, address, data):
         self.entries[address] = data & 0xFFFFFFF
         self.valid[address] = True
 
+    def read(self, address):
+        return int(self.valid[address]) << 31 | self.entries[address]
+
+    def clear_flags(self):
+        self.valid = [False] * 64
+
     def strobe(self, slot, symbol):
         address = ((slot % 4) << 4) | (symbol & 0xF)
         applied = self.entries[address] if self.valid[address] else None
-        self.valid[address] = False
+        if not self.hold:
+            self.valid[address] = False
         if applied is None:
             return None
         return {
@@ -446,9 +471,16 @@ class BeamSchedule:
 # Whole block
 
 class Receiver:
-    """Register image, ingest, candidates, decoder, extraction and schedule."""
+    """Register image, ingest, candidates, decoder, extraction and schedule.
 
-    def __init__(self):
+    revision is "A0" or "A1". A1 adds CTRL.sched_hold (bit 1), which A0 reads
+    as 0 and ignores.
+    """
+
+    def __init__(self, revision="A0"):
+        if revision not in CTRL_FIELDS:
+            raise ValueError("unknown revision " + str(revision))
+        self.revision = revision
         self.regs = {}
         self.mask_words = [0] * 64
         self.schedule = BeamSchedule()
@@ -462,19 +494,54 @@ class Receiver:
         self.discarding = False
 
     # Registers
-    def write(self, address, data):
+    def write(self, address, data, strobe=0xF):
+        """A firmware write. The windows take whole words only."""
+        windows = REG_MASK <= address < REG_MASK + 64 * 32 or REG_SCHED <= address < REG_SCHED + 0x100
+        if windows and strobe != 0xF:
+            return
         if REG_MASK <= address < REG_MASK + 64 * 32:
             word = (address - REG_MASK) // 32
             lane = (address - REG_MASK) % 32 // 4
             keep = self.mask_words[word] & ~(0xFFFFFFFF << (32 * lane))
             self.mask_words[word] = keep | ((data & 0xFFFFFFFF) << (32 * lane))
-        elif 0x0800 <= address < 0x0900:
-            self.schedule.write((address - 0x0800) // 4, data)
+        elif REG_SCHED <= address < REG_SCHED + 0x100:
+            self.schedule.write((address - REG_SCHED) // 4, data)
         else:
-            self.regs[address] = data & 0xFFFFFFFF
+            bytes_kept = sum(0xFF << (8 * b) for b in range(4) if not strobe >> b & 1)
+            self.regs[address] = (self.reg(address) & bytes_kept) | (data & 0xFFFFFFFF & ~bytes_kept)
+            if address == REG_CTRL:
+                self.schedule.hold = bool(self.read(REG_CTRL) & CTRL_SCHED_HOLD)
+
+    def read(self, address):
+        """A firmware read of CTRL, an RW register or a window."""
+        if address == REG_CTRL:
+            return self.reg(REG_CTRL) & CTRL_FIELDS[self.revision]
+        if REG_SCHED <= address < REG_SCHED + 0x100:
+            return self.schedule.read((address - REG_SCHED) // 4)
+        if REG_MASK <= address < REG_MASK + 64 * 32:
+            word = (address - REG_MASK) // 32
+            lane = (address - REG_MASK) % 32 // 4
+            return (self.mask_words[word] >> (32 * lane)) & 0xFFFFFFFF
+        return self.reg(address) & REG_FIELDS.get(address, 0)
 
     def reg(self, address):
         return self.regs.get(address, 0)
+
+    # Resets
+    def core_reset(self):
+        """rst_n: schedule flags, counters, tag and ingest. The records and
+        outcomes lists are logs and stay."""
+        self.schedule.clear_flags()
+        self.counts = dict.fromkeys(self.counts, 0)
+        self.tag = 0
+        self.cur_slot = 0
+        self._restart_ingest()
+        self.discarding = False
+
+    def register_reset(self):
+        """s_axi_aresetn: every register-domain register, sched_hold with CTRL."""
+        self.regs = {}
+        self.schedule.hold = False
 
     def cce_map(self):
         entries = []

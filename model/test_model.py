@@ -226,6 +226,69 @@ class RoundTripTest(unittest.TestCase):
         self.assertEqual(receiver.counts["done"], 0)
 
 
+class HoldTest(unittest.TestCase):
+    """CTRL.sched_hold of revision A1."""
+
+    def held_receiver(self, revision="A1"):
+        receiver = model.Receiver(revision)
+        receiver.write(model.REG_SCHED + 4 * 0x25, 0x8C1_2345)
+        receiver.write(model.REG_CTRL, 0x3)
+        return receiver
+
+    def test_applied_entry_stays_valid(self):
+        receiver = self.held_receiver()
+        for slot in (2, 6, 10, 254):
+            command = receiver.strobe(slot, 5)
+            self.assertEqual((command["beam"], command["backhaul"], command["tag"]), (0x45, 0x3, 0x8C))
+            self.assertEqual(receiver.read(model.REG_SCHED + 4 * 0x25), 0x88C1_2345)
+
+    def test_invalid_entry_stays_invalid(self):
+        receiver = self.held_receiver()
+        self.assertIsNone(receiver.strobe(2, 6))
+        self.assertIsNone(receiver.strobe(6, 6))
+        self.assertEqual(receiver.read(model.REG_SCHED + 4 * 0x26) >> 31, 0)
+
+    def test_hold_off_clears(self):
+        receiver = self.held_receiver()
+        self.assertIsNotNone(receiver.strobe(2, 5))
+        receiver.write(model.REG_CTRL, 0x1)
+        self.assertIsNotNone(receiver.strobe(6, 5))
+        self.assertIsNone(receiver.strobe(10, 5))
+        self.assertEqual(receiver.read(model.REG_SCHED + 4 * 0x25), 0x08C1_2345)
+
+    def test_a0_ignores_bit_1(self):
+        receiver = self.held_receiver("A0")
+        self.assertEqual(receiver.read(model.REG_CTRL), 0x1)
+        self.assertIsNotNone(receiver.strobe(2, 5))
+        self.assertIsNone(receiver.strobe(6, 5))
+
+    def test_ctrl_read_back_and_byte_strobes(self):
+        receiver = model.Receiver("A1")
+        for value in range(4):
+            receiver.write(model.REG_CTRL, 0xFFFF_FFFC | value)
+            self.assertEqual(receiver.read(model.REG_CTRL), value)
+            receiver.write(model.REG_CTRL, ~value & 0xFFFF_FFFF, 0xE)
+            self.assertEqual(receiver.read(model.REG_CTRL), value)
+            self.assertEqual(receiver.schedule.hold, bool(value & 2))
+
+    def test_resets(self):
+        receiver = self.held_receiver()
+        receiver.core_reset()
+        self.assertIsNone(receiver.strobe(2, 5))
+        self.assertEqual(receiver.read(model.REG_CTRL), 0x3)
+        receiver.write(model.REG_SCHED + 4 * 0x25, 0x111_1111)
+        self.assertIsNotNone(receiver.strobe(2, 5))
+        receiver.register_reset()
+        self.assertEqual(receiver.read(model.REG_CTRL), 0x0)
+        self.assertEqual(receiver.read(model.REG_SCHED + 4 * 0x25) >> 31, 1)
+        self.assertIsNotNone(receiver.strobe(2, 5))
+        self.assertIsNone(receiver.strobe(6, 5))
+
+    def test_unknown_revision(self):
+        with self.assertRaises(ValueError):
+            model.Receiver("B0")
+
+
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
 
@@ -330,6 +393,33 @@ class VectorFileTest(unittest.TestCase):
             self.assertEqual(expected[1:8], outcome["record"] or [0] * 7)
             pairs = [v for address, data in outcome["writes"] for v in (address, data)]
             self.assertEqual(expected[8:8 + len(pairs)], pairs)
+
+    def test_hold_scripts(self):
+        names = sorted(f for f in os.listdir(CASES) if f.startswith("a1_") and f.endswith(".hex"))
+        self.assertGreaterEqual(len(names), 2)
+        for name in names:
+            with self.subTest(script=name):
+                steps = read_hex(name)
+                self.assertEqual(steps[0], len(steps) - 1)
+                receiver = model.Receiver("A1")
+                for step in steps[1:]:
+                    kind, nibble, byte, data = step >> 44, step >> 40 & 0xF, step >> 32 & 0xFF, step & 0xFFFFFFFF
+                    if kind == 1:
+                        receiver.write(model.REG_SCHED + 4 * byte, data)
+                    elif kind == 2:
+                        receiver.write(model.REG_CTRL, data, nibble)
+                    elif kind == 3:
+                        command = receiver.strobe(byte, nibble)
+                        fields = 0 if command is None else 1 << 31 | (
+                            command["tag"] << 20 | command["forward"] << 19 | command["uplink"] << 18
+                            | command["gain"] << 12 | command["backhaul"] << 8 | command["beam"])
+                        self.assertEqual(data, fields)
+                    elif kind == 4:
+                        self.assertEqual(data, receiver.read(model.REG_SCHED + 4 * byte))
+                    elif kind == 5:
+                        self.assertEqual(data, receiver.read(model.REG_CTRL))
+                    else:
+                        self.fail("step kind %d" % kind)
 
 
 if __name__ == "__main__":
