@@ -48,6 +48,8 @@ def main():
     parser.add_argument("--hold", nargs="*", default=[], help="NAME=VALUE inputs held constant")
     parser.add_argument("--remove-port", nargs="*", default=[], help="outputs that the netlist rewires")
     parser.add_argument("--ignore-cells", nargs="*", default=[], help="cells without function, such as taps")
+    parser.add_argument("--rename", nargs="*", default=[],
+                        help="OLD=NEW instance names of the netlist, for registers made from spare cells")
     parser.add_argument("--stages", help="synthesis stages, passed as hints")
     parser.add_argument("--wall", type=int, default=3600, help="wall budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
@@ -87,6 +89,14 @@ def main():
         text = source.read()
     if args.remove_port:
         text = remove_output_ports(text, args.remove_port)
+    # A spare flop taken into use keeps its place and name in the layout; the
+    # checker pairs registers by name, so the copy carries the RTL's.
+    for pair in args.rename:
+        old, _, new = pair.partition("=")
+        pattern = re.compile(r"(?<=\s)" + re.escape(old) + r"(?=\s*\()")
+        text, count = pattern.subn("\\" + new.replace("\\", "\\\\") + " ", text)
+        if count != 1:
+            fail(f"instance {old} appears {count} times in the netlist, not once")
     with open(os.path.join(inputs, "net.v"), "w") as target:
         target.write(text)
 

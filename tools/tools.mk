@@ -79,12 +79,14 @@ EQUIV_NETLIST ?= $(SYN_NETLIST)
 EQUIV_WORK    ?= $(EQUIV_DIR)
 EQUIV_REMOVE_PORTS ?=
 EQUIV_IGNORED_CELLS ?=
+EQUIV_RENAME ?=
 syn-equiv: $(EQUIV_NETLIST)
 	$(EQUIV_RUN) --top $(TOP_MODULE) --netlist $(EQUIV_NETLIST) --work $(EQUIV_WORK) \
 	  --rtl $(SYN_RTL_COPY) --libs $(SYNTH_LIBS) --clocks $(EQUIV_CLOCKS) --hold $(EQUIV_HOLD) \
 	  --stages $(SYN_STAGES) --wall $(EQUIV_WALL_S) \
 	  $(if $(EQUIV_REMOVE_PORTS),--remove-port $(EQUIV_REMOVE_PORTS)) \
-	  $(if $(EQUIV_IGNORED_CELLS),--ignore-cells $(EQUIV_IGNORED_CELLS))
+	  $(if $(EQUIV_IGNORED_CELLS),--ignore-cells $(EQUIV_IGNORED_CELLS)) \
+	  $(if $(EQUIV_RENAME),--rename '$(EQUIV_RENAME)')
 
 # Equivalence of the placed design. Taps and fillers have no function and stay
 # out of the export, and the stitched scan outputs are compared in neither.
