@@ -8,6 +8,7 @@ include $(PROJECT_ROOT)/tools/tools.mk
 include $(PROJECT_ROOT)/flow/flow.mk
 -include $(PROJECT_ROOT)/flow/backend.mk
 -include $(PROJECT_ROOT)/flow/eco.mk
+-include $(PROJECT_ROOT)/flow/a1.mk
 -include $(PROJECT_ROOT)/flow/handoff.mk
 
 PYTHON  ?= python3
@@ -54,7 +55,7 @@ ci:
 	scripts/ci.sh
 
 # Everything from a clean checkout: base to GDS, its sign-off and own checks,
-# then the timing ECO and its sign-off. The ECO runs after a failed base
+# then the timing ECO and revision A1 with their sign-off runs. The ECO runs after a failed base
 # sign-off too, but the target ends non-zero when any level failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of figures.
 SIGNOFF_FLAGS ?=
@@ -64,6 +65,7 @@ signoff: model-test xcheck units
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(OUT)/signoff/full || { status=1; echo "make signoff: base sign-off failed"; }; \
 	$(MAKE) eco eco-equiv eco-signoff || { status=1; echo "make signoff: ECO or its sign-off failed"; }; \
+	$(MAKE) a1 a1-equiv a1-check-scan a1-signoff || { status=1; echo "make signoff: A1 or its sign-off failed"; }; \
 	$(MAKE) handoff back-hold-buffers || { status=1; echo "make signoff: hand-off views failed"; }; \
 	exit $$status
 

@@ -5,7 +5,7 @@ HANDOFF_DIR     ?= $(BUILD_ROOT)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_SCRIPTS := $(FLOW_DIR)/views.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/parasitics.tcl
 
-# Revisions: the routed base, and the timing ECO made on it
+# Revisions: the routed base, the timing ECO made on it, and revision A1
 HANDOFF_DB_base     = $(BACK_BUILD)/9_final.odb
 HANDOFF_SPEF_base   = $(BACK_BUILD)/9_final.spef
 HANDOFF_GDS_base    = $(BACK_BUILD)/final.gds
@@ -14,6 +14,10 @@ HANDOFF_DB_eco      = $(ECO_BUILD)/9_eco.odb
 HANDOFF_SPEF_eco    = $(ECO_BUILD)/9_eco.spef
 HANDOFF_GDS_eco     = $(ECO_BUILD)/final.gds
 HANDOFF_PERIOD_eco  = $(ECO_PERIOD_PS)
+HANDOFF_DB_a1       = $(A1_BUILD)/9_a1.odb
+HANDOFF_SPEF_a1     = $(A1_BUILD)/9_a1.spef
+HANDOFF_GDS_a1      = $(A1_BUILD)/final.gds
+HANDOFF_PERIOD_a1   = 1050.067
 
 # One session of the views script: revision, log name, settings
 define handoff_view
@@ -90,12 +94,14 @@ endef
 
 $(eval $(call handoff_revision,base))
 $(eval $(call handoff_revision,eco))
+$(eval $(call handoff_revision,a1))
 
-.PHONY: handoff handoff-base handoff-eco handoff-clean handoff-always
+.PHONY: handoff handoff-base handoff-eco handoff-a1 handoff-clean handoff-always
 
-handoff: handoff-base handoff-eco
+handoff: handoff-base handoff-eco handoff-a1
 handoff-base: $(HANDOFF_DIR)/base/README.txt
 handoff-eco: $(HANDOFF_DIR)/eco/README.txt
+handoff-a1: $(HANDOFF_DIR)/a1/README.txt
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)

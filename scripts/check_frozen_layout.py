@@ -323,6 +323,8 @@ def main():
     parser.add_argument("--macros", nargs="+", default=MACRO_PATTERNS, help="masters that are macros")
     parser.add_argument("--spares", default=SPARE_PATTERN,
                         help="instances and nets that are spare (default %(default)s)")
+    parser.add_argument("--taken", nargs="*", default=[],
+                        help="spare cells taken into use, whose pins may change but not their places")
     args = parser.parse_args()
 
     layouts = []
@@ -379,9 +381,13 @@ def main():
             total += 1
             differences.append("spare %s: %s in the start, %s in the end"
                                % (name, where(start.spares[name]), where(end.spares[name])))
+    unknown = [name for name in args.taken if name not in start.spares]
+    if unknown:
+        print("FAIL taken spares that the start does not have: %s" % " ".join(unknown))
+        return 2
     for instance, pin in sorted(set(start.spare_pins) | set(end.spare_pins)):
         before, after = start.spare_pins.get((instance, pin)), end.spare_pins.get((instance, pin))
-        if before != after:
+        if before != after and instance not in args.taken:
             total += 1
             differences.append("spare %s pin %s: %s in the start, %s in the end"
                                % (instance, pin, "on " + before if before else "open",
@@ -400,9 +406,9 @@ def main():
                 if not start.spare_match.match(instance):
                     total += 1
                     differences.append("spare net %s reaches %s %s only in the %s layout" % (net, instance, pin, label))
-    print("spare cells compared: %d, with %d connected pins on %d spare nets"
+    print("spare cells compared: %d, with %d connected pins on %d spare nets; %d taken into use"
           % (len(set(start.spares) | set(end.spares)), len(set(start.spare_pins) | set(end.spare_pins)),
-             len(set(start.spare_nets) | set(end.spare_nets))))
+             len(set(start.spare_nets) | set(end.spare_nets)), len(args.taken)))
 
     # Special wiring, by net and layer
     compared = layer_list(args.layers)

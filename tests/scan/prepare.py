@@ -113,6 +113,9 @@ def main():
     if len(on_chains) != len(set(on_chains)) or set(on_chains) != scan_flops:
         raise ValueError("%d chain places for %d scan flops" % (len(on_chains), len(scan_flops)))
     print("%d scan flops, each on one chain, and %d spare flops on none" % (len(scan_flops), len(spare_flops)))
+    for place, name in sorted((on_chains.index(name), name) for name in scan_flops
+                              if re.match(r"\\?spare_[0-9]+_", name)):
+        print("spare flop on a chain: %s" % name)
 
     kept = []
     for statement in re.split(r"(?<=;)", text):
