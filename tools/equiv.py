@@ -94,7 +94,7 @@ def main():
     for pair in args.rename:
         old, _, new = pair.partition("=")
         pattern = re.compile(r"(?<=\s)" + re.escape(old) + r"(?=\s*\()")
-        text, count = pattern.subn("\\" + new.replace("\\", "\\\\") + " ", text)
+        text, count = pattern.subn(lambda found: "\\" + new + " ", text)
         if count != 1:
             fail(f"instance {old} appears {count} times in the netlist, not once")
     with open(os.path.join(inputs, "net.v"), "w") as target:
