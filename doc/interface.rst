@@ -6,6 +6,10 @@ This document specifies what is seen at the ports and registers of
 Times are in cycles of the clock that the port belongs to, and an edge is a
 rising edge of that clock.
 
+The block has two functional revisions with the same ports. Revision A0 is
+the released base and its 983.04 MHz speed grade. Revision A1 adds
+``CTRL.sched_hold``, and the text marks what only A1 does.
+
 Ports
 -----
 
@@ -86,7 +90,18 @@ cycles apart. If the schedule entry ``{sym_slot mod 4, sym_index}`` is valid,
 the edge that sampled the strobe, with the entry's fields on ``beam_id``,
 ``beam_bh``, ``beam_gain``, ``beam_ul``, ``beam_fwd`` and ``beam_tag``. The
 fields hold their values until the next command. If the entry is not valid,
-``beam_valid`` stays 0. Either way the entry's valid flag is cleared.
+``beam_valid`` stays 0. Either way the entry's valid flag is cleared, unless
+``CTRL.sched_hold`` is 1 (revision A1): the strobe then applies a valid entry
+in the same way and leaves its flag set, so the entry applies again at the
+next strobe of the same slot and symbol, and an entry that is not valid stays
+not valid.
+
+A strobe uses ``sched_hold`` as it stands at the core edge that samples
+``sym_strobe``. A ``CTRL`` write is performed at the register edge at which
+its ``s_axi_bvalid`` rises, so a write whose response rises at or before that
+core edge counts for the strobe, and one whose response rises at any later
+edge does not. For example, with the strobe sampled at core edge 10, a write
+answered at edge 10 holds the entry and one answered at edge 12 does not.
 
 AXI4-Lite
 ---------
@@ -121,7 +136,9 @@ Register-domain registers, cleared by ``s_axi_aresetn``:
 address name           type fields
 ======= ============== ==== ======================================================
 0x0000  ``ID``         RO   0x53430001
-0x0004  ``CTRL``       RW   bit 0 ``enable``: rate recovery may start candidates
+0x0004  ``CTRL``       RW   bit 0 ``enable``: rate recovery may start candidates,
+                            bit 1 ``sched_hold``: strobes leave schedule entries
+                            valid (revision A1; reads 0 and ignores writes in A0)
 0x0008  ``STATUS``     RO   bit 0 ``busy``, bit 1 ``core_reset``, bits 6..4 result count
 0x000C  ``IRQ_STATUS`` W1C  bit 0 ``result`` (RO level: result queue not empty),
                             bit 1 ``slot_drop``, bit 2 ``dci_late``, bit 3 ``crc_fail``,
@@ -194,6 +211,13 @@ extraction and firmware writes     extraction's write lands first, so firmware's
 to one entry, waiting together
 firmware read of ``SCHED`` and a   the strobe goes first; the read returns the flag as the strobe
 strobe                             left it
+strobe and a ``CTRL`` write (A1)   the strobe uses ``sched_hold`` as written if the write's
+                                   ``s_axi_bvalid`` rises at or before the edge that samples the
+                                   strobe, and the old value otherwise
+strobe and a write, same entry,    the strobe reads first and applies the old entry if valid, and
+under ``sched_hold`` (A1)          leaves the flag; the write then lands and leaves the entry valid
+firmware read of ``SCHED`` and a   the strobe goes first; the read returns the flag unchanged, 1 for
+strobe under ``sched_hold`` (A1)   an entry that the strobe applied
 firmware and decoder on the mask   the decoder's read goes first and the firmware access waits; a
 memory                             candidate uses word ``2m`` as it is when the candidate starts and
                                    word ``2m + 1`` as it is before leaf 256, so firmware must not

@@ -22,6 +22,24 @@ coding), 5.4.1 (rate matching for polar codes) and 7.3 (downlink control
 information), and 3GPP TS 38.211, section 7.3.2.3 (PDCCH scrambling). Where
 this document differs from them, this document rules.
 
+Revisions
+---------
+
+The function has two revisions, and the layout three forms. Revision A1 is a
+late change of function made in metal on A0's routed database, with the
+spare cells that the base carries for such a change.
+
+================ ============================== =========== ===============================
+revision         function                       core clock  layout
+================ ============================== =========== ===============================
+A0               as this document, A0 parts     952.32 MHz  routed from the RTL in ``rtl/``
+A0, speed grade  A0's                           983.04 MHz  timing ECO of A0's database
+A1               A0's and ``CTRL.sched_hold``   952.32 MHz  metal change of A0's database
+================ ============================== =========== ===============================
+
+A1's RTL is that of A0 with ``rtl/a1/`` in place of the top, the register
+bank and the beam scheduler.
+
 Data flow
 ---------
 
@@ -42,7 +60,8 @@ A slot passes through the block as follows.
    path that passes gives the DCI. It is posted to the result queue and, if
    it is a side-control DCI, its beam entries are written into the schedule.
 5. Application. On each ``sym_strobe`` the entry of that slot and symbol is
-   read. A valid entry drives one beam command and is then cleared.
+   read. A valid entry drives one beam command and is then cleared, unless
+   revision A1's ``sched_hold`` is set.
 
 Numbers and conventions
 -----------------------
@@ -286,6 +305,20 @@ strobe on the same entry lands after the read, so the strobe applies the old
 entry and the new one stays valid for the next use of that address. Entries
 are never applied twice, because every application clears the flag.
 
+Revision A1 lets a schedule stand. A repeater whose beams repeat every four
+slots would otherwise rewrite all 64 entries once a cycle of slots. With
+``CTRL.sched_hold`` at 1, the strobe reads and applies its entry as above but
+leaves the flag as it was. The flag clear is gated in the cycle after the
+strobe is sampled, and the macro's read, the priority over writes and the
+command pipeline are unchanged. ``sched_hold`` is a register-domain flop that
+the core reads directly, as it reads the other configuration registers: it
+changes only on a ``reg_clk`` edge, which is also a ``core_clk`` edge, and the
+path is timed as one core cycle. A strobe therefore uses the value written by
+any ``CTRL`` write performed at or before the edge that samples it. Firmware
+that turns the hold on after writing a full schedule, and off before
+rewriting it, needs no other care. Entries written while the hold is on are
+held as well.
+
 Register bank and crossings
 ---------------------------
 
@@ -351,7 +384,10 @@ reset is discarded by the beat count when its remaining beats arrive.
 *Register reset alone.* Configuration, interrupt enables and status return to
 their reset values, so ``CTRL.enable`` is 0 and rate recovery starts no new
 candidate. Work in flight completes, results stay in the result queue, and
-beam commands continue from the schedule. The core ignores request toggles
+beam commands continue from the schedule. In revision A1 ``sched_hold``
+returns to 0, so strobes clear flags again; the flags themselves are core
+state and keep their values. A core reset clears the flags and leaves
+``sched_hold`` as it is. The core ignores request toggles
 while the register domain is in reset.
 
 Clocks and modes

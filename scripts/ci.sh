@@ -27,6 +27,7 @@ step model make model-test
 step xcheck make xcheck
 step units make units
 step function signoff run signoff/amagasaki_scr.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+step a1-function signoff run signoff/amagasaki_scr_a1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-a1-function
 step synthesis make syn
 step placement make flow-place
 step equivalence make place-equiv
