@@ -1,11 +1,14 @@
 Integration notes
 =================
 
-Amagasaki-SCR is delivered as one hardened block, ``amagasaki_scr``, in two
-revisions. The base runs ``core_clk`` at 952.32 MHz. The timing ECO runs it
-at 983.04 MHz and is made on the routed base by resizing cells, swapping
-their thresholds and adding a few buffers, so it keeps the base's outline,
-pins, macros and power grid. In release 1.1 the base met 983.04 MHz as
+Amagasaki-SCR is delivered as one hardened block, ``amagasaki_scr``, in three
+forms. The base (revision A0) runs ``core_clk`` at 952.32 MHz. The timing ECO
+runs A0's function at 983.04 MHz and is made on the routed base by resizing
+cells, swapping their thresholds and adding a few buffers, so it keeps the
+base's outline, pins, macros and power grid. Revision A1 adds
+``CTRL.sched_hold`` at 952.32 MHz and is made on the routed base in metal
+alone, from the base's spare cells, so it keeps every cell, pin and the power
+grid of the base. In release 1.1 the base met 983.04 MHz as
 routed, the ECO changed no cell, and the two revisions share one layout
 with their own constraints and timing models.
 These notes list what the repeater's top must provide for the block to work
@@ -14,9 +17,9 @@ as specified, and which views it should read for each revision.
 Views
 -----
 
-``make handoff`` copies and writes the views of both revisions into
-``build/handoff``, one folder a revision (``make handoff-base`` and
-``make handoff-eco`` make one of them). It reads each revision's final
+``make handoff`` copies and writes the views of every revision into
+``build/handoff``, one folder a revision (``make handoff-base``,
+``make handoff-eco`` and ``make handoff-a1`` make one of them). It reads each revision's final
 database and never starts the layout flow, so that database must exist.
 
 ========== ========================= ========================== ===============================
@@ -26,13 +29,18 @@ base       952.32 MHz (1,050.067 ps) ``build/handoff/base``     ``amagasaki_scr_
                                                                 ``_typical``, ``_fast``
 timing ECO 983.04 MHz (1,017.253 ps) ``build/handoff/eco``      ``amagasaki_scr_eco_slow``,
                                                                 ``_typical``, ``_fast``
+A1         952.32 MHz (1,050.067 ps) ``build/handoff/a1``       ``amagasaki_scr_a1_slow``,
+                                                                ``_typical``, ``_fast``
 ========== ========================= ========================== ===============================
 
 Each folder holds the routed database, the GDS, the abstract LEF, the
 netlist without taps, fillers and decaps, the SPEF, the constraints of both
 modes and the three timing models (SS, TT and FF). Its ``README.txt`` names
-the files it was made from and gives their checksums. Take all files of a revision from its own folder,
-because the ECO's netlist and parasitics differ from the base's.
+the files it was made from and gives their checksums. Take all files of a
+revision from its own folder, because the ECO's and A1's netlists and
+parasitics differ from the base's. A1's LEF equals the base's in every pin
+and obstruction, so a top that changes from A0 to A1 needs a new GDS,
+netlist, SPEF and timing models, and no new floorplan.
 
 Each timing model is written in a session of its own with only its corner
 loaded, because with several corners loaded the fast model takes the slow
@@ -279,3 +287,16 @@ each chain against the clock tree. A chain keeps its flops, but their order
 and the chain's inversions differ from 1.1, so test patterns must be
 generated again from the release's netlist. ``test_mode`` must be
 0 and ``scan_en`` 0 in function.
+
+Revision A1 puts its new flop, the spare ``spare_17_sdfhx1_1`` that holds
+``sched_hold``, on the register-domain chain (``scan_in[7]``) just ahead of
+``cce_map[20][1]``. That chain has 744 flops in A1 against 743 in A0, with
+one more inversion, so A1 needs its own test patterns, generated from A1's
+netlist. The other seven chains are as in A0.
+
+Registers
+---------
+
+Firmware tells the revisions apart by ``CTRL`` bit 1: it reads back as
+written in A1 and always reads 0 in A0. The interface notes give the bit's
+effect on the schedule and on a strobe that meets a ``CTRL`` write.

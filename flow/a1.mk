@@ -67,6 +67,11 @@ a1-bench:
 	  else echo "FAIL $$args, see $$log"; status=1; fi; \
 	done; exit $$status
 
+# Each planted fault of the new logic fails some run of A1's bench
+a1-faults:
+	$(PROJECT_ROOT)/scripts/bench_faults.sh design_a1.json tb_a1/files.f amagasaki_scr_a1_tb $(A1_BUILD)/faults \
+	  $(sort $(wildcard $(PROJECT_ROOT)/tests/faults/a1_*.patch))
+
 $(A1_BUILD)/final.layout.png: $(PROJECT_ROOT)/scripts/layout_picture.py $(A1_BUILD)/final.def
 	awk '$$1 == "spare" || ($$1 == "pin" && $$3 !~ /^spare_/) { split($$3, part, "/"); print part[1] }' \
 	  $(A1_BUILD)/a1_edits.txt | sort -u > $(A1_BUILD)/a1_touched.txt
@@ -75,7 +80,7 @@ $(A1_BUILD)/final.layout.png: $(PROJECT_ROOT)/scripts/layout_picture.py $(A1_BUI
 	  --lef $(foreach flavour,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(MACRO_LEFS) \
 	  --mark $(A1_BUILD)/a1_touched.txt --mark-label "spares used and cells rewired"
 
-.PHONY: a1 a1-check-start a1-check-frozen a1-check-scan a1-equiv a1-bench a1-signoff a1-picture a1-clean
+.PHONY: a1 a1-check-start a1-check-frozen a1-check-scan a1-equiv a1-bench a1-faults a1-signoff a1-picture a1-clean
 
 a1: $(A1_BUILD)/final.gds a1-check-start a1-check-frozen
 	@cat $(A1_BUILD)/a1_edits.txt $(A1_BUILD)/a1_paths.rpt
