@@ -85,7 +85,14 @@ $(A1_BUILD)/final.layout.png: $(PROJECT_ROOT)/scripts/layout_picture.py $(A1_BUI
 a1: $(A1_BUILD)/final.gds a1-check-start a1-check-frozen
 	@cat $(A1_BUILD)/a1_edits.txt $(A1_BUILD)/a1_paths.rpt
 
-a1-picture: $(A1_BUILD)/final.layout.png
+# A detail of the change: the spares and rewired cells, and the wires of the nets it made
+$(A1_BUILD)/final.detail.png: $(PROJECT_ROOT)/scripts/layout_picture.py $(A1_BUILD)/final.layout.png
+	awk '$$1 == "net" && $$2 == "made" { print $$3 }' $(A1_BUILD)/a1_edits.txt > $(A1_BUILD)/a1_nets.txt
+	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/layout_picture.py --def $(A1_BUILD)/final.def --out $@ \
+	  --lef $(foreach flavour,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(MACRO_LEFS) \
+	  --mark $(A1_BUILD)/a1_touched.txt --nets $(A1_BUILD)/a1_nets.txt --window 5 55 70 100
+
+a1-picture: $(A1_BUILD)/final.layout.png $(A1_BUILD)/final.detail.png
 
 a1-signoff: $(A1_BUILD)/final.def $(A1_BUILD)/final.gds $(A1_SYN_NETLIST)
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run $(A1_CONFIG) $(SIGNOFF_FLAGS) --out $(A1_SIGNOFF_OUT)

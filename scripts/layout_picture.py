@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Picture of a placed or routed DEF: the outline, the macros by role and the cells by unit,
-and with --mark, the cells that a list names (the cells that a timing ECO touched, say)."""
+and with --mark, the cells that a list names (the cells that a timing ECO touched, say);
+with --nets, the routed wires of listed nets, and with --window, a detail of the die."""
 
 import argparse
 import glob
@@ -45,6 +46,7 @@ DENSITY_BANDS = [(0.08, 0.30), (0.25, 0.50), (0.45, 0.75), (0.65, 1.00)]
 MARK = 0x000000
 # Marked cells are drawn at least this wide, in um, so that single cells show.
 MARK_SIDE = 0.9
+WIRE = 0xD01010
 
 BACKGROUND = 0xFFFFFF
 DIE_FILL = 0xF3F3F3
@@ -154,6 +156,46 @@ def read_def(path):
     if not design["components"]:
         raise PictureError("%s has no placed components" % path)
     return design
+
+
+def read_net_wires(path, names, units, width):
+    """Routed wires of the named nets in a DEF's NETS section, as paths of the given width."""
+    wanted = set(names)
+    found = {}
+    in_nets = False
+    with open(path, errors="replace") as handle:
+        for number, text in statements(handle):
+            words = text.split()
+            if not words:
+                continue
+            if words[0] == "NETS":
+                in_nets = True
+                continue
+            if not in_nets:
+                continue
+            if words[0] == "END":
+                break
+            if words[0] != "-" or words[1].replace("\\", "") not in wanted:
+                continue
+            paths = []
+            for segment in re.split(r"\+\s+ROUTED|\bNEW\b", text)[1:]:
+                points, last = [], None
+                for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+-?\d+)?\s*\)", segment):
+                    x = last[0] if x == "*" else int(x)
+                    y = last[1] if y == "*" else int(y)
+                    last = (x, y)
+                    points.append(db.Point(x, y))
+                if len(points) > 1:
+                    paths.append(db.Path(points, int(round(width * units))))
+            found[words[1].replace("\\", "")] = paths
+    missing = sorted(wanted - set(found))
+    if missing:
+        raise PictureError("%d of %d nets to draw are not in the DEF's NETS (%s)"
+                           % (len(missing), len(wanted), missing[0]))
+    unrouted = sorted(name for name, paths in found.items() if not paths)
+    if unrouted:
+        raise PictureError("%d nets to draw have no routed wire (%s)" % (len(unrouted), unrouted[0]))
+    return [path for paths in found.values() for path in paths]
 
 
 def die_polygon(points):
@@ -354,6 +396,9 @@ def main():
     parser.add_argument("--bin", type=float, default=1.08, help="side of a density bin in um")
     parser.add_argument("--mark", help="list of cells to draw in black, one a line, the name last")
     parser.add_argument("--mark-label", default="marked cells", help="legend entry of the marked cells")
+    parser.add_argument("--nets", help="list of nets whose routed wires are drawn on top, one a line")
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="draw only this window, in um, with no legend")
     args = parser.parse_args()
     try:
         draw(args)
@@ -407,6 +452,25 @@ def draw(args):
                              centre.x + max(side, box.width()) // 2, centre.y + max(side, box.height()) // 2))
     if marks:
         picture.shapes(MARK).insert(marked.merged())
+
+    # Wires of the listed nets, over everything
+    if args.nets:
+        try:
+            with open(args.nets) as handle:
+                names = [line.split()[-1] for line in handle if line.strip()]
+        except OSError as error:
+            raise PictureError("cannot read the net list %s: %s" % (args.nets, error.strerror))
+        if not names:
+            raise PictureError("the net list %s names no net" % args.nets)
+        for path in read_net_wires(args.def_path, names, units, 0.25):
+            picture.shapes(WIRE).insert(path)
+
+    if args.window:
+        x0, y0, x1, y1 = args.window
+        if x1 <= x0 or y1 <= y0:
+            raise PictureError("the window %s is empty" % " ".join(map(str, args.window)))
+        picture.save(args.out, args.width, db.DBox(x0, y0, x1, y1))
+        return
 
     title = args.title or design["name"] or os.path.basename(args.def_path)
     box = die.bbox()
