@@ -36,6 +36,28 @@ set drc_report $a1_dir/start.drc.rpt
 drt::check_drc -output_file $drc_report
 set start_violations [count_violations $drc_report]
 
+# Slack of the paths that the change lengthens, as the base has them
+read_routed_parasitics $a1_dir/start.def $a1_dir/start.spef
+set compared {
+  "strobe's clear of flags 0 to 15"  {-from u_beam_sched.strobe$_SDFF_PP0_/CLK -through u_beam_sched._0728_/Y}
+  "strobe's clear of flags 16 to 31" {-from u_beam_sched.strobe$_SDFF_PP0_/CLK -through u_beam_sched._0766_/Y}
+  "read data bit 1"                  {-to u_regbank.s_axi_rdata[1]$_DFFE_PP_/D}
+}
+proc path_slacks {paths} {
+  set slacks {}
+  foreach {label options} $paths {
+    foreach {corner kind} {slow max fast min} {
+      set found [find_timing_paths {*}$options -path_delay $kind -corner $corner -group_path_count 1]
+      if {$found eq ""} {
+        error "no timed path for $label at $corner"
+      }
+      dict set slacks $label $corner [get_property [lindex $found 0] slack]
+    }
+  }
+  return $slacks
+}
+set base_slacks [path_slacks $compared]
+
 # Edits: each spare input taken off its group's tie, each pin moved to its
 # new net, and the nets that the change makes
 set touched_nets {}
@@ -171,6 +193,11 @@ if {[llength [$block getInsts]] != [dict size $base_place]} {
 }
 
 # New routes for every net that gained or lost a pin
+set base_length {}
+dict for {name net} $touched_nets {
+  set wire [$net getWire]
+  dict set base_length $name [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+}
 global_route -start_incremental
 dict for {name net} $touched_nets {
   set wire [$net getWire]
@@ -289,6 +316,27 @@ close $report
 puts [exec cat $a1_dir/9_a1.timing.rpt]
 report_check_types -max_slew -max_capacitance -violators
 
+set report [open $a1_dir/a1_wire.rpt w]
+set dbu [$block getDbUnitsPerMicron]
+set total_before 0
+set total_after 0
+puts $report [format "%-36s %10s %10s" net "base um" "A1 um"]
+foreach name [lsort [dict keys $touched_nets]] {
+  set wire [[dict get $touched_nets $name] getWire]
+  if {$wire eq "NULL"} {
+    close $report
+    error "net $name has no wire after routing"
+  }
+  set before [expr {[dict get $base_length $name] / double($dbu)}]
+  set after [expr {[$wire getLength] / double($dbu)}]
+  set total_before [expr {$total_before + $before}]
+  set total_after [expr {$total_after + $after}]
+  puts $report [format "%-36s %10.1f %10.1f" $name $before $after]
+}
+puts $report [format "%-36s %10.1f %10.1f" "all [dict size $touched_nets] nets" $total_before $total_after]
+close $report
+puts [exec cat $a1_dir/a1_wire.rpt]
+
 set paths {
   "write data to sched_hold"             {-to spare_17_sdfhx1_1/D}
   "sched_hold to the read data"          {-from spare_17_sdfhx1_1/CLK -through spare_17_ao21x1_1/Y}
@@ -304,6 +352,15 @@ foreach {label options} $paths {
       error "no timed path for $label at $corner"
     }
     puts $report [format "%-38s %-5s %-4s %8.1f ps" $label $corner $kind [get_property [lindex $found 0] slack]]
+  }
+}
+puts $report ""
+puts $report [format "%-38s %-5s %10s %10s" "path the change lengthens" corner "base ps" "A1 ps"]
+set a1_slacks [path_slacks $compared]
+foreach {label options} $compared {
+  foreach corner {slow fast} {
+    puts $report [format "%-38s %-5s %10.1f %10.1f" $label $corner \
+      [dict get $base_slacks $label $corner] [dict get $a1_slacks $label $corner]]
   }
 }
 close $report
