@@ -103,9 +103,8 @@ clock slew                             slew at every clock pin at each corner an
 (``scripts/clock_slew.tcl``)           mode against the constraints' limit            (``CLOCK_STAGE=5_detail_place``, 30 ns)
 clock tree figures                     insertion, skew and macro lead of each         a clock with its tree cut (no sinks), a
 (``scripts/clock_tree.tcl``)           clock, fails when one cannot be measured       clock with ideal latency
-frozen layout of the ECO               macros, spares and the grid below M8 as in
-                                       the base  a macro moved 0.54 um, an M5 strap
-(``scripts/check_frozen_layout.py``)                                                  shortened, a truncated DEF
+frozen layout of the ECO               macros, spares and the grid below M8 as in     a macro moved 0.54 um, an M5 strap
+(``scripts/check_frozen_layout.py``)   the base                                       shortened, a truncated DEF
 pin order (``scripts/pin_order.py``)   the notch pin table of the integration         a pin off its edge, a renamed pin, a
                                        notes equals the routed DEF's                  changed coordinate in the notes
 ``make signoff``                       ends non-zero when a level fails               a sign-off command that fails
@@ -138,6 +137,19 @@ routed repair (``flow/route.tcl``)     no slew or capacitance violation and no  
                                                                                       1 ps slew limit on ``sym_strobe``: stopped
                                                                                       with 1 violation after three limit passes
                                                                                       (both run r17)
+A1's start                             the base's routed DEF equals release 1.2's     a copy of the DEF with one space added to a
+(``make a1-check-start``)              (digest in ``flow/a1_start.sha256``)           line
+A1's frozen layout                     as for the ECO, with the spares that A1 takes  A1's layout checked without the list of
+(``make a1-check-frozen``)             allowed new connections                        taken spares (pins of 11 spares reported)
+A1's scan flop                         the spare flop that A1 clocks is on a chain    a spare flop with a wired clock and no chain
+(``make a1-check-scan``)               and shifts with it                             (the check above)
+A1's equivalence                       A1's routed netlist equal to A1's RTL, the     a rename of a spare that the netlist lacks;
+(``make a1-equiv``)                    spare flop named as the RTL's register         without the rename the proof was
+                                                                                      inconclusive (no partner for the flop)
+A1's planted faults                    each of ten faults of the new logic fails a    a patch that changes only a comment
+(``make a1-faults``)                   run of A1's bench                              (every run passed, reported as FAIL)
+net wires in pictures                  every listed net is in the DEF and routed      a list with one unknown net
+(``scripts/layout_picture.py``)
 ====================================== ============================================== =============================================
 
 The re-stitch check holds the chains, not the function. A first version of
@@ -149,6 +161,71 @@ and the workload bench stopped on its watchdog (run r15). The project's
 equivalence of the ECO netlist ended without a proof on the same fault. The
 re-stitch now moves only buffers that lead to the port alone, and the
 netlist of the tree stage was then proved equal to the RTL.
+
+Revision A1
+-----------
+
+A1's bench (``tb_a1/``) is a copy of the locked bench in ``tb/`` that runs on
+A1's RTL, with one run more. It keeps every locked run and changes one
+expectation: in ``+test=registers``, ``CTRL``'s writable bits are ``0x3``,
+where A0 has ``0x1``. Its schedule shadow leaves a flag set while the hold
+is 1, and treats a flag as unknown while a ``CTRL`` write is in flight. No
+locked run strobes with the hold set, so no other result moves. The locked
+bench run on A1 fails exactly in ``registers`` ("read of 0004 gave
+00000003"), and A1's bench run on A0 fails ``registers`` and ``hold``.
+
+=================== ===========================================================
+run                 what it checks
+=================== ===========================================================
+the 11 locked runs  as above, on A1, with the changed ``CTRL`` expectation
+``+test=hold``      read-back of both ``CTRL`` bits in all four combinations and
+                    with byte strobes; entries applied over three cycles of
+                    slots with the hold on, then once more and no further with
+                    it off; a strobe on a held invalid entry; the ``CTRL``
+                    write swept from 4 edges before to 6 edges after the
+                    strobe's sampling edge, both ways and in both register
+                    phases (the new value applies at 0 and the old one at -1);
+                    a ``SCHED`` write and a ``SCHED`` read each meeting a held
+                    strobe; each reset and both together with the hold set;
+                    the model's step scripts ``a1_hold`` and ``a1_mixed``
+=================== ===========================================================
+
+The step scripts in ``tests/cases/a1_*.hex`` come from the model
+(``make cases``) and start from a reset of both domains. After the count,
+each line is one step: bits 47 to 44 give the kind (1 ``SCHED`` write, 2
+``CTRL`` write, 3 strobe, 4 ``SCHED`` read, 5 ``CTRL`` read), bits 43 to 40
+the byte strobes of a write or ``sym_index`` of a strobe, bits 39 to 32 the
+entry or ``sym_slot``, and bits 31 to 0 the data written or read. For a
+strobe, bit 31 says whether a command is expected and bits 27 to 0 give its
+fields. ``a1_hold`` applies entries over several slots with the hold on and
+then off, and ``a1_mixed`` draws 185 steps at random from a fixed seed.
+
+The sign-off's mutant check on A1's RTL with A1's bench drew no mutant from
+the new lines (the draw depends on each expression's text), so it says
+nothing about them. Ten planted faults of the new logic stand in, in
+``tests/faults/a1_*.patch``, and ``make a1-faults`` applies each to a copy of
+the sources and runs A1's bench on it. Every one fails at least one run:
+
+===================== ============================================= =================
+fault                 change                                        first failing run
+===================== ============================================= =================
+hold_reset_lost       ``sched_hold`` not cleared by the reset       ``registers``
+clear_ungated         the flag cleared whatever the hold            ``hold``
+gate_inverted         the clear gated by ``sched_hold`` inverted    ``vectors``
+readback_zero         bit 1 reads 0                                 ``registers``
+readback_enable       bit 1 reads ``enable``                        ``hold``
+bit1_from_bit0        ``sched_hold`` written from data bit 0        ``vectors``
+bit1_no_strobe        the write ignores byte strobe 0               ``registers``
+hold_sets_invalid     a held strobe sets an invalid entry valid     ``hold``
+hold_late             the strobe takes the hold a cycle late        ``hold``
+hold_blocks_write     a write under the hold leaves the flag clear  ``hold``
+===================== ============================================= =================
+
+Not tested: an extraction write meeting a held strobe, a strobe during a
+register reset with the hold set (the shadow takes that flag as unknown),
+and a fault that takes the hold a cycle early (the sweep checks that case,
+but no patch plants it). A1's bench runs on the RTL; the sign-off runs it on
+A1's synthesis and routed netlists too (gatesim).
 
 Pictures
 --------
