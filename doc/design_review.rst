@@ -13,7 +13,10 @@ flow's extraction and the beam scheduler left unguided), made from the
 requirements, the plan and the changes, and the trial layouts of run r11. V1 to V17 come from a review of release 1.2 (wire estimates at global
 routing, threshold recovery and its guard, the scan re-stitch, the clock gate
 repeaters), made from the requirements and the changed plan and scripts,
-before the trials' later steps and the release run r16.
+before the trials' later steps and the release run r16. W1 to W13 come from a review of revision A1 (the
+metal-only change of function), made from the requirements and the plan of
+the change, with the change's files and the outputs of its first trial, in
+run r18.
 
 .. list-table::
    :header-rows: 1
@@ -398,3 +401,68 @@ before the trials' later steps and the release run r16.
      - low
      - Reworded.
      - code
+   * - W1
+     - The new flop's next state is ``rst_n & (ctrl_write ? w_data[1] : sched_hold)``, from the select and the reset that ``cfg_enable`` uses and ``w_data[1]``'s inverted copy restored by the OAI22.
+     - note
+     - None needed.
+     - sign-off equiv and rtl, ``make a1-equiv`` (run r18)
+   * - W2
+     - The project's own equivalence of A1 had not run since its rename was mended; the run before the rename ended without a proof, because the spare flop had no partner in the RTL.
+     - risk
+     - Run again after the fix: the routed netlist was proved equal to A1's RTL.
+     - ``make a1-equiv`` (run r18)
+   * - W3
+     - The scan check of the first trial failed on a chain listing written by an older ``prepare.py``, although the shift itself passed.
+     - risk
+     - Run again on the final layout with the listing that names spare flops on chains.
+     - ``make a1-check-scan`` (run r18)
+   * - W4
+     - The flop is stitched correctly: SI from ``cce_map[7][2]``, SE as ``cce_map[20][1]``, QN to ``cce_map[20][1]``, all on clock leaf 17, so no lockup is needed. Chain 7 has 744 flops and no longer inverts. The new scan hops are not in the stage's path report.
+     - note
+     - Test patterns for A1 are generated from A1's netlist, as the integration notes say. Shift timing is the sign-off's.
+     - scan shift check, sign-off slack in mode shift
+   * - W5
+     - The crossing is one bit launched on an edge that both clocks share, so no flag sees a half-written value. Setup +348 ps at SS and hold +86 ps at FF. The configuration clock reaches the flop 64 ps after the core clock reaches the flags at SS, which costs setup only.
+     - note
+     - None needed.
+     - ``a1_paths.rpt``, sign-off slack and crossings
+   * - W6
+     - The 64 flag clears match the RTL: with the hold off A1 equals A0, and with it on a strobe leaves the flag while a write still sets it. The macro's address and enable keep the ungated strobe.
+     - note
+     - None needed.
+     - ``+test=hold``, sign-off gatesim and equiv
+   * - W7
+     - A strobe uses the hold left by its sampling edge, and a ``CTRL`` write lands at the edge at which ``bvalid`` rises, as the interface states.
+     - note
+     - None needed.
+     - ``+test=hold`` sweep
+   * - W8
+     - The read-back term is set only on a local read of exactly ``0x0004``, so it cannot leak into an error response or a held value.
+     - note
+     - None needed.
+     - ``+test=registers``, sign-off equiv
+   * - W9
+     - A register reset clears the hold and keeps the flags, a core reset clears the flags and keeps the hold, and the flop's reset is synchronous, as in the RTL.
+     - note
+     - None needed.
+     - ``+test=hold``, ``reset_reg``, ``reset_core``, ``reset_both``
+   * - W10
+     - In the first trial the small spares drove their nets with room: the flop's QN carries 6.2 fF (4.3 fF of wire) at 88 ps of slew at SS, and the worst new net 126 ps, against 320 ps.
+     - note
+     - None needed.
+     - sign-off electrical
+   * - W11
+     - Every touched net is routed again whole, among them clock leaf 17 (28 sinks), the scan enable ``net12405`` and the register reset ``net8980``, so the leaf's latency moves at all its sinks.
+     - risk
+     - The router connects a new pin only on a net without wires. Listed as a weakness; the clock check and slack pass.
+     - sign-off clocks, slack and frozen
+   * - W12
+     - No fault coverage of the new logic is measured. The flop captures only when the configuration clock pulses, and the gates in group 18 are seen only through the flags. Spare inputs left on ties cannot be tested.
+     - note
+     - No ATPG in the flow. Listed as a weakness.
+     - none
+   * - W13
+     - The stage's path report covers the four functional groups only.
+     - note
+     - The sign-off times both modes.
+     - sign-off slack
