@@ -13,6 +13,20 @@ amagasaki_scr,setup_slack_ns,0.021113
 amagasaki_scr,synth_cells,63509
 amagasaki_scr,timed_endpoints,55576
 amagasaki_scr,wire_length_um,738747
+amagasaki_scr-a1,bench_candidate_cycles,1867
+amagasaki_scr-a1,cell_area_um2,10061.3
+amagasaki_scr-a1,core_area_um2,45416.8
+amagasaki_scr-a1,die_area_um2,45416.8
+amagasaki_scr-a1,excepted_endpoints,8
+amagasaki_scr-a1,exceptions,7
+amagasaki_scr-a1,hold_slack_ns,0.017337
+amagasaki_scr-a1,max_delays_ns,1.05007
+amagasaki_scr-a1,period_ns,1.05007
+amagasaki_scr-a1,power_mw,105.055
+amagasaki_scr-a1,setup_slack_ns,0.021113
+amagasaki_scr-a1,synth_cells,62723
+amagasaki_scr-a1,timed_endpoints,55580
+amagasaki_scr-a1,wire_length_um,738978
 amagasaki_scr-eco,bench_candidate_cycles,1867
 amagasaki_scr-eco,cell_area_um2,10061.6
 amagasaki_scr-eco,core_area_um2,45416.8
@@ -23,7 +37,7 @@ amagasaki_scr-eco,hold_slack_ns,0.012792
 amagasaki_scr-eco,max_delays_ns,1.01725
 amagasaki_scr-eco,period_ns,1.01725
 amagasaki_scr-eco,power_mw,107.598
-amagasaki_scr-eco,setup_slack_ns,0.008686
+amagasaki_scr-eco,setup_slack_ns,0.008684
 amagasaki_scr-eco,synth_cells,63509
 amagasaki_scr-eco,timed_endpoints,55576
-amagasaki_scr-eco,wire_length_um,738685
+amagasaki_scr-eco,wire_length_um,738684
