@@ -196,3 +196,15 @@ wires are estimated from placement. Cells count every instance but taps.
      - 0
      - 10,061
      - 75,876
+   * - r18
+     - 3aa2ec0
+     - revision A1 in metal on the released base: 11 spares, 27 nets routed
+       again, no cell moved; SIGNOFF PASS (29 checks) recorded; ECO rows of
+       the record renewed on r17's layout
+     - +21.1 (A1)
+     - 0.0
+     - +17.3 (A1)
+     - 0
+     - 0
+     - 10,061
+     - 75,876

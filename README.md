@@ -8,51 +8,73 @@ successive-cancellation list decoder (list of 8, code length up to 512), and
 turns each side-control DCI into entries of a per-symbol beam schedule. On
 every symbol strobe the block drives the beam command of that slot and
 symbol. It has 18 SRAM macros and an AXI4-Lite register port on a half-rate
-clock. It comes in two revisions from one routed database: the base at
-952.32 MHz, and a timing ECO of it at 983.04 MHz.
+clock. It comes in three forms from one routed database: the base
+(revision A0) at 952.32 MHz, a timing ECO of A0 at 983.04 MHz, and revision
+A1 at 952.32 MHz, a change of function made in metal alone from the base's
+spare cells.
 
 ![layout: macros by role, cells by unit](runs/r16_base.png)
 
 The routed base of r17 equals that of r16 byte for byte in its DEF, so the
 picture above is its layout. The ECO's layout, with the cells that its round
-touched, is in `runs/r17_eco.png`.
+touched, is in `runs/r17_eco.png`, and A1's, with its spares and rewired
+cells, in `runs/r18_a1.png`, with a detail of the change and its new wires
+in `runs/r18_a1_detail.png`.
 
-In release 1.2 both revisions are **signed off**: the base at 952.32 MHz
-and the timing ECO at 983.04 MHz. Run r17 built commit 1973fe7 from a clean
-checkout with `make signoff SIGNOFF_FLAGS=--release`, which rebuilt both
-revisions to GDS, passed the project's own checks and the ECO's
-equivalence, gave SIGNOFF PASS on the release bars for the base (29 checks)
-and for the ECO (30 checks), each compared with the record in
-`runs/signoff.csv`, and wrote the hand-off views of both.
+In release 1.2 the base and the timing ECO are **signed off**: run r17
+built commit 1973fe7 from a clean checkout with `make signoff
+SIGNOFF_FLAGS=--release` and gave SIGNOFF PASS on the release bars for both.
+Revision A1 gave SIGNOFF PASS in run r18 (29 checks, outside the release
+bars, recording its figures), with its frozen check comparing it with the
+base: no cell added, removed, moved or resized. Release 1.3, which builds
+all three from a clean checkout on the release bars, is run r19.
 The base estimates global routing with wire values measured on an
 extracted layout, orders the scan chains against the clock tree, and moves
 cells to a higher threshold after routing where more than a 30 ps guard of
 setup slack is left. The timing ECO at 983.04 MHz then moves cells down
 again on the paths that need it, a real round compared with its start.
 
-| target | limit | base, 952.32 MHz | ECO, 983.04 MHz |
-|---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV | 0 | +21.1 ps (r17) | +8.7 ps (r17) |
-| hold, SS and FF | 0 | +17.3 ps (r17) | +12.8 ps (r17) |
-| candidate cycles, 512-point, K = 164 | at most 2,000 | 1,867 (bench) | 1,867 (RTL unchanged) |
-| beam command after its strobe | at most 5 cycles | 4 cycles (bench assertion) | 4 cycles |
-| cells as placed | about 50,000 (corrected estimate 73,000, see the specification) | 75,876 with the tree, buffers and 756 spares (r17) | 75,881, 1,310 touched (1.73%, limit 2%, r17) |
-| SRAM macros | 18 | 18 | 18 |
-| die area (the L's bounding box) | at most 45,417 um2 | 45,417 um2 | same outline |
-| SLVT share of cells | at most 25% | 3.8% (r17; 12.5% in r12) | 4.3% (r17) |
-| cell leakage, SS / TT (flow's report, memories left out) | none | 0.343 / 0.041 mW (r17; 0.644 / 0.090 mW in r12) | 0.368 / 0.046 mW (r17) |
-| hold buffers, of them on scan shift | none | 1,836, 378 (r17; 2,426, 1,118 in r12) | |
-| routing, DRC, LVS | clean | clean (r17) | clean (r17) |
-| static IR drop per rail, at SS | at most 2% | 1.78%, VSS at the schedule memory (r17) | 1.83%, VSS at the schedule memory (r17) |
-| power at SS, sign-off workload | none | 105.1 mW (r17) | 107.6 mW (r17) |
-| mean clock insertion, reg_clk against core_clk | within 15 ps at SS and FF | 1.6 ps at SS, 5.2 ps at FF (r17) | same trees |
-| spare cells within reach of every row | about 25 um | 23.0 um, 42 groups (r17) | unchanged |
+| target | limit | base (A0), 952.32 MHz | ECO of A0, 983.04 MHz | A1, 952.32 MHz |
+|---|---|---|---|---|
+| setup, SS 0.63 V 100 C, 5% OCV | 0 | +21.1 ps (r17) | +8.7 ps (r17) | +21.1 ps (r18) |
+| hold, SS and FF | 0 | +17.3 ps (r17) | +12.8 ps (r17) | +17.3 ps (r18) |
+| candidate cycles, 512-point, K = 164 | at most 2,000 | 1,867 (bench) | 1,867 (RTL unchanged) | 1,867 (A1 bench) |
+| beam command after its strobe | at most 5 cycles | 4 cycles (bench assertion) | 4 cycles | 4 cycles (A1 bench assertion) |
+| cells as placed | about 50,000 (corrected estimate 73,000, see the specification) | 75,876 with the tree, buffers and 756 spares (r17) | 75,881, 1,310 touched (1.73%, limit 2%, r17) | 75,876, none added, moved or resized; 11 spares used, 28 nets routed again (r18) |
+| SRAM macros | 18 | 18 | 18 | 18 |
+| die area (the L's bounding box) | at most 45,417 um2 | 45,417 um2 | same outline | same outline |
+| SLVT share of cells | at most 25% | 3.8% (r17; 12.5% in r12) | 4.3% (r17) | 3.8%, the base's cells |
+| cell leakage, SS / TT (flow's report, memories left out) | none | 0.343 / 0.041 mW (r17; 0.644 / 0.090 mW in r12) | 0.368 / 0.046 mW (r17) | the base's cells |
+| hold buffers, of them on scan shift | none | 1,836, 378 (r17; 2,426, 1,118 in r12) | | the base's, none added |
+| routing, DRC, LVS | clean | clean (r17) | clean (r17) | clean (r18) |
+| static IR drop per rail, at SS | at most 2% | 1.78%, VSS at the schedule memory (r17) | 1.83%, VSS at the schedule memory (r17) | 1.78% (r18) |
+| power at SS, sign-off workload | none | 105.1 mW (r17) | 107.6 mW (r17) | 105.1 mW (r18) |
+| mean clock insertion, reg_clk against core_clk | within 15 ps at SS and FF | 1.6 ps at SS, 5.2 ps at FF (r17) | same trees | 0.1 ps at SS, 4.2 ps at FF by the sign-off's mean arrivals; one leaf routed again with one more sink (r18) |
+| spare cells within reach of every row | about 25 um | 23.0 um, 42 groups (r17) | unchanged | 661 of 672 logic spares left, in 42 groups |
 
 Runs and their commits are in `runs/runs.rst`, with a record of each. The
-figures above are those of the sign-off's reports of run r17, and the clock,
-spare, leakage and hold buffer figures are from the project's own checks and
-measurements on the same build (`make back-leakage` and `make eco-leakage`
-give the leakage).
+figures above are those of the sign-off's reports of run r17 for A0 and its
+ECO, and of run r18 (a recording run on commit 3aa2ec0's layout) for A1.
+The clock, spare, leakage and hold buffer figures are from the project's own
+checks and measurements on the same builds (`make back-leakage` and
+`make eco-leakage` give the leakage).
+
+## Revisions
+
+| revision | function | made by | sign-off configuration |
+|---|---|---|---|
+| A0, 952.32 MHz | the specification's, `rtl/` | `make syn flow-place flow-back` | `signoff/amagasaki_scr.toml` |
+| A0, 983.04 MHz speed grade | A0's | `make eco`: resizing and threshold swaps on A0's routed database | `signoff/amagasaki_scr_eco.toml` |
+| A1, 952.32 MHz | A0's and `CTRL.sched_hold`, `rtl/` with `rtl/a1/` | `make a1`: spare cells rewired in metal on A0's routed database | `signoff/amagasaki_scr_a1.toml` |
+
+In A1, `CTRL` bit 1 (`sched_hold`) lets a schedule stand: a symbol strobe
+applies a valid entry and leaves its flag set. It reads back as written, and
+reads 0 in A0, so firmware can tell the revisions apart. The 983.04 MHz
+speed grade keeps A0's function. A1 starts from the routed base of release
+1.2, whose DEF `make a1` checks byte for byte against a recorded digest, and
+`flow/a1.tcl` names each spare it uses, each pin it cuts and each net it
+makes. A1's bench in `tb_a1/` runs every locked test of `tb/` on A1, with one
+changed expectation, and a run of its own.
 
 ## What is closed and what is open
 
@@ -66,13 +88,14 @@ ECO that changes cells. The project's own checks pass on both revisions of
 run r17: scan shift through all eight chains, four-state check, floorplan,
 SLVT share, notch pins and their order, clock slew, clock tree and balance,
 spare groups, unit benches, the frozen layout of the ECO and its
-equivalence. `signoff/pending` is empty.
+equivalence. Revision A1 is closed in run r18: its RTL, model and vectors,
+its bench (all 12 runs pass, and ten planted faults of the new logic each
+fail a run), the metal change, its equivalence to A1's RTL, the scan shift
+with the new flop on the register chain, the frozen layout against the base
+and its sign-off. The record's ECO rows were renewed from the released ECO
+layout, and A1's rows were added. `signoff/pending` is empty.
 
-Open: no sign-off item. `signoff/pending` is empty. The record's ECO
-rows were written from the layout of commit 4cc13e0, one rerouted net away
-from the released one; r17 read the released layout within them (setup
-8.684 ps against 8.686 ps), and the sign-off will not write its record in a
-release run, so they were left as they are.
+Open: no sign-off item. `signoff/pending` is empty.
 
 Weaknesses that are known and not failures:
 
@@ -112,9 +135,38 @@ Weaknesses that are known and not failures:
 - Spare reach is measured to each group's centre. The nearest spare
   asynchronous flop to one row point is 27.1 um away, and every spare is RVT
   at small drive, with no spare clock gate. One tie cell drives about 41
-  inputs of its group.
-- A spare flop taken into use is unscanned unless the fix also wires its
-  scan pins.
+  inputs of its group. A1 met these as follows (run r18). Its two groups lay
+  within 13 um of the cells they join, and it needed no asynchronous flop.
+  The small drive served: the worst new net slews 126 ps against 320 ps. No
+  clock gate was needed, because the new flop hangs on a leaf of the
+  register bank's existing configuration clock gate, 0.8 um from that leaf's
+  nearest sink. Cutting 25 spare inputs off two tie nets left the rest
+  joined (LVS clean). The cost was 231 um of wire on the 27 touched nets
+  (197 um to 429 um), and slack on the paths that the change lengthens:
+  the strobe's clear of the first 16 flags fell from 591.5 to 488.3 ps at SS,
+  of the next 16 from 472.7 to 446.2 ps, and read data bit 1 from 305.3 to
+  225.4 ps. Hold on those paths rose. A fix in series on a decoder path
+  would still cost the 60 ps noted above.
+- A1 routes each touched net again whole, among them clock leaf 17 of the
+  configuration clock (28 sinks), the scan enable `net12405` and the
+  register reset `net8980`, because the router joins a new pin only to a net
+  without wires. The leaf's latency therefore moves at all its sinks; the
+  clock and slack checks pass.
+- A1's new flop captures in scan capture only when the configuration clock
+  pulses, and the strobe's gate in group 18 is seen only through the valid
+  flags. No fault coverage is measured, since the flow has no ATPG, and the
+  spare inputs left on ties cannot be tested. Chain 7 grows to 744 flops, so
+  A1 needs its own test patterns.
+- The sign-off's mutant check on A1 drew no mutant from the new lines, so it
+  says nothing about them; the ten planted faults of `make a1-faults` stand
+  in, and each fails a run of A1's bench.
+- A1's RTL copies three files of A0 (`rtl/a1/`), so a fix to them must be
+  made in both.
+- The project's equivalence of A1 needs the spare flop renamed to the RTL's
+  register in the checker's copy, because the checker pairs registers by
+  name. The sign-off's equivalence needs no such hint.
+- The 983.04 MHz speed grade keeps A0's function. An A1 at that clock would
+  need the timing ECO made again on A1's database.
 - The beam scheduler's strobe-to-beam path carries about 260 um of wire
   more than its pins and memory need.
 - The result queue's guard against a pop when empty survives the sign-off's
@@ -136,7 +188,7 @@ listed in `tools/README.rst`.
 
 | command | result |
 |---|---|
-| `make ci` | the test command: model checks, four-state check, unit benches, bench, mutants and coverage, synthesis, placement, equivalence, early sign-off (`.ci/run` installs what it needs and then runs it) |
+| `make ci` | the test command: model checks, four-state check, unit benches, bench, mutants and coverage of A0 and of A1, synthesis, placement, equivalence, early sign-off (`.ci/run` installs what it needs and then runs it) |
 | `make cases` | regenerates the vectors in `tests/cases/` from the model |
 | `make units` | the unit benches |
 | `make syn` | the synthesis netlist in `build/syn/` |
@@ -144,8 +196,10 @@ listed in `tools/README.rst`.
 | `make flow-back back-check` | clock trees, routing and GDS in `build/flow/`, and the project's own layout checks |
 | `make eco eco-equiv eco-signoff` | the timing ECO on the routed base, its own checks, its equivalence and its sign-off |
 | `make eco-picture`, `make back-leakage`, `make eco-leakage` | the ECO's layout picture with its touched cells, and the cell leakage and threshold shares of each revision |
-| `make handoff` | the views of both revisions for the repeater's top in `build/handoff/` |
-| `make signoff` | every stage from a clean checkout to GDS for both revisions, both sign-off runs, the own checks and the hand-off views; it ends non-zero if any of them failed |
+| `make a1 a1-equiv a1-check-scan a1-signoff` | revision A1 on the routed base in `build/a1/`: A1's synthesis, the metal change, its start and frozen checks, equivalence, scan shift and sign-off |
+| `make a1-bench`, `make a1-faults`, `make a1-picture` | A1's bench runs, its planted faults, and its layout picture with a detail of the change |
+| `make handoff` | the views of all three for the repeater's top in `build/handoff/` |
+| `make signoff` | every stage from a clean checkout to GDS for all three, the three sign-off runs, the own checks and the hand-off views; it ends non-zero if any of them failed |
 
 `build/` holds every result and is never committed.
 
