@@ -148,6 +148,9 @@ paths that the change lengthens (``a1_wire.rpt``, ``a1_paths.rpt``):
    read data bit 1                        slow       305.3      225.4
    read data bit 1                        fast        41.7       75.9
 
+Every new path met setup and hold with room, and no new net came near a
+slew or capacitance limit, so no spare buffer was needed for hold or slew.
+
 The first trial had no base slack in its report. Reading the base's
 parasitics first, for those figures, moved a few wires of the change in the
 routing, and the stage then gave the same DEF in two more runs; the layout
