@@ -221,6 +221,17 @@ hold_late             the strobe takes the hold a cycle late        ``hold``
 hold_blocks_write     a write under the hold leaves the flag clear  ``hold``
 ===================== ============================================= =================
 
+A second draw of the mutant check on A1 (``--seed 2``, run r18), which the
+sign-off offers for a review, drew no mutant from the new lines either. It
+left 6 of its 30 mutants over all modules and 1 of its 20 in control logic
+alive, so that draw falls under the bar of 26 of 30. All seven are in A0's
+logic, which both revisions share: a state bit of the post-processing
+controller while the queue is full, the queue's clear of a slot's valid flag,
+one bit of ``K`` in the well-formed test, the mask's ``loaded`` reset value, a
+lane clock gate's clock pin, one bit of a path's child LLRs and one stage
+compare of the decoder's pointer. They were not answered with new tests: the
+locked bench can't change, and A1's bench was not extended for A0's logic.
+
 Not tested: an extraction write meeting a held strobe, a strobe during a
 register reset with the hold set (the shadow takes that flag as unknown),
 and a fault that takes the hold a cycle early (the sweep checks that case,

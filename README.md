@@ -160,6 +160,10 @@ Weaknesses that are known and not failures:
 - The sign-off's mutant check on A1 drew no mutant from the new lines, so it
   says nothing about them; the ten planted faults of `make a1-faults` stand
   in, and each fails a run of A1's bench.
+- A second draw of the sign-off's mutants on A1 (`--seed 2`, run r18) left
+  6 of 30 and 1 of 20 alive, all in A0's logic that both revisions share,
+  and under the bar of 26 of 30; the default draw passes with one survivor.
+  They were not answered with new tests (listed in `doc/verification.rst`).
 - A1's RTL copies three files of A0 (`rtl/a1/`), so a fix to them must be
   made in both.
 - The project's equivalence of A1 needs the spare flop renamed to the RTL's
