@@ -961,6 +961,14 @@ ECO leaves them as the base placed them. ``scripts/spare_map.py`` checks each
 group's members, ties and open outputs and the reach on the routed DEF, and
 draws the map.
 
+Revision A1 is such a fix. It uses 8 spares of group 17, beside the register
+bank, and 3 of group 18, beside the beam scheduler: one ``SDFHx1`` for
+``sched_hold``, clocked from the register bank's configuration clock and
+stitched into the register chain, and ``NAND2xp5``, ``NOR2xp33``,
+``INVx1``, ``OAI22xp5``, ``OA21x2`` and ``AO21x1`` for its next state, its
+read-back and the gated clear. ``flow/a1.tcl`` lists every cell, pin and net,
+and run r18 gives the wire and slack that it cost.
+
 Power grid
 ----------
 
