@@ -208,3 +208,16 @@ wires are estimated from placement. Cells count every instance but taps.
      - 0
      - 10,061
      - 75,876
+   * - r19
+     - 3aa2ec0
+     - release 1.3 on the release bars from a clean checkout: SIGNOFF PASS
+       for the base (29 checks), the ECO (30) and A1 (30, metal only against
+       the base), all records compared; own checks and hand-off views of all
+       three
+     - +21.1 (base, A1), +8.7 (ECO)
+     - 0.0
+     - +17.3 (base, A1), +12.8 (ECO)
+     - 0
+     - 0
+     - 10,061
+     - 75,876

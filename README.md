@@ -21,13 +21,15 @@ touched, is in `runs/r17_eco.png`, and A1's, with its spares and rewired
 cells, in `runs/r18_a1.png`, with a detail of the change and its new wires
 in `runs/r18_a1_detail.png`.
 
-In release 1.2 the base and the timing ECO are **signed off**: run r17
-built commit 1973fe7 from a clean checkout with `make signoff
-SIGNOFF_FLAGS=--release` and gave SIGNOFF PASS on the release bars for both.
-Revision A1 gave SIGNOFF PASS in run r18 (29 checks, outside the release
-bars, recording its figures), with its frozen check comparing it with the
-base: no cell added, removed, moved or resized. Release 1.3, which builds
-all three from a clean checkout on the release bars, is run r19.
+In release 1.3 all three are **signed off**: the base (A0) at 952.32 MHz,
+the timing ECO of A0 at 983.04 MHz and revision A1 at 952.32 MHz. Run r19
+built commit 3aa2ec0 from a clean checkout with `make signoff
+SIGNOFF_FLAGS=--release`, which rebuilt all three to GDS, passed the
+project's own checks and both equivalences, gave SIGNOFF PASS on the release
+bars for the base (29 checks), the ECO (30) and A1 (30, its frozen check
+comparing it with the base: no cell added, removed, moved or resized), each
+compared with the record in `runs/signoff.csv`, and wrote the hand-off views
+of all three. The base's DEF equals release 1.2's byte for byte.
 The base estimates global routing with wire values measured on an
 extracted layout, orders the scan chains against the clock tree, and moves
 cells to a higher threshold after routing where more than a 30 ps guard of
@@ -54,7 +56,8 @@ again on the paths that need it, a real round compared with its start.
 
 Runs and their commits are in `runs/runs.rst`, with a record of each. The
 figures above are those of the sign-off's reports of run r17 for A0 and its
-ECO, and of run r18 (a recording run on commit 3aa2ec0's layout) for A1.
+ECO, and of run r18 (a recording run on commit 3aa2ec0's layout) for A1; run
+r19, the release of commit 3aa2ec0, gave the same figures for all three.
 The clock, spare, leakage and hold buffer figures are from the project's own
 checks and measurements on the same builds (`make back-leakage` and
 `make eco-leakage` give the leakage).
@@ -88,7 +91,7 @@ ECO that changes cells. The project's own checks pass on both revisions of
 run r17: scan shift through all eight chains, four-state check, floorplan,
 SLVT share, notch pins and their order, clock slew, clock tree and balance,
 spare groups, unit benches, the frozen layout of the ECO and its
-equivalence. Revision A1 is closed in run r18: its RTL, model and vectors,
+equivalence. Revision A1 is closed in runs r18 and r19: its RTL, model and vectors,
 its bench (all 12 runs pass, and ten planted faults of the new logic each
 fail a run), the metal change, its equivalence to A1's RTL, the scan shift
 with the new flop on the register chain, the frozen layout against the base
@@ -258,3 +261,15 @@ is that of commit 54980c0; the ECO gained two fixes after r16 (commits
 and within the slew limit. Later commits add the ECO picture, the
 leakage targets and the step column of the hold buffer table, and change
 documents and run records; none of them changes a layout.
+
+## Release 1.3
+
+Release 1.3 is commit 3aa2ec0, judged by run r19: `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout rebuilt the base, its timing
+ECO and revision A1 to GDS in 137.5 minutes, ran the project's own checks and
+wrote the hand-off views of all three. All three gave SIGNOFF PASS on the
+release bars and compared their figures with the record of run r18. Revision
+A1 adds `CTRL.sched_hold`, made in metal from 11 spare cells on release
+1.2's routed base (setup +21.1 ps, hold +17.3 ps, 28 nets routed again, no
+cell touched), and the ECO's record rows now come from the released ECO
+layout. Later commits change documents and run records only.
