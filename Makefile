@@ -9,6 +9,7 @@ include $(PROJECT_ROOT)/flow/flow.mk
 -include $(PROJECT_ROOT)/flow/backend.mk
 -include $(PROJECT_ROOT)/flow/eco.mk
 -include $(PROJECT_ROOT)/flow/a1.mk
+-include $(PROJECT_ROOT)/flow/b0.mk
 -include $(PROJECT_ROOT)/flow/handoff.mk
 
 PYTHON  ?= python3

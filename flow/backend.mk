@@ -36,8 +36,10 @@ $(BACK_BUILD)/8_detail_route.odb: $(FLOW_DIR)/route.tcl $(BACK_BUILD)/7_global_r
 $(BACK_BUILD)/8_recover.odb: $(FLOW_DIR)/recover.tcl $(BACK_BUILD)/8_detail_route.odb
 	$(call back_stage,recover,,8_recover)
 
-$(BACK_BUILD)/9_final.odb: $(FLOW_DIR)/finish.tcl $(BACK_BUILD)/8_recover.odb
-	$(call back_stage,finish,,9_final)
+# A revision may put stages of its own between recovery and the finish.
+FINISH_FROM ?= 8_recover
+$(BACK_BUILD)/9_final.odb: $(FLOW_DIR)/finish.tcl $(BACK_BUILD)/$(FINISH_FROM).odb
+	$(call back_stage,finish,FINISH_FROM=$(FINISH_FROM),9_final)
 
 # The sign-off reads these two
 $(BACK_BUILD)/final.def: $(BACK_BUILD)/9_final.odb

@@ -43,9 +43,12 @@ set clock_max_slew 45
 set_max_transition $clock_max_slew -clock_path [all_clocks]
 # Leaf clusters are kept to 30 um across. Wider ones spanned the traceback and
 # path memory columns, and one such leaf net routed to 224 um and 94 ps.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -no_inverters -sink_clustering_max_diameter 30
-set_propagated_clock [all_clocks]
+proc build_clock_trees {} {
+  global clock_buffers clock_root_buffer clock_max_skew clock_max_slew
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -no_inverters -sink_clustering_max_diameter 30
+  set_propagated_clock [all_clocks]
+}
 
 # The tree builder can leave a clock gate far out on another cluster's net.
 # One 77 um from its buffer routed to 63 ps at TT, over the limit of 60 ps,
@@ -54,38 +57,74 @@ set_propagated_clock [all_clocks]
 # wire is split between the tree net and the gate's own. Beside the gate it
 # left the wire on the tree net, and another gate there reached 60.0 ps.
 set gate_reach 60.0
-set gate_repeaters 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq ""} {
-    continue
-  }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+
+# Clock gate inputs beyond the reach of their tree net's driver, with the
+# halfway point between them
+proc far_clock_gates {} {
+  global block gate_reach
+  set units [$block getDbUnitsPerMicron]
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
       continue
     }
-    lassign [$iterm getAvgXY] found x y
-    if {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron]) <= $gate_reach} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
       continue
     }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($units)}]
+      if {$distance > $gate_reach} {
+        lappend far [list $iterm $distance [expr {($x + $driver_x) / 2.0 / $units}] [expr {($y + $driver_y) / 2.0 / $units}]]
+      }
+    }
+  }
+  return $far
+}
+
+proc add_gate_repeaters {far} {
+  foreach gate $far {
+    lassign $gate iterm distance x y
     set repeater [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$iterm getName]] \
-      -location [list [expr {($x + $driver_x) / 2.0 / [$block getDbUnitsPerMicron]}] \
-                      [expr {($y + $driver_y) / 2.0 / [$block getDbUnitsPerMicron]}]] \
-      -buffer_name clock_gate_repeater -net_name clock_gate_feed]
+      -location [list $x $y] -buffer_name clock_gate_repeater -net_name clock_gate_feed]
     [[[sta::sta_to_db_inst $repeater] findITerm Y] getNet] setSigType CLOCK
-    incr gate_repeaters
+    puts [format "clock gate %s: %.1f um from its tree buffer, repeater at (%.1f, %.1f)" \
+      [[$iterm getInst] getName] $distance $x $y]
+  }
+  llength $far
+}
+
+# With gate_tree_builds above 1, the repeaters go in before the tree is
+# built again, so that the tree balances the gated branches with their
+# repeaters. Added after the last build, they make their branches late.
+set gate_repeaters 0
+for {set tree_build 1} {$tree_build <= $gate_tree_builds} {incr tree_build} {
+  build_clock_trees
+  set far [far_clock_gates]
+  if {$tree_build < $gate_tree_builds && $far ne ""} {
+    puts "tree build $tree_build: [llength $far] clock gates beyond reach, built again with their repeaters"
+    incr gate_repeaters [add_gate_repeaters $far]
+    estimate_parasitics -placement
+  } else {
+    break
   }
 }
+set late_repeaters [add_gate_repeaters $far]
+incr gate_repeaters $late_repeaters
 puts "clock gates given a repeater: $gate_repeaters"
+if {$gate_tree_builds > 1} {
+  puts "clock gate repeaters added after the last tree build: $late_repeaters"
+}
 estimate_parasitics -placement
 
 # Mean clock arrival at the flops of one clock, at the slow corner
@@ -347,7 +386,7 @@ report_corner_slack stdout tree
 
 # Setup at the slow corner, then hold at all three. The hold buffers are
 # weak cells, so limits are repaired once more behind them.
-set hold_margin 10
+set hold_margin $tree_hold_margin
 repair_limits
 repair_timing -setup -repair_tns 100
 

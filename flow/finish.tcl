@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/macros.tcl
 set_thread_count $thread_count
 source $::env(FLOW_DIR)/corners.tcl
-read_db $build_dir/8_recover.odb
+read_db $build_dir/[expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "8_recover"}].odb
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)

@@ -10,10 +10,13 @@ FLOW_NETLIST ?= $(SYN_NETLIST)
 OPENROAD     ?= openroad
 PYTHON       ?= python3
 
-export FLOW_DIR FLOW_BUILD FLOW_NETLIST TOP_MODULE SDC_FUNC OPENROAD
+# FLOW_OVERLAY names a revision's settings file, read after flow/settings.tcl
+FLOW_OVERLAY ?=
+
+export FLOW_DIR FLOW_BUILD FLOW_NETLIST TOP_MODULE SDC_FUNC OPENROAD FLOW_OVERLAY
 export FLOW_PLATFORM := $(ASAP7_DIR)
 
-FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/parasitics.tcl
+FLOW_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/parasitics.tcl $(FLOW_OVERLAY)
 
 # One stage: script, log, and on failure the end of the log
 define flow_stage

@@ -18,6 +18,14 @@ HANDOFF_DB_a1       = $(A1_BUILD)/9_a1.odb
 HANDOFF_SPEF_a1     = $(A1_BUILD)/9_a1.spef
 HANDOFF_GDS_a1      = $(A1_BUILD)/final.gds
 HANDOFF_PERIOD_a1   = 1050.067
+HANDOFF_DB_b0       = $(B0_ROOT)/flow/9_final.odb
+HANDOFF_SPEF_b0     = $(B0_ROOT)/flow/9_final.spef
+HANDOFF_GDS_b0      = $(B0_ROOT)/flow/final.gds
+HANDOFF_PERIOD_b0   = 1050.067
+HANDOFF_DB_b0_eco     = $(B0_ROOT)/eco/9_eco.odb
+HANDOFF_SPEF_b0_eco   = $(B0_ROOT)/eco/9_eco.spef
+HANDOFF_GDS_b0_eco    = $(B0_ROOT)/eco/final.gds
+HANDOFF_PERIOD_b0_eco = $(ECO_PERIOD_PS)
 
 # One session of the views script: revision, log name, settings
 define handoff_view
@@ -95,13 +103,17 @@ endef
 $(eval $(call handoff_revision,base))
 $(eval $(call handoff_revision,eco))
 $(eval $(call handoff_revision,a1))
+$(eval $(call handoff_revision,b0))
+$(eval $(call handoff_revision,b0_eco))
 
-.PHONY: handoff handoff-base handoff-eco handoff-a1 handoff-clean handoff-always
+.PHONY: handoff handoff-base handoff-eco handoff-a1 handoff-b0 handoff-b0_eco handoff-clean handoff-always
 
 handoff: handoff-base handoff-eco handoff-a1
 handoff-base: $(HANDOFF_DIR)/base/README.txt
 handoff-eco: $(HANDOFF_DIR)/eco/README.txt
 handoff-a1: $(HANDOFF_DIR)/a1/README.txt
+handoff-b0: $(HANDOFF_DIR)/b0/README.txt
+handoff-b0_eco: $(HANDOFF_DIR)/b0_eco/README.txt
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)

@@ -97,6 +97,19 @@ set max_signal_layer M7
 set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_R
 
+# Clock trees: how often the tree may be built, each time with repeaters
+# for the clock gates that the build before left beyond reach
+set gate_tree_builds 1
+
+# Hold margin of the repair after the tree, on placement estimates, in ps
+set tree_hold_margin 10
+
+# Routing: wire values of the estimates at global routing, and the hold
+# margins of the repairs on global routes and on extracted wires, in ps
+set global_route_wire_rc [file join [file dirname [file normalize [info script]]] wire_rc.tcl]
+set global_route_hold_margin 10
+set routed_hold_margin 15
+
 # Threshold recovery after routing: setup guard at SS, headroom of each
 # pass over it, and the hold floor at FF, in ps
 set recovery_guard 30.0
@@ -114,4 +127,9 @@ set spare_flavour R
 set spare_masters {
   INVx1 INVx1 BUFx2 NAND2xp5 NAND2xp5 NOR2xp33 NOR2xp33 AO21x1 OA21x2
   AOI22xp5 OAI22xp5 AO22x1 XOR2xp5 SDFHx1 SDFHx1 DFFASRHQNx1
+}
+
+# A revision's own settings, over those above
+if {[info exists ::env(FLOW_OVERLAY)] && $::env(FLOW_OVERLAY) ne ""} {
+  source $::env(FLOW_OVERLAY)
 }
