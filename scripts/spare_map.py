@@ -19,7 +19,9 @@ NO_UNIT = "no unit"
 GROUP_NAME = re.compile(r"^(spare_\d{2,})_(.+)$")
 # Ties may also be named after their nets (spare_NN_tie_low)
 TIE_ALIASES = {"tie_low": "tielox1_1", "tie_high": "tiehix1_1"}
-TIE_PINS = {"tielox1_1": ("L", "_tie_low"), "tiehix1_1": ("H", "_tie_high")}
+TIE_CELLS = {"low": "TIELOx1", "high": "TIEHIx1"}
+TIE_NET = re.compile(r"^spare_\d{2,}_tie_(low|high)(?:_\d+)?$")
+FLAVOURED = re.compile(r"^(.+)_(R|L|SL)$")
 SHOWN_FAULTS = 40
 SECTIONS = ("PROPERTYDEFINITIONS", "VIAS", "NONDEFAULTRULES", "REGIONS", "COMPONENTMASKSHIFT", "COMPONENTS", "PINS",
             "PINPROPERTIES", "BLOCKAGES", "SLOTS", "FILLS", "SPECIALNETS", "NETS", "SCANCHAINS", "GROUPS", "STYLES",
@@ -34,16 +36,38 @@ def read_settings(path):
     tcl = tkinter.Tcl()
     for name in ("FLOW_PLATFORM", "FLOW_BUILD", "TOP_MODULE"):
         tcl.eval("set ::env(%s) {%s}" % (name, os.environ.get(name, "unset")))
+
+    # A revision's overlay is read after the settings, as in the flow. The
+    # settings file reads it itself, and it is read here only if that did not
+    # happen.
+    overlay = os.environ.get("FLOW_OVERLAY", "")
+    tcl.eval("set ::env(FLOW_OVERLAY) {%s}" % overlay)
+    tcl.eval("set ::read_files {}")
+    tcl.eval("rename source settings_source")
+    tcl.eval("proc source {args} {lappend ::read_files [file normalize [lindex $args end]]; "
+             "uplevel 1 [list settings_source {*}$args]}")
+
+    def optional(name, default):
+        return tcl.eval("set %s" % name) if tcl.eval("info exists %s" % name) == "1" else default
+
     try:
         tcl.eval("source {%s}" % path)
-        return {
+        if overlay and tcl.eval("expr {[file normalize {%s}] in $::read_files}" % overlay) != "1":
+            tcl.eval("source {%s}" % overlay)
+        settings = {
             "pitch": float(tcl.eval("set spare_pitch")),
             "reach": float(tcl.eval("set spare_reach")),
             "flavour": tcl.eval("set spare_flavour"),
             "masters": list(tcl.splitlist(tcl.eval("set spare_masters"))),
+            "tie_fanout": int(optional("spare_tie_fanout", "0")),
+            "reach_to": optional("spare_reach_to", "group"),
+            "overlay": overlay,
         }
     except (tkinter.TclError, ValueError) as error:
         raise MapError("cannot read the spare settings from %s: %s" % (path, error))
+    if settings["reach_to"] not in ("group", "kind"):
+        raise MapError("spare_reach_to is %s, not group or kind" % settings["reach_to"])
+    return settings
 
 
 def read_lef(paths):
@@ -253,18 +277,48 @@ def grid_count(design, sites, pitch):
     return count
 
 
-def expected_members(settings):
-    members = {}
-    counts = Counter()
-    for cell in ["TIELOx1", "TIEHIx1"] + settings["masters"]:
-        counts[cell] += 1
-        members["%s_%d" % (cell.lower(), counts[cell])] = cell
-    return {suffix: "%s_ASAP7_75t_%s" % (cell, settings["flavour"]) for suffix, cell in members.items()}
+def tie_net(group, kind, number):
+    return "%s_tie_%s%s" % (group, kind, "" if number == 1 else "_%d" % number)
+
+
+def expected_members(settings, masters):
+    """Every member of a group by its suffix, in the order the flow lays them, with its master and the number of
+    the tie of each kind that feeds it. Ties are filled as the flow fills them: a cell's inputs of one kind share
+    a tie, and a new tie starts when they would take the last one over spare_tie_fanout."""
+    ties = {kind: "%s_ASAP7_75t_%s" % (cell, settings["flavour"]) for kind, cell in TIE_CELLS.items()}
+    members = {"tielox1_1": (ties["low"], {"low": 1}), "tiehix1_1": (ties["high"], {"high": 1})}
+    counts, loads, kinds = Counter(low=1, high=1), Counter(), Counter()
+    limit = settings["tie_fanout"]
+    for entry in settings["masters"]:
+        found = FLAVOURED.match(entry)
+        cell, flavour = found.groups() if found else (entry, settings["flavour"])
+        master = "%s_ASAP7_75t_%s" % (cell, flavour)
+        if master not in masters:
+            raise MapError("no LEF for the spare cell %s (%s)" % (entry, master))
+        inputs = Counter("high" if pin in HIGH_PINS else "low"
+                         for pin, direction in masters[master]["pins"].items() if direction == "INPUT")
+        feeds = {}
+        for kind in ("low", "high"):
+            if not inputs[kind]:
+                continue
+            if limit and loads[kind] + inputs[kind] > limit:
+                if inputs[kind] > limit:
+                    raise MapError("spare cell %s has %d inputs to tie %s, over the tie fanout of %d"
+                                   % (entry, inputs[kind], kind, limit))
+                counts[kind] += 1
+                loads[kind] = 0
+                members["%s_%d" % (TIE_CELLS[kind].lower(), counts[kind])] = (ties[kind], {kind: counts[kind]})
+            loads[kind] += inputs[kind]
+            feeds[kind] = counts[kind]
+        kinds[cell] += 1
+        members["%s_%d" % (cell.lower(), kinds[cell])] = (master, feeds)
+    return members
 
 
 def check_groups(design, masters, settings, faults):
     """Members, places and connections of every group. Gives each group's members by name."""
-    members = expected_members(settings)
+    members = expected_members(settings, masters)
+    tie_masters = {members["tielox1_1"][0], members["tiehix1_1"][0]}
     groups = defaultdict(dict)
     for component in design["components"]:
         found = GROUP_NAME.match(component[0])
@@ -279,11 +333,12 @@ def check_groups(design, masters, settings, faults):
 
     for group in sorted(groups):
         cells = groups[group]
-        low, high = group + "_tie_low", group + "_tie_high"
-        expected_on = {low: set(), high: set()}
+        expected_on = {tie_net(group, kind, number): set()
+                       for master, feeds in members.values() if master in tie_masters
+                       for kind, number in feeds.items()}
         for suffix in sorted(set(cells) - set(members)):
             faults.append("%s: %s is not one of the group's cells" % (group, cells[suffix][0]))
-        for suffix, master in sorted(members.items()):
+        for suffix, (master, feeds) in sorted(members.items()):
             if suffix not in cells:
                 faults.append("%s: %s_%s (%s) is missing" % (group, group, suffix, master))
                 continue
@@ -299,10 +354,16 @@ def check_groups(design, masters, settings, faults):
 
             for pin, direction in sorted(masters[found_master]["pins"].items()):
                 net = design["spare_pins"].get((name, pin))
-                if suffix in TIE_PINS and pin == TIE_PINS[suffix][0]:
-                    wanted = group + TIE_PINS[suffix][1]
+                if master in tie_masters and direction == "OUTPUT":
+                    (kind, number), = feeds.items()
+                    wanted = tie_net(group, kind, number)
                 elif direction == "INPUT":
-                    wanted = high if pin in HIGH_PINS else low
+                    kind = "high" if pin in HIGH_PINS else "low"
+                    if kind not in feeds:
+                        faults.append("%s: %s pin %s wants a tie %s, which its %s does not have"
+                                      % (group, name, pin, kind, master))
+                        continue
+                    wanted = tie_net(group, kind, feeds[kind])
                 elif direction == "OUTPUT":
                     if net is not None:
                         faults.append("%s: %s output %s is on net %s, not open" % (group, name, pin, net))
@@ -316,7 +377,10 @@ def check_groups(design, masters, settings, faults):
                 elif net != wanted:
                     faults.append("%s: %s pin %s is on net %s, not %s" % (group, name, pin, net, wanted))
 
-        # Nothing else on the ties
+        # Nothing else on the ties, and no other tie nets
+        for net in sorted(design["spare_nets"]):
+            if net.startswith(group + "_tie_") and net not in expected_on:
+                faults.append("%s: net %s is not one of the group's tie nets" % (group, net))
         for net, expected in expected_on.items():
             if net not in design["spare_nets"]:
                 faults.append("%s: net %s is missing" % (group, net))
@@ -410,6 +474,41 @@ def run(args):
         faults.append("row point (%.1f, %.1f) is %.1f um from the nearest group, over the reach of %.1f um"
                       % (farthest[1], farthest[2], farthest[0], reach))
 
+    # Reach of each kind, to its nearest cell. It is checked where the
+    # settings hold the reach by kind (spare_reach_to kind).
+    kind_points = defaultdict(list)
+    for group in names:
+        for component in groups[group].values():
+            if component[2] != "UNPLACED":
+                box = cell_box(component, masters, units)
+                kind_points[component[1]].append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    kinds = list(dict.fromkeys([master for master, _ in expected_members(settings, masters).values()]
+                               + sorted(kind_points)))
+    kind_reach = {}
+    for kind in kinds:
+        if not kind_points[kind]:
+            kind_reach[kind] = (np.inf, 0.0, 0.0, 0)
+            continue
+        distance, _ = nearest(samples, kind_points[kind])
+        worst = int(distance.argmax())
+        kind_reach[kind] = (distance[worst], samples[worst][0], samples[worst][1], len(kind_points[kind]))
+        if settings["reach_to"] == "kind" and distance[worst] > reach:
+            faults.append("%s: row point (%.1f, %.1f) is %.1f um from the nearest one, over the reach of %.1f um"
+                          % (kind, samples[worst][0], samples[worst][1], distance[worst], reach))
+    farthest_kind = max(kind_reach, key=lambda kind: kind_reach[kind][0])
+
+    # Inputs on each tie net
+    spare_master = {component[0]: component[1] for component in design["components"]
+                    if component[0].startswith("spare_")}
+    tie_loads = {net: sum(1 for instance, _ in connections
+                          if not spare_master.get(instance, "").startswith(tuple(TIE_CELLS.values())))
+                 for net, connections in design["spare_nets"].items() if TIE_NET.match(net)}
+    largest_tie = max(tie_loads.items(), key=lambda item: (item[1], item[0])) if tie_loads else ("-", 0)
+    limit = settings["tie_fanout"]
+    for net, loads in sorted(tie_loads.items()):
+        if limit and loads > limit:
+            faults.append("net %s carries %d inputs, over the tie fanout of %d" % (net, loads, limit))
+
     # Cells by unit, taps and fill left out
     cells = [component for component in design["components"]
              if not component[1].startswith(PHYSICAL) and not component[0].startswith("spare_")]
@@ -453,11 +552,21 @@ def run(args):
     # Report
     print("%s: %d groups (%d grid points on rows), %d spare cells, %.1f um2"
           % (args.def_path, len(names), grid_groups, total_spares, total_spare_area))
+    if settings["overlay"]:
+        print("settings: %s with %s over it" % (args.settings, settings["overlay"]))
     print("farthest row point from a group: %.1f um at (%.1f, %.1f), reach %.1f um, %d row points sampled"
           % (farthest[0], farthest[1], farthest[2], reach, len(samples)))
     print("spare share: %.2f %% of instances, %.2f %% of cell area (taps and fill left out)"
           % (100.0 * total_spares / total_instances, 100.0 * total_spare_area / total_area))
     print("largest group spread: %.1f um" % (max(spreads) if spreads else 0.0))
+    print("largest tie load: %d inputs (%s), %s" % (largest_tie[1], largest_tie[0],
+                                                    "limit %d" % limit if limit else "no limit set"))
+    print("farthest row point from a kind: %.1f um (%s), reach %s" % (
+        kind_reach[farthest_kind][0], farthest_kind,
+        "checked by kind" if settings["reach_to"] == "kind" else "checked to group centres only"))
+    for kind in kinds:
+        distance, x, y, count = kind_reach[kind]
+        print("  %-26s %3d cells, %5.1f um at (%.1f, %.1f)" % (kind, count, distance, x, y))
 
     if args.table:
         group_rows = []
@@ -478,10 +587,16 @@ def run(args):
         unit_rows.append(("all", len(names), sum(instances.values()), "%.1f" % cell_distance.max(), total_spares,
                           "%.2f" % (100.0 * total_spares / total_instances), "%.1f" % total_spare_area,
                           "%.2f" % (100.0 * total_spare_area / total_area)))
-        write_table(args.table, design, args.def_path, reach, farthest, group_rows, unit_rows)
+        kind_rows = [(kind, kind_reach[kind][3], "%.1f" % kind_reach[kind][0], "%.1f" % kind_reach[kind][1],
+                      "%.1f" % kind_reach[kind][2]) for kind in kinds]
+        write_table(args.table, design, args.def_path, settings, farthest, group_rows, unit_rows, kind_rows,
+                    largest_tie)
 
     if args.png:
-        draw(args, design, masters, groups, names, centres, farthest, reach)
+        marked = farthest, "row point"
+        if settings["reach_to"] == "kind":
+            marked = kind_reach[farthest_kind][:3], "row point from a kind"
+        draw(args, design, masters, groups, names, centres, marked, reach)
 
     for fault in faults[:SHOWN_FAULTS]:
         print("FAIL " + fault)
@@ -494,7 +609,9 @@ def run(args):
     return 0
 
 
-def write_table(path, design, def_path, reach, farthest, group_rows, unit_rows):
+def write_table(path, design, def_path, settings, farthest, group_rows, unit_rows, kind_rows, largest_tie):
+    reach = settings["reach"]
+    limit = settings["tie_fanout"]
     title = "Spare cell groups of %s" % (design["name"] or os.path.basename(def_path))
     text = [title, "=" * len(title), "",
             "Read from %s. The row point farthest from a group centre lies at (%.1f, %.1f), %.1f um away, "
@@ -517,6 +634,16 @@ def write_table(path, design, def_path, reach, farthest, group_rows, unit_rows):
             "",
             rst_table(("unit", "groups", "instances", "farthest_um", "spares", "spares_%", "spare_um2",
                        "spare_area_%"), unit_rows, "lrrrrrrr"),
+            "",
+            "Kinds", "-----", "",
+            "A kind is one master of the groups. Its farthest distance is that of the row point farthest from "
+            "every cell of the kind, measured to the nearest one, and the point is given. %s The largest tie "
+            "net, %s, carries %d inputs%s." % (
+                "The reach of %.1f um holds for every kind." % reach if settings["reach_to"] == "kind" else
+                "The settings hold the reach to the group centres only, so these figures are not checked.",
+                largest_tie[0], largest_tie[1], ", against a limit of %d" % limit if limit else ""),
+            "",
+            rst_table(("kind", "cells", "farthest_um", "x_um", "y_um"), kind_rows, "lrrrr"),
             ""]
     try:
         with open(path, "w") as table:
@@ -525,7 +652,8 @@ def write_table(path, design, def_path, reach, farthest, group_rows, unit_rows):
         raise MapError("cannot write %s: %s" % (path, error.strerror))
 
 
-def draw(args, design, masters, groups, names, centres, farthest, reach):
+def draw(args, design, masters, groups, names, centres, marked, reach):
+    farthest, label = marked
     # The picture reuses the layout picture's colours and drawing, which need KLayout's modules.
     sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
     import layout_picture as picture_style
@@ -594,8 +722,8 @@ def draw(args, design, masters, groups, names, centres, farthest, reach):
 
     # Title and unit key under the die
     box = die.bbox()
-    title = "%s: %d spare groups, reach %.0f um, farthest row point %.1f um (red)" % (
-        design["name"] or "", len(names), reach, farthest[0])
+    title = "%s: %d spare groups, reach %.0f um, farthest %s %.1f um (red)" % (
+        design["name"] or "", len(names), reach, label, farthest[0])
     heading = picture_style.text_region(title.upper(), label_height * 1.2, dbu)
     step = scaled(label_height * 2.2)
     heading = heading.moved(box.left - heading.bbox().left, box.bottom - step - heading.bbox().top)
