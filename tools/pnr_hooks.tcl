@@ -19,3 +19,7 @@ proc trial_undo {} {
 # that swapped some 4,300 cells to a lower threshold where ten endpoints
 # failed. -few_cells keeps it to steps that change a few cells at a time.
 set global_route_setup_options {-few_cells}
+
+# Hold repair that pads only the endpoints under the margin. Left to itself,
+# laypnr also pads ends that meet it: 459 buffers for one missed endpoint.
+set hold_missed_options {-hold_missed_only}
