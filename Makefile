@@ -17,7 +17,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/amagasaki_scr.toml
 OUT     := $(BUILD_ROOT)
 
-.PHONY: all cases model-test units xcheck place early ci signoff clean
+.PHONY: all cases model-test units xcheck place early ci signoff signoff-a0 signoff-b0 clean
 
 all: flow-place
 
@@ -55,19 +55,35 @@ early: flow-detail-place
 ci:
 	scripts/ci.sh
 
-# Everything from a clean checkout: base to GDS, its sign-off and own checks,
-# then the timing ECO and revision A1 with their sign-off runs. The ECO runs after a failed base
-# sign-off too, but the target ends non-zero when any level failed.
+# Everything from a clean checkout, in two parts that may run side by side:
+# signoff-a0 builds the base to GDS with its own checks and sign-off, then
+# the timing ECO and revision A1 with theirs; signoff-b0 builds revision B0
+# and its speed grade in build/b0. A part goes on after a failed level, but
+# ends non-zero when any level failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of figures.
 SIGNOFF_FLAGS ?=
 
-signoff: model-test xcheck units
+signoff:
+	@status=0; \
+	$(MAKE) signoff-a0 || status=1; \
+	$(MAKE) signoff-b0 || status=1; \
+	exit $$status
+
+signoff-a0: model-test xcheck units
 	$(MAKE) syn flow-place flow-back back-check
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(OUT)/signoff/full || { status=1; echo "make signoff: base sign-off failed"; }; \
 	$(MAKE) eco eco-equiv eco-signoff || { status=1; echo "make signoff: ECO or its sign-off failed"; }; \
 	$(MAKE) a1 a1-equiv a1-check-scan a1-signoff || { status=1; echo "make signoff: A1 or its sign-off failed"; }; \
-	$(MAKE) handoff back-hold-buffers || { status=1; echo "make signoff: hand-off views failed"; }; \
+	$(MAKE) handoff back-hold-buffers handoff-check-lef-base handoff-check-lef-a1 || { status=1; echo "make signoff: hand-off views failed"; }; \
+	exit $$status
+
+signoff-b0:
+	$(MAKE) b0 b0-faults
+	@status=0; \
+	$(MAKE) b0-equiv b0-signoff || { status=1; echo "make signoff: B0's equivalence or sign-off failed"; }; \
+	$(MAKE) b0-eco b0-eco-equiv b0-eco-signoff || { status=1; echo "make signoff: B0's ECO or its sign-off failed"; }; \
+	$(MAKE) b0-handoff handoff-check-lef-b0 handoff-check-lef-b0_eco || { status=1; echo "make signoff: B0's hand-off views failed"; }; \
 	exit $$status
 
 clean:

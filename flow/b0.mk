@@ -6,7 +6,7 @@ B0_ROOT        ?= $(BUILD_ROOT)/b0
 B0_SETTINGS    := $(FLOW_DIR)/b0/settings.tcl
 B0_CONFIG      ?= signoff/amagasaki_scr_b0.toml
 B0_SIGNOFF_OUT ?= $(BUILD_ROOT)/signoff/b0
-B0_FINISH_FROM ?= 8_recover
+B0_FINISH_FROM ?= 8_takeback
 b0_make = $(MAKE) --no-print-directory BUILD_ROOT=$(B0_ROOT) RTL_FILES="$(A1_RTL_FILES)" \
   FLOW_NETLIST=$(B0_ROOT)/syn/$(TOP_MODULE).synth.v FLOW_OVERLAY=$(B0_SETTINGS) FINISH_FROM=$(B0_FINISH_FROM)
 
@@ -22,7 +22,7 @@ b0-back: b0-place
 	$(b0_make) flow-back
 
 b0: b0-back
-	$(b0_make) back-check
+	$(b0_make) back-check back-hold-buffers back-hold-needed back-leakage
 
 b0-signoff: b0-back
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run $(B0_CONFIG) $(SIGNOFF_FLAGS) --out $(B0_SIGNOFF_OUT)

@@ -30,11 +30,15 @@ $(BACK_BUILD)/6_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLO
 $(BACK_BUILD)/7_global_route.odb: $(FLOW_DIR)/route.tcl $(FLOW_DIR)/wire_rc.tcl $(BACK_BUILD)/6_cts.odb
 	$(call back_stage,route,ROUTE_STEP=global,7_global_route)
 
-$(BACK_BUILD)/8_detail_route.odb: $(FLOW_DIR)/route.tcl $(BACK_BUILD)/7_global_route.odb
+$(BACK_BUILD)/8_detail_route.odb: $(FLOW_DIR)/route.tcl $(FLOW_DIR)/routing.tcl $(BACK_BUILD)/7_global_route.odb
 	$(call back_stage,route,ROUTE_STEP=detail,8_detail_route)
 
 $(BACK_BUILD)/8_recover.odb: $(FLOW_DIR)/recover.tcl $(BACK_BUILD)/8_detail_route.odb
 	$(call back_stage,recover,,8_recover)
+
+# Hold buffers taken back where their paths meet hold without them (B0)
+$(BACK_BUILD)/8_takeback.odb: $(FLOW_DIR)/hold_takeback.tcl $(FLOW_DIR)/routing.tcl $(SDC_SHIFT) $(BACK_BUILD)/8_recover.odb
+	$(call back_stage,hold_takeback,SDC_SHIFT=$(SDC_SHIFT),8_takeback)
 
 # A revision may put stages of its own between recovery and the finish.
 FINISH_FROM ?= 8_recover
@@ -109,7 +113,8 @@ back-clock-tree: $(BACK_BUILD)/9_final.odb
 # Hold buffers by the path class they fix, at the fast corner in function
 # The step that added each buffer is read from the DEFs of the repairing stages.
 HOLD_STEP_DEFS = cts=$(BACK_BUILD)/6_cts.def global_route=$(BACK_BUILD)/7_global_route.def \
-  detail_route=$(BACK_BUILD)/8_detail_route.def
+  detail_route=$(BACK_BUILD)/8_detail_route.def \
+  $(if $(filter 8_takeback,$(FINISH_FROM)),takeback=$(BACK_BUILD)/8_takeback.def)
 
 back-hold-buffers: $(BACK_BUILD)/9_final.odb
 	cd $(BACK_BUILD) && FLOW_BUILD=$(BACK_BUILD) HOLD_SDC=$(SDC_FUNC) HOLD_TABLE=$(BACK_BUILD)/hold_buffers.tsv \
@@ -117,6 +122,17 @@ back-hold-buffers: $(BACK_BUILD)/9_final.odb
 	  timeout $(BACK_TIMEOUT) $(PNR_RUN) $(PROJECT_ROOT)/scripts/hold_buffers.tcl > $(BACK_BUILD)/hold_buffers.log 2>&1 \
 	  || { tail -n 20 $(BACK_BUILD)/hold_buffers.log; exit 1; }
 	@grep -E "^(FAIL|hold_buffers )" $(BACK_BUILD)/hold_buffers.log
+
+# Whether each hold buffer left after the take-back is needed, at FF and SS
+# in both modes, one session each; the last joins them in hold_needed.tsv
+back-hold-needed: $(BACK_BUILD)/9_final.odb
+	@status=0; for corner in fast slow; do for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	  mode=$$(basename $$sdc .sdc); mode=$${mode##*.}; log=$(BACK_BUILD)/hold_needed.$$corner.$$mode.log; \
+	  (cd $(BACK_BUILD) && FLOW_BUILD=$(BACK_BUILD) HOLD_CORNER=$$corner HOLD_SDC=$$sdc \
+	    timeout $(BACK_TIMEOUT) $(PNR_RUN) $(PROJECT_ROOT)/scripts/hold_needed.tcl > $$log 2>&1) \
+	    || { tail -n 20 $$log; status=1; }; \
+	done; done; exit $$status
+	@grep -hE "^(FAIL|hold_needed)" $(BACK_BUILD)/hold_needed.*.log
 
 # Cell leakage at SS and TT, and the threshold shares, of the routed base
 back-leakage: $(BACK_BUILD)/9_final.odb
@@ -165,8 +181,42 @@ back-check-spares: $(BACK_BUILD)/final.def
 back-check-scan: $(BACK_BUILD)/9_final.odb
 	SCAN_THREADS=$(TOOL_THREADS) $(PROJECT_ROOT)/scripts/scan_shift.sh $(BACK_BUILD)/9_final.v $(BACK_BUILD)/scan
 
+# Wire estimates against the extraction on the final layout, one session a
+# corner, and the hold gap of each repair step. GAP_SIGNOFF is a sign-off
+# output folder; without its SPEFs the flow's extraction is the reference.
+GAP_BUILD ?= $(BACK_BUILD)/estimate_gap
+GAP_SIGNOFF ?= $(SIGNOFF_BACK_OUT)
+GAP_PY = $(PYTHON) $(PROJECT_ROOT)/scripts/estimate_gap.py
+gap_reference = $(if $(wildcard $(GAP_SIGNOFF)/parasitics/SS.spef),signoff,extracted)
+gap_spef = $(if $(wildcard $(GAP_SIGNOFF)/parasitics/$(1).spef),GAP_SIGNOFF_SPEF=$(GAP_SIGNOFF)/parasitics/$(1).spef)
+define gap_run
+	cd $(BACK_BUILD) && FLOW_BUILD=$(BACK_BUILD) $(2) timeout $(BACK_TIMEOUT) $(PNR_RUN) \
+	  $(PROJECT_ROOT)/scripts/estimate_gap.tcl > $(GAP_BUILD)/$(1).log 2>&1 \
+	  || { tail -n 20 $(GAP_BUILD)/$(1).log; exit 1; }
+endef
+
+back-estimate-gap: $(BACK_BUILD)/9_final.odb
+	@mkdir -p $(GAP_BUILD)
+	$(call gap_run,final_slow,GAP_OUT=$(GAP_BUILD)/final GAP_CORNER=slow $(call gap_spef,SS))
+	$(call gap_run,final_fast,GAP_OUT=$(GAP_BUILD)/final GAP_CORNER=fast $(call gap_spef,FF))
+	$(GAP_PY) --dir $(GAP_BUILD)/final --reference $(gap_reference) --table $(GAP_BUILD)/estimate_gap.txt
+
+back-hold-steps: back-estimate-gap $(BACK_BUILD)/8_detail_route.odb
+	$(call gap_run,6_cts_slow,GAP_OUT=$(GAP_BUILD)/6_cts GAP_STAGE=6_cts GAP_CORNER=slow GAP_KINDS=placement)
+	$(call gap_run,6_cts_fast,GAP_OUT=$(GAP_BUILD)/6_cts GAP_STAGE=6_cts GAP_CORNER=fast GAP_KINDS=placement)
+	$(call gap_run,7_global_route_slow,GAP_OUT=$(GAP_BUILD)/7_global_route GAP_STAGE=7_global_route GAP_CORNER=slow GAP_KINDS=global_route)
+	$(call gap_run,7_global_route_fast,GAP_OUT=$(GAP_BUILD)/7_global_route GAP_STAGE=7_global_route GAP_CORNER=fast GAP_KINDS=global_route)
+	$(call gap_run,8_detail_route_slow,GAP_OUT=$(GAP_BUILD)/8_detail_route GAP_STAGE=8_detail_route GAP_CORNER=slow GAP_KINDS=extracted)
+	$(call gap_run,8_detail_route_fast,GAP_OUT=$(GAP_BUILD)/8_detail_route GAP_STAGE=8_detail_route GAP_CORNER=fast GAP_KINDS=extracted)
+	$(GAP_PY) --dir $(GAP_BUILD)/final --reference $(gap_reference) --checks hold:fast hold:slow --clocks --window 50 \
+	  --kinds 6_cts=placement 7_global_route=global_route 8_detail_route=extracted --table $(GAP_BUILD)/hold_steps.final.txt
+	$(GAP_PY) --dir $(GAP_BUILD)/final --reference $(gap_reference) --checks hold:fast hold:slow --window 50 --common \
+	  --kinds 6_cts=$(GAP_BUILD)/6_cts:placement 7_global_route=$(GAP_BUILD)/7_global_route:global_route \
+	  8_detail_route=$(GAP_BUILD)/8_detail_route:extracted --table $(GAP_BUILD)/hold_steps.stages.txt
+
+
 .PHONY: flow-cts flow-global-route flow-detail-route flow-recover flow-final flow-gds flow-final-image flow-layout-picture flow-views flow-back \
-        back-check back-check-vt back-check-pins back-check-pin-order back-check-clocks back-check-scan back-clock-tree back-hold-buffers back-check-spares back-added-cells back-wire-rc back-leakage \
+        back-check back-check-vt back-check-pins back-check-pin-order back-check-clocks back-check-scan back-clock-tree back-hold-buffers back-check-spares back-added-cells back-wire-rc back-leakage back-estimate-gap back-hold-steps back-hold-needed \
         back-signoff back-clean
 
 flow-cts: $(BACK_BUILD)/6_cts.odb

@@ -134,7 +134,7 @@ report_corner_slack stdout swapped
 
 global_route -start_incremental
 repair_timing -setup -sequence size,vt_swap -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin {*}$hold_missed_options
 
 # Touched cells: added, resized, or swapped to another threshold. Those
 # that are added or change width are legalized.

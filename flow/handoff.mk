@@ -115,5 +115,12 @@ handoff-a1: $(HANDOFF_DIR)/a1/README.txt
 handoff-b0: $(HANDOFF_DIR)/b0/README.txt
 handoff-b0_eco: $(HANDOFF_DIR)/b0_eco/README.txt
 
+# A revision's abstract against the base's, for the repeater's top
+LEF_REFERENCE ?= $(FLOW_DIR)/b0/a0_abstract.lef
+handoff-check-lef-%: $(HANDOFF_DIR)/%/$(TOP_MODULE).lef
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_lef_pins.py $(LEF_REFERENCE) $<
+
+.PHONY: handoff-check-lef-base handoff-check-lef-a1 handoff-check-lef-b0 handoff-check-lef-b0_eco
+
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)

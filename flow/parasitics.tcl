@@ -12,6 +12,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Commands and options of the place-and-route tool's own come from the hooks
 # that PNR_HOOKS names. These defaults run in plain OpenROAD.
 set global_route_setup_options {}
+set hold_missed_options {}
 proc use_extraction_rules {rules} {}
 proc trial_begin {} {
   error "a trial needs the place-and-route tool's hooks (PNR_HOOKS)"
