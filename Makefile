@@ -36,6 +36,7 @@ units:
 	tests/unit/beam_sched/run.sh
 	tests/unit/result_queue/run.sh
 	tests/unit/top/run.sh
+	tests/unit/queue_proof/run.sh
 
 # Four-state check: no control output unknown after reset
 xcheck:

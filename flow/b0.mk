@@ -53,3 +53,11 @@ b0-handoff:
 # Any target of the base's makefiles, made for B0 (make b0-run-back-wire-rc)
 b0-run-%:
 	$(b0_make) $*
+
+# Each planted survivor of A0's shared logic fails a run of B0's bench or the extraction unit bench
+B0_FAULTS := post_full_fail queue_slot7_valid well_formed_k2 right_llr_bit5 stage7_pointer
+b0-faults:
+	FAULT_UNITS=tests/unit/extract/run.sh $(PROJECT_ROOT)/scripts/bench_faults.sh design_b0.json tb_a1/files.f \
+	  amagasaki_scr_a1_tb $(B0_ROOT)/faults $(foreach fault,$(B0_FAULTS),$(PROJECT_ROOT)/tests/faults/b0_$(fault).patch)
+
+.PHONY: b0-faults

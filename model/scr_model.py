@@ -660,14 +660,20 @@ def polar_encode(u):
     return x
 
 
-def encode_dci(payload, n_code, e_len, rnti):
-    """DCI payload bits to the E rate-matched bits, before scrambling."""
+def encode_dci(payload, n_code, e_len, rnti, frozen=None):
+    """DCI payload bits to the E rate-matched bits, before scrambling.
+
+    frozen gives the frozen flags of another mask than the one of frozen_set.
+    """
     k_info = len(payload) + CRC_BITS
     parity = crc_parity(payload, rnti)
     c = list(payload) + int_to_bits(parity, CRC_BITS)
     interleaved = [c[source] for source in info_pattern(k_info)]
 
-    frozen = frozen_set(n_code, k_info, e_len)
+    if frozen is None:
+        frozen = frozen_set(n_code, k_info, e_len)
+    if len(frozen) != n_code or n_code - sum(frozen) != k_info:
+        raise ValueError("the frozen set does not leave K information positions")
     u = [0] * n_code
     info_positions = [i for i in range(n_code) if not frozen[i]]
     for bit, position in zip(interleaved, info_positions):
