@@ -16,7 +16,9 @@ repeaters), made from the requirements and the changed plan and scripts,
 before the trials' later steps and the release run r16. W1 to W13 come from a review of revision A1 (the
 metal-only change of function), made from the requirements and the plan of
 the change, with the change's files and the outputs of its first trial, in
-run r18.
+run r18. X1 to X16 come from a review of revision B0 (the new base with A1's
+function), made from the requirements, the plan and B0's plan of changes
+alone, before B0's first layout (run r20).
 
 .. list-table::
    :header-rows: 1
@@ -466,3 +468,83 @@ run r18.
      - note
      - The sign-off times both modes.
      - sign-off slack
+   * - X1
+     - After the second tree build nothing checked that every clock gate lies within reach of the driver that the build gave it, and the plan added no repeater after balancing, so a far gate found then had no repair. A gate more than twice the reach away stays far from a halfway repeater.
+     - fault
+     - The tree stage checks the gates after every build (up to four). A gate still far out after the last build gets its repeater after balancing, and the log counts it. On B0 the first build left two gates far out and the second none.
+     - ``6_cts.log`` of runs r20 and r21; ``make back-clock-tree``
+   * - X2
+     - Whether the tree builder balances through a repeater that is in place before the build, or takes its input as a plain sink, was not shown.
+     - risk
+     - A trial (run r20) on a placement of the same floorplan rebuilt the tree with two repeaters in place: the spread of flop arrivals fell from 42.8 ps, with the repeaters added after the tree, to 19.1 ps on placement estimates. The final skew counts every flop behind the repeated gates.
+     - ``make back-clock-tree`` (36.1 ps at SS, run r21)
+   * - X3
+     - The 40 ps target had no margin against A0's 40.2 ps before its repeaters, and it is set at SS only. Whether macro pins and spare flops count was not said.
+     - risk
+     - Skew is the spread over all flops of ``core_clk`` (12,138), macro pins reported apart as macro lead, spare flops off the tree (clock pins tied). Reported at SS, TT and FF: 36.1, 26.3 and 22.3 ps on B0.
+     - ``make back-clock-tree``, run r21
+   * - X4
+     - The macro taps are added after the tree is balanced and clock the macros 40 ps ahead of the flops, against the plan's later macro clock. A tap also loads its tree net.
+     - risk
+     - Kept from A0 with the reason in the specification's clock tree section (hold at the macro inputs). The taps are balanced against the mean flop arrival by their own fitted delay model; their lead is reported.
+     - ``make back-clock-tree`` (macro lead 21.6 to 63.3 ps at SS), sign-off slack and hold
+   * - X5
+     - The register clock's delay chain must be derived again from B0's tree, and matching the means bounds no single register flop.
+     - risk
+     - The chain is built by the timer from B0's own tree (four stages). Paths between the clocks carry 25 ps more uncertainty and are timed at SS and FF by the sign-off.
+     - ``make back-clock-tree`` (means 3.2 ps apart at SS, 3.9 at FF), sign-off slack
+   * - X6
+     - The hold margins and global routing's wire values are taken from a layout that those values then change.
+     - fault
+     - Run r20's first B0 layout supplied the wire values (``flow/b0/wire_rc.tcl``); the margins came from release 1.3's base. The second and third runs used them unchanged, and their gap report shows each step inside its margin.
+     - ``make back-hold-steps`` on runs r20 and r21
+   * - X7
+     - Buffers judged removable one at a time and removed in one batch can fail together, in a chain or on branches into one endpoint.
+     - fault
+     - Each buffer is charged with the delays of those already taken towards every endpoint behind it, the batch is tried on estimated wires, and after routing every endpoint is checked at the margin in both modes and corners and repaired back if it misses.
+     - ``8_takeback.rpt`` (1,000 removed, 0 repaired back, run r21)
+   * - X8
+     - The take-back margin had no value and no list of what it must cover.
+     - fault
+     - 5 ps at FF and SS. The take-back checks on the flow's extraction, which equals the sign-off's, with the constraints' uncertainties and derates; the margin covers the sign-off timer reading up to 0.8 ps (FF) and 3.0 ps (SS) less.
+     - sign-off slack, both modes (run r21)
+   * - X9
+     - Scan shift hold is shown only by timing, since the shift simulation has no delays.
+     - risk
+     - The take-back and the sign-off time shift hold at FF and SS on extraction. The shift simulation proves the chains' order and inversions only. No chain crosses between the clocks.
+     - sign-off slack in shift, ``make back-check-scan``
+   * - X10
+     - A removal lengthens a driver's net, and nothing after the take-back repairs slew or capacitance.
+     - risk
+     - The stage takes back in the trial any buffer whose removal breaks a limit or setup, and ends only with no slew, capacitance, setup or router violation.
+     - ``8_takeback.rpt``, sign-off electrical
+   * - X11
+     - A 30 um grid cannot reach 25 um everywhere if distance is counted along x and y, and the metric was not named.
+     - risk
+     - Reach is measured in a straight line from every sampled row point to the nearest cell of each kind; the worst is 24.0 um. Along x and y a point can lie farther, which a metal fix pays in wire.
+     - ``scripts/spare_map.py`` on B0's final DEF
+   * - X12
+     - The spare clock gate has every input tied low, so a fix that uses it adds a branch after the tree is balanced.
+     - risk
+     - Accepted, as for A1's spare flop. The gate is off every clock and scan check until used.
+     - listed as a weakness
+   * - X13
+     - Spare flops are not clock sinks and not on chains, and the asynchronous-reset spare is no scan flop.
+     - note
+     - Their clock pins are tied low, so they are off the trees and the skew. The scan check lists them as spares on no chain, and equivalence treats them as constant.
+     - ``make back-check-scan``, sign-off equiv
+   * - X14
+     - B0's abstract is compared with A0's only, though B0 takes A1's place.
+     - note
+     - A1's abstract equals A0's (``scripts/check_lef_pins.py``), so the comparison with A0's covers both; B0's grade is compared too. A port net routed again keeps its pin.
+     - ``make handoff-check-lef-b0`` and ``-b0_eco``
+   * - X15
+     - The plan let the speed grade add buffers, where the architecture allows resizing and threshold changes only.
+     - fault
+     - The grade's ECO script is A0's: it resizes and swaps thresholds, and its hold repair may add buffers, as A0's grade did (5). On B0 it added 11 hold buffers. Kept, with this reason: hold at FF after the take-back has less room.
+     - ``eco_record.txt`` (run r21)
+   * - X16
+     - The plan kept the macros and then let a report move them, and the grade's frozen table left out macros and grid.
+     - fault
+     - The macros are A0's, instance for instance. The grade's macros and the grid below M8 are held by the project's frozen check beside the sign-off's table.
+     - ``make eco-check-frozen`` for B0's grade

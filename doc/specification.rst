@@ -25,9 +25,12 @@ this document differs from them, this document rules.
 Revisions
 ---------
 
-The function has two revisions, and the layout three forms. Revision A1 is a
+The function has two revisions, and the layout five forms. Revision A1 is a
 late change of function made in metal on A0's routed database, with the
-spare cells that the base carries for such a change.
+spare cells that the base carries for such a change. Revision B0 is the next
+base: A1's function synthesized and laid out afresh on A0's outline, with
+A0's pins in the same places, so that it takes A1's place in the repeater's
+top.
 
 ================ ============================== =========== ===============================
 revision         function                       core clock  layout
@@ -35,10 +38,16 @@ revision         function                       core clock  layout
 A0               as this document, A0 parts     952.32 MHz  routed from the RTL in ``rtl/``
 A0, speed grade  A0's                           983.04 MHz  timing ECO of A0's database
 A1               A0's and ``CTRL.sched_hold``   952.32 MHz  metal change of A0's database
+B0               A1's                           952.32 MHz  routed from A1's RTL
+B0, speed grade  A1's                           983.04 MHz  timing ECO of B0's database
 ================ ============================== =========== ===============================
 
 A1's RTL is that of A0 with ``rtl/a1/`` in place of the top, the register
-bank and the beam scheduler.
+bank and the beam scheduler. B0 has exactly that RTL and A1's testbench. Its
+layout runs the base's stages with the settings of ``flow/b0/settings.tcl``
+read over ``flow/settings.tcl``, and differs from A0's in the clock tree,
+hold repair, spares and wire estimates, as the section on revision B0's
+layout describes.
 
 Data flow
 ---------
@@ -968,6 +977,105 @@ stitched into the register chain, and ``NAND2xp5``, ``NOR2xp33``,
 ``INVx1``, ``OAI22xp5``, ``OA21x2`` and ``AO21x1`` for its next state, its
 read-back and the gated clear. ``flow/a1.tcl`` lists every cell, pin and net,
 and run r18 gives the wire and slack that it cost.
+
+Revision B0's layout
+--------------------
+
+B0 runs the base's stages on A1's synthesis with the settings of
+``flow/b0/settings.tcl`` read over ``flow/settings.tcl``. The outline, the
+macros, the pins and the power grid come from the same scripts as A0's, so
+B0's abstract equals A0's in outline, pins and pin order, and
+``scripts/check_lef_pins.py`` checks that against A0's released abstract
+(``flow/b0/a0_abstract.lef``). The macro placement is A0's instance for
+instance. Five things differ.
+
+Clock gate repeaters. A0 added the repeaters of far clock gates after the
+tree was balanced, which made their branches about 30 ps late and took the
+core clock's skew at SS to 61.6 ps. In B0 the tree stage builds the tree,
+looks for gates more than 60 um from their tree buffer, puts a ``BUFx4``
+repeater halfway for each, and builds the tree again with the repeaters in
+place, so that the tree builder balances the gated branches through them.
+It may build up to four times. A gate still far out after the last build
+gets its repeater afterwards, and the log counts it. On B0's layout the
+first build left two gates far out and the second none. The register
+clock's delay chain and the macro taps are made as in A0, after the last
+build.
+
+Hold margins. Each repair step's margin covers how optimistic its wire
+estimate is about hold, measured against the extraction of the finished
+layout over the endpoints within 50 ps of the worst
+(``make back-hold-steps``). The 99th percentile of the optimistic side sets
+the margin.
+
+============================= ================ ================ ==========
+repair step                   optimism at FF   optimism at SS   margin
+============================= ================ ================ ==========
+after the tree (placement)    13.0 ps          8.7 ps           15 ps
+global routing                6.7 ps           6.0 ps           10 ps
+routed rounds (extraction)    0.6 ps           0.7 ps           8 ps
+take-back (extraction)        0.8 ps           3.0 ps           5 ps
+============================= ================ ================ ==========
+
+The routed margin also covers the nets that the last round routes again,
+which are timed on estimates until the next extraction (global routing's
+6.7 ps). The take-back's figures are the sign-off timer's reading below the
+flow's on the same parasitics, measured on release 1.3's base, since the
+flow's extraction and the sign-off's are the same.
+
+Hold take-back. After threshold recovery, ``flow/hold_takeback.tcl`` looks at
+every hold buffer in function and scan shift at FF and SS. Taking the
+buffers of least delay first, a buffer goes if every endpoint behind it
+still meets the take-back margin, with a guard of 2 ps, after its delay and
+the delay of the buffers already taken towards that endpoint, so that part
+of a chain can go. The batch is tried on estimated wires and taken back where
+setup at SS would fall below the stage's start or a limit would break. The
+rest are removed together, their merged nets are routed again and
+extracted, and every mode and corner is checked at the margin. An endpoint
+that misses is repaired back, and the stage ends with no setup, hold, slew,
+capacitance or router violation, or stops. ``scripts/hold_needed.tcl``
+(``make back-hold-needed``) then says of each remaining buffer whether its
+path misses the margin without it at FF or SS in either mode, or why it is
+kept.
+
+Wire values at global routing. The per-layer values that global routing's
+estimates use are measured on B0's own first routed layout
+(``flow/b0/wire_rc.tcl``, written by ``make back-wire-rc``), as A0's were on
+its own.
+
+Spares. A group holds 14 spares and five ties, 19 cells:
+
+================ ========= ============================================
+cell             per group reason
+================ ========= ============================================
+``TIELOx1``      4         eight inputs a tie, so a tie net spans a few neighbouring cells
+``TIEHIx1``      1         set and reset of the asynchronous flop
+``DFFASRHQNx1``  1         an asynchronous-reset flop within reach of every row
+``SDFHx1``       1         the design's register cell, as A1 used
+``ICGx1``        1         a clock gate, every input low so that it passes no clock
+``NAND2xp5``     1         enables and qualifiers, as A1 used
+``NOR2xp33``     1         as A1 used
+``AO21x1``       1         as A1 used
+``OA21x2``       1         as A1 used
+``OAI22xp5``     1         as A1 used; with an inverter it makes a 2:1 multiplexer
+``INVx1``        1         as A1 used
+``XOR2xp5``      1         a parity or compare bit
+``NAND2x1`` LVT  1         larger drive, about a fifth faster than RVT at SS
+``NOR2x1`` LVT   1         larger drive
+``INVx4`` LVT    1         larger drive, and a second inverter
+``BUFx4f`` LVT   1         a long net, slew or hold, in place of A0's ``BUFx2``
+================ ========= ============================================
+
+A fix like A1 takes 8 cells from one group and the rest from a neighbour.
+Each group is laid whole on free sites near its grid point and fixed before
+legalization, so that the logic moves around it, and groups are added where
+a row point lies farther than 24 um from the nearest cell of some kind. Reach
+is measured to the nearest cell of each kind, not to a group's centre:
+``scripts/spare_map.py`` samples every row and fails when a kind lies
+farther than 25 um. On B0's layout 42 groups give 798 cells (1.06% of the
+instances), the farthest kind is ``BUFx4f`` at 24.0 um, and no tie drives
+more than 8 inputs. Measured the same way, A0's asynchronous flop lies up to
+27.1 um from a row point. The four LVT spares add about 1.3 uW of leakage at
+SS.
 
 Power grid
 ----------

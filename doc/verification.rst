@@ -150,6 +150,25 @@ A1's planted faults                    each of ten faults of the new logic fails
 (``make a1-faults``)                   run of A1's bench                              (every run passed, reported as FAIL)
 net wires in pictures                  every listed net is in the DEF and routed      a list with one unknown net
 (``scripts/layout_picture.py``)
+hold take-back (B0,                     the routed wires match the SPEF, every         a DEF with one wire moved 54 nm, a SPEF
+``flow/hold_takeback.tcl``)            endpoint meets the margin at FF and SS in      without one routed net, the settings without
+                                       both modes after the removal, no setup,        the margins, an estimate guard of -15 ps
+                                       slew, capacitance or router violation          (7 endpoints under the margin after routing,
+                                                                                      repaired back with 9 buffers), all on
+                                                                                      release 1.3's base
+hold buffers needed                    each remaining hold buffer is needed at FF     a missing SPEF, the settings without the
+(``make back-hold-needed``)            or SS in a mode, or its reason is given        margins
+estimate gaps                          every kind of wire times every endpoint and    a missing file, an empty file, an unparsed
+(``scripts/estimate_gap.py``)          clock pin of the extraction                    line, one endpoint removed
+abstract pins                          B0's LEF has A0's outline, pins, shapes and    a pin moved one track, a renamed pin, a
+(``scripts/check_lef_pins.py``)        order along every edge                         changed SIZE, two neighbours swapped, a
+                                                                                      truncated file
+spare cells by kind (B0,               each kind of spare within 25 um of every row   the clock gates of four groups removed
+``scripts/spare_map.py``)              point, at most 8 inputs on a tie               (65.9 um), a ninth input on a tie
+candidate queue proof                  no commit on a valid slot, by k-induction      the queue with slot 7 left valid by a pop
+(``tests/unit/queue_proof``)                                                          (counterexample at step 18)
+B0's planted faults                    each of five planted survivors fails a run     the table in the section on revision B0
+(``make b0-faults``)                   of B0's bench or the extraction unit bench
 ====================================== ============================================== =============================================
 
 The re-stitch check holds the chains, not the function. A first version of
@@ -237,6 +256,160 @@ register reset with the hold set (the shadow takes that flag as unknown),
 and a fault that takes the hold a cycle early (the sweep checks that case,
 but no patch plants it). A1's bench runs on the RTL; the sign-off runs it on
 A1's synthesis and routed netlists too (gatesim).
+
+Revision B0
+-----------
+
+B0 has A1's RTL and runs A1's bench, twelve runs, with three new vector
+scenarios added to the fourth run (``+test=vectors
++cases=skip,interleaved,drop,punctured,b0_wrap,b0_bounds,b0_lineage``). The
+second mutant draw on A1 (``--seed 2``) had left seven mutants of A0's
+shared logic alive. Four of them are now caught by the new scenarios, one by
+the extraction unit bench, and two are equivalent. The new scenarios take
+0.4 s in Verilator. The sign-off allows at most twelve runs, so they join an
+existing run rather than adding one.
+
+The scenarios come from ``model/gen_cases.py`` like the others.
+
+=============== ==============================================================
+scenario        contents
+=============== ==============================================================
+``b0_wrap``     Fifteen 32-point candidates in one CORESET, all passing. The
+                queue of eight slots wraps once, and after the last pop its
+                head stands at slot 7, which was used once before.
+``b0_bounds``   ``K = N`` for N of 32, 64 and 128, decoded and passing, and
+                13 candidates with ``K`` from ``N + 1`` to ``N + 16``, skipped.
+``b0_lineage``  Eight 512-point shortened DCIs (``L = 2``, ``K = 100``) at
+                -3 dB, and four 64-point DCIs (``K = 32``) at -1 dB on a mask
+                whose information positions are the even ones, so that every
+                information leaf is followed by a frozen leaf. Each DCI
+                passes, and one of two storage faults of the decoder changes
+                its record.
+=============== ==============================================================
+
+The noise seeds of ``b0_lineage`` were found by ``model/decoder_faults.py``,
+which emulates the two faults on the model's decoder and tries seeds until
+the record changes. ``make cases`` checks that each seed still does, and
+stops with a request to search again when a change of the model has moved
+one. For the 64-point mask the model's transmitter takes a frozen set of its
+own.
+
+Survivors of A1's second draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==== =================================== ====================================== ==============================
+no.  mutant                              why no run saw it                      answer
+==== =================================== ====================================== ==============================
+9    a posting that meets a full result  no run posts while the queue is full   ``tests/unit/extract``,
+     queue goes to ``FAIL``                                                     full-queue stall
+13   a pop leaves the valid flag of      no run ends a wrapped queue with its   ``b0_wrap``
+     candidate queue slot 7 set          head at slot 7
+16   bit 2 of ``K`` read as 0 in the     no skipped candidate had ``K = N + 4`` ``b0_bounds``
+     test of ``K`` against ``N``
+17   ``loaded`` of the mask memory       equivalent                             argument below
+     inverted
+21   slot 7's last-flag clock gate on    equivalent                             argument below,
+     the inverted clock                                                         ``tests/unit/queue_proof``
+29   path 6 taken from child 1 loses     the LLR only changes a penalty, and    ``b0_lineage``, 64-point DCIs
+     bit 5 of its right-leaf LLR         no record depended on it
+96   path 3's pointer to the stage 7     with the usual frozen sets at N = 512  ``b0_lineage``, 512-point
+     sums returns to its own memory at   the first 128 bits are frozen, so      DCIs
+     every stage-1 op                    every path holds the same sums
+==== =================================== ====================================== ==============================
+
+No new vectors let the locked bench reach survivor 9. A 32-point candidate
+takes 225 core cycles in the decoder, while the vectors reader takes 130 to
+175 cycles a record, so there the result queue never holds more than one
+record. The held reader of ``+test=collisions`` runs only the 512-point
+``workload`` and ``rescue`` scenarios, which post a record every 1,900
+cycles. It keeps the queue full only while it reads the head, and its random
+waits of up to 1,200 cycles are shorter than the time between postings, so a
+posting never meets a full queue. With seeds 1 to 9 that run passed on the
+mutant. The extraction unit bench holds eight postings behind a full queue
+and fails on it (``ERROR: job 55 case 0 fail 1, expected 0``).
+
+Survivor 17 is equivalent. With ``loaded`` inverted, ``ready`` returns two
+cycles after every mask load instead of one cycle after the mask register
+has taken the new word. The decoder reads ``ready`` only in the leaf phase.
+After the load at the start of a candidate, the mask register takes the
+word at most 4 cycles later (a firmware access can delay it), while the
+first descent, stages ``n - 1`` to 1, takes at least 10 cycles at 4
+processing elements (7 at 8). The second load of a 512-point candidate, at
+leaf 255, is followed by the 64 beats of the stage 8 op before leaf 256. A
+probe in the decoder unit bench saw these figures over all 36 loads of its
+vectors. The reset value alone, as the draw names it, is covered by the
+same argument.
+
+Survivor 21 is equivalent. The inverted clock makes the gate pulse at the
+falling edge of the commit cycle, so slot 7's last flag takes the same value
+half a cycle early. The decoder reads ``cq_last`` only when it starts on a
+valid head, and a slot is never valid in its own commit cycle.
+``tests/unit/queue_proof`` proves the latter by induction on
+``scr_rr_queue``, with rate recovery's launch and commit rules as
+assumptions. It fails on a queue whose pop leaves slot 7 valid, with a
+counterexample at step 18.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Each survivor is planted in ``tests/faults/b0_*.patch``. ``make b0-faults``
+applies the five that a test must catch, one at a time, to a copy of the
+sources, and runs B0's bench and the extraction unit bench on each
+(``scripts/bench_faults.sh`` with ``FAULT_UNITS``). Each fails exactly one
+run.
+
+=================== ====================== ==========================================
+fault               failing run            first failure
+=================== ====================== ==========================================
+post_full_fail      ``tests/unit/extract`` ``job 55 case 0 fail 1, expected 0``
+queue_slot7_valid   fourth vectors run     watchdog after 400,000 core cycles
+well_formed_k2      fourth vectors run     ``b0_bounds counter 0100 moved by 6,
+                                           expected 3``
+right_llr_bit5      fourth vectors run     ``b0_lineage record 8 word 0 is 00470049,
+                                           expected 00470038``
+stage7_pointer      fourth vectors run     ``b0_lineage record 0 word 0 is 00470052,
+                                           expected 00470000``
+=================== ====================== ==========================================
+
+The two equivalent faults, ``b0_mask_loaded_inverted`` and
+``b0_last_gate_clock``, pass every run and the unit bench. The fault of the
+queue is caught by the watchdog because the stale decode leaves the
+candidate count at 15, so the queue reads as full and ``STATUS.busy`` never
+falls.
+
+Mutant draws on B0
+~~~~~~~~~~~~~~~~~~
+
+Both further draws pass the bars of 26 of 30 over all modules and 14 of 20
+in control logic.
+
+============= ============== ============== ===========================
+draw          all modules    control logic  survivors
+============= ============== ============== ===========================
+``--seed 2``  27 of 30       20 of 20       9, 17 and 21, as above
+``--seed 3``  26 of 30       17 of 20       5, 20, 24, 30, 92, 97, 102
+============= ============== ============== ===========================
+
+Both draws were made with the new scenarios as a run of their own, before
+they joined the fourth run. In the third draw they were the first to catch
+9 mutants. Its survivors were not answered.
+
+===== ========================================== ===============================================
+no.   mutant                                     cause
+===== ========================================== ===============================================
+5     bit 3 of ``b_minus`` inverted in the lane  not analysed; a negative start offset in rate
+      count ``b_ra`` of the sequencer            recovery smaller than one lane step
+20    ``test_mode_n`` stuck at 1 in the core     shows only with ``test_mode`` at 1, which the
+      reset's port bypass                        bench holds at 0
+24    write enable of path memory 7 stuck at 1   not analysed; the idle writes repeat held data
+30    path 1 reads the right-leaf LLR of parent  of the same kind as survivor 29, seen only
+      ``q + 4`` for one child                    through a path's lineage
+92    ``loaded`` set after an idle cycle         equivalent by the argument of survivor 17
+      instead of after a decoder read
+97    ``last`` of post-processing taken while    not analysed; the hand-off fields hold their
+      ``hand_start`` is low                      value until the next hand-off
+102   reset value of the decoder's ``beat``      equivalent, every start clears ``beat``
+===== ========================================== ===============================================
 
 Pictures
 --------

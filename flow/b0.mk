@@ -61,3 +61,9 @@ b0-faults:
 	  amagasaki_scr_a1_tb $(B0_ROOT)/faults $(foreach fault,$(B0_FAULTS),$(PROJECT_ROOT)/tests/faults/b0_$(fault).patch)
 
 .PHONY: b0-faults
+
+# Constraints and taps on B0's placement
+b0-early: b0-place
+	$(SIGNOFF) run $(B0_CONFIG) --early $(B0_ROOT)/flow/5_detail_place.def --out $(BUILD_ROOT)/signoff/b0_early
+
+.PHONY: b0-early

@@ -97,7 +97,7 @@ def main():
     # A spare whose clock a fix has wired counts as a scan flop again.
     spare_flops = {name for name, (master, pins) in cells.items()
                    if master.startswith("SDF") and re.match(r"\\?spare_[0-9]+_", name)
-                   and re.match(r"\\?spare_[0-9]+_tie_low$", pins.get("CLK", ""))}
+                   and re.match(r"\\?spare_[0-9]+_tie_low(_[0-9]+)?$", pins.get("CLK", ""))}
     scan_flops = {name for name, (master, _) in cells.items() if master.startswith("SDF")} - spare_flops
     on_chains = []
     with open("%s/chains.svh" % args.out_dir, "w") as header:
