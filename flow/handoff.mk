@@ -117,8 +117,11 @@ handoff-b0_eco: $(HANDOFF_DIR)/b0_eco/README.txt
 
 # A revision's abstract against the base's, for the repeater's top
 LEF_REFERENCE ?= $(FLOW_DIR)/b0/a0_abstract.lef
-handoff-check-lef-%: $(HANDOFF_DIR)/%/$(TOP_MODULE).lef
-	$(PYTHON) $(PROJECT_ROOT)/scripts/check_lef_pins.py $(LEF_REFERENCE) $<
+define lef_check
+handoff-check-lef-$(1): $(HANDOFF_DIR)/$(1)/$(TOP_MODULE).lef
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_lef_pins.py $(LEF_REFERENCE) $$<
+endef
+$(foreach revision,base eco a1 b0 b0_eco,$(eval $(call lef_check,$(revision))))
 
 .PHONY: handoff-check-lef-base handoff-check-lef-a1 handoff-check-lef-b0 handoff-check-lef-b0_eco
 
