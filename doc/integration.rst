@@ -1,16 +1,20 @@
 Integration notes
 =================
 
-Amagasaki-SCR is delivered as one hardened block, ``amagasaki_scr``, in three
+Amagasaki-SCR is delivered as one hardened block, ``amagasaki_scr``, in five
 forms. The base (revision A0) runs ``core_clk`` at 952.32 MHz. The timing ECO
 runs A0's function at 983.04 MHz and is made on the routed base by resizing
 cells, swapping their thresholds and adding a few buffers, so it keeps the
 base's outline, pins, macros and power grid. Revision A1 adds
 ``CTRL.sched_hold`` at 952.32 MHz and is made on the routed base in metal
 alone, from the base's spare cells, so it keeps every cell, pin and the power
-grid of the base. In release 1.1 the base met 983.04 MHz as
-routed, the ECO changed no cell, and the two revisions share one layout
-with their own constraints and timing models.
+grid of the base. Revision B0 is the next base: A1's function, laid
+out afresh on the same outline with the same pins in the same places and
+order, so that it drops into the top in A1's place. Its speed grade at
+983.04 MHz is a timing ECO of B0's routed database, as A0's is of A0's. In
+release 1.1 the base met 983.04 MHz as routed, the ECO changed no cell, and
+the two revisions share one layout with their own constraints and timing
+models.
 These notes list what the repeater's top must provide for the block to work
 as specified, and which views it should read for each revision.
 
@@ -19,7 +23,8 @@ Views
 
 ``make handoff`` copies and writes the views of every revision into
 ``build/handoff``, one folder a revision (``make handoff-base``,
-``make handoff-eco`` and ``make handoff-a1`` make one of them). It reads each revision's final
+``make handoff-eco`` and ``make handoff-a1`` make one of them, and
+``make b0-handoff`` makes B0's and its grade's). It reads each revision's final
 database and never starts the layout flow, so that database must exist.
 
 ========== ========================= ========================== ===============================
@@ -31,6 +36,10 @@ timing ECO 983.04 MHz (1,017.253 ps) ``build/handoff/eco``      ``amagasaki_scr_
                                                                 ``_typical``, ``_fast``
 A1         952.32 MHz (1,050.067 ps) ``build/handoff/a1``       ``amagasaki_scr_a1_slow``,
                                                                 ``_typical``, ``_fast``
+B0         952.32 MHz (1,050.067 ps) ``build/handoff/b0``       ``amagasaki_scr_b0_slow``,
+                                                                ``_typical``, ``_fast``
+B0 grade   983.04 MHz (1,017.253 ps) ``build/handoff/b0_eco``   ``amagasaki_scr_b0_eco_slow``,
+                                                                ``_typical``, ``_fast``
 ========== ========================= ========================== ===============================
 
 Each folder holds the routed database, the GDS, the abstract LEF, the
@@ -41,6 +50,15 @@ revision from its own folder, because the ECO's and A1's netlists and
 parasitics differ from the base's. A1's LEF equals the base's in every pin
 and obstruction, so a top that changes from A0 to A1 needs a new GDS,
 netlist, SPEF and timing models, and no new floorplan.
+
+B0 changes nothing that the top's floorplan or firmware sees against A1.
+Its LEF has A0's outline, pins, pin shapes and order along every edge, which
+``make handoff-check-lef-b0`` and ``make handoff-check-lef-b0_eco`` check
+against A0's released abstract (``flow/b0/a0_abstract.lef``), and its
+register map, reset values and ``CTRL.sched_hold`` are A1's. Everything
+else is new: the GDS, netlist, SPEF, the timing models and their clock
+insertion, the scan chains' contents and so the test patterns, and the
+spare cells.
 
 Each timing model is written in a session of its own with only its corner
 loaded, because with several corners loaded the fast model takes the slow
@@ -270,9 +288,12 @@ ECO (r17)  1.27% (8.0 mV), at path memory 1        1.83% (11.5 mV), at the sched
 Spare cells
 -----------
 
-The block carries 42 groups of spare cells (756 cells, named
+A0 carries 42 groups of spare cells (756 cells, named
 ``spare_NN_<cell>_<count>``) for a fix in metal alone, and every standard-cell
-row lies within 25 um of a group. Such a fix keeps the block's outline, pins,
+row lies within 25 um of a group. B0 carries 42 groups of 19 cells (798),
+among them a clock gate, an asynchronous-reset flop and four larger LVT
+cells in every group, and every row lies within 25 um of the nearest cell of
+each kind (24.0 um at worst). The specification lists B0's mix. Such a fix keeps the block's outline, pins,
 LEF and power grid, so the top needs only the new GDS, netlist, SPEF and
 timing models. The spares' inputs are tied and their outputs open, and they
 are in neither revision's timing.
@@ -293,6 +314,12 @@ Revision A1 puts its new flop, the spare ``spare_17_sdfhx1_1`` that holds
 ``cce_map[20][1]``. That chain has 744 flops in A1 against 743 in A0, with
 one more inversion, so A1 needs its own test patterns, generated from A1's
 netlist. The other seven chains are as in A0.
+
+B0 is placed afresh, so every chain has other flops in another order. It
+keeps the eight chains, their ports and their clocks (seven on ``core_clk``,
+chain 7 on ``reg_clk`` with 744 flops), and needs test patterns generated
+from B0's netlist. The grade keeps B0's chains. B0's spare scan flops are on
+no chain.
 
 Registers
 ---------

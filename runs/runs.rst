@@ -221,3 +221,15 @@ wires are estimated from placement. Cells count every instance but taps.
      - 0
      - 10,061
      - 75,876
+   * - r20
+     - 782b4ec, 02a0d37
+     - B0 trials to GDS: calibration layout (wire values measured), second
+       layout with B0's spares, margins and wire values (sign-off: 28 checks
+       pass, record had no B0 rows); A0 rebuilt, DEF unchanged
+     - +22.2, +30.0
+     - 0.0
+     - +17.6, +14.1 (FF)
+     - 0
+     - 0
+     - 
+     - 76,309, 75,085
