@@ -222,7 +222,7 @@ wires are estimated from placement. Cells count every instance but taps.
      - 10,061
      - 75,876
    * - r20
-     - 782b4ec, 02a0d37
+     - 782b4ec (first), b30d6b1 with routing edits that landed in 02a0d37 (second)
      - B0 trials to GDS: calibration layout (wire values measured), second
        layout with B0's spares, margins and wire values (sign-off: 28 checks
        pass, record had no B0 rows); A0 rebuilt, DEF unchanged
@@ -231,5 +231,5 @@ wires are estimated from placement. Cells count every instance but taps.
      - +17.6, +14.1 (FF)
      - 0
      - 0
-     - 
+     - not taken
      - 76,309, 75,085
