@@ -233,3 +233,15 @@ wires are estimated from placement. Cells count every instance but taps.
      - 0
      - not taken
      - 76,309, 75,085
+   * - r21
+     - 02a0d37 (layout), eb7e56b and later (tests, documents)
+     - B0 to GDS with the hold take-back, its 983.04 MHz grade; recording
+       sign-off runs: SIGNOFF PASS for B0 (28 checks) and its grade (29,
+       frozen 10 of 10); rows written to the record
+     - +29.7 (B0), +0.9 (grade)
+     - 0.0
+     - +8.9 (B0), +8.9 (grade)
+     - 0
+     - 0
+     - 9,942.6
+     - 74,085

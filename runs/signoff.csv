@@ -27,6 +27,34 @@ amagasaki_scr-a1,setup_slack_ns,0.021113
 amagasaki_scr-a1,synth_cells,62723
 amagasaki_scr-a1,timed_endpoints,55580
 amagasaki_scr-a1,wire_length_um,738978
+amagasaki_scr-b0,bench_candidate_cycles,1867
+amagasaki_scr-b0,cell_area_um2,9942.58
+amagasaki_scr-b0,core_area_um2,45416.8
+amagasaki_scr-b0,die_area_um2,45416.8
+amagasaki_scr-b0,excepted_endpoints,8
+amagasaki_scr-b0,exceptions,7
+amagasaki_scr-b0,hold_slack_ns,0.008879
+amagasaki_scr-b0,max_delays_ns,1.05007
+amagasaki_scr-b0,period_ns,1.05007
+amagasaki_scr-b0,power_mw,104.963
+amagasaki_scr-b0,setup_slack_ns,0.029682
+amagasaki_scr-b0,synth_cells,62723
+amagasaki_scr-b0,timed_endpoints,55580
+amagasaki_scr-b0,wire_length_um,710905
+amagasaki_scr-b0-eco,bench_candidate_cycles,1867
+amagasaki_scr-b0-eco,cell_area_um2,9943.31
+amagasaki_scr-b0-eco,core_area_um2,45416.8
+amagasaki_scr-b0-eco,die_area_um2,45416.8
+amagasaki_scr-b0-eco,excepted_endpoints,8
+amagasaki_scr-b0-eco,exceptions,7
+amagasaki_scr-b0-eco,hold_slack_ns,0.00894
+amagasaki_scr-b0-eco,max_delays_ns,1.01725
+amagasaki_scr-b0-eco,period_ns,1.01725
+amagasaki_scr-b0-eco,power_mw,107.51
+amagasaki_scr-b0-eco,setup_slack_ns,0.000888
+amagasaki_scr-b0-eco,synth_cells,62723
+amagasaki_scr-b0-eco,timed_endpoints,55580
+amagasaki_scr-b0-eco,wire_length_um,710927
 amagasaki_scr-eco,bench_candidate_cycles,1867
 amagasaki_scr-eco,cell_area_um2,10061.6
 amagasaki_scr-eco,core_area_um2,45416.8

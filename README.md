@@ -8,59 +8,66 @@ successive-cancellation list decoder (list of 8, code length up to 512), and
 turns each side-control DCI into entries of a per-symbol beam schedule. On
 every symbol strobe the block drives the beam command of that slot and
 symbol. It has 18 SRAM macros and an AXI4-Lite register port on a half-rate
-clock. It comes in three forms from one routed database: the base
-(revision A0) at 952.32 MHz, a timing ECO of A0 at 983.04 MHz, and revision
-A1 at 952.32 MHz, a change of function made in metal alone from the base's
-spare cells.
+clock. It comes in five forms. Release 1.3's base (revision A0) runs at
+952.32 MHz, with a timing ECO of it at 983.04 MHz and revision A1 at
+952.32 MHz, a change of function made in metal alone from A0's spare cells.
+Revision B0, the next base, has A1's function laid out afresh on the same
+outline and pins, at 952.32 MHz, with its own timing ECO at 983.04 MHz.
 
-![layout: macros by role, cells by unit](runs/r16_base.png)
+![layout of B0: macros by role, cells by unit](runs/r21_b0.png)
 
-The routed base of r17 equals that of r16 byte for byte in its DEF, so the
-picture above is its layout. The ECO's layout, with the cells that its round
-touched, is in `runs/r17_eco.png`, and A1's, with its spares and rewired
-cells, in `runs/r18_a1.png`, with a detail of the change and its new wires
-in `runs/r18_a1_detail.png`.
+The picture is B0's routed layout (run r21). A0's is in `runs/r16_base.png`
+(r17's routed DEF equals r16's), the ECO of A0 with the cells its round
+touched in `runs/r17_eco.png`, A1 with its spares and rewired cells in
+`runs/r18_a1.png` and `runs/r18_a1_detail.png`, B0's grade in
+`runs/r21_b0_eco.png` and B0's spare groups in `runs/r21_b0_spares.png`.
 
-In release 1.3 all three are **signed off**: the base (A0) at 952.32 MHz,
-the timing ECO of A0 at 983.04 MHz and revision A1 at 952.32 MHz. Run r19
-built commit 3aa2ec0 from a clean checkout with `make signoff
+Release 1.3 signed off A0, its 983.04 MHz grade and A1 (run r19, commit
+3aa2ec0, see below). B0 and its 983.04 MHz grade each gave SIGNOFF PASS in
+the recording runs of r21, on the layouts that the committed scripts make;
+their release run from a clean checkout, with all five levels, is release
+1.4's and is not yet recorded here.
+
+| target | limit | base (A0), 952.32 MHz | ECO of A0, 983.04 MHz | A1, 952.32 MHz | B0, 952.32 MHz | B0 grade, 983.04 MHz |
+|---|---|---|---|---|---|---|
+| setup, SS 0.63 V 100 C, 5% OCV | 0 | +21.1 ps (r17) | +8.7 ps (r17) | +21.1 ps (r18) | +29.7 ps (r21) | +0.9 ps (r21) |
+| hold, SS and FF | 0 | +17.3 ps (r17) | +12.8 ps (r17) | +17.3 ps (r18) | +8.9 ps (r21) | +8.9 ps (r21) |
+| candidate cycles, 512-point, K = 164 | at most 2,000 | 1,867 (bench) | 1,867 (RTL unchanged) | 1,867 (A1 bench) | 1,867 (A1 bench) | 1,867 (RTL unchanged) |
+| beam command after its strobe | at most 5 cycles | 4 cycles (bench assertion) | 4 cycles | 4 cycles (A1 bench assertion) | 4 cycles (A1 bench assertion) | 4 cycles |
+| cells as placed | about 50,000 (corrected estimate 73,000, see the specification) | 75,876 with the tree, buffers and 756 spares (r17) | 75,881, 1,310 touched (1.73%, limit 2%, r17) | 75,876, none added, moved or resized; 11 spares used, 28 nets routed again (r18) | 74,085 with the tree, buffers and 798 spares (r21) | 74,096, 1,392 touched (1.88%, limit 2%, r21) |
+| SRAM macros | 18 | 18 | 18 | 18 | 18, in A0's places | 18 |
+| die area (the L's bounding box) | at most 45,417 um2 | 45,417 um2 | same outline | same outline | 45,417 um2, A0's outline and pins | same outline |
+| SLVT share of cells | at most 25% | 3.8% (r17; 12.5% in r12) | 4.3% (r17) | 3.8%, the base's cells | 3.7% (r21) | 4.3% (r21) |
+| cell leakage, SS / TT (flow's report, memories left out) | none | 0.343 / 0.041 mW (r17; 0.644 / 0.090 mW in r12) | 0.368 / 0.046 mW (r17) | the base's cells | 0.337 / 0.041 mW (r21) | 0.364 / 0.045 mW (r21) |
+| hold buffers, of them on scan shift | none | 1,836, 378 (r17; 2,426, 1,118 in r12) | | the base's, none added | 706, 20 (r21) | 717 (11 added) |
+| routing, DRC, LVS | clean | clean (r17) | clean (r17) | clean (r18) | clean (r21) | clean (r21) |
+| static IR drop per rail, at SS | at most 2% | 1.78%, VSS at the schedule memory (r17) | 1.83%, VSS at the schedule memory (r17) | 1.78% (r18) | 1.78%, VSS at the schedule memory (r21) | 1.83% (r21) |
+| power at SS, sign-off workload | none | 105.1 mW (r17) | 107.6 mW (r17) | 105.1 mW (r18) | 105.0 mW (r21) | 107.5 mW (r21) |
+| mean clock insertion, reg_clk against core_clk | within 15 ps at SS and FF | 1.6 ps at SS, 5.2 ps at FF (r17) | same trees | 0.1 ps at SS, 4.2 ps at FF by the sign-off's mean arrivals; one leaf routed again with one more sink (r18) | 3.2 ps at SS, 3.9 ps at FF (r21); core skew 36.1 ps at SS, limit 40 | same trees |
+| spare cells within reach of every row | about 25 um | 23.0 um, 42 groups (r17) | unchanged | 661 of 672 logic spares left, in 42 groups | 24.0 um to the nearest of each kind, 42 groups of 19 (r21) | unchanged |
+
+Runs and their commits are in `runs/runs.rst`, with a record of each. The
+figures above are those of the sign-off's reports of run r17 for A0 and its
+ECO, of run r18 (a recording run on commit 3aa2ec0's layout) for A1, and of
+run r21 (recording runs on the layouts of commit 02a0d37's scripts) for B0
+and its grade; run r19, the release of commit 3aa2ec0, gave the same figures
+for the first three. The clock, spare, leakage and hold buffer figures are
+from the project's own checks and measurements on the same builds
+(`make back-leakage` and `make eco-leakage` give the leakage).
+
+In release 1.3 A0, its grade and A1 are **signed off**: run r19 built
+commit 3aa2ec0 from a clean checkout with `make signoff
 SIGNOFF_FLAGS=--release`, which rebuilt all three to GDS, passed the
 project's own checks and both equivalences, gave SIGNOFF PASS on the release
 bars for the base (29 checks), the ECO (30) and A1 (30, its frozen check
 comparing it with the base: no cell added, removed, moved or resized), each
 compared with the record in `runs/signoff.csv`, and wrote the hand-off views
-of all three. The base's DEF equals release 1.2's byte for byte.
-The base estimates global routing with wire values measured on an
-extracted layout, orders the scan chains against the clock tree, and moves
-cells to a higher threshold after routing where more than a 30 ps guard of
-setup slack is left. The timing ECO at 983.04 MHz then moves cells down
-again on the paths that need it, a real round compared with its start.
-
-| target | limit | base (A0), 952.32 MHz | ECO of A0, 983.04 MHz | A1, 952.32 MHz |
-|---|---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV | 0 | +21.1 ps (r17) | +8.7 ps (r17) | +21.1 ps (r18) |
-| hold, SS and FF | 0 | +17.3 ps (r17) | +12.8 ps (r17) | +17.3 ps (r18) |
-| candidate cycles, 512-point, K = 164 | at most 2,000 | 1,867 (bench) | 1,867 (RTL unchanged) | 1,867 (A1 bench) |
-| beam command after its strobe | at most 5 cycles | 4 cycles (bench assertion) | 4 cycles | 4 cycles (A1 bench assertion) |
-| cells as placed | about 50,000 (corrected estimate 73,000, see the specification) | 75,876 with the tree, buffers and 756 spares (r17) | 75,881, 1,310 touched (1.73%, limit 2%, r17) | 75,876, none added, moved or resized; 11 spares used, 28 nets routed again (r18) |
-| SRAM macros | 18 | 18 | 18 | 18 |
-| die area (the L's bounding box) | at most 45,417 um2 | 45,417 um2 | same outline | same outline |
-| SLVT share of cells | at most 25% | 3.8% (r17; 12.5% in r12) | 4.3% (r17) | 3.8%, the base's cells |
-| cell leakage, SS / TT (flow's report, memories left out) | none | 0.343 / 0.041 mW (r17; 0.644 / 0.090 mW in r12) | 0.368 / 0.046 mW (r17) | the base's cells |
-| hold buffers, of them on scan shift | none | 1,836, 378 (r17; 2,426, 1,118 in r12) | | the base's, none added |
-| routing, DRC, LVS | clean | clean (r17) | clean (r17) | clean (r18) |
-| static IR drop per rail, at SS | at most 2% | 1.78%, VSS at the schedule memory (r17) | 1.83%, VSS at the schedule memory (r17) | 1.78% (r18) |
-| power at SS, sign-off workload | none | 105.1 mW (r17) | 107.6 mW (r17) | 105.1 mW (r18) |
-| mean clock insertion, reg_clk against core_clk | within 15 ps at SS and FF | 1.6 ps at SS, 5.2 ps at FF (r17) | same trees | 0.1 ps at SS, 4.2 ps at FF by the sign-off's mean arrivals; one leaf routed again with one more sink (r18) |
-| spare cells within reach of every row | about 25 um | 23.0 um, 42 groups (r17) | unchanged | 661 of 672 logic spares left, in 42 groups |
-
-Runs and their commits are in `runs/runs.rst`, with a record of each. The
-figures above are those of the sign-off's reports of run r17 for A0 and its
-ECO, and of run r18 (a recording run on commit 3aa2ec0's layout) for A1; run
-r19, the release of commit 3aa2ec0, gave the same figures for all three.
-The clock, spare, leakage and hold buffer figures are from the project's own
-checks and measurements on the same builds (`make back-leakage` and
-`make eco-leakage` give the leakage).
+of all three. The base's DEF equals release 1.2's byte for byte. The base
+estimates global routing with wire values measured on an extracted layout,
+orders the scan chains against the clock tree, and moves cells to a higher
+threshold after routing where more than a 30 ps guard of setup slack is
+left. The timing ECO at 983.04 MHz then moves cells down again on the paths
+that need it, a real round compared with its start.
 
 ## Revisions
 
@@ -69,6 +76,8 @@ checks and measurements on the same builds (`make back-leakage` and
 | A0, 952.32 MHz | the specification's, `rtl/` | `make syn flow-place flow-back` | `signoff/amagasaki_scr.toml` |
 | A0, 983.04 MHz speed grade | A0's | `make eco`: resizing and threshold swaps on A0's routed database | `signoff/amagasaki_scr_eco.toml` |
 | A1, 952.32 MHz | A0's and `CTRL.sched_hold`, `rtl/` with `rtl/a1/` | `make a1`: spare cells rewired in metal on A0's routed database | `signoff/amagasaki_scr_a1.toml` |
+| B0, 952.32 MHz | A1's | `make b0`: A1's RTL synthesized and laid out afresh in `build/b0/`, with `flow/b0/settings.tcl` over the base's settings | `signoff/amagasaki_scr_b0.toml` |
+| B0, 983.04 MHz speed grade | A1's | `make b0-eco`: A0's timing ECO on B0's routed database | `signoff/amagasaki_scr_b0_eco.toml` |
 
 In A1, `CTRL` bit 1 (`sched_hold`) lets a schedule stand: a symbol strobe
 applies a valid entry and leaves its flag set. It reads back as written, and
@@ -78,6 +87,19 @@ speed grade keeps A0's function. A1 starts from the routed base of release
 `flow/a1.tcl` names each spare it uses, each pin it cuts and each net it
 makes. A1's bench in `tb_a1/` runs every locked test of `tb/` on A1, with one
 changed expectation, and a run of its own.
+
+B0 takes A1's place in the repeater's top: its outline, pins, pin order and
+register map are A1's, which are A0's. Its layout takes up what A0 and A1
+showed. The clock tree is built again with repeaters in front of far clock
+gates, so the gated branches are balanced with them, and the core clock's
+skew at SS is 36.1 ps against A0's 61.6 ps. Each hold repair step's margin
+comes from the measured gap between its estimate and the extraction, and
+after the threshold recovery a stage takes back every hold buffer whose
+endpoints meet hold at 5 ps without it (1,000 of 1,706), so 706 remain, 20
+of them on scan shift. The spares add a clock gate, an asynchronous flop and
+four larger LVT cells to every group, with at most 8 inputs on a tie, and
+every row lies within 25 um of each kind. B0 runs A1's bench with three new
+vector scenarios that catch the survivors of A1's second mutant draw.
 
 ## What is closed and what is open
 
@@ -96,9 +118,17 @@ its bench (all 12 runs pass, and ten planted faults of the new logic each
 fail a run), the metal change, its equivalence to A1's RTL, the scan shift
 with the new flop on the register chain, the frozen layout against the base
 and its sign-off. The record's ECO rows were renewed from the released ECO
-layout, and A1's rows were added. `signoff/pending` is empty.
+layout, and A1's rows were added. Revision B0 and its 983.04 MHz grade
+are closed in runs r20 and r21: the tree built again with the gate
+repeaters in place, hold margins from measured gaps, the hold take-back, the
+revised spares, B0's own wire values at global routing, the tests for A1's
+second-draw survivors with their planted faults, both equivalences, the LEF
+check against A0's abstract, scan shift, and SIGNOFF PASS of both in
+recording runs, whose rows are now in the record. `signoff/pending` is
+empty.
 
-Open: no sign-off item. `signoff/pending` is empty.
+Open: release 1.4's run of all five levels from a clean checkout on the
+release bars. No sign-off item is open; `signoff/pending` is empty.
 
 Weaknesses that are known and not failures:
 
@@ -111,31 +141,38 @@ Weaknesses that are known and not failures:
 - The flow-to-sign-off gap behind the guard was measured on the worst path
   only. The port budgets take their reference arrival before the routed
   parasitics are read.
-- The measured wire values are scaled on the nets of the worst paths of run
-  r12. On the layouts that followed, global routing read the worst setup
-  6 to 25 ps from the routed figure, not within 10 ps every time, because a
-  few long decoder nets are led round crowded regions by the global router
-  and vary more than one scale can follow. Clock arrivals and hold at global
-  routing were not compared with the extraction.
-- Of the 378 hold buffers on scan shift, 362 sit on steps that meet hold
+- A0's wire values are scaled on the nets of the worst paths of run r12. On
+  the layouts that followed, global routing read the worst setup 6 to 25 ps
+  from the routed figure. B0 uses values measured on its own first layout,
+  and its global routing read 29.0 ps against 36.7 ps routed (r21). A
+  global route of the finished layout from scratch still reads the worst
+  setup 40.6 ps under the extraction, and the clock about 20 ps late at SS,
+  so those figures say little about the stage's own incremental routes.
+- In A0, of the 378 hold buffers on scan shift, 362 sit on steps that meet hold
   on the final layout without them, and 323 were added by the repair
   rounds after detailed routing, under whose 15 ps hold margin at FF those
   steps then stood; likewise 342 buffers on functional paths (run r17).
-  Whether the threshold recovery or the rerouting moved them above the
-  margin was not measured. Lowering that margin or taking such buffers
-  back after the recovery was not tried.
-- The routed repair routes again the nets of cell pins over a slew or
-  capacitance limit, not those of ports: a port's violation is reported and
-  stops the flow, but is not rerouted (seen on a bad input in run r17).
-- The clock gate repeaters, added after the tree is built, make two gated
-  branches later than the rest, and the core clock's skew at SS rose from
-  40.2 ps to 61.6 ps.
+  B0 takes such buffers back after the recovery (1,000 of 1,706, r21). It
+  keeps 163 that the estimate would let go: 93 within the take-back's 2 ps
+  guard, 61 whose room went to other buffers on the same endpoints, and 9
+  for setup. The macro inputs keep 477, because the macros are still
+  clocked 40 ps ahead of the flops.
+- B0's hold at FF is +8.9 ps by the sign-off, against A0's +17.3 ps, since
+  the take-back works to a 5 ps margin. Flat timing at the top has read hold
+  inside a block 4 to 6 ps worse than the block alone, so the top should
+  time B0 flat with its netlist and SPEF.
+- B0's grade meets 983.04 MHz by +0.9 ps at SS, with 1.88% of instances
+  touched against the 2% limit of a round.
+- In A0 the clock gate repeaters, added after the tree is built, make two
+  gated branches later than the rest, and the core clock's skew at SS rose
+  from 40.2 ps to 61.6 ps. B0 puts them in before the tree is balanced
+  (36.1 ps), with 3.9 ps left to the 40 ps target.
 - Routed repair needed up to six rounds and a pass that routes the last
   offending nets again, because rebuffered nets can come back routed far
   round the macro channels.
 - The flow and the sign-off share one extractor, so nothing cross-checks
   the extraction, and the router's own extractor read 9.4% more capacitance.
-- Spare reach is measured to each group's centre. The nearest spare
+- In A0, spare reach is measured to each group's centre. The nearest spare
   asynchronous flop to one row point is 27.1 um away, and every spare is RVT
   at small drive, with no spare clock gate. One tie cell drives about 41
   inputs of its group. A1 met these as follows (run r18). Its two groups lay
@@ -150,6 +187,11 @@ Weaknesses that are known and not failures:
   of the next 16 from 472.7 to 446.2 ps, and read data bit 1 from 305.3 to
   225.4 ps. Hold on those paths rose. A fix in series on a decoder path
   would still cost the 60 ps noted above.
+- B0's spares answer that: a clock gate, an asynchronous flop and four
+  larger LVT cells in every group, at most 8 inputs a tie, each kind within
+  24.0 um. The spare clock gate has every input tied, so a fix that uses it
+  adds a gated branch after the tree was balanced. B0's groups are fixed
+  before legalization, so the routed repair's padding pass cannot move them.
 - A1 routes each touched net again whole, among them clock leaf 17 of the
   configuration clock (28 sinks), the scan enable `net12405` and the
   register reset `net8980`, because the router joins a new pin only to a net
@@ -166,7 +208,12 @@ Weaknesses that are known and not failures:
 - A second draw of the sign-off's mutants on A1 (`--seed 2`, run r18) left
   6 of 30 and 1 of 20 alive, all in A0's logic that both revisions share,
   and under the bar of 26 of 30; the default draw passes with one survivor.
-  They were not answered with new tests (listed in `doc/verification.rst`).
+  A1's locked bench stays as it was; B0's bench answers them with three new
+  vector scenarios, the extraction unit bench and a queue proof. Two of the
+  seven are argued equivalent, one of them (the mask's `loaded`) by argument
+  alone. Draws 2 and 3 on B0 pass the bars, and the third leaves 7
+  survivors that were not answered (listed in `doc/verification.rst`). The
+  queue proof needs SymbiYosys with yices.
 - A1's RTL copies three files of A0 (`rtl/a1/`), so a fix to them must be
   made in both.
 - The project's equivalence of A1 needs the spare flop renamed to the RTL's
@@ -195,7 +242,7 @@ listed in `tools/README.rst`.
 
 | command | result |
 |---|---|
-| `make ci` | the test command: model checks, four-state check, unit benches, bench, mutants and coverage of A0 and of A1, synthesis, placement, equivalence, early sign-off (`.ci/run` installs what it needs and then runs it) |
+| `make ci` | the test command: model checks, four-state check, unit benches, bench, mutants and coverage of A0, A1 and B0, synthesis, placement, equivalence, early sign-off of A0 and B0 (`.ci/run` installs what it needs and then runs it) |
 | `make cases` | regenerates the vectors in `tests/cases/` from the model |
 | `make units` | the unit benches |
 | `make syn` | the synthesis netlist in `build/syn/` |
@@ -205,8 +252,12 @@ listed in `tools/README.rst`.
 | `make eco-picture`, `make back-leakage`, `make eco-leakage` | the ECO's layout picture with its touched cells, and the cell leakage and threshold shares of each revision |
 | `make a1 a1-equiv a1-check-scan a1-signoff` | revision A1 on the routed base in `build/a1/`: A1's synthesis, the metal change, its start and frozen checks, equivalence, scan shift and sign-off |
 | `make a1-bench`, `make a1-faults`, `make a1-picture` | A1's bench runs, its planted faults, and its layout picture with a detail of the change |
-| `make handoff` | the views of all three for the repeater's top in `build/handoff/` |
-| `make signoff` | every stage from a clean checkout to GDS for all three, the three sign-off runs, the own checks and the hand-off views; it ends non-zero if any of them failed |
+| `make b0`, `make b0-equiv`, `make b0-signoff` | revision B0 in `build/b0/`: synthesis of A1's RTL, layout to GDS with the hold take-back, the own checks (with `back-hold-needed` and `back-leakage`), equivalence and sign-off |
+| `make b0-eco b0-eco-equiv b0-eco-signoff` | B0's 983.04 MHz grade in `build/b0/eco/` |
+| `make b0-faults`, `make b0-early`, `make b0-run-TARGET` | B0's planted faults, its early sign-off, and any base target made for B0 (for example `b0-run-back-hold-steps`) |
+| `make back-estimate-gap`, `make back-hold-steps` | wire estimates against the extraction, and each hold repair step's gap |
+| `make handoff` | the views of A0, its grade and A1 for the repeater's top in `build/handoff/`; `make b0-handoff` adds B0's and its grade's, and `make handoff-check-lef-b0` compares B0's abstract with A0's |
+| `make signoff` | every stage from a clean checkout to GDS for all five, the five sign-off runs, the own checks and the hand-off views; it ends non-zero if any of them failed. Its two parts, `make signoff-a0` (A0, its grade and A1) and `make signoff-b0` (B0 and its grade), build in separate folders and may run side by side |
 
 `build/` holds every result and is never committed.
 
