@@ -110,7 +110,14 @@ base (r17) FF         211.6 ps             207.4 ps
 ECO (r17)  SS         349.4 ps             349.5 ps
 ECO (r17)  TT         261.3 ps             259.0 ps
 ECO (r17)  FF         211.6 ps             207.4 ps
+B0 (r21)   SS         358.6 ps             363.1 ps
+B0 (r21)   TT         268.9 ps             268.8 ps
+B0 (r21)   FF         218.4 ps             215.5 ps
 ========== ========== ==================== ==========================
+
+B0's grade keeps B0's tree, and its arrivals at the port registers equal
+B0's to 0.1 ps (run r21). A top that changes from A1 to B0 must take B0's
+insertion delays, which are 9 to 14 ps later at SS than A0's and A1's.
 
 The ECO leaves the clock tree's cells and places as they are, so its
 arrivals differ from the base's only by the loads of the cells it changed.
@@ -260,8 +267,8 @@ which run north to south, 1.6 um wide and 10.8 um apart for each net, with
 the two nets 5.4 um apart. Over the west arm they run the block's full
 height, and over the south arm they end at y = 83.24 um, below the notch.
 The pin list of the DEF and LEF also holds the ends of the lower rails and
-straps where they meet the outline, but the top connects on M9. Both
-revisions have the same straps (routed base of run r17):
+straps where they meet the outline, but the top connects on M9. Every
+revision has the same straps (routed base of run r17, and B0 of run r21):
 
 ==== ===== ====== ============================================
 pin  layer straps lower left x of each strap (um)
@@ -283,6 +290,8 @@ revision   ``VDD``                                 ``VSS``
 ========== ======================================= =======================================
 base (r17) 1.24% (7.8 mV), at path memory 1        1.78% (11.2 mV), at the schedule memory
 ECO (r17)  1.27% (8.0 mV), at path memory 1        1.83% (11.5 mV), at the schedule memory
+B0 (r21)   1.24% (7.8 mV), at path memory 1        1.78% (11.2 mV), at the schedule memory
+B0 grade   1.27% (8.0 mV), at path memory 1        1.83% (11.5 mV), at the schedule memory
 ========== ======================================= =======================================
 
 Spare cells
