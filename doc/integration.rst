@@ -179,6 +179,7 @@ scan ports, idle in function                   core  30%   315.0     305.2
 AXI4-Lite (``s_axi_*``) and ``irq``            reg   55%   1,155.1   1,119.0
 ============================================== ===== ===== ========= ========
 
+A1 and B0 have the base's budgets, and B0's grade the ECO's, since each revision is timed with the same constraints at its own period.
 In scan shift every port has 30% of the 10,000 ps shift period (3,000 ps).
 The resets are bounded inside the block to one core period from the pin to
 the synchronizer flops (1,050.1 ps in the base, 1,017.3 ps in the ECO),
