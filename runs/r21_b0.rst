@@ -28,8 +28,9 @@ The clock figures come from ``make back-clock-tree`` on the routed layout
 leakage figures from ``make back-hold-buffers`` and ``make back-leakage``,
 the rest from the sign-off runs.
 
-Clock trees. The first tree build left the beam scheduler's entry gate and
-one other gate more than 60 um from their tree buffers. Both got a repeater
+Clock trees. The first tree build left the gate of the decoder's stage-5
+group 0 (60.3 um) and the register bank's configuration gate (63.7 um)
+more than 60 um from their tree buffers. Both got a repeater
 halfway and the tree was built again, which left no gate far out, so no
 repeater was added after balancing. The skew at SS is 36.1 ps against the
 40 ps target, and the widest gated branch spreads 17.8 ps.
