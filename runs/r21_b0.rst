@@ -13,7 +13,10 @@ figure                              A0 (r17)         B0               B0 grade
 setup at SS, sign-off               +21.1 ps         +29.7 ps         +0.9 ps
 hold at SS and FF, sign-off         +17.3 ps         +8.9 ps          +8.9 ps
 core clock skew at SS / FF          61.6 / 37.2 ps   36.1 / 22.3 ps   same tree
-mean insertion, reg - core, SS / FF 1.6 / 5.2 ps     3.2 / -3.9 ps    same tree
+mean insertion core_clk, SS / FF    375.2 / 226.5 ps 385.0 / 233.8 ps same tree
+mean insertion reg_clk, SS / FF     373.6 / 221.3 ps 388.2 / 229.9 ps same tree
+mean insertion, reg - core, SS / FF -1.6 / -5.2 ps   3.2 / -3.9 ps    same tree
+reg_clk skew at SS / FF             42.7 / 29.5 ps   3.7 / 7.5 ps     same tree
 hold buffers, on scan shift         1,836, 378       706, 20          717
 instances (taps and fill left out)  75,876           74,085           74,096
 cell leakage at SS / TT             0.343 / 0.041 mW 0.337 / 0.041 mW 0.364 / 0.045 mW
