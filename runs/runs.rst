@@ -245,3 +245,17 @@ wires are estimated from placement. Cells count every instance but taps.
      - 0
      - 9,942.6
      - 74,085
+   * - r22
+     - fed6414
+     - release 1.4 on the release bars from a clean checkout, in two parts
+       side by side: SIGNOFF PASS for A0 (29), its grade (30), A1 (30), B0
+       (29) and B0's grade (30, its sign-off run again at -j 4 after the
+       memory ran out), all records compared; own checks and hand-off views
+       of all five
+     - +21.1 (A0, A1), +8.7 (A0 grade), +29.7 (B0), +0.9 (B0 grade)
+     - 0.0
+     - +17.3 (A0, A1), +12.8 (A0 grade), +8.9 (B0, B0 grade)
+     - 0
+     - 0
+     - 10,061 (A0), 9,942.6 (B0)
+     - 75,876 (A0), 74,085 (B0)

@@ -22,11 +22,20 @@ touched in `runs/r17_eco.png`, A1 with its spares and rewired cells in
 `runs/r18_a1.png` and `runs/r18_a1_detail.png`, B0's grade in
 `runs/r21_b0_eco.png` and B0's spare groups in `runs/r21_b0_spares.png`.
 
-Release 1.3 signed off A0, its 983.04 MHz grade and A1 (run r19, commit
-3aa2ec0, see below). B0 and its 983.04 MHz grade each gave SIGNOFF PASS in
-the recording runs of r21, on the layouts that the committed scripts make;
-their release run from a clean checkout, with all five levels, is release
-1.4's and is not yet recorded here.
+In release 1.4 all five are **signed off**: A0 and A1 at 952.32 MHz, A0's
+timing ECO at 983.04 MHz, B0 at 952.32 MHz and B0's timing ECO at
+983.04 MHz. Run r22 built commit fed6414 from a clean checkout with `make
+signoff-a0` and `make signoff-b0`, side by side with
+`SIGNOFF_FLAGS=--release`, which rebuilt all five to GDS, passed the
+project's own checks and the equivalences, gave SIGNOFF PASS on the release
+bars for A0 (29 checks), its grade (30), A1 (30), B0 (29) and B0's grade
+(30), each compared with the record in `runs/signoff.csv`, and wrote the
+hand-off views of all five. Every routed DEF equals its predecessor's byte
+for byte: A0's, its grade's and A1's those of release 1.3, and B0's and its
+grade's those of run r21. B0's grade's sign-off was run a second time in
+the same checkout, at `-j 4`, after the memory ran out with two sign-off
+runs at full parallelism; the run record says how long each part took. The
+commits after fed6414 change documents and run records only.
 
 | target | limit | base (A0), 952.32 MHz | ECO of A0, 983.04 MHz | A1, 952.32 MHz | B0, 952.32 MHz | B0 grade, 983.04 MHz |
 |---|---|---|---|---|---|---|
@@ -127,8 +136,7 @@ check against A0's abstract, scan shift, and SIGNOFF PASS of both in
 recording runs, whose rows are now in the record. `signoff/pending` is
 empty.
 
-Open: release 1.4's run of all five levels from a clean checkout on the
-release bars. No sign-off item is open; `signoff/pending` is empty.
+Open: no sign-off item. `signoff/pending` is empty.
 
 Weaknesses that are known and not failures:
 
@@ -257,7 +265,7 @@ listed in `tools/README.rst`.
 | `make b0-faults`, `make b0-early`, `make b0-run-TARGET` | B0's planted faults, its early sign-off, and any base target made for B0 (for example `b0-run-back-hold-steps`) |
 | `make back-estimate-gap`, `make back-hold-steps` | wire estimates against the extraction, and each hold repair step's gap |
 | `make handoff` | the views of A0, its grade and A1 for the repeater's top in `build/handoff/`; `make b0-handoff` adds B0's and its grade's, and `make handoff-check-lef-b0` compares B0's abstract with A0's |
-| `make signoff` | every stage from a clean checkout to GDS for all five, the five sign-off runs, the own checks and the hand-off views; it ends non-zero if any of them failed. Its two parts, `make signoff-a0` (A0, its grade and A1) and `make signoff-b0` (B0 and its grade), build in separate folders and may run side by side |
+| `make signoff` | every stage from a clean checkout to GDS for all five, the five sign-off runs, the own checks and the hand-off views; it ends non-zero if any of them failed. Its two parts, `make signoff-a0` (A0, its grade and A1) and `make signoff-b0` (B0 and its grade), build in separate folders and may run side by side, with `-j 4` in `SIGNOFF_FLAGS` so that two sign-off runs fit in 47 GB |
 
 `build/` holds every result and is never committed.
 
