@@ -18,7 +18,10 @@ metal-only change of function), made from the requirements and the plan of
 the change, with the change's files and the outputs of its first trial, in
 run r18. X1 to X16 come from a review of revision B0 (the new base with A1's
 function), made from the requirements, the plan and B0's plan of changes
-alone, before B0's first layout (run r20).
+alone, before B0's first layout (run r20). Y1 to Y14 come from a review of
+revision C0 (the rectangle at 983.04 MHz), made from the requirements, the
+plan and C0's section of the specification alone, before C0's first
+placement (run r23).
 
 .. list-table::
    :header-rows: 1
@@ -548,3 +551,73 @@ alone, before B0's first layout (run r20).
      - fault
      - The macros are A0's, instance for instance. The grade's macros and the grid below M8 are held by the project's frozen check beside the sign-off's table.
      - ``make eco-check-frozen`` for B0's grade
+   * - Y1
+     - Each path group is 4 x 8.36 + 2 x 16 = 65.44 um wide, so a group that starts at x 169.6 ends at x 235.04, 0.032 um past the 235.008 um east edge.
+     - fault
+     - The script starts the groups at the box width less the group width, x 169.568, so that the east memories abut the east edge. The section now gives that figure.
+     - ``scripts/check_floorplan.py`` on C0's placement (run r23)
+   * - Y2
+     - Spares on a fixed 30 um grid cannot reach the closed ends of the channels at the north and south edges: over every grid origin a row is left up to 47.3 um from the nearest group.
+     - fault
+     - The groups start from the grid, and groups are added where a row point lies farther than 24 um from the nearest cell of some kind, as in B0. Reach is the straight-line distance to each kind.
+     - ``scripts/spare_map.py`` on C0's final DEF
+   * - Y3
+     - A macro with 20 ps of input setup slack and -26 ps of input hold at FF: the rule as first written gave 0 ps of setup slack before routing and still -15 ps of hold, because the lead is set at SS and shrinks to about half at FF.
+     - fault
+     - The lead keeps 50 ps of input setup slack, and hold's slope is fitted from the two trials over every corner, so it carries the shrinking at FF. Where both cannot be met, setup wins and hold repair buffers the inputs. Three passes correct the miss of the tap choice.
+     - tree stage log of each macro's slacks and lead; ``make c0-run-back-hold-buffers``
+   * - Y4
+     - The plan has C0's trees follow B0, where every macro is clocked a fixed 40 ps ahead, and the section changed that without a recorded reason.
+     - fault
+     - Recorded here: B0's fixed lead left 477 hold buffers at macro inputs, while the macros differ widely in input hold, input setup and read slack (in C0's first tree from 4 to 99 ps of hold at a 40 ps lead). The lead from timing is C0's change.
+     - C0's tree log and hold buffer count against B0's 477 (run r24)
+   * - Y5
+     - A macro with 400 ps of input and 100 ps of output setup slack would take a lead of 150 ps, over the 40 ps skew limit if that counted macro clock pins.
+     - risk
+     - The range is 0 to 100 ps. The skew limit covers the flops, as in A0 and B0, and the macros' arrivals are reported beside it.
+     - ``make back-clock-tree`` for C0, sign-off clocks
+   * - Y6
+     - The register clock's delay chain is matched at SS, and wire delay does not scale with the cells at FF, so the balance at FF could drift past 15 ps with 32 ps more wire delay in the core tree.
+     - note
+     - None to the chain, as in B0. Both corners are measured against the 15 ps limit.
+     - ``make back-clock-tree`` at SS and FF for C0
+   * - Y7
+     - The worst crossbar read is not bounded by the 113 um between group centres: from a north memory's pins to the south group's far channel it is up to 196 um, about 150 ps at SS.
+     - risk
+     - The section gives the bound. The crossbar's two register stages are fixed in the RTL, and the placed and routed timing show whether they hold it.
+     - placed and routed timing at SS (runs r23 and r24)
+   * - Y8
+     - About 1,200 crossbar, flop-read and pointer wires cross the band between the groups, against about 6,100 vertical tracks.
+     - note
+     - None: the counts show no overflow.
+     - global routing congestion of C0 against B0 (run r23)
+   * - Y9
+     - The core reset synchronizer gates both ``llr_ready`` on the west edge and ``beam_valid`` on the east edge, at least 235 um apart, and the beam leg has 578.9 ps against B0's 598.5 ps.
+     - risk
+     - None before placement. The placed timing at SS gives the path from the synchronizer to ``beam_valid`` 109.3 ps of slack.
+     - placed timing (run r23), sign-off port budgets
+   * - Y10
+     - B0's sign-off measured 12.5 mV on VSS, above the 9.0 mV estimate, and the east path memories lay beyond the last M9 VDD strap at x 224.0.
+     - risk
+     - The M9 straps start 0.7 um further west, so that VSS (x 228.7) and VDD (x 234.1) both cross the east column. The drop is measured by the sign-off.
+     - sign-off drop check and drop map of C0
+   * - Y11
+     - The expected cells fill 45.96% of the free area, 9 um2 under 46%, and setup repair at the faster clock adds cells.
+     - risk
+     - 46% is the sizing target, held within 3 points by the floorplan check. C0 placed at 45.7%.
+     - ``scripts/check_floorplan.py`` (run r23)
+   * - Y12
+     - Several figures did not match the placement: a line at y 20 meets seven macros, the band is 79.68 um, the LLR band 44.06 um between macros.
+     - note
+     - Figures corrected in the section.
+     - the section
+   * - Y13
+     - The section kept 31.5 and 63 ps of setup uncertainty, more than 3% of the faster periods, without saying so, and did not state OCV and the macro derate.
+     - note
+     - The section states both, with the reason: one constraints file serves every revision.
+     - the section, sign-off timing
+   * - Y14
+     - Traceback and extraction sit west of the decoder, so a DCI result travels 65 to 100 um back east to the schedule memory.
+     - note
+     - None to the layout; the section gives the reason (the traceback pair backs onto the slot buffers). Those paths have hundreds of ps to spare.
+     - placed timing (run r23)

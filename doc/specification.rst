@@ -1170,3 +1170,178 @@ and 7.7 mV on VDD with the path memories' straps as well (run r07 gives
 each trial). M6 keeps its pitch over the path memories because the
 estimate leaves 5.5 mV there, within the budget, and the signals that cross
 the path groups east to west run on M6.
+
+Revision C0
+-----------
+
+C0 is a derivative for a single-panel repeater, whose top puts the beam
+controller east of the block. The block is therefore a plain rectangle. C0
+has A1's RTL and function, the same ports, register map and 18 memories,
+and A1's testbench with B0's vectors. It runs at 983.04 MHz (register clock
+491.52 MHz) from its first synthesis and is closed at that clock by the
+flow, with no ECO round. Its layout runs the base's stages with
+``flow/c0/settings.tcl`` read over ``flow/settings.tcl`` (that file reads
+B0's settings first) and its own floorplan script, ``flow/c0/floorplan.tcl``.
+
+Outline
+~~~~~~~
+
+The rectangle is 235.008 x 146.880 um (34 steps of 4.32 um in height, 1.6
+times as wide), 34,518 um2. The macros with their halos take 13,149 um2 of
+it, and 21,369 um2 is left for cells. B0's placed cells came to 9,773 um2
+with taps and spares, and synthesis at 983.04 MHz gives 0.6% more standard
+cell area than at 952.32 MHz (7,767 against 7,720 um2), so the placed cells
+are expected to fill 46% of that area. One step lower (142.56 um) would
+leave about 19,500 um2 and 50%. The 46% is the sizing target, held within 3
+points by the floorplan check. The die area is 76% of the locked goal of
+45,417 um2, which is the L's bounding box.
+
+Floorplan
+~~~~~~~~~
+
+Data enters at the west edge and the beam command leaves at the east edge,
+so the macros are laid along that flow. The slot buffers, rate recovery and
+the candidate queue hold the west half, and the decoder with its path
+memories holds the east half. Positions are south-west corners in um, x
+east and y north.
+
+================== ================================ =========================================
+macros             place                            reason
+================== ================================ =========================================
+slot buffers       north edge at the west end, two  next to the LLR pins and rate recovery,
+                   facing pairs, 20 um channels     as in B0, channels open to the south
+                   (x 0 to 106.88, y 104.88)
+mask, queue        band at y 14.016, mask at x 0,   as in B0; the queue pair's channel opens
+                   queue pair at x 51.25 and 104.5  north to rate recovery, its east end
+                                                    faces the decoder
+traceback          facing pair on the north edge,   the decoder writes one word per
+                   the first backed onto the last   information bit from the east, and
+                   slot buffer (x 106.88 and        extraction reads from the channel's
+                   131.24), 16 um channel           open south end
+path memories 0-3  north-east corner at x 169.568,  each group holds the processing elements
+                   two facing pairs, 16 um channels of its four paths in its channels
+path memories 4-7  south-east corner, the same      the crossbar and survivor logic fill the
+                                                    79.68 um band between the groups
+schedule           x 204.378, y 70.464, pins east   the applicator sits in the channel next
+                   into a 16 um channel at the east to the beam and symbol pins
+                   edge
+================== ================================ =========================================
+
+Traceback and extraction sit between the slot buffers and the decoder,
+west of the decoder rather than beyond it, because the north edge east of
+the slot buffers is the one place where the traceback pair can back onto
+another macro and keep the north band packed. A DCI result therefore
+travels 65 to 100 um east to the schedule memory, on paths that have
+hundreds of ps to spare.
+
+In B0 the upper path group hung from the notch's edge and the lower group
+stood in the south-east corner, about 59 um east and 50 um south of it.
+Here both groups stand at the east edge, one above the other, 79.68 um apart
+(75.68 um between halos), with only the 6 um high schedule memory in that
+band. The band is open on M1 to M4 from the traceback pair to the east
+edge, where B0's crossbar shared the south arm's 84 um of height with both
+groups. The group centres are 113 um apart (110 um in B0), but a crossbar
+read can run from the pin side of a north memory to the far channel of the
+south group, up to 196 um. At about 0.75 ps per um for a buffered M5 wire at
+SS that is up to 150 ps, which the crossbar's two register stages must
+absorb. A north-south cut through the decoder half meets two path memories
+(67.2 um of 146.88 um).
+
+The reset synchronizers drive every flop's synchronous reset and the
+handshake outputs' reset gates, so the core synchronizer reaches both
+``llr_ready`` on the west edge and ``beam_valid`` on the east edge, at
+least 235 um apart, where B0's pins were about 135 um apart. The beam leg
+also has 20 ps less room than in B0 (578.9 against 598.5 ps after the
+budget and uncertainty). The synthesis estimate names this path as its
+worst. The placement repairs it like any other path, and the placed timing
+shows whether it holds.
+
+Pins
+~~~~
+
+The 75 LLR pins stand on the west edge between the mask memory and the slot
+buffers, on M4 at a pitch of 0.48 um (y 65.1 to 100.62), ten tracks apart
+because the band between the halos is 40.06 um high. The beam command and
+symbol timing pins stand on the east edge on M4 at 0.576 um, south to north
+in that order, centred on the schedule memory (y 61.64 to 85.26). The
+clocks, resets, test pins and the AXI4-Lite port stand on the south edge on
+M5 at 0.576 um from x 4.0, as in B0. The floorplan stage writes the pin
+order to ``1_floorplan.pins.tsv``, and ``scripts/check_pins.py`` checks edge,
+layer and order on the routed DEF and writes the table of the hand-off.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid is B0's, laid from the same script over the rectangle, with one
+change. B0's M9 offset would put VDD's last strap at x 224.0, 2.6 um short
+of the path memories at the east edge (x 226.6 to 235.0). The M9 straps
+therefore start 0.7 um further west, at x 1.9 for VSS and 7.3 for VDD, so
+that both rails have a strap over that column (VSS at 228.7, VDD at 234.1).
+Each path group draws about 37 mA on 2,200 um2 (16.7 uA/um2), close to
+B0's upper group (18.5 uA/um2), and the schedule memory has straps on every
+side. The estimate of the drop to one memory is therefore B0's, 9.0 mV at a
+path memory and 5.2 mV at the schedule memory. The estimate runs low: B0's
+sign-off measured 8.7 mV (1.24%) on VDD and 12.5 mV (1.78%) on VSS against
+14 mV a rail, at the memories' Liberty power plus the requirements' fixed
+figures. C0's drop is measured by the same check.
+
+Clocks and budgets at 983.04 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core period is 1,017.253 ps and the register period 2,034.506 ps.
+Closure is judged as for the other revisions, at SS with 5% OCV and 10% on
+the macros, whose views are typical only. The setup uncertainty stays at
+the base's 31.5 and 63 ps, 1 and 2 ps more than 3% of the faster periods,
+because one constraints file serves every revision. Hold is judged with
+8 ps at SS and FF, with 25 ps more between the clocks. The port budgets keep
+their shares:
+
+=================== ===== ==========================================
+port group          share outside delay at 983.04 MHz
+=================== ===== ==========================================
+LLR input           35%   356.0 ps of the core period
+symbol timing       45%   457.8 ps of the core period
+beam command        40%   406.9 ps of the core period
+AXI4-Lite, ``irq``  55%   1,119.0 ps of the register period
+=================== ===== ==========================================
+
+The beam command still leaves 4 core cycles after its strobe, now 4.07 ns.
+The trees are built as in B0, with repeaters for far clock gates ahead of
+each of up to four builds, the register clock's delay chain matching its
+mean insertion at SS to the core clock's (``make back-clock-tree`` measures
+both at SS and FF against the 15 ps limit), and the macros on taps of their
+own. Synthesis maps for the faster clock with the same cell libraries, and
+the flow repairs setup at SS within the same SLVT cap of 25%.
+
+Macro clock lead. In A0 and B0 every macro is clocked a fixed 40 ps at SS
+ahead of the flops. A macro's inputs need the lead for hold, its read data
+gains from it, and the paths into it lose it, and the macros differ in
+each. In C0 the lead of each macro therefore comes from timing. The tree
+stage hangs the macros at leads of 40 and 80 ps and reads at each the worst
+hold slack at the macro's inputs over every corner (FF for these paths),
+and the worst setup slack at its inputs and at its outputs at SS. Each
+slack is taken as linear in the lead, with a slope of its own, so hold's
+slope carries the shrinking of the tree's delays at FF. A macro then takes:
+
+- the lead at which its input and output setup slacks are equal,
+- raised to the lead at which its input hold slack reaches the tree's hold
+  margin (15 ps),
+- but no further than leaves 50 ps (about 5% of the period) of input setup
+  slack, and within 0 to 100 ps.
+
+Where hold and setup cannot both be met, setup wins, and hold repair adds
+buffers at those inputs, which the 50 ps left can carry. The stage's log
+lists each macro's trial slacks and lead, and ``make c0-run-back-hold-buffers``
+counts the hold buffers at macro inputs against B0's 477. The skew limit of
+40 ps covers the flops, as in B0, and the macros' arrivals are reported
+beside it.
+
+Hold margins and spares. The margins of each repair step are B0's (15, 10,
+8 and 5 ps), from the gaps measured on B0, and the take-back runs as in B0.
+``make c0-run-back-hold-steps`` measures C0's own gaps on its routed layout.
+The spare groups are B0's mix of 19 cells. They start from the same 30 um
+grid, and groups are added where a row point lies farther than 24 um from
+the nearest cell of some kind, which puts groups into the closed ends of
+the macro channels. Reach is the straight-line distance from every sampled
+row point to the nearest cell of each kind, at most 25 um, checked by
+``scripts/spare_map.py``.
