@@ -10,6 +10,7 @@ include $(PROJECT_ROOT)/flow/flow.mk
 -include $(PROJECT_ROOT)/flow/eco.mk
 -include $(PROJECT_ROOT)/flow/a1.mk
 -include $(PROJECT_ROOT)/flow/b0.mk
+-include $(PROJECT_ROOT)/flow/c0.mk
 -include $(PROJECT_ROOT)/flow/handoff.mk
 
 PYTHON  ?= python3
@@ -17,7 +18,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/amagasaki_scr.toml
 OUT     := $(BUILD_ROOT)
 
-.PHONY: all cases model-test units xcheck place early ci signoff signoff-a0 signoff-b0 clean
+.PHONY: all cases model-test units xcheck place early ci signoff signoff-a0 signoff-b0 signoff-c0 clean
 
 all: flow-place
 
@@ -56,11 +57,12 @@ early: flow-detail-place
 ci:
 	scripts/ci.sh
 
-# Everything from a clean checkout, in two parts that may run side by side:
+# Everything from a clean checkout, in three parts that may run side by side:
 # signoff-a0 builds the base to GDS with its own checks and sign-off, then
 # the timing ECO and revision A1 with theirs; signoff-b0 builds revision B0
-# and its speed grade in build/b0. A part goes on after a failed level, but
-# ends non-zero when any level failed.
+# and its speed grade in build/b0; signoff-c0 builds revision C0 in
+# build/c0. A part goes on after a failed level, but ends non-zero when any
+# level failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of figures.
 SIGNOFF_FLAGS ?=
 
@@ -68,6 +70,7 @@ signoff:
 	@status=0; \
 	$(MAKE) signoff-a0 || status=1; \
 	$(MAKE) signoff-b0 || status=1; \
+	$(MAKE) signoff-c0 || status=1; \
 	exit $$status
 
 signoff-a0: model-test xcheck units
@@ -85,6 +88,13 @@ signoff-b0:
 	$(MAKE) b0-equiv b0-signoff || { status=1; echo "make signoff: B0's equivalence or sign-off failed"; }; \
 	$(MAKE) b0-eco b0-eco-equiv b0-eco-signoff || { status=1; echo "make signoff: B0's ECO or its sign-off failed"; }; \
 	$(MAKE) b0-handoff handoff-check-lef-b0 handoff-check-lef-b0_eco || { status=1; echo "make signoff: B0's hand-off views failed"; }; \
+	exit $$status
+
+signoff-c0:
+	$(MAKE) c0
+	@status=0; \
+	$(MAKE) c0-equiv c0-signoff || { status=1; echo "make signoff: C0's equivalence or sign-off failed"; }; \
+	$(MAKE) c0-handoff || { status=1; echo "make signoff: C0's hand-off views failed"; }; \
 	exit $$status
 
 clean:

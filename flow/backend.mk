@@ -76,9 +76,10 @@ $(BACK_BUILD)/views/$(TOP_MODULE)_%.lib: $(FLOW_DIR)/views.tcl $(SDC_FUNC) $(BAC
 back-check-vt: $(BACK_BUILD)/final.def
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_vt.py --def $(BACK_BUILD)/final.def --max-share 25
 
+PIN_TABLE_NAME ?= final.notch_pins.txt
 back-check-pins: $(BACK_BUILD)/final.def
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_pins.py --def $(BACK_BUILD)/final.def --settings $(FLOW_DIR)/settings.tcl \
-	  --platform $(ASAP7_DIR) --table $(BACK_BUILD)/final.notch_pins.txt
+	  --platform $(ASAP7_DIR) --table $(BACK_BUILD)/$(PIN_TABLE_NAME)
 
 back-check-clocks: $(BACK_BUILD)/9_final.odb
 	@status=0; for corner in $(VIEW_CORNERS); do for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \

@@ -10,8 +10,10 @@ FLOW_NETLIST ?= $(SYN_NETLIST)
 OPENROAD     ?= openroad
 PYTHON       ?= python3
 
-# FLOW_OVERLAY names a revision's settings file, read after flow/settings.tcl
+# FLOW_OVERLAY names a revision's settings file, read after flow/settings.tcl,
+# and FLOW_FLOORPLAN its floorplan script
 FLOW_OVERLAY ?=
+FLOW_FLOORPLAN ?= $(FLOW_DIR)/floorplan.tcl
 
 export FLOW_DIR FLOW_BUILD FLOW_NETLIST TOP_MODULE SDC_FUNC OPENROAD FLOW_OVERLAY
 export FLOW_PLATFORM := $(ASAP7_DIR)
@@ -25,8 +27,10 @@ define flow_stage
 	  || { tail -n 30 $(FLOW_BUILD)/$(2).log; echo "stage $(2) failed, see $(FLOW_BUILD)/$(2).log"; exit 1; }
 endef
 
-$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macros.tcl $(FLOW_COMMON) $(FLOW_NETLIST)
-	$(call flow_stage,floorplan,1_floorplan)
+$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_FLOORPLAN) $(FLOW_DIR)/macros.tcl $(FLOW_COMMON) $(FLOW_NETLIST)
+	@mkdir -p $(FLOW_BUILD)
+	cd $(FLOW_BUILD) && $(PNR_RUN) $(FLOW_FLOORPLAN) > $(FLOW_BUILD)/1_floorplan.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/1_floorplan.log; echo "stage 1_floorplan failed, see $(FLOW_BUILD)/1_floorplan.log"; exit 1; }
 
 $(FLOW_BUILD)/2_scan.odb: $(FLOW_DIR)/scan_swap.tcl $(FLOW_BUILD)/1_floorplan.odb
 	$(call flow_stage,scan_swap,2_scan)
@@ -59,7 +63,7 @@ flow-place: flow-check flow-image
 
 flow-check: $(FLOW_BUILD)/5_detail_place.odb
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(FLOW_BUILD)/5_detail_place.def \
-	  --settings $(FLOW_DIR)/settings.tcl --floorplan $(FLOW_DIR)/floorplan.tcl --platform $(ASAP7_DIR) \
+	  --settings $(FLOW_DIR)/settings.tcl --floorplan $(FLOW_FLOORPLAN) --platform $(ASAP7_DIR) \
 	  --pending $(PROJECT_ROOT)/signoff/pending
 
 flow-clean:

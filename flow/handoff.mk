@@ -26,6 +26,12 @@ HANDOFF_DB_b0_eco     = $(B0_ROOT)/eco/9_eco.odb
 HANDOFF_SPEF_b0_eco   = $(B0_ROOT)/eco/9_eco.spef
 HANDOFF_GDS_b0_eco    = $(B0_ROOT)/eco/final.gds
 HANDOFF_PERIOD_b0_eco = $(ECO_PERIOD_PS)
+HANDOFF_DB_c0       = $(C0_ROOT)/flow/9_final.odb
+HANDOFF_SPEF_c0     = $(C0_ROOT)/flow/9_final.spef
+HANDOFF_GDS_c0      = $(C0_ROOT)/flow/final.gds
+HANDOFF_PERIOD_c0   = $(C0_PERIOD_PS)
+# C0's pins stand on three outer edges, so its hand-off carries their order.
+HANDOFF_PINS_c0     = $(C0_ROOT)/flow/final.edge_pins.txt
 
 # One session of the views script: revision, log name, settings
 define handoff_view
@@ -80,7 +86,11 @@ $(HANDOFF_DIR)/$(1)/$(TOP_MODULE).shift.sdc: $(HANDOFF_DIR)/$(1)/sources.txt $(H
 	$(call handoff_view,$(1),shift_sdc,VIEW_CORNER=slow VIEW_SDC=$(SDC_SHIFT))
 
 HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/$(TOP_MODULE),.odb .gds .lef .v .spef .func.sdc .shift.sdc \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(1)_$(corner).lib))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(1)_$(corner).lib) $(if $(HANDOFF_PINS_$(1)),.pins.txt))
+
+$(HANDOFF_DIR)/$(1)/$(TOP_MODULE).pins.txt: $(HANDOFF_DIR)/$(1)/sources.txt
+	test -f $(HANDOFF_PINS_$(1)) || { echo "handoff $(1): $(HANDOFF_PINS_$(1)) is missing, run its pin check first"; exit 1; }
+	cp $(HANDOFF_PINS_$(1)) $$@
 
 $(HANDOFF_DIR)/$(1)/README.txt: $$(HANDOFF_FILES_$(1))
 	@{ echo "$(TOP_MODULE), $(1) revision: core_clk $(HANDOFF_PERIOD_$(1)) ps on clk, reg_clk twice that on s_axi_aclk"; \
@@ -95,6 +105,7 @@ $(HANDOFF_DIR)/$(1)/README.txt: $$(HANDOFF_FILES_$(1))
 	  echo "  $(TOP_MODULE).shift.sdc scan shift mode, written out resolved"; \
 	  echo "  $(TOP_MODULE)_$(1)_slow.lib, _typical.lib, _fast.lib"; \
 	  echo "      timing models at SS, TT and FF, each written alone, without the port driver"; \
+	  $(if $(HANDOFF_PINS_$(1)),echo "  $(TOP_MODULE).pins.txt  pin order along each edge, from its south or west end";) \
 	  echo; echo "Checksums"; \
 	  cd $(HANDOFF_DIR)/$(1) && sha256sum $$(notdir $$(HANDOFF_FILES_$(1))); } > $$@
 	@echo "handoff $(1): $(HANDOFF_DIR)/$(1)"
@@ -105,8 +116,9 @@ $(eval $(call handoff_revision,eco))
 $(eval $(call handoff_revision,a1))
 $(eval $(call handoff_revision,b0))
 $(eval $(call handoff_revision,b0_eco))
+$(eval $(call handoff_revision,c0))
 
-.PHONY: handoff handoff-base handoff-eco handoff-a1 handoff-b0 handoff-b0_eco handoff-clean handoff-always
+.PHONY: handoff handoff-base handoff-eco handoff-a1 handoff-b0 handoff-b0_eco handoff-c0 handoff-clean handoff-always
 
 handoff: handoff-base handoff-eco handoff-a1
 handoff-base: $(HANDOFF_DIR)/base/README.txt
@@ -114,6 +126,7 @@ handoff-eco: $(HANDOFF_DIR)/eco/README.txt
 handoff-a1: $(HANDOFF_DIR)/a1/README.txt
 handoff-b0: $(HANDOFF_DIR)/b0/README.txt
 handoff-b0_eco: $(HANDOFF_DIR)/b0_eco/README.txt
+handoff-c0: $(HANDOFF_DIR)/c0/README.txt
 
 # A revision's abstract against the base's, for the repeater's top
 LEF_REFERENCE ?= $(FLOW_DIR)/b0/a0_abstract.lef

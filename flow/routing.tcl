@@ -5,7 +5,7 @@
 # end-of-line and corner spacing, so M5 is kept clear over each pin column
 # while routing, and the pins are reached on M4 from outside the macro.
 proc routing_keepouts {} {
-  global pin_layer_horizontal pin_layer_vertical
+  global pin_layer_horizontal pin_layer_vertical outline_shape
   set block [ord::get_db_block]
   set m5 [[ord::get_db_tech] findLayer M5]
   set clearance [expr {round(0.02 * [$block getDbUnitsPerMicron])}]
@@ -40,6 +40,9 @@ proc routing_keepouts {} {
     }
   }
   puts "M5 kept clear over [llength $pin_keepouts] macro pin columns"
+  if {$outline_shape ne "L"} {
+    return $pin_keepouts
+  }
 
   # The notch's blockage is cut back at each pin on its edges, and a wire of
   # another net that ends on a track inside that cut comes within the spacing

@@ -13,6 +13,7 @@ set macro_masters {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64 fakeram7_25
 set timing_corner SS
 
 # Floorplan
+set outline_shape L
 set site asap7sc7p5t
 set macro_halo 2.0
 set min_macro_gap 14.0
@@ -100,6 +101,15 @@ set port_buffer BUFx2_ASAP7_75t_R
 # Clock trees: how often the tree may be built, each time with repeaters
 # for the clock gates that the build before left beyond reach
 set gate_tree_builds 1
+
+# Macro clock lead from timing, with its two trial leads, its range, the
+# input setup slack that it keeps, in ps at SS, and the passes that correct
+# it; off, every macro takes 40 ps
+set macro_lead_from_timing 0
+set macro_lead_trials {40 80}
+set macro_lead_range {0 150}
+set macro_lead_setup_guard 50
+set macro_lead_passes 3
 
 # Hold margin of the repair after the tree, on placement estimates, in ps
 set tree_hold_margin 10

@@ -31,7 +31,7 @@ def read_settings(settings_path, floorplan_path, platform):
     for name in ("box_width", "box_height", "macro_halo", "min_macro_gap", "target_utilization",
                  "utilization_tolerance"):
         settings[name] = float(tcl.eval("set %s" % name))
-    for name in ("max_signal_layer", "signal_layers", "clock_layers", "pin_layer_horizontal",
+    for name in ("outline_shape", "max_signal_layer", "signal_layers", "clock_layers", "pin_layer_horizontal",
                  "pin_layer_vertical"):
         settings[name] = tcl.eval("set %s" % name)
     groups = tcl.splitlist(tcl.eval("set pin_groups"))
@@ -168,13 +168,24 @@ def main():
     faults = []
     eps = 1e-3
 
-    # Outline: an L, the north-east quarter of the box missing
+    # Outline: an L, the north-east quarter of the box missing, or the whole box
     width, height = settings["box_width"], settings["box_height"]
-    arm_x, arm_y = width / 2, height / 2
-    expected = {(0, 0), (width, 0), (width, arm_y), (arm_x, arm_y), (arm_x, height), (0, height)}
+    outline_shape = settings["outline_shape"]
+    if outline_shape == "L":
+        arm_x, arm_y = width / 2, height / 2
+        expected = {(0, 0), (width, 0), (width, arm_y), (arm_x, arm_y), (arm_x, height), (0, height)}
+    elif outline_shape == "rectangle":
+        arm_x, arm_y = width, height
+        expected = {(0, 0), (width, 0), (width, height), (0, height)}
+    else:
+        raise RuntimeError("outline_shape %s is neither L nor rectangle" % outline_shape)
+    # A rectangular DIEAREA is written as its two opposite corners.
+    if len(die) == 2:
+        (x1, y1), (x2, y2) = die
+        die = [(x1, y1), (x2, y1), (x2, y2), (x1, y2)]
     found = {(round(x, 3), round(y, 3)) for x, y in die}
     if found != {(round(x, 3), round(y, 3)) for x, y in expected}:
-        faults.append("die %s is not the L of a %.3f x %.3f box" % (sorted(found), width, height))
+        faults.append("die %s is not the %s of a %.3f x %.3f box" % (sorted(found), outline_shape, width, height))
     if abs(width / height - 1.6) > 0.01:
         faults.append("box is %.3f times as wide as tall, not 1.6" % (width / height))
     west_block = (0, 0, arm_x, height)
@@ -200,7 +211,7 @@ def main():
             faults.append("macro %s is turned %s; only N, FN, S and FS keep its pins east or west"
                           % (component["name"], component["orient"]))
         if not inside_l(box):
-            faults.append("macro %s lies outside the L" % component["name"])
+            faults.append("macro %s lies outside the outline" % component["name"])
 
     # Gaps between macros, and from macros to the die's edges: 0 or at least the channel width
     edges = []
@@ -273,7 +284,7 @@ def main():
             continue
         box = (component["x"], component["y"], component["x"] + w, component["y"] + h)
         if not inside_l(box):
-            faults.append("cell %s lies outside the L" % component["name"])
+            faults.append("cell %s lies outside the outline" % component["name"])
         for keep_out, macro in zip(halo_boxes, macros):
             if box[0] < keep_out[2] - eps and keep_out[0] < box[2] - eps and \
                box[1] < keep_out[3] - eps and keep_out[1] < box[3] - eps:
@@ -303,6 +314,7 @@ def main():
         "south": ("y", 0.0, (0.0, width)),
         "notch_west": ("x", arm_x, (arm_y, height)),
         "notch_south": ("y", arm_y, (arm_x, width)),
+        "east": ("x", width, (0.0, arm_y)),
     }
     for edge, patterns in settings["pin_groups"]:
         if edge not in edge_lines:
@@ -352,7 +364,7 @@ def main():
     if layer_number(settings["max_signal_layer"]) > 7:
         faults.append("max_signal_layer %s is above M7" % settings["max_signal_layer"])
 
-    print("outline %.3f x %.3f um box, L of %.1f um2" % (width, height, l_area))
+    print("outline %.3f x %.3f um box, %s of %.1f um2" % (width, height, outline_shape, l_area))
     print("macros %d, free area %.1f um2 (rows %.1f um2)" % (len(macros), free_area, row_area))
     print("cells %.1f um2, utilization %.1f %% (target %.1f +- %.1f)" % (cell_area, utilization, target, tolerance))
     for item in open_items:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks the pin order along the notch of a layout's DEF and writes it as a table."""
+"""Checks the pin order along the notch of a layout's DEF, or along every edge of a rectangle, and writes it as a table."""
 
 import argparse
 import fnmatch
@@ -9,6 +9,7 @@ import sys
 import tkinter
 
 NOTCH_GROUPS = ("notch_west", "notch_south")
+EDGE_GROUPS = ("west", "south", "east", "north")
 
 
 def natural_key(name):
@@ -84,6 +85,19 @@ def notch_edges(die):
     return edges
 
 
+def outer_edges(die):
+    """A rectangle's four edges, each run from its south or west end."""
+    if len(die) != 2:
+        raise ValueError("the die has %d corners and is no rectangle" % len(die))
+    (x1, y1), (x2, y2) = die
+    return {
+        "west": ("y", (x1, y1), (x1, y2)),
+        "east": ("y", (x2, y1), (x2, y2)),
+        "south": ("x", (x1, y1), (x2, y1)),
+        "north": ("x", (x1, y2), (x2, y2)),
+    }
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
@@ -94,10 +108,20 @@ def main():
 
     settings = read_settings(args.settings, args.platform)
     die, pins = read_def(args.def_path)
-    edges = notch_edges(die)
+    if len(die) == 2:
+        edges = outer_edges(die)
+        checked = [group for group in EDGE_GROUPS if group in settings["groups"]]
+        unknown = sorted(set(settings["groups"]) - set(EDGE_GROUPS))
+        what, origin = "edge", "south or west end"
+    else:
+        edges = notch_edges(die)
+        checked = NOTCH_GROUPS
+        unknown = []
+        what, origin = "notch", "inner corner"
     reach = 0.25
-    faults, rows = [], []
-    for group in NOTCH_GROUPS:
+    faults = ["pin group %s names no edge of the rectangle" % group for group in unknown]
+    rows = []
+    for group in checked:
         if group not in settings["groups"]:
             faults.append("the settings have no pin group %s" % group)
             continue
@@ -132,21 +156,24 @@ def main():
     if args.table:
         with open(args.table, "w") as table:
             table.write("%-12s %5s  %-14s %-5s %9s %9s %12s\n" % ("edge", "order", "port", "layer", "x_um", "y_um",
-                                                                  "corner_um"))
+                                                                  "corner_um" if what == "notch" else "end_um"))
             for group, order, name, layer, x, y, along in rows:
                 table.write("%-12s %5d  %-14s %-5s %9.3f %9.3f %12.3f\n" % (group, order, name, layer, x, y, along))
 
-    for group in NOTCH_GROUPS:
+    for group in checked:
         placed = [row for row in rows if row[0] == group]
         if placed:
-            print("%s: %d pins, %s to %s, %.3f to %.3f um from the inner corner"
-                  % (group, len(placed), placed[0][2], placed[-1][2], placed[0][6], placed[-1][6]))
+            print("%s: %d pins, %s to %s, %.3f to %.3f um from the %s"
+                  % (group, len(placed), placed[0][2], placed[-1][2], placed[0][6], placed[-1][6], origin))
+    listed = {row[2] for row in rows}
+    if what == "edge":
+        faults += ["pin %s is in no pin group" % name for name in sorted(pins, key=natural_key) if name not in listed]
     for fault in faults[:40]:
         print("FAIL " + fault)
     if faults:
-        print("notch pin check failed: %d faults" % len(faults))
+        print("%s pin check failed: %d faults" % (what, len(faults)))
         return 1
-    print("notch pin check passed")
+    print("%s pin check passed" % what)
     return 0
 
 

@@ -29,12 +29,15 @@ step units make units
 step function signoff run signoff/amagasaki_scr.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 step a1-function signoff run signoff/amagasaki_scr_a1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-a1-function
 step b0-function signoff run signoff/amagasaki_scr_b0.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-b0-function
+step c0-function signoff run signoff/amagasaki_scr_c0.toml --only lock,design,bench --out build/signoff/ci-c0-function
 step synthesis make syn
 step placement make flow-place
 step equivalence make place-equiv
 step early make early
 step b0-placement make b0-place
 step b0-early make b0-early
+step c0-placement make c0-place
+step c0-early make c0-early
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
