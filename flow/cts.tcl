@@ -260,7 +260,7 @@ foreach iterm $macro_clock_pins {
 # puts nearest its target. Returns, for each macro, what the model is fitted
 # on: the tap's arrival and the distance.
 proc hang_macros {model} {
-  global block units taps pins_by_macro tap_reach buffer_master macro_halo tap_target taps_per_net
+  global block units taps pins_by_macro tap_reach buffer_master macro_halo tap_target tap_targets taps_per_net
   lassign $model base per_um
   set hung {}
   set used {}
@@ -289,7 +289,11 @@ proc hang_macros {model} {
       }
       lassign $nearest distance tap_x tap_y
       # Long branches cost a little beyond their delay, for their slew.
-      set cost [expr {abs($arrival + $base + $per_um * $distance - $tap_target) + 0.1 * $distance}]
+      set target $tap_target
+      if {[dict exists $tap_targets $macro]} {
+        set target [dict get $tap_targets $macro]
+      }
+      set cost [expr {abs($arrival + $base + $per_um * $distance - $target) + 0.1 * $distance}]
       if {$best eq "" || $cost < [lindex $best 0]} {
         set best [list $cost $net $arrival $distance $tap_x $tap_y]
       }
@@ -342,7 +346,38 @@ proc macro_arrival {macro} {
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
+# Worst hold slack at a macro's data inputs, and worst setup slack at its
+# inputs and outputs, over every corner, in ps
+proc macro_slacks {macro} {
+  set hold INF
+  set in INF
+  set out INF
+  foreach pin [get_pins -of_objects [get_cells $macro]] {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set direction [get_property $pin direction]
+    set setup [get_property $pin slack_max]
+    if {$direction eq "input"} {
+      set early [get_property $pin slack_min]
+      if {$early < 1e6 && ($hold eq "INF" || $early < $hold)} {
+        set hold $early
+      }
+      if {$setup < 1e6 && ($in eq "INF" || $setup < $in)} {
+        set in $setup
+      }
+    } elseif {$direction eq "output" && $setup < 1e6 && ($out eq "INF" || $setup < $out)} {
+      set out $setup
+    }
+  }
+  if {$hold eq "INF" || $in eq "INF" || $out eq "INF"} {
+    error "macro $macro has no timed input or output"
+  }
+  list $hold $in $out
+}
+
 set tap_target [expr {[flop_latency core_clk] - $macro_lead}]
+set tap_targets {}
 set hung [hang_macros {60.0 0.5}]
 
 # Delay model fitted by least squares
@@ -359,20 +394,97 @@ set per_um [expr {max(0.0, ($n * $sxy - $sx * $sy) / max(1e-9, $n * $sxx - $sx *
 set base [expr {($sy - $per_um * $sx) / $n}]
 puts [format "macro branch delay: %.1f ps + %.2f ps/um" $base $per_um]
 
-# Taken apart and hung again on the fitted model
-foreach {macro entry} $hung {
-  foreach object [lindex $entry 2] {
-    if {[string match *dbInst* $object]} {
-      odb::dbInst_destroy $object
-    } else {
-      odb::dbNet_destroy $object
+proc unhang_macros {hung} {
+  foreach {macro entry} $hung {
+    foreach object [lindex $entry 2] {
+      if {[string match *dbInst* $object]} {
+        odb::dbInst_destroy $object
+      } else {
+        odb::dbNet_destroy $object
+      }
     }
   }
 }
+
+# Taken apart and hung again on the fitted model
+unhang_macros $hung
 set tap_target [expr {[flop_latency core_clk] - $macro_lead}]
 set hung [hang_macros [list $base $per_um]]
+
+# Lead from timing. At SS a lead moves a macro's input setup slack down and
+# its read slack up by the same amount, while at FF its input hold slack
+# moves by the share of the lead that the tree keeps there, which the two
+# trial leads measure. A macro takes the lead at which its input and read
+# setup slacks are equal, raised to the lead at which its input hold slack
+# reaches the tree's hold margin, but no further than its input setup slack
+# allows, within the range. A tap serves a lead only to within about 20 ps,
+# so each pass starts from the slacks at the lead that the last one gave, and
+# takes out half of the last miss.
+if {$macro_lead_from_timing} {
+  lassign $macro_lead_trials first_lead second_lead
+  lassign $macro_lead_range lowest_lead highest_lead
+  set trial_slacks {}
+  set trial_leads {}
+  foreach trial_lead [list $first_lead $second_lead] {
+    if {$trial_lead != $macro_lead} {
+      unhang_macros $hung
+      set tap_target [expr {[flop_latency core_clk] - $trial_lead}]
+      set hung [hang_macros [list $base $per_um]]
+    }
+    foreach macro [dict keys $hung] {
+      dict set trial_slacks $macro $trial_lead [macro_slacks $macro]
+      dict set trial_leads $macro $trial_lead [expr {[flop_latency core_clk] - [macro_arrival $macro]}]
+    }
+  }
+
+  # The share is held between 0.4 and 1, since the worst input pin can
+  # change between the trials.
+  set hold_rates {}
+  foreach macro [dict keys $hung] {
+    lassign [dict get $trial_slacks $macro $first_lead] hold_0 in_0 out_0
+    lassign [dict get $trial_slacks $macro $second_lead] hold_1 in_1 out_1
+    set lead_0 [dict get $trial_leads $macro $first_lead]
+    set lead_1 [dict get $trial_leads $macro $second_lead]
+    set rate 0.6
+    if {abs($lead_1 - $lead_0) > 5.0} {
+      set rate [expr {($hold_1 - $hold_0) / ($lead_1 - $lead_0)}]
+    }
+    dict set hold_rates $macro [expr {min(1.0, max(0.4, $rate))}]
+    puts [format "macro lead %s: trials %.1f and %.1f ps ahead, hold in %.1f / %.1f, setup in %.1f / %.1f, out %.1f / %.1f, hold share %.2f" \
+      $macro $lead_0 $lead_1 $hold_0 $hold_1 $in_0 $in_1 $out_0 $out_1 [dict get $hold_rates $macro]]
+  }
+
+  for {set pass 1} {$pass <= $macro_lead_passes} {incr pass} {
+    foreach macro [dict keys $hung] {
+      lassign [macro_slacks $macro] hold in out
+      set present [expr {[flop_latency core_clk] - [macro_arrival $macro]}]
+      set lead [expr {$present + ($in - $out) / 2.0}]
+      set lead [expr {max($lead, $present + ($tree_hold_margin - $hold) / [dict get $hold_rates $macro])}]
+      set lead [expr {min($lead, $present + $in - $macro_lead_setup_guard)}]
+      set lead [expr {min($highest_lead, max($lowest_lead, $lead))}]
+      set miss 0.0
+      if {[dict exists $tap_targets $macro]} {
+        set miss [expr {[macro_arrival $macro] - [dict get $tap_targets $macro]}]
+      }
+      dict set tap_targets $macro [expr {[flop_latency core_clk] - $lead - 0.5 * $miss}]
+      puts [format "macro lead %s: pass %d, %.1f ps ahead, hold in %.1f, setup in %.1f, out %.1f; aim %.1f ps" \
+        $macro $pass $present $hold $in $out $lead]
+    }
+    unhang_macros $hung
+    set hung [hang_macros [list $base $per_um]]
+  }
+  foreach macro [dict keys $hung] {
+    lassign [macro_slacks $macro] hold in out
+    puts [format "macro lead %s: %.1f ps ahead of the flops; hold in %.1f, setup in %.1f, out %.1f" \
+      $macro [expr {[flop_latency core_clk] - [macro_arrival $macro]}] $hold $in $out]
+  }
+}
 foreach macro [dict keys $hung] {
-  puts [format "macro clock %s: %.1f ps, target %.1f ps" $macro [macro_arrival $macro] $tap_target]
+  set target $tap_target
+  if {[dict exists $tap_targets $macro]} {
+    set target [dict get $tap_targets $macro]
+  }
+  puts [format "macro clock %s: %.1f ps, target %.1f ps" $macro [macro_arrival $macro] $target]
 }
 
 # Port budgets follow the tree
