@@ -38,6 +38,10 @@ units:
 	tests/unit/result_queue/run.sh
 	tests/unit/top/run.sh
 	tests/unit/queue_proof/run.sh
+	tests/unit/rr_lanes/run.sh
+	tests/unit/decoder_lineage/run.sh
+	tests/unit/reset_bypass/run.sh
+	tests/unit/mask_ready/run.sh
 
 # Four-state check: no control output unknown after reset
 xcheck:
@@ -91,7 +95,7 @@ signoff-b0:
 	exit $$status
 
 signoff-c0:
-	$(MAKE) c0
+	$(MAKE) c0 c0-faults c0-check-reset-bypass
 	@status=0; \
 	$(MAKE) c0-equiv c0-signoff || { status=1; echo "make signoff: C0's equivalence or sign-off failed"; }; \
 	$(MAKE) c0-handoff || { status=1; echo "make signoff: C0's hand-off views failed"; }; \

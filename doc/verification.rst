@@ -392,7 +392,7 @@ draw          all modules    control logic  survivors
 
 Both draws were made with the new scenarios as a run of their own, before
 they joined the fourth run. In the third draw they were the first to catch
-9 mutants. Its survivors were not answered.
+9 mutants. Its survivors are answered in the next section.
 
 ===== ========================================== ===============================================
 no.   mutant                                     cause
@@ -410,6 +410,237 @@ no.   mutant                                     cause
       ``hand_start`` is low                      value until the next hand-off
 102   reset value of the decoder's ``beat``      equivalent, every start clears ``beat``
 ===== ========================================== ===============================================
+
+Survivors of B0's third draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third draw (``--seed 3``) left seven mutants alive on B0. C0 has the same
+RTL (``rtl/`` with ``rtl/a1/``) and the same twelve runs, and the same draw
+on C0's configuration leaves the same seven. All of them lie in logic that
+A0, A1, B0 and C0 share. Four are caught by unit benches, one of which
+existed already, and three are equivalent.
+
+==== ======================================== ========================================= ===============================
+no.  mutant                                   why no run saw it                         answer
+==== ======================================== ========================================= ===============================
+5    bit 3 of ``b_minus`` inverted where it   no candidate punctures one CCE into       ``tests/unit/rr_lanes``
+     gives the sequencer's lane count         N = 256 or 512, the only shapes whose
+     ``b_ra``                                 first segment starts part of a lane step
+                                              before E
+20   ``test_mode_n`` stuck at 1 at pin ``B1`` equivalent                                argument below,
+     of the core reset's port bypass                                                    ``tests/unit/reset_bypass``,
+                                                                                        ``make c0-check-reset-bypass``
+24   write enable of path memory 7 stuck at   the stale word reaches only paths that    ``tests/unit/decoder_lineage``,
+     1                                        descend from path 7 as it stood at leaf   masks with every information
+                                              256, and no record came from one          leaf below 256
+30   path 1, taken from child 4, reads the    with a code's own frozen set, new path 1  ``tests/unit/decoder_lineage``,
+     right-leaf LLR of parent 6               comes from parent 0 or 1 only             masks of random positions
+92   ``loaded`` of the mask memory set after  equivalent                                argument below,
+     an idle port cycle instead of after a                                              ``tests/unit/mask_ready``
+     decoder read
+97   ``last`` of post-processing taken while  the bench reads ``IRQ_STATUS.slot_done``  ``tests/unit/extract``
+     ``hand_start`` is low                    as a sticky bit per scenario, so a slot
+                                              end reported at a neighbouring posting
+                                              leaves it set as expected
+102  reset value of the decoder's ``beat``    equivalent                                argument below
+     read as 2
+==== ======================================== ========================================= ===============================
+
+Survivor 5 needs a punctured candidate of one CCE (``E = 108``) at ``N =
+256`` or 512. There ``N - E`` is 148 or 404, 4 more than a multiple of the
+8-lane step, so one segment starts at E position -4. ``b_minus`` is then 4,
+below the lane step, and ``b_ra`` takes ``b_minus[3:0]``, which the mutant
+turns into 12. Every other punctured shape has ``N - E`` a whole number of
+lane steps, and no candidate of the bench punctures one CCE into N = 256 or
+512. The script ``tests/unit/rr_lanes/gen_vectors.py`` writes seven cases
+from the model, five such punctured ones (``K`` from 30 to 47 at N = 256 and
+512), one shortened at ``K = 48`` and one of two CCEs for comparison, and
+``tests/unit/rr_lanes`` runs the rate recovery unit bench on them with three
+seeds. The mutant fails case 0 at queue word 9.
+
+Survivor 24 writes path memory 7 in every cycle. Between ops the write
+address is 0 and the write data holds the last word written, so at N = 512
+the word that holds stage 8 LLRs 0 to 3 and 128 to 131 in memory 7 is
+overwritten. It is read again by the stage 7 ops at leaves 128 and 384,
+through pointers that follow each path's lineage. At leaf 128 no pointer
+names memory 7, and at leaf 384 only paths that descend from path 7 as it
+stood after the stage 8 op at leaf 256 read it. A record shows the chosen
+path alone, so the fault shows only where that path has such a lineage and
+the stale LLRs change its decisions, which no run of the bench met. The
+decoder unit bench compares the metrics of all eight paths. The lineage
+vectors (``tests/unit/decoder_lineage/gen_vectors.py``) add four 512-point
+cases whose information leaves all lie below 256, so that no survivor
+selection falls after leaf 256, every path reads its own memory at leaf 384,
+and the frozen leaves from 384 on add each path's penalties to its final
+metric. All four fail on the mutant, the first with ``run 25 case 25 metric 7
+is 4546, expected 4517``.
+
+Survivor 30 needs new path 1 to come from parent 2. New paths are numbered in
+order of metric, so that happens only when frozen leaves since the last
+selection have moved path 2's metric below path 1's. With a code's own frozen
+set they never did: over 20 noisy 512-point candidates of the model at -3 dB,
+all 800 information leaves on the left of a pair took new path 1 from parent
+0 or 1. Masks whose information positions are drawn at random mix the leaf
+kinds, and the decoder still runs on them. ``gen_vectors.py --search``
+emulates the fault on the model's decoder and lists the noise seeds under
+which a trace word or a metric changes. Five such cases, from N = 64 to 512,
+are in the lineage vectors. The mutant fails the first at ``run 20 case 20
+word 3 is edc32198, expected fedc3298``. The bench builds the decoder at 8
+and at 4 processing elements a path, and both pass on the RTL.
+
+Survivor 97 takes ``last`` in every cycle but the hand-off, so that it
+follows traceback's flag of the next job once traceback has taken it. That
+happens when a decoded candidate waits while the previous one is posted, and
+the slot-done event then moves to another posting. The extraction unit bench
+checks ``ev_slot_done`` at every posting and fails on it (``job 20 case 1
+slot_done 1``).
+
+Survivor 20 is equivalent. ``port_rst_n`` feeds only ``core_open =
+core_port_rst_n & core_rst_n``, which gates the handshake outputs. In
+function ``test_mode_n`` is 1, so the stuck pin changes nothing. In test mode
+the logic bypass gives ``core_rst_n = rst_n``, and the mutant gives
+``core_port_rst_n = rst_n | sync_rst_n``, so ``core_open = rst_n & (rst_n |
+sync_rst_n) = rst_n`` as before, whatever the synchronizer holds. The port
+reset itself does not change either, because the synchronizer's flops are
+cleared by the same pin and ``sync_rst_n`` is 0 whenever ``rst_n`` is 0. The
+sign-off's proof cuts out the kit cells of the bypass and could not see this.
+``tests/faults/c0_port_bypass_select.patch`` plants the mutant (in both
+domains, since the module is shared), and the reset bypass unit bench passes
+on it. The netlist check passes on B0's routed netlist with the core port
+bypass's ``B1`` tied high.
+
+Survivor 92 is equivalent by the argument of survivor 17. The decoder reads
+``ready`` only in its leaf phase. The mutant sets ``loaded`` after every idle
+port cycle, so its ``ready`` returns two or three cycles after a load instead
+of one cycle after the mask register took the new word. Both are cleared only
+by a load, so the mutant's ``ready`` is never 0 where the original's is 1.
+The original is 1 in every leaf-phase cycle, because the mask register takes
+the word at most 4 cycles after a load and the first leaf comes later.
+``tests/unit/mask_ready`` binds a probe into the decoder under its unit bench
+and the lineage vectors. Over 87 loads and 17,600 leaf-phase cycles at each
+of 8 and 4 processing elements, ``ready`` was 1 in every leaf-phase cycle,
+came at most 4 cycles after a load, and the first leaf came at least 6 cycles
+after a load (9 at 4 processing elements, the block's figure). The decoder
+receives the same ``ready`` in every cycle where it looks, so it runs the
+same. The mask register's gate and the firmware answer do not depend on
+``loaded``. The probe fails on a mask whose ``loaded`` comes eight cycles
+late (``23 of 7063 leaf-phase cycles with the mask not ready``). Both decoder
+unit benches pass on ``tests/faults/c0_mask_loaded_idle.patch``.
+
+Survivor 102 is equivalent. The reset puts the decoder in ``PH_IDLE``, and
+the only way out of it, a start, clears ``beat``. In ``PH_IDLE`` the beat
+counter is read only by ``first_beat``, ``beat_now`` and ``psum_on``, which
+all require another phase, and by the register ``psum_word``, whose two
+readers (the write address and the stage 7 sums) take it only while
+``psum_on`` is 1, which needs a cycle in ``PH_PSUM`` before it. Both decoder
+unit benches pass on ``tests/faults/c0_beat_reset_value.patch``.
+
+Reset bypass in test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No run of the bench raises ``test_mode``, and the scan shift, which does,
+holds both reset pins high, so nothing tested the bypass of the two reset
+synchronizers. Two checks now cover it.
+
+The unit bench ``tests/unit/reset_bypass`` drives ``scr_reset_sync`` with the
+kit cells' models. In function it holds the port reset low from the pin's
+fall to the 2nd edge after its rise, and the logic reset from the 2nd edge
+after the fall to the 4th after the rise. In test mode it moves the pin 400
+times at random, with pulses shorter than a cycle and the clock stopped at
+times, and requires both outputs to equal the pin at every sample. With the
+logic bypass's select tied high (``c0_logic_bypass_select``) it fails at the
+first fall of the pin (``in test mode the pin is 0, port reset 0, logic reset
+1``).
+
+On a routed netlist, ``scripts/reset_bypass.sh NETLIST WORK_DIR`` (``make
+c0-check-reset-bypass``, with ``C0_RESET_NETLIST`` for another netlist) runs
+``tests/scan/reset_bypass_tb.sv`` in Verilator with the scan bench's cell
+models, after ``tests/scan/prepare.py`` has traced the chains. With
+``scan_en`` at 0 it resets each domain in function and in test mode and
+checks:
+
+- every handshake output of the domain (with ``irq`` for the registers) low
+  in the cycle the pin falls,
+- the handshakes back on the 4th edge after the pin rises in function, and
+  before the next edge in test mode,
+- ``CYCLE``, read a fixed time after the pin rose, 4 higher in test mode than
+  in function, and equal after a core reset of one edge and of ten, so that
+  the core's logic leaves reset at the last edge with the pin low,
+- ``IRQ_ENABLE`` cleared by a register reset of one edge in test mode.
+
+A bypass whose select is tied high still releases with the pin, since the AND
+term passes it, but asserts only two edges later, so a reset of one edge is
+lost. Building the netlist takes about 13 minutes at two threads.
+
+=========================================== ======== =====================================================
+netlist, from B0's routed netlist           result   printed
+=========================================== ======== =====================================================
+as released (release 1.4)                   passed   ``test mode, core: ready 0 edges after rst_n rose,
+                                                     CYCLE 66``, 62 in function
+core logic bypass's ``B1`` tied high        failed   ``test mode, core, one edge low: ready 0 edges after
+                                                     rst_n rose, CYCLE 138``
+core port bypass's ``B1`` tied high         passed   the figures of the netlist as released
+=========================================== ======== =====================================================
+
+The second row is ``make c0-check-reset-bypass-fault``, and the third is
+survivor 20 planted with ``scripts/netlist_tie.py``.
+
+C0's netlist, ``build/c0/flow/9_final.v``, does not exist yet. ``make
+c0-check-reset-bypass`` runs the check on it once the layout is built.
+
+Planted faults of C0
+~~~~~~~~~~~~~~~~~~~~
+
+The survivors that a test catches, and the select fault of the bypass bench,
+are planted in ``tests/faults/c0_*.patch``. ``make c0-faults`` applies each
+to a copy of the sources and runs the twelve runs of the bench and four unit
+benches on it (``scripts/bench_faults.sh`` with ``FAULT_UNITS``), and fails
+unless each patch fails exactly its unit bench. Given an equivalent patch
+(``C0_FAULTS=beat_reset_value:decoder_lineage``) it ends with
+``c0_beat_reset_value did not fail exactly tests/unit/decoder_lineage``.
+Every run of the bench passes on every patch. The copies hold no model, so
+the unit benches that generate their vectors take it from the project
+(``MODEL_DIR``).
+
+=================== =============================== ==================================================
+fault               failing run                     first failure
+=================== =============================== ==================================================
+lane_count_bit3     ``tests/unit/rr_lanes``         ``queue word 9 of vector line 1``, lanes 8 to 15
+                                                    read as 0
+path7_write_enable  ``tests/unit/decoder_lineage``  ``run 25 case 25 metric 7 is 4546, expected 4517``
+path1_child4_llr    ``tests/unit/decoder_lineage``  ``run 20 case 20 word 3 is edc32198, expected
+                                                    fedc3298``
+post_last_enable    ``tests/unit/extract``          ``job 20 case 1 slot_done 1``
+logic_bypass_select ``tests/unit/reset_bypass``     ``in test mode the pin is 0, port reset 0, logic
+                                                    reset 1``
+=================== =============================== ==================================================
+
+The three equivalent faults, ``c0_port_bypass_select``,
+``c0_mask_loaded_idle`` and ``c0_beat_reset_value``, stay out of ``make
+c0-faults``.
+
+Mutant draws on C0
+~~~~~~~~~~~~~~~~~~
+
+All three draws on C0's configuration pass both bars. They run the twelve
+runs of the bench alone: the unit benches are not part of the sign-off, whose
+mutant check mutates only its own copy of the top, so the scores below
+measure the bench and do not count the answers above.
+
+============= ============== ============== ==================================
+draw          all modules    control logic  survivors
+============= ============== ============== ==================================
+default       29 of 30       20 of 20       11
+``--seed 2``  27 of 30       20 of 20       9, 17, 21
+``--seed 3``  26 of 30       17 of 20       5, 20, 24, 30, 92, 97, 102
+============= ============== ============== ==================================
+
+The default draw's survivor is the result queue's guard ``count != 3'd0``
+stuck at 1, which the result queue unit bench catches. The second draw's are
+survivors 9, 17 and 21 of A1's second draw, answered above. Each draw set
+aside some mutants by the sign-off's rule (default 18, 101 and 104; the
+second 93; the third 0), and the second proved one mutant of control logic
+equivalent. Each draw took 12 to 18 minutes.
 
 Pictures
 --------

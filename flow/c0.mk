@@ -46,3 +46,42 @@ c0-early: c0-place
 # Any target of the base's makefiles, made for C0 (make c0-run-back-wire-rc)
 c0-run-%:
 	$(c0_make) $*
+
+# Survivors of B0's third mutant draw, planted: each fails exactly the unit
+# bench named after it and no run of the bench
+C0_FAULTS := lane_count_bit3:rr_lanes path7_write_enable:decoder_lineage \
+  path1_child4_llr:decoder_lineage post_last_enable:extract logic_bypass_select:reset_bypass
+C0_FAULT_UNITS := tests/unit/rr_lanes/run.sh tests/unit/decoder_lineage/run.sh tests/unit/extract/run.sh \
+  tests/unit/reset_bypass/run.sh
+c0_fault_runs = $(shell python3 -c "import json; print(len(json.load(open('$(PROJECT_ROOT)/design_c0.json'))['bench']['plusargs']) + $(words $(C0_FAULT_UNITS)))")
+
+# The copies hold no model, so the unit benches take it from the project
+c0-faults:
+	@mkdir -p $(C0_ROOT)/faults
+	MODEL_DIR=$(PROJECT_ROOT)/model FAULT_UNITS="$(C0_FAULT_UNITS)" $(PROJECT_ROOT)/scripts/bench_faults.sh \
+	  design_c0.json tb_a1/files.f amagasaki_scr_a1_tb $(C0_ROOT)/faults \
+	  $(foreach fault,$(C0_FAULTS),$(PROJECT_ROOT)/tests/faults/c0_$(firstword $(subst :, ,$(fault))).patch) \
+	  | tee $(C0_ROOT)/faults/summary.log
+	@status=0; for fault in $(C0_FAULTS); do \
+	  name=$${fault%%:*}; unit=$${fault#*:}; \
+	  grep -qx "caught c0_$$name: 1 of $(c0_fault_runs) runs fail, first tests/unit/$$unit/run.sh" $(C0_ROOT)/faults/summary.log \
+	    || { echo "c0-faults: c0_$$name did not fail exactly tests/unit/$$unit"; status=1; }; \
+	done; exit $$status
+
+# Reset bypass of a routed netlist in test mode. C0_RESET_NETLIST names
+# another netlist (B0's, or one with a planted fault).
+C0_RESET_NETLIST ?= $(C0_ROOT)/flow/9_final.v
+C0_RESET_WORK    ?= $(C0_ROOT)/reset/$(basename $(notdir $(C0_RESET_NETLIST)))
+c0-check-reset-bypass:
+	SCAN_THREADS=$(TOOL_THREADS) $(PROJECT_ROOT)/scripts/reset_bypass.sh $(C0_RESET_NETLIST) $(C0_RESET_WORK)
+
+# The same check on a copy with the core logic bypass's select tied high, which must fail
+c0-check-reset-bypass-fault:
+	@mkdir -p $(C0_ROOT)/reset
+	python3 $(PROJECT_ROOT)/scripts/netlist_tie.py $(C0_RESET_NETLIST) $(C0_ROOT)/reset/logic_tied.v \
+	  u_core_reset.u_logic_bypass B1 1
+	@if SCAN_THREADS=$(TOOL_THREADS) $(PROJECT_ROOT)/scripts/reset_bypass.sh $(C0_ROOT)/reset/logic_tied.v \
+	  $(C0_ROOT)/reset/logic_tied; then echo "c0-check-reset-bypass-fault: the tied select passed"; exit 1; \
+	else echo "c0-check-reset-bypass-fault: the tied select was caught"; fi
+
+.PHONY: c0-faults c0-check-reset-bypass c0-check-reset-bypass-fault
