@@ -597,7 +597,7 @@ placement (run r23).
      - None before placement. The placed timing at SS gives the path from the synchronizer to ``beam_valid`` 109.3 ps of slack.
      - placed timing (run r23), sign-off port budgets
    * - Y10
-     - B0's sign-off measured 12.5 mV on VSS, above the 9.0 mV estimate, and the east path memories lay beyond the last M9 VDD strap at x 224.0.
+     - B0's sign-off measured 1.78% (11.2 mV at 0.63 V) on VSS, where the section quoted the 9.0 mV estimate, and the east path memories lay beyond the last M9 VDD strap at x 224.0.
      - risk
      - The M9 straps start 0.7 um further west, so that VSS (x 228.7) and VDD (x 234.1) both cross the east column. The drop is measured by the sign-off.
      - sign-off drop check and drop map of C0

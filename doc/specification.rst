@@ -1280,10 +1280,10 @@ that both rails have a strap over that column (VSS at 228.7, VDD at 234.1).
 Each path group draws about 37 mA on 2,200 um2 (16.7 uA/um2), close to
 B0's upper group (18.5 uA/um2), and the schedule memory has straps on every
 side. The estimate of the drop to one memory is therefore B0's, 9.0 mV at a
-path memory and 5.2 mV at the schedule memory. The estimate runs low: B0's
-sign-off measured 8.7 mV (1.24%) on VDD and 12.5 mV (1.78%) on VSS against
-14 mV a rail, at the memories' Liberty power plus the requirements' fixed
-figures. C0's drop is measured by the same check.
+path memory and 5.2 mV at the schedule memory, at 0.7 V. The estimate runs
+low: B0's sign-off measured 1.24% (7.8 mV) on VDD and 1.78% (11.2 mV) on VSS
+at 0.63 V, against 2% a rail, with the memories' Liberty power plus the
+requirements' fixed figures. C0's drop is measured by the same check.
 
 Clocks and budgets at 983.04 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -169,6 +169,17 @@ candidate queue proof                  no commit on a valid slot, by k-induction
 (``tests/unit/queue_proof``)                                                          (counterexample at step 18)
 B0's planted faults                    each of five planted survivors fails a run     the table in the section on revision B0
 (``make b0-faults``)                   of B0's bench or the extraction unit bench
+C0's planted faults                    each of five planted faults fails exactly its  an equivalent patch named for
+(``make c0-faults``)                   unit bench, and no run of the bench            ``decoder_lineage`` (reported as not failing)
+reset bypass in test mode              the handshakes follow the pin in test mode and B0's routed netlist with the core logic
+(``make c0-check-reset-bypass``)       a one-edge reset acts, on a routed netlist     bypass's select tied high (``CYCLE 138``)
+floorplan of a rectangle               C0's outline, macros, halos, utilization and   the floorplan stage's DEF with no cells
+(``scripts/check_floorplan.py``)       pins on the west, south and east edges         (0.7%), two LLR pins swapped in the settings
+pins along each edge                   every pin of a rectangle on its edge, layer    two LLR pins swapped in the settings
+(``scripts/check_pins.py``)            and order, and in a pin group
+path classes and wire                  the worst endpoints of a sign-off run by       a folder without the timing tables, a DEF
+(``scripts/path_classes.py``,          class, the routed wire of a DEF by layer       with no routed net
+``scripts/wire_length.py``)
 ====================================== ============================================== =============================================
 
 The re-stitch check holds the chains, not the function. A first version of
