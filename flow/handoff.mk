@@ -105,7 +105,7 @@ $(HANDOFF_DIR)/$(1)/README.txt: $$(HANDOFF_FILES_$(1))
 	  echo "  $(TOP_MODULE).shift.sdc scan shift mode, written out resolved"; \
 	  echo "  $(TOP_MODULE)_$(1)_slow.lib, _typical.lib, _fast.lib"; \
 	  echo "      timing models at SS, TT and FF, each written alone, without the port driver"; \
-	  $(if $(HANDOFF_PINS_$(1)),echo "  $(TOP_MODULE).pins.txt  pin order along each edge, from its south or west end";) \
+	  $(if $(HANDOFF_PINS_$(1)),echo "  $(TOP_MODULE).pins.txt  pin order along each edge from its south or west end";) \
 	  echo; echo "Checksums"; \
 	  cd $(HANDOFF_DIR)/$(1) && sha256sum $$(notdir $$(HANDOFF_FILES_$(1))); } > $$@
 	@echo "handoff $(1): $(HANDOFF_DIR)/$(1)"
