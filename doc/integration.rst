@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Amagasaki-SCR is delivered as one hardened block, ``amagasaki_scr``, in five
+Amagasaki-SCR is delivered as one hardened block, ``amagasaki_scr``, in six
 forms. The base (revision A0) runs ``core_clk`` at 952.32 MHz. The timing ECO
 runs A0's function at 983.04 MHz and is made on the routed base by resizing
 cells, swapping their thresholds and adding a few buffers, so it keeps the
@@ -11,7 +11,9 @@ alone, from the base's spare cells, so it keeps every cell, pin and the power
 grid of the base. Revision B0 is the next base: A1's function, laid
 out afresh on the same outline with the same pins in the same places and
 order, so that it drops into the top in A1's place. Its speed grade at
-983.04 MHz is a timing ECO of B0's routed database, as A0's is of A0's. In
+983.04 MHz is a timing ECO of B0's routed database, as A0's is of A0's.
+Revision C0 has A1's function on a rectangle for a top that puts the beam
+controller east of the block, laid out at 983.04 MHz (see its own section). In
 release 1.1 the base met 983.04 MHz as routed, the ECO changed no cell, and
 the two revisions share one layout with their own constraints and timing
 models.
@@ -113,6 +115,9 @@ ECO (r17)  FF         211.6 ps             207.4 ps
 B0 (r21)   SS         358.6 ps             363.1 ps
 B0 (r21)   TT         268.9 ps             268.8 ps
 B0 (r21)   FF         218.4 ps             215.5 ps
+C0 (r24)   SS         333.6 ps             337.5 ps
+C0 (r24)   TT         249.7 ps             250.1 ps
+C0 (r24)   FF         202.7 ps             200.1 ps
 ========== ========== ==================== ==========================
 
 B0's grade keeps B0's tree, and its arrivals at the port registers equal
@@ -293,6 +298,7 @@ base (r17) 1.24% (7.8 mV), at path memory 1        1.78% (11.2 mV), at the sched
 ECO (r17)  1.27% (8.0 mV), at path memory 1        1.83% (11.5 mV), at the schedule memory
 B0 (r21)   1.24% (7.8 mV), at path memory 1        1.78% (11.2 mV), at the schedule memory
 B0 grade   1.27% (8.0 mV), at path memory 1        1.83% (11.5 mV), at the schedule memory
+C0 (r24)   1.44% (9.0 mV), at path memory 2        0.88% (5.6 mV), at the schedule memory
 ========== ======================================= =======================================
 
 Spare cells
@@ -337,3 +343,62 @@ Registers
 Firmware tells the revisions apart by ``CTRL`` bit 1: it reads back as
 written in A1 and always reads 0 in A0. The interface notes give the bit's
 effect on the schedule and on a strobe that meets a ``CTRL`` write.
+
+Revision C0
+-----------
+
+C0 is the block for a single-panel repeater, whose top puts the beam
+controller east of the block. It is a plain rectangle, 235.008 x 146.880 um,
+and runs ``core_clk`` at 983.04 MHz (1,017.253 ps) and ``reg_clk`` at half
+that, closed there by its own layout. ``make c0-handoff`` writes its views
+into ``build/handoff/c0``, with the same files as the other revisions and
+the Liberty libraries ``amagasaki_scr_c0_slow``, ``_typical`` and ``_fast``
+at 983.04 MHz, each written alone.
+
+What C0 keeps from B0: the function, which is A1's, with the same ports,
+register map, reset values and ``CTRL.sched_hold``, the resets and their
+figures above, the two clocks and the 25 ps that the top must hold between
+their pins, the port budgets as shares of the period (the ECO column of the
+table above), and the eight scan chains with their ports and clocks.
+
+What differs: everything the top's floorplan and test program see.
+
+- The outline and the LEF. C0's abstract has nothing in common with A0's or
+  B0's L.
+- The pin edges. The LLR pins stay on the west edge but stand at a pitch of
+  0.48 um, so their places differ from B0's. The beam command and symbol
+  timing pins stand on the east edge, and the AXI4-Lite, clock, reset and
+  test pins on the south edge as in B0.
+- The supply straps. The M9 straps start 0.7 um further west than B0's.
+- The GDS, netlist, SPEF, timing models and clock insertion.
+- The scan chains' contents, and so the test patterns, which must be
+  generated from C0's netlist. Chains 0 to 6 hold 1,733 or 1,734 core flops
+  each and chain 7 the 744 register-domain flops.
+- The spare cells: 39 groups of B0's mix of 19, every row within 23.3 um of
+  the nearest cell of each kind.
+
+============ ===== ======= ======================================== ===================
+edge         layer pitch   pins, in order from the south or west end span (um)
+============ ===== ======= ======================================== ===================
+west         M4    0.48 um ``llr_valid``, ``llr_ready``,            y 65.100 to 100.620
+                           ``llr_last``, ``llr_slot[0..7]``,
+                           ``llr_data[0..63]``
+east         M4    0.576   ``beam_valid``, ``beam_id[0..7]``,       y 61.644 to 85.260
+                   um      ``beam_bh[0..3]``, ``beam_gain[0..5]``,
+                           ``beam_ul``, ``beam_fwd``,
+                           ``beam_tag[0..7]``, ``sym_strobe``,
+                           ``sym_index[0..3]``, ``sym_slot[0..7]``
+south        M5    0.576   clocks, resets, test and scan pins, then x 3.996 to 82.332
+                   um      the AXI4-Lite port and ``irq``, as B0
+============ ===== ======= ======================================== ===================
+
+The hand-off's ``amagasaki_scr.pins.txt`` gives every pin's place, checked
+against the routed DEF by ``scripts/check_pins.py``. The beam controller
+samples the beam command 4 core cycles after the strobe, as before.
+
+C0's M9 straps run the block's full height, 22 a net: ``VDD`` with its lower
+left x from 6.5 to 233.3 um and ``VSS`` from 1.1 to 227.9 um, 10.8 um apart.
+Its clock insertion and static drop are in the tables of the sections on
+clocks and power, from sign-off run r24. Its clock trees are about 25 ps
+shorter at SS than B0's, so a top that takes C0 must balance to C0's
+figures.

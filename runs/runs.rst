@@ -259,3 +259,27 @@ wires are estimated from placement. Cells count every instance but taps.
      - 0
      - 10,061 (A0), 9,942.6 (B0)
      - 75,876 (A0), 74,085 (B0)
+   * - r23
+     - a99d19f, 59da77b (tree lead)
+     - C0 trials to global routing at 983.04 MHz on the rectangle: placed
+       +71.6 ps (B0 -6.0 at 952.32 MHz), three versions of the macro lead;
+       A0 and B0 global routing unchanged
+     - +71.6 (placed), +18.2, +50.8 (global routing)
+     - 0.0
+     - +13.4, +13.3 (FF, global routing)
+     - 0 (3 gcell edges over capacity, with free tracks; B0 992)
+     - not routed
+     - 9,738.2 (placed)
+     - 71,663 (placed)
+   * - r24
+     - 59da77b (layout), 6d2f20a and later (tests, documents)
+     - C0 to GDS at 983.04 MHz; first sign-off: 28 checks pass, record had
+       no C0 rows; recording run: SIGNOFF PASS (28), rows written;
+       equivalence, scan shift, reset bypass, own checks and hand-off views
+     - +29.8
+     - 0.0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 9,882.1
+     - 73,105

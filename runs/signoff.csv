@@ -55,6 +55,20 @@ amagasaki_scr-b0-eco,setup_slack_ns,0.000888
 amagasaki_scr-b0-eco,synth_cells,62723
 amagasaki_scr-b0-eco,timed_endpoints,55580
 amagasaki_scr-b0-eco,wire_length_um,710927
+amagasaki_scr-c0,bench_candidate_cycles,1867
+amagasaki_scr-c0,cell_area_um2,9882.09
+amagasaki_scr-c0,core_area_um2,34518
+amagasaki_scr-c0,die_area_um2,34518
+amagasaki_scr-c0,excepted_endpoints,8
+amagasaki_scr-c0,exceptions,7
+amagasaki_scr-c0,hold_slack_ns,0.008125
+amagasaki_scr-c0,max_delays_ns,1.01725
+amagasaki_scr-c0,period_ns,1.01725
+amagasaki_scr-c0,power_mw,106.898
+amagasaki_scr-c0,setup_slack_ns,0.02984
+amagasaki_scr-c0,synth_cells,63482
+amagasaki_scr-c0,timed_endpoints,55580
+amagasaki_scr-c0,wire_length_um,632400
 amagasaki_scr-eco,bench_candidate_cycles,1867
 amagasaki_scr-eco,cell_area_um2,10061.6
 amagasaki_scr-eco,core_area_um2,45416.8

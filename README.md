@@ -8,19 +8,30 @@ successive-cancellation list decoder (list of 8, code length up to 512), and
 turns each side-control DCI into entries of a per-symbol beam schedule. On
 every symbol strobe the block drives the beam command of that slot and
 symbol. It has 18 SRAM macros and an AXI4-Lite register port on a half-rate
-clock. It comes in five forms. Release 1.3's base (revision A0) runs at
+clock. It comes in six forms. Release 1.3's base (revision A0) runs at
 952.32 MHz, with a timing ECO of it at 983.04 MHz and revision A1 at
 952.32 MHz, a change of function made in metal alone from A0's spare cells.
 Revision B0, the next base, has A1's function laid out afresh on the same
-outline and pins, at 952.32 MHz, with its own timing ECO at 983.04 MHz.
+L-shaped outline and pins, at 952.32 MHz, with its own timing ECO at
+983.04 MHz. Revision C0 has A1's function on a plain rectangle, for a top
+that puts the beam controller east of the block, and is laid out at
+983.04 MHz by the flow itself.
 
-![layout of B0: macros by role, cells by unit](runs/r21_b0.png)
+![layout of C0: macros by role, cells by unit](runs/r24_c0.png)
 
-The picture is B0's routed layout (run r21). A0's is in `runs/r16_base.png`
-(r17's routed DEF equals r16's), the ECO of A0 with the cells its round
-touched in `runs/r17_eco.png`, A1 with its spares and rewired cells in
-`runs/r18_a1.png` and `runs/r18_a1_detail.png`, B0's grade in
-`runs/r21_b0_eco.png` and B0's spare groups in `runs/r21_b0_spares.png`.
+The picture is C0's routed layout (run r24). B0's is in `runs/r21_b0.png`,
+A0's in `runs/r16_base.png` (r17's routed DEF equals r16's), the ECO of A0
+with the cells its round touched in `runs/r17_eco.png`, A1 with its spares
+and rewired cells in `runs/r18_a1.png` and `runs/r18_a1_detail.png`, B0's
+grade in `runs/r21_b0_eco.png`, and the spare groups and drop of B0 and C0
+in `runs/r21_b0_spares.png`, `runs/r24_c0_spares.png` and
+`runs/r24_c0_drop.png`.
+
+C0 gives SIGNOFF PASS in its recording run r24 (commit 59da77b's layout
+scripts), with its rows in `runs/signoff.csv`, but it has not yet been
+through a release run from a clean checkout, so it is not part of a
+release. Its record `runs/r24_c0.rst` measures what the L costs against B0
+and B0's grade.
 
 In release 1.4 all five are **signed off**: A0 and A1 at 952.32 MHz, A0's
 timing ECO at 983.04 MHz, B0 at 952.32 MHz and B0's timing ECO at
@@ -37,23 +48,23 @@ the same checkout, at `-j 4`, after the memory ran out with two sign-off
 runs at full parallelism; the run record says how long each part took. The
 commits after fed6414 change documents and run records only.
 
-| target | limit | base (A0), 952.32 MHz | ECO of A0, 983.04 MHz | A1, 952.32 MHz | B0, 952.32 MHz | B0 grade, 983.04 MHz |
-|---|---|---|---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV | 0 | +21.1 ps (r17) | +8.7 ps (r17) | +21.1 ps (r18) | +29.7 ps (r21) | +0.9 ps (r21) |
-| hold, SS and FF | 0 | +17.3 ps (r17) | +12.8 ps (r17) | +17.3 ps (r18) | +8.9 ps (r21) | +8.9 ps (r21) |
-| candidate cycles, 512-point, K = 164 | at most 2,000 | 1,867 (bench) | 1,867 (RTL unchanged) | 1,867 (A1 bench) | 1,867 (A1 bench) | 1,867 (RTL unchanged) |
-| beam command after its strobe | at most 5 cycles | 4 cycles (bench assertion) | 4 cycles | 4 cycles (A1 bench assertion) | 4 cycles (A1 bench assertion) | 4 cycles |
-| cells as placed | about 50,000 (corrected estimate 73,000, see the specification) | 75,876 with the tree, buffers and 756 spares (r17) | 75,881, 1,310 touched (1.73%, limit 2%, r17) | 75,876, none added, moved or resized; 11 spares used, 28 nets routed again (r18) | 74,085 with the tree, buffers and 798 spares (r21) | 74,096, 1,392 touched (1.88%, limit 2%, r21) |
-| SRAM macros | 18 | 18 | 18 | 18 | 18, in A0's places | 18 |
-| die area (the L's bounding box) | at most 45,417 um2 | 45,417 um2 | same outline | same outline | 45,417 um2, A0's outline and pins | same outline |
-| SLVT share of cells | at most 25% | 3.8% (r17; 12.5% in r12) | 4.3% (r17) | 3.8%, the base's cells | 3.7% (r21) | 4.3% (r21) |
-| cell leakage, SS / TT (flow's report, memories left out) | none | 0.343 / 0.041 mW (r17; 0.644 / 0.090 mW in r12) | 0.368 / 0.046 mW (r17) | the base's cells | 0.337 / 0.041 mW (r21) | 0.364 / 0.045 mW (r21) |
-| hold buffers, of them on scan shift | none | 1,836, 378 (r17; 2,426, 1,118 in r12) | | the base's, none added | 706, 20 (r21) | 717 (11 added) |
-| routing, DRC, LVS | clean | clean (r17) | clean (r17) | clean (r18) | clean (r21) | clean (r21) |
-| static IR drop per rail, at SS | at most 2% | 1.78%, VSS at the schedule memory (r17) | 1.83%, VSS at the schedule memory (r17) | 1.78% (r18) | 1.78%, VSS at the schedule memory (r21) | 1.83% (r21) |
-| power at SS, sign-off workload | none | 105.1 mW (r17) | 107.6 mW (r17) | 105.1 mW (r18) | 105.0 mW (r21) | 107.5 mW (r21) |
-| mean clock insertion, reg_clk against core_clk | within 15 ps at SS and FF | 1.6 ps at SS, 5.2 ps at FF (r17) | same trees | 0.1 ps at SS, 4.2 ps at FF by the sign-off's mean arrivals; one leaf routed again with one more sink (r18) | 3.2 ps at SS, 3.9 ps at FF (r21); core skew 36.1 ps at SS, limit 40 | same trees |
-| spare cells within reach of every row | about 25 um | 23.0 um, 42 groups (r17) | unchanged | 661 of 672 logic spares left, in 42 groups | 24.0 um to the nearest of each kind, 42 groups of 19 (r21) | unchanged |
+| target | limit | base (A0), 952.32 MHz | ECO of A0, 983.04 MHz | A1, 952.32 MHz | B0, 952.32 MHz | B0 grade, 983.04 MHz | C0, 983.04 MHz |
+|---|---|---|---|---|---|---|---|
+| setup, SS 0.63 V 100 C, 5% OCV | 0 | +21.1 ps (r17) | +8.7 ps (r17) | +21.1 ps (r18) | +29.7 ps (r21) | +0.9 ps (r21) | +29.8 ps (r24) |
+| hold, SS and FF | 0 | +17.3 ps (r17) | +12.8 ps (r17) | +17.3 ps (r18) | +8.9 ps (r21) | +8.9 ps (r21) | +8.1 ps (r24) |
+| candidate cycles, 512-point, K = 164 | at most 2,000 | 1,867 (bench) | 1,867 (RTL unchanged) | 1,867 (A1 bench) | 1,867 (A1 bench) | 1,867 (RTL unchanged) | 1,867 (A1 bench) |
+| beam command after its strobe | at most 5 cycles | 4 cycles (bench assertion) | 4 cycles | 4 cycles (A1 bench assertion) | 4 cycles (A1 bench assertion) | 4 cycles | 4 cycles (A1 bench assertion) |
+| cells as placed | about 50,000 (corrected estimate 73,000, see the specification) | 75,876 with the tree, buffers and 756 spares (r17) | 75,881, 1,310 touched (1.73%, limit 2%, r17) | 75,876, none added, moved or resized; 11 spares used, 28 nets routed again (r18) | 74,085 with the tree, buffers and 798 spares (r21) | 74,096, 1,392 touched (1.88%, limit 2%, r21) | 73,105 with the tree, buffers and 741 spares (r24) |
+| SRAM macros | 18 | 18 | 18 | 18 | 18, in A0's places | 18 | 18, on the rectangle |
+| die area (the L's bounding box) | at most 45,417 um2 | 45,417 um2 | same outline | same outline | 45,417 um2, A0's outline and pins | same outline | 34,518 um2, a 235.008 x 146.88 um rectangle |
+| SLVT share of cells | at most 25% | 3.8% (r17; 12.5% in r12) | 4.3% (r17) | 3.8%, the base's cells | 3.7% (r21) | 4.3% (r21) | 3.2% (r24) |
+| cell leakage, SS / TT (flow's report, memories left out) | none | 0.343 / 0.041 mW (r17; 0.644 / 0.090 mW in r12) | 0.368 / 0.046 mW (r17) | the base's cells | 0.337 / 0.041 mW (r21) | 0.364 / 0.045 mW (r21) | 0.312 / 0.037 mW (r24) |
+| hold buffers, of them on scan shift | none | 1,836, 378 (r17; 2,426, 1,118 in r12) | | the base's, none added | 706, 20 (r21) | 717 (11 added) | 373, 34 (r24); 154 at macro inputs against B0's 477 |
+| routing, DRC, LVS | clean | clean (r17) | clean (r17) | clean (r18) | clean (r21) | clean (r21) | clean (r24) |
+| static IR drop per rail, at SS | at most 2% | 1.78%, VSS at the schedule memory (r17) | 1.83%, VSS at the schedule memory (r17) | 1.78% (r18) | 1.78%, VSS at the schedule memory (r21) | 1.83% (r21) | 1.44%, VDD at path memory 2 (r24) |
+| power at SS, sign-off workload | none | 105.1 mW (r17) | 107.6 mW (r17) | 105.1 mW (r18) | 105.0 mW (r21) | 107.5 mW (r21) | 106.9 mW (r24) |
+| mean clock insertion, reg_clk against core_clk | within 15 ps at SS and FF | 1.6 ps at SS, 5.2 ps at FF (r17) | same trees | 0.1 ps at SS, 4.2 ps at FF by the sign-off's mean arrivals; one leaf routed again with one more sink (r18) | 3.2 ps at SS, 3.9 ps at FF (r21); core skew 36.1 ps at SS, limit 40 | same trees | 1.7 ps at SS, 4.0 ps at FF (r24); core skew 32.3 ps at SS |
+| spare cells within reach of every row | about 25 um | 23.0 um, 42 groups (r17) | unchanged | 661 of 672 logic spares left, in 42 groups | 24.0 um to the nearest of each kind, 42 groups of 19 (r21) | unchanged | 23.3 um to the nearest of each kind, 39 groups of 19 (r24) |
 
 Runs and their commits are in `runs/runs.rst`, with a record of each. The
 figures above are those of the sign-off's reports of run r17 for A0 and its
@@ -87,6 +98,7 @@ that need it, a real round compared with its start.
 | A1, 952.32 MHz | A0's and `CTRL.sched_hold`, `rtl/` with `rtl/a1/` | `make a1`: spare cells rewired in metal on A0's routed database | `signoff/amagasaki_scr_a1.toml` |
 | B0, 952.32 MHz | A1's | `make b0`: A1's RTL synthesized and laid out afresh in `build/b0/`, with `flow/b0/settings.tcl` over the base's settings | `signoff/amagasaki_scr_b0.toml` |
 | B0, 983.04 MHz speed grade | A1's | `make b0-eco`: A0's timing ECO on B0's routed database | `signoff/amagasaki_scr_b0_eco.toml` |
+| C0, 983.04 MHz | A1's | `make c0`: A1's RTL synthesized at 983.04 MHz and laid out on a rectangle in `build/c0/`, with `flow/c0/floorplan.tcl` and `flow/c0/settings.tcl` | `signoff/amagasaki_scr_c0.toml` |
 
 In A1, `CTRL` bit 1 (`sched_hold`) lets a schedule stand: a symbol strobe
 applies a valid entry and leaves its flag set. It reads back as written, and
@@ -109,6 +121,16 @@ of them on scan shift. The spares add a clock gate, an asynchronous flop and
 four larger LVT cells to every group, with at most 8 inputs on a tie, and
 every row lies within 25 um of each kind. B0 runs A1's bench with three new
 vector scenarios that catch the survivors of A1's second mutant draw.
+
+C0 has B0's function, ports, register map, bench and 18 memories on a
+235.008 x 146.88 um rectangle: LLR pins on the west edge, the beam command
+and symbol timing on the east edge, and the AXI4-Lite port, clocks, resets
+and test pins on the south edge, as in B0. The floorplan follows the data
+flow from the slot buffers in the north-west to the path memories in two
+groups at the east edge, with the schedule memory by the beam pins. Its
+clock trees, hold margins, take-back and spares are B0's, and each macro's
+clock lead comes from its own slacks. It closes at 983.04 MHz with +29.8 ps
+of setup, where B0's layout reached +0.9 ps only by its ECO round.
 
 ## What is closed and what is open
 
@@ -136,7 +158,17 @@ check against A0's abstract, scan shift, and SIGNOFF PASS of both in
 recording runs, whose rows are now in the record. `signoff/pending` is
 empty.
 
-Open: no sign-off item. `signoff/pending` is empty.
+Revision C0 is closed in runs r23 and r24, short of a release run: its
+specification section and its review (rows Y1 to Y14), the rectangle's
+floorplan, the lead from timing, the layout at 983.04 MHz, equivalence with
+A1's RTL, scan shift, the reset bypass in test mode on its netlist, the own
+checks, its hand-off views, and SIGNOFF PASS in a recording run with its
+rows in the record. The seven survivors of B0's third mutant draw are
+answered: four by new unit benches with planted faults (`make c0-faults`),
+three argued equivalent with probes.
+
+Open: no sign-off item. `signoff/pending` is empty. C0 has not yet been
+built and signed off from a clean checkout with `--release`.
 
 Weaknesses that are known and not failures:
 
@@ -237,6 +269,26 @@ Weaknesses that are known and not failures:
 - The scan chains' own check traces the chains and shifts a pattern, but it
   cannot see a functional fault that the re-stitch might make. The
   sign-off's equivalence found the one that a first version made.
+- What the L costs, by runs r21 and r24 at 983.04 MHz: on the L the
+  decoder's stage counter sits about 100 um from the pointer registers it
+  drives, and B0's grade meets the clock by +0.9 ps with 4.3% SLVT after an
+  ECO round; on the rectangle the same paths keep 31 ps and the layout
+  +29.8 ps with 3.2% SLVT, with 11% less wire and no congestion between the
+  path groups (784 entries in B0). Cells, power and function hardly differ.
+- C0's macro clock lead is taken from timing, but a tap delivers it only to
+  within about 20 ps, so the final leads (-13.8 to 84.1 ps) are those of the
+  last of three passes, not the aims. The fall in hold buffers at macro
+  inputs (477 to 154) is not split between the lead and the outline, since
+  B0 was not laid out again with the lead.
+- C0 uses B0's hold margins and B0's wire values at global routing. Its own
+  gaps were measured (13.7 ps at FF after the tree against the 15 ps
+  margin); its own wire values were not.
+- The new unit benches that answer the third draw are not counted by the
+  sign-off's mutant check, which runs the bench alone. Survivor 20 (the
+  core reset's port bypass) is equivalent only at zero delay: in silicon a
+  test-mode reset would then also pass the synchronizer flops' reset, a
+  timing matter that no check here measures. The lineage vectors use
+  frozen masks that are not a code's own.
 - The drop estimate in the specification is not a bound, and the sign-off's
   drop analysis adds the requirements' memory power to the memories'
   Liberty power, so it is more pessimistic than the requirements alone.
@@ -250,7 +302,7 @@ listed in `tools/README.rst`.
 
 | command | result |
 |---|---|
-| `make ci` | the test command: model checks, four-state check, unit benches, bench, mutants and coverage of A0, A1 and B0, synthesis, placement, equivalence, early sign-off of A0 and B0 (`.ci/run` installs what it needs and then runs it) |
+| `make ci` | the test command: model checks, four-state check, unit benches, bench, mutants and coverage of A0, A1 and B0, C0's bench, synthesis, placement, equivalence, early sign-off of A0, B0 and C0 (`.ci/run` installs what it needs and then runs it) |
 | `make cases` | regenerates the vectors in `tests/cases/` from the model |
 | `make units` | the unit benches |
 | `make syn` | the synthesis netlist in `build/syn/` |
@@ -264,8 +316,10 @@ listed in `tools/README.rst`.
 | `make b0-eco b0-eco-equiv b0-eco-signoff` | B0's 983.04 MHz grade in `build/b0/eco/` |
 | `make b0-faults`, `make b0-early`, `make b0-run-TARGET` | B0's planted faults, its early sign-off, and any base target made for B0 (for example `b0-run-back-hold-steps`) |
 | `make back-estimate-gap`, `make back-hold-steps` | wire estimates against the extraction, and each hold repair step's gap |
+| `make c0`, `make c0-equiv`, `make c0-signoff`, `make c0-handoff` | revision C0 in `build/c0/`: synthesis at 983.04 MHz, layout to GDS, the own checks, equivalence, sign-off and hand-off views with the pin order along each edge |
+| `make c0-faults`, `make c0-check-reset-bypass`, `make c0-early`, `make c0-run-TARGET` | the planted survivors of B0's third draw, the reset bypass in test mode on C0's netlist, C0's early sign-off, and any base target made for C0 |
 | `make handoff` | the views of A0, its grade and A1 for the repeater's top in `build/handoff/`; `make b0-handoff` adds B0's and its grade's, and `make handoff-check-lef-b0` compares B0's abstract with A0's |
-| `make signoff` | every stage from a clean checkout to GDS for all five, the five sign-off runs, the own checks and the hand-off views; it ends non-zero if any of them failed. Its two parts, `make signoff-a0` (A0, its grade and A1) and `make signoff-b0` (B0 and its grade), build in separate folders and may run side by side, with `-j 4` in `SIGNOFF_FLAGS` so that two sign-off runs fit in 47 GB |
+| `make signoff` | every stage from a clean checkout to GDS for all six, the six sign-off runs, the own checks and the hand-off views; it ends non-zero if any of them failed. Its three parts, `make signoff-a0` (A0, its grade and A1), `make signoff-b0` (B0 and its grade) and `make signoff-c0` (C0), build in separate folders and may run side by side, with `-j 4` in `SIGNOFF_FLAGS` so that the sign-off runs fit in 47 GB |
 
 `build/` holds every result and is never committed.
 
@@ -275,7 +329,7 @@ listed in `tools/README.rst`.
   plan, floorplan, power grid and sizes
 - `doc/interface.rst`: ports, registers and the outcome where requests meet
 - `doc/integration.rst`: what the repeater's top must provide, the views of
-  each revision and the notch pin order
+  each revision, the notch pin order and C0's edges
 - `doc/design_review.rst`: review findings and what covers each
 - `doc/verification.rst`: bench runs, coverage, mutants and the project's own checks
 - `runs/runs.rst`: the table of runs, with a record of each
