@@ -73,7 +73,10 @@ against the extraction over the endpoints within 50 ps of the worst, as the
 placement estimates (margin 15), 4.7 and 4.4 ps at global routing (margin
 10). B0's margins therefore cover C0's gaps, with 1.3 ps to spare after the
 tree. Of the 373 buffers left, ``make c0-run-back-hold-needed`` finds 267
-needed at FF or SS in a mode, and gives a reason for each of the others.
+needed at FF or SS in a mode. It gives a reason for each of the other 106:
+44 are within the take-back's 2 ps guard, 35 had their room taken by other
+buffers on the same endpoints, and 27 were kept because taking them out
+lost setup at SS in the trial (B0: 93, 61 and 9).
 
 Threshold recovery. Routed repair at 983.04 MHz ended at +56.4 ps with 10.3%
 SLVT. The recovery moved cells up where more than its 30 ps guard was left,
