@@ -377,20 +377,20 @@ What differs: everything the top's floorplan and test program see.
 - The spare cells: 39 groups of B0's mix of 19, every row within 23.3 um of
   the nearest cell of each kind.
 
-============ ===== ======= ======================================== ===================
-edge         layer pitch   pins, in order from the south or west end span (um)
-============ ===== ======= ======================================== ===================
-west         M4    0.48 um ``llr_valid``, ``llr_ready``,            y 65.100 to 100.620
+============ ===== ======= ========================================== ===================
+edge         layer pitch   pins, in order from the south or west end   span (um)
+============ ===== ======= ========================================== ===================
+west         M4    0.48 um ``llr_valid``, ``llr_ready``,              y 65.100 to 100.620
                            ``llr_last``, ``llr_slot[0..7]``,
                            ``llr_data[0..63]``
-east         M4    0.576   ``beam_valid``, ``beam_id[0..7]``,       y 61.644 to 85.260
+east         M4    0.576   ``beam_valid``, ``beam_id[0..7]``,         y 61.644 to 85.260
                    um      ``beam_bh[0..3]``, ``beam_gain[0..5]``,
                            ``beam_ul``, ``beam_fwd``,
                            ``beam_tag[0..7]``, ``sym_strobe``,
                            ``sym_index[0..3]``, ``sym_slot[0..7]``
-south        M5    0.576   clocks, resets, test and scan pins, then x 3.996 to 82.332
+south        M5    0.576   clocks, resets, test and scan pins, then   x 3.996 to 82.332
                    um      the AXI4-Lite port and ``irq``, as B0
-============ ===== ======= ======================================== ===================
+============ ===== ======= ========================================== ===================
 
 The hand-off's ``amagasaki_scr.pins.txt`` gives every pin's place, checked
 against the routed DEF by ``scripts/check_pins.py``. The beam controller

@@ -25,7 +25,7 @@ this document differs from them, this document rules.
 Revisions
 ---------
 
-The function has two revisions, and the layout five forms. Revision A1 is a
+The function has two revisions, and the layout six forms. Revision A1 is a
 late change of function made in metal on A0's routed database, with the
 spare cells that the base carries for such a change. Revision B0 is the next
 base: A1's function synthesized and laid out afresh on A0's outline, with
@@ -40,6 +40,8 @@ A0, speed grade  A0's                           983.04 MHz  timing ECO of A0's d
 A1               A0's and ``CTRL.sched_hold``   952.32 MHz  metal change of A0's database
 B0               A1's                           952.32 MHz  routed from A1's RTL
 B0, speed grade  A1's                           983.04 MHz  timing ECO of B0's database
+C0               A1's                           983.04 MHz  routed from A1's RTL on a
+                                                            rectangle
 ================ ============================== =========== ===============================
 
 A1's RTL is that of A0 with ``rtl/a1/`` in place of the top, the register
@@ -48,6 +50,9 @@ layout runs the base's stages with the settings of ``flow/b0/settings.tcl``
 read over ``flow/settings.tcl``, and differs from A0's in the clock tree,
 hold repair, spares and wire estimates, as the section on revision B0's
 layout describes.
+C0 has the same RTL and testbench on a rectangle, for a top that puts the
+beam controller east of the block, and is laid out at 983.04 MHz, as its
+own section at the end of this document describes.
 
 Data flow
 ---------

@@ -422,6 +422,16 @@ no.   mutant                                     cause
 102   reset value of the decoder's ``beat``      equivalent, every start clears ``beat``
 ===== ========================================== ===============================================
 
+Revision C0
+-----------
+
+C0 has A1's RTL and runs B0's bench, the same twelve runs on the same
+vectors, at the 983.04 MHz period (``design_c0.json``), so its bench,
+coverage and mutant figures are B0's: 1,867 cycles for a 512-point
+candidate, and the default draw at 29 of 30 and 20 of 20 (run r24). The
+answers to B0's third draw below serve both revisions. C0's layout adds one
+check of its own, the reset bypass in test mode on its routed netlist.
+
 Survivors of B0's third draw
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
