@@ -283,3 +283,17 @@ wires are estimated from placement. Cells count every instance but taps.
      - 0
      - 9,882.1
      - 73,105
+   * - r25
+     - 9253a12
+     - release 1.5 on the release bars from a clean checkout, in three parts
+       side by side at -j 4: SIGNOFF PASS for A0 (29), its grade (30), A1
+       (30), B0 (29), B0's grade (30) and C0 (29), all records compared; own
+       checks and hand-off views of all six; every DEF equal to its
+       predecessor's
+     - +21.1 (A0, A1), +8.7 (A0 grade), +29.7 (B0), +0.9 (B0 grade), +29.8 (C0)
+     - 0.0
+     - +17.3 (A0, A1), +12.8 (A0 grade), +8.9 (B0, B0 grade), +8.1 (C0)
+     - 0
+     - 0
+     - 10,061 (A0), 9,942.6 (B0), 9,882.1 (C0)
+     - 75,876 (A0), 74,085 (B0), 73,105 (C0)

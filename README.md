@@ -27,26 +27,20 @@ grade in `runs/r21_b0_eco.png`, and the spare groups and drop of B0 and C0
 in `runs/r21_b0_spares.png`, `runs/r24_c0_spares.png` and
 `runs/r24_c0_drop.png`.
 
-C0 gives SIGNOFF PASS in its recording run r24 (commit 59da77b's layout
-scripts), with its rows in `runs/signoff.csv`, but it has not yet been
-through a release run from a clean checkout, so it is not part of a
-release. Its record `runs/r24_c0.rst` measures what the L costs against B0
-and B0's grade.
-
-In release 1.4 all five are **signed off**: A0 and A1 at 952.32 MHz, A0's
-timing ECO at 983.04 MHz, B0 at 952.32 MHz and B0's timing ECO at
-983.04 MHz. Run r22 built commit fed6414 from a clean checkout with `make
-signoff-a0` and `make signoff-b0`, side by side with
-`SIGNOFF_FLAGS=--release`, which rebuilt all five to GDS, passed the
-project's own checks and the equivalences, gave SIGNOFF PASS on the release
-bars for A0 (29 checks), its grade (30), A1 (30), B0 (29) and B0's grade
-(30), each compared with the record in `runs/signoff.csv`, and wrote the
-hand-off views of all five. Every routed DEF equals its predecessor's byte
-for byte: A0's, its grade's and A1's those of release 1.3, and B0's and its
-grade's those of run r21. B0's grade's sign-off was run a second time in
-the same checkout, at `-j 4`, after the memory ran out with two sign-off
-runs at full parallelism; the run record says how long each part took. The
-commits after fed6414 change documents and run records only.
+In release 1.5 all six are **signed off**: A0 and A1 at 952.32 MHz, A0's
+timing ECO at 983.04 MHz, B0 at 952.32 MHz, B0's timing ECO at 983.04 MHz,
+and C0 at 983.04 MHz. Run r25 built commit 9253a12 from a clean checkout in
+three parts side by side, `make signoff-a0`, `make signoff-b0` and `make
+signoff-c0` with `SIGNOFF_FLAGS="--release -j 4"`, which rebuilt all six to
+GDS, passed the project's own checks and the equivalences, gave SIGNOFF
+PASS on the release bars for A0 (29 checks), its grade (30), A1 (30), B0
+(29), B0's grade (30) and C0 (29), each compared with the record in
+`runs/signoff.csv`, and wrote the hand-off views of all six. Every routed
+DEF equals its predecessor's byte for byte: A0's, its grade's and A1's
+those of release 1.3, B0's and its grade's those of release 1.4, and C0's
+that of run r24. The parts took 171, 114 and 76 minutes. The commits after
+9253a12 change documents and run records only. C0's record,
+`runs/r24_c0.rst`, measures what the L costs against B0 and B0's grade.
 
 | target | limit | base (A0), 952.32 MHz | ECO of A0, 983.04 MHz | A1, 952.32 MHz | B0, 952.32 MHz | B0 grade, 983.04 MHz | C0, 983.04 MHz |
 |---|---|---|---|---|---|---|---|
@@ -70,7 +64,8 @@ Runs and their commits are in `runs/runs.rst`, with a record of each. The
 figures above are those of the sign-off's reports of run r17 for A0 and its
 ECO, of run r18 (a recording run on commit 3aa2ec0's layout) for A1, and of
 run r21 (recording runs on the layouts of commit 02a0d37's scripts) for B0
-and its grade; run r19, the release of commit 3aa2ec0, gave the same figures
+and its grade, and of run r24 (a recording run on commit 59da77b's layout
+scripts, whose DEF release run r25 reproduced) for C0; run r19, the release of commit 3aa2ec0, gave the same figures
 for the first three. The clock, spare, leakage and hold buffer figures are
 from the project's own checks and measurements on the same builds
 (`make back-leakage` and `make eco-leakage` give the leakage).
@@ -158,7 +153,7 @@ check against A0's abstract, scan shift, and SIGNOFF PASS of both in
 recording runs, whose rows are now in the record. `signoff/pending` is
 empty.
 
-Revision C0 is closed in runs r23 and r24, short of a release run: its
+Revision C0 is closed in runs r23, r24 and the release run r25: its
 specification section and its review (rows Y1 to Y14), the rectangle's
 floorplan, the lead from timing, the layout at 983.04 MHz, equivalence with
 A1's RTL, scan shift, the reset bypass in test mode on its netlist, the own
@@ -167,8 +162,7 @@ rows in the record. The seven survivors of B0's third mutant draw are
 answered: four by new unit benches with planted faults (`make c0-faults`),
 three argued equivalent with probes.
 
-Open: no sign-off item. `signoff/pending` is empty. C0 has not yet been
-built and signed off from a clean checkout with `--release`.
+Open: no sign-off item. `signoff/pending` is empty.
 
 Weaknesses that are known and not failures:
 
@@ -386,3 +380,20 @@ A1 adds `CTRL.sched_hold`, made in metal from 11 spare cells on release
 1.2's routed base (setup +21.1 ps, hold +17.3 ps, 28 nets routed again, no
 cell touched), and the ECO's record rows now come from the released ECO
 layout. Later commits change documents and run records only.
+
+## Release 1.4
+
+Release 1.4 is commit fed6414, judged by run r22, in which all five were signed off: A0 and A1 at 952.32 MHz, A0's
+timing ECO at 983.04 MHz, B0 at 952.32 MHz and B0's timing ECO at
+983.04 MHz. Run r22 built commit fed6414 from a clean checkout with `make
+signoff-a0` and `make signoff-b0`, side by side with
+`SIGNOFF_FLAGS=--release`, which rebuilt all five to GDS, passed the
+project's own checks and the equivalences, gave SIGNOFF PASS on the release
+bars for A0 (29 checks), its grade (30), A1 (30), B0 (29) and B0's grade
+(30), each compared with the record in `runs/signoff.csv`, and wrote the
+hand-off views of all five. Every routed DEF equals its predecessor's byte
+for byte: A0's, its grade's and A1's those of release 1.3, and B0's and its
+grade's those of run r21. B0's grade's sign-off was run a second time in
+the same checkout, at `-j 4`, after the memory ran out with two sign-off
+runs at full parallelism; the run record says how long each part took. The
+commits after fed6414 change documents and run records only.
