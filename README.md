@@ -383,17 +383,15 @@ layout. Later commits change documents and run records only.
 
 ## Release 1.4
 
-Release 1.4 is commit fed6414, judged by run r22, in which all five were signed off: A0 and A1 at 952.32 MHz, A0's
-timing ECO at 983.04 MHz, B0 at 952.32 MHz and B0's timing ECO at
-983.04 MHz. Run r22 built commit fed6414 from a clean checkout with `make
-signoff-a0` and `make signoff-b0`, side by side with
-`SIGNOFF_FLAGS=--release`, which rebuilt all five to GDS, passed the
-project's own checks and the equivalences, gave SIGNOFF PASS on the release
-bars for A0 (29 checks), its grade (30), A1 (30), B0 (29) and B0's grade
-(30), each compared with the record in `runs/signoff.csv`, and wrote the
-hand-off views of all five. Every routed DEF equals its predecessor's byte
-for byte: A0's, its grade's and A1's those of release 1.3, and B0's and its
-grade's those of run r21. B0's grade's sign-off was run a second time in
-the same checkout, at `-j 4`, after the memory ran out with two sign-off
-runs at full parallelism; the run record says how long each part took. The
+Release 1.4 is commit fed6414, judged by run r22: `make signoff-a0` and
+`make signoff-b0`, side by side from a clean checkout with
+`SIGNOFF_FLAGS=--release`, rebuilt A0, its timing ECO, A1, B0 and B0's
+timing ECO to GDS, passed the project's own checks and the equivalences,
+gave SIGNOFF PASS on the release bars for A0 (29 checks), its grade (30),
+A1 (30), B0 (29) and B0's grade (30), each compared with the record in
+`runs/signoff.csv`, and wrote the hand-off views of all five. Every routed
+DEF equals its predecessor's byte for byte: A0's, its grade's and A1's
+those of release 1.3, and B0's and its grade's those of run r21. B0's
+grade's sign-off was run a second time in the same checkout, at `-j 4`,
+after the memory ran out with two sign-off runs at full parallelism. The
 commits after fed6414 change documents and run records only.
