@@ -594,20 +594,23 @@ term passes it, but asserts only two edges later, so a reset of one edge is
 lost. Building the netlist takes about 13 minutes at two threads.
 
 =========================================== ======== =====================================================
-netlist, from B0's routed netlist           result   printed
+routed netlist                              result   printed
 =========================================== ======== =====================================================
-as released (release 1.4)                   passed   ``test mode, core: ready 0 edges after rst_n rose,
+B0's, as released (release 1.4)             passed   ``test mode, core: ready 0 edges after rst_n rose,
                                                      CYCLE 66``, 62 in function
-core logic bypass's ``B1`` tied high        failed   ``test mode, core, one edge low: ready 0 edges after
+B0's, core logic bypass's ``B1`` tied high  failed   ``test mode, core, one edge low: ready 0 edges after
                                                      rst_n rose, CYCLE 138``
-core port bypass's ``B1`` tied high         passed   the figures of the netlist as released
+B0's, core port bypass's ``B1`` tied high   passed   the figures of the netlist as released
+C0's (runs r24 and r25)                     passed   ``test mode, core: ready 0 edges after rst_n rose,
+                                                     CYCLE 66``, 62 in function; the register domain
+                                                     ``ready 0 edges`` in test mode, 4 in function
 =========================================== ======== =====================================================
 
 The second row is ``make c0-check-reset-bypass-fault``, and the third is
-survivor 20 planted with ``scripts/netlist_tie.py``.
-
-C0's netlist, ``build/c0/flow/9_final.v``, does not exist yet. ``make
-c0-check-reset-bypass`` runs the check on it once the layout is built.
+survivor 20 planted with ``scripts/netlist_tie.py``. The fourth is ``make
+c0-check-reset-bypass`` on ``build/c0/flow/9_final.v``, which took 7.5
+minutes at four threads in run r24 and ran again in the release run r25.
+The fault rows were run on B0's netlist only.
 
 Planted faults of C0
 ~~~~~~~~~~~~~~~~~~~~
