@@ -77,6 +77,14 @@ clock pin inside the block (``-reference_pin``), so the files serve flat
 timing with the netlist and SPEF. Scan shift is timed that way too, with the
 ``shift`` constraints.
 
+B0 and its grade meet hold at FF by +8.9 ps in the sign-off (run r21),
+against A0's +17.3 ps (run r17), because B0's layout takes hold buffers back
+down to a margin of 5 ps. C0 does the same and keeps +8.1 ps (run r24).
+The sign-off tool's notes on closing report that flat timing at a top has
+read hold inside a block 4 to 6 ps worse than the block timed alone. No run
+of this project measured that, but the margin left is of the same size, so
+the top should time B0, its grade and C0 flat with their netlists and SPEF.
+
 Clocks
 ------
 
@@ -129,7 +137,7 @@ arrivals differ from the base's only by the loads of the cells it changed.
 Run r16 gave the same arrivals to 0.1 ps.
 
 Release 1.0 (runs r08 and r09) did not balance the trees. Its registers saw
-``s_axi_aclk`` about 140 ps earlier than ``clk`` at SS and 80 ps earlier at
+``s_axi_aclk`` about 150 ps earlier than ``clk`` at SS and 89 ps earlier at
 FF, so a top built against its views must be balanced again for 1.1.
 
 Resets
@@ -312,7 +320,10 @@ cells in every group, and every row lies within 25 um of the nearest cell of
 each kind (24.0 um at worst). The specification lists B0's mix. Such a fix keeps the block's outline, pins,
 LEF and power grid, so the top needs only the new GDS, netlist, SPEF and
 timing models. The spares' inputs are tied and their outputs open, and they
-are in neither revision's timing.
+are in neither revision's timing. B0's and C0's spare clock gates have every
+input tied, so a fix that uses one adds a gated branch after the tree was
+balanced. Such a fix changes the clock insertion of the flops behind it, and
+the top must take it from the new timing models.
 
 Test
 ----
@@ -327,9 +338,12 @@ generated again from the release's netlist. ``test_mode`` must be
 
 Revision A1 puts its new flop, the spare ``spare_17_sdfhx1_1`` that holds
 ``sched_hold``, on the register-domain chain (``scan_in[7]``) just ahead of
-``cce_map[20][1]``. That chain has 744 flops in A1 against 743 in A0, with
-one more inversion, so A1 needs its own test patterns, generated from A1's
-netlist. The other seven chains are as in A0.
+``cce_map[20][1]``. That chain has 744 flops in A1 against 743 in A0 and
+one more inversion, so that it no longer inverts from end to end
+(``make a1-check-scan``). A1 therefore needs its own test patterns,
+generated from A1's netlist. The other seven chains are as in A0. In scan capture the new flop
+captures only when the configuration clock pulses, and the strobe's gate in
+spare group 18 is seen only through the valid flags.
 
 B0 is placed afresh, so every chain has other flops in another order. It
 keeps the eight chains, their ports and their clocks (seven on ``core_clk``,
@@ -337,12 +351,22 @@ chain 7 on ``reg_clk`` with 744 flops), and needs test patterns generated
 from B0's netlist. The grade keeps B0's chains. B0's spare scan flops are on
 no chain.
 
+No fault coverage is measured for any revision, because the flow has no
+ATPG, and the spare inputs left on their ties cannot be tested. The 18
+memories have no built-in self-test and no test access of their own, so the
+block comes with no memory test.
+
 Registers
 ---------
 
 Firmware tells the revisions apart by ``CTRL`` bit 1: it reads back as
 written in A1 and always reads 0 in A0. The interface notes give the bit's
 effect on the schedule and on a strobe that meets a ``CTRL`` write.
+
+A0's timing ECO keeps A0's function, so the bit reads 0 there too. An A1 at
+983.04 MHz would need the timing ECO made again on A1's database, which was
+never done. A top that needs the hold at that clock takes B0's grade (run
+r21) or C0 (run r24), which have A1's function.
 
 Revision C0
 -----------

@@ -45,9 +45,11 @@ C0               A1's                           983.04 MHz  routed from A1's RTL
 ================ ============================== =========== ===============================
 
 A1's RTL is that of A0 with ``rtl/a1/`` in place of the top, the register
-bank and the beam scheduler. B0 has exactly that RTL and A1's testbench. Its
-layout runs the base's stages with the settings of ``flow/b0/settings.tcl``
-read over ``flow/settings.tcl``, and differs from A0's in the clock tree,
+bank and the beam scheduler. Those three files are copies of A0's with A1's
+change in them, so a fix to any of them must be made in both places. B0 has
+exactly that RTL and A1's testbench. Its layout runs the base's stages with
+the settings of ``flow/b0/settings.tcl`` read over ``flow/settings.tcl``,
+and differs from A0's in the clock tree,
 hold repair, spares and wire estimates, as the section on revision B0's
 layout describes.
 C0 has the same RTL and testbench on a rectangle, for a top that puts the
@@ -593,11 +595,14 @@ every path between the clocks.
 The flow times its routed layouts with parasitics from the same extractor
 and rules as the sign-off. Its own extraction had read 9.4% more wire
 capacitance and 18 ps less setup slack at SS, so it repaired paths that
-passed (run r11). On the base of run r12 the flow's worst setup slack is
-3.9 ps under the sign-off's at SS and 8 to 10 ps under it at TT and FF, and
-its hold slack equals the sign-off's at every corner. The rest lies on input
-paths, whose budgets the flow counts from mean register arrivals taken with
-all three corners loaded, where the sign-off loads one at a time.
+passed (run r11). Since the flow and the sign-off share one extractor,
+nothing cross-checks the extraction, and the 9.4% between the two
+extractors was never explained. On the base of run r12 the flow's worst
+setup slack is 3.9 ps under the sign-off's at SS and 8 to 10 ps under it at
+TT and FF, and its hold slack equals the sign-off's at every corner. The
+rest lies on input paths, whose budgets the flow counts from mean register
+arrivals taken with all three corners loaded, where the sign-off loads one
+at a time.
 
 Before routing, the flow repairs on estimated wires, so the estimates must
 aim at what the extraction will show. At placement and during the clock
@@ -648,6 +653,12 @@ platform's values. The forecast from the rules read the worst endpoint
 that the routed layout met. The measured values leave the worst endpoint
 30 ps under it, because the long nets above vary more than one scale can
 follow, while the mean is within 2 ps.
+
+The scale was fitted on the nets of run r12's worst paths and serves every
+later layout of A0. On those layouts global routing's repair ended 2 to
+25 ps from the setup that the first extraction after detailed routing read
+(the trials of run r15, and 10.1 ps in run r16). B0 measures values of its
+own, as the section on its layout describes.
 
 =================== ===== ==========================================
 port group          share outside delay
@@ -807,18 +818,28 @@ The guard is 30 ps at SS, from two parts:
 
 - The flow's timing differs from the sign-off's. On the base of run r12 its
   worst setup slack was 3.9 ps under the sign-off's at SS, and on that of
-  run r16 the two agree. The guard allows 5 ps either way.
+  run r16 the two agree. The guard allows 5 ps either way. The gap is known
+  on the worst path only, and on the recovered base only at SS, because run
+  r16 did not compare TT and FF again. The port budgets also take their
+  reference arrival before the routed parasitics are read.
 - A later fix in metal alone on a decoder path takes a spare from the
   nearest group, up to 23 um away, so one net of the path gains up to
   46 um of wire, about 8 fF. The group's ``BUFx2`` RVT slows by 25 ps at SS
   for 8.6 fF more load (2.88 to 11.52 fF at 20 ps input slew), and that is
-  taken as what the fix needs.
+  taken as what the fix needs. The guard therefore covers a net rewired
+  through a spare at its group's reach. A fix that puts a spare gate in
+  series on a decoder path costs the gate's whole delay, estimated at about
+  60 ps and not measured in any run, which the decoder's worst paths do not
+  have (the base's worst setup slack is +21.1 ps at SS in run r17).
 
 The guard is a margin for the 952.32 MHz base. It is not headroom for
-983.04 MHz, which the timing ECO finds by moving cells down again. With a
-guard of 20 ps the recovered base of a trial left the ECO 2,013 cells to
-touch (2.65%), over its limit of 2%. With 30 ps the release base left it
-1,310 (1.73%, run r16).
+983.04 MHz, which the timing ECO finds by moving cells down again. The
+recovery leaves many paths just above the 30 ps guard, and at 983.04 MHz
+the period is 32.8 ps shorter, so those paths fall under the 15 ps that the
+ECO aims at and its round comes close to its limit of 2% of instances. With
+a guard of 20 ps the recovered base of trial t3 in run r15 left the ECO
+2,013 cells to touch (2.65%), over the limit. With 30 ps the release base
+left it 1,310 (1.73%, runs r16 and r17).
 
 RTL freeze
 ----------
@@ -975,13 +996,41 @@ ECO leaves them as the base placed them. ``scripts/spare_map.py`` checks each
 group's members, ties and open outputs and the reach on the routed DEF, and
 draws the map.
 
+The plan has limits that a fix must work around. Reach is measured to each
+group's centre (run r12), and a group spreads in legalization, so some kinds
+lie farther from a row point than the centre does. Measured to the nearest
+cell of each kind, as B0's check measures it, the nearest asynchronous flop
+to one row point is 27.1 um away (run r21). Every spare is RVT at small
+drive, and there is no spare clock gate. Each group's low tie drives 41
+inputs, all of the group's inputs but the asynchronous flop's set and reset.
+
 Revision A1 is such a fix. It uses 8 spares of group 17, beside the register
 bank, and 3 of group 18, beside the beam scheduler: one ``SDFHx1`` for
 ``sched_hold``, clocked from the register bank's configuration clock and
 stitched into the register chain, and ``NAND2xp5``, ``NOR2xp33``,
 ``INVx1``, ``OAI22xp5``, ``OA21x2`` and ``AO21x1`` for its next state, its
-read-back and the gated clear. ``flow/a1.tcl`` lists every cell, pin and net,
-and run r18 gives the wire and slack that it cost.
+read-back and the gated clear. ``flow/a1.tcl`` lists every cell, pin and net.
+
+A1 met the limits above as follows (run r18). It needed no asynchronous
+flop. The small drive served, and no new net came near a slew or
+capacitance limit. No clock gate was needed either, because the new flop
+hangs on leaf 17 of the register bank's existing configuration clock gate,
+0.8 um from that leaf's nearest sink. Cutting 25 spare inputs off the two
+groups' low ties left the rest of each tie net joined, and LVS passed. The
+cost was 231 um of wire on the 27 touched nets (197 um before, 429 um
+after), and setup slack at SS on the paths that the change lengthens:
+
+=================================== ============ ============
+path                                base         A1
+=================================== ============ ============
+strobe's clear of flags 0 to 15     591.5 ps     488.3 ps
+strobe's clear of flags 16 to 31    472.7 ps     446.2 ps
+read data bit 1                     305.3 ps     225.4 ps
+=================================== ============ ============
+
+Hold on those paths rose. A fix in series on a decoder path would still
+cost the 60 ps that the section on threshold recovery gives. B0's spares
+answer these limits, as the section on its layout describes.
 
 Revision B0's layout
 --------------------
@@ -995,16 +1044,17 @@ B0's abstract equals A0's in outline, pins and pin order, and
 instance. Five things differ.
 
 Clock gate repeaters. A0 added the repeaters of far clock gates after the
-tree was balanced, which made their branches about 30 ps late and took the
-core clock's skew at SS to 61.6 ps. In B0 the tree stage builds the tree,
-looks for gates more than 60 um from their tree buffer, puts a ``BUFx4``
-repeater halfway for each, and builds the tree again with the repeaters in
-place, so that the tree builder balances the gated branches through them.
-It may build up to four times. A gate still far out after the last build
-gets its repeater afterwards, and the log counts it. On B0's layout the
-first build left two gates far out and the second none. The register
-clock's delay chain and the macro taps are made as in A0, after the last
-build.
+tree was balanced, which made their two gated branches about 30 ps later
+than the rest and raised the core clock's skew at SS from 40.2 to 61.6 ps
+(run r16). In B0 the tree stage builds the tree, looks for gates more than
+60 um from their tree buffer, puts a ``BUFx4`` repeater halfway for each,
+and builds the tree again with the repeaters in place, so that the tree
+builder balances the gated branches through them. It may build up to four
+times. A gate still far out after the last build gets its repeater
+afterwards, and the log counts it. On B0's layout the first build left two
+gates far out and the second none, and the core clock's skew at SS is
+36.1 ps, 3.9 ps inside the 40 ps target (run r21). The register clock's
+delay chain and the macro taps are made as in A0, after the last build.
 
 Hold margins. Each repair step's margin covers how optimistic its wire
 estimate is about hold, measured against the extraction of the finished
@@ -1045,7 +1095,13 @@ kept.
 Wire values at global routing. The per-layer values that global routing's
 estimates use are measured on B0's own first routed layout
 (``flow/b0/wire_rc.tcl``, written by ``make back-wire-rc``), as A0's were on
-its own.
+its own. With them global routing read 29.0 ps of setup after its repair
+against 36.7 ps at the first extraction (run r21). A global route of the
+finished layout from scratch (``make back-estimate-gap``) still reads the
+worst setup 40.9 ps under the extraction (run r20), far more than the
+stage's own incremental routes, on which the flow repairs, so that figure
+says little about them. At global routing the clock also arrives about
+20 ps later at SS than the extraction shows (run r21).
 
 Spares. A group holds 14 spares and five ties, 19 cells:
 
@@ -1072,15 +1128,17 @@ cell             per group reason
 
 A fix like A1 takes 8 cells from one group and the rest from a neighbour.
 Each group is laid whole on free sites near its grid point and fixed before
-legalization, so that the logic moves around it, and groups are added where
-a row point lies farther than 24 um from the nearest cell of some kind. Reach
+legalization, so that the logic moves around it. The routing stage's
+second clean-up pass, which pads and legalizes the cells at a router
+violation, therefore cannot move a spare. Groups are added where a row
+point lies farther than 24 um from the nearest cell of some kind. Reach
 is measured to the nearest cell of each kind, not to a group's centre:
 ``scripts/spare_map.py`` samples every row and fails when a kind lies
 farther than 25 um. On B0's layout 42 groups give 798 cells (1.06% of the
 instances), the farthest kind is ``BUFx4f`` at 24.0 um, and no tie drives
-more than 8 inputs. Measured the same way, A0's asynchronous flop lies up to
-27.1 um from a row point. The four LVT spares add about 1.3 uW of leakage at
-SS.
+more than 8 inputs (run r21). The spare clock gate has every input tied, so
+a fix that uses it adds a gated branch after the tree was balanced. The
+four LVT spares add about 1.3 uW of leakage at SS.
 
 Power grid
 ----------
@@ -1340,6 +1398,14 @@ lists each macro's trial slacks and lead, and ``make c0-run-back-hold-buffers``
 counts the hold buffers at macro inputs against B0's 477. The skew limit of
 40 ps covers the flops, as in B0, and the macros' arrivals are reported
 beside it.
+
+The tap chosen for a lead can miss it by up to 25 ps (run r23), so the
+stage takes out half of each miss over three passes, and the final leads
+are those of the last pass, not the aims. On C0's layout they run
+from -13.8 ps (the schedule memory) to 84.1 ps (path memory 0) at SS, the
+lowest below the range that the rule allows. Hold buffers at macro inputs
+fell from B0's 477 to 154 (run r24). That fall is not split between the
+lead and the outline, since B0 was not laid out again with the lead.
 
 Hold margins and spares. The margins of each repair step are B0's (15, 10,
 8 and 5 ps), from the gaps measured on B0, and the take-back runs as in B0.

@@ -48,11 +48,11 @@ Coverage and mutants
 
 All runs together reach over 90% of the RTL's lines and branches. The
 mutant bars are 26 of 30 drawn over all modules and 14 of 20 in control
-logic, and both are met. One mutant of the draw survives. It holds the result
-queue's guard ``count != 3'd0`` at 1, so that a pop on an empty queue wraps
-the count to 7. The ports cannot reach it, because the bridge asserts
-``rq_pop`` only when it saw the queue non-empty, and nothing else pops. The
-sign-off's proof of that does not finish within its minute.
+logic, and both are met. One mutant of the draw survives (run r17). It holds
+the result queue's guard ``count != 3'd0`` at 1, so that a pop on an empty
+queue wraps the count to 7. The ports cannot reach it, because the bridge
+asserts ``rq_pop`` only when it saw the queue non-empty, and nothing else
+pops. The sign-off's proof of that does not finish within its minute.
 
 The unit bench of the result queue (``tests/unit/result_queue``, in
 ``make units``) sees the mutant. It drives the queue's own ports with random
@@ -261,6 +261,14 @@ one bit of ``K`` in the well-formed test, the mask's ``loaded`` reset value, a
 lane clock gate's clock pin, one bit of a path's child LLRs and one stage
 compare of the decoder's pointer. They were not answered with new tests: the
 locked bench can't change, and A1's bench was not extended for A0's logic.
+The default draw on A1 passes both bars (run r18). B0's bench answers the
+seven, as the section on revision B0 describes.
+
+The project's equivalence of A1 (``make a1-equiv``) renames the spare flop to
+the RTL's register in the checker's copy of the netlist, because the checker
+pairs registers by name. Without that hint the first attempt, in run r18,
+ended inconclusive. The sign-off's equivalence needs no such hint and passed on
+A1's netlist as routed (run r18).
 
 Not tested: an extraction write meeting a held strobe, a strobe during a
 register reset with the hold set (the shadow takes that flag as unknown),
@@ -358,7 +366,8 @@ valid head, and a slot is never valid in its own commit cycle.
 ``tests/unit/queue_proof`` proves the latter by induction on
 ``scr_rr_queue``, with rate recovery's launch and commit rules as
 assumptions. It fails on a queue whose pop leaves slot 7 valid, with a
-counterexample at step 18.
+counterexample at step 18. The proof runs in SymbiYosys with the yices
+solver, so ``make units`` needs both installed.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -506,8 +515,10 @@ kinds, and the decoder still runs on them. ``gen_vectors.py --search``
 emulates the fault on the model's decoder and lists the noise seeds under
 which a trace word or a metric changes. Five such cases, from N = 64 to 512,
 are in the lineage vectors. The mutant fails the first at ``run 20 case 20
-word 3 is edc32198, expected fedc3298``. The bench builds the decoder at 8
-and at 4 processing elements a path, and both pass on the RTL.
+word 3 is edc32198, expected fedc3298``. The lineage vectors of survivors 24
+and 30 therefore run on frozen masks that are not a code's own. The bench
+builds the decoder at 8 and at 4 processing elements a path, and both pass
+on the RTL.
 
 Survivor 97 takes ``last`` in every cycle but the hand-off, so that it
 follows traceback's flag of the next job once traceback has taken it. That
@@ -528,7 +539,9 @@ sign-off's proof cuts out the kit cells of the bypass and could not see this.
 ``tests/faults/c0_port_bypass_select.patch`` plants the mutant (in both
 domains, since the module is shared), and the reset bypass unit bench passes
 on it. The netlist check passes on B0's routed netlist with the core port
-bypass's ``B1`` tied high.
+bypass's ``B1`` tied high. The mutant is equivalent only at zero delay. In
+silicon a test-mode reset would then also pass through the synchronizer
+flops' reset, a timing matter that no check here measures.
 
 Survivor 92 is equivalent by the argument of survivor 17. The decoder reads
 ``ready`` only in its leaf phase. The mutant sets ``loaded`` after every idle

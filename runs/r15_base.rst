@@ -65,4 +65,5 @@ brought one to three nets back over a limit, one of them 26 um long on
 45 fF of wire round a macro channel. The rounds now go on up to six, and
 the nets still over a limit are then routed again from global routing,
 which mended the last one in a single pass. Run r16 is the release run of
-that flow.
+that flow. B0's second trial layout needed one routed round and no limit
+pass (run r20).

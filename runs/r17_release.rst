@@ -161,7 +161,9 @@ routed repair's margin. Skew still counts where a step crosses clock gates:
 one step in 64 within a leaf is buffered, one in 13 between leaves of one
 gate, and about one in three of the 225 steps across gates, which carry 116
 of the buffers. Lowering the margin, or taking back the buffers whose paths
-stand above it after the recovery, was not tried in this release.
+stand above it after the recovery, was not tried in this release. B0 takes
+such buffers back in a stage after the recovery: 1,000 of its 1,706 hold
+buffers went, 130 of the 150 on scan shift among them (run r21).
 
 Routed repair's final check on a bad input
 ------------------------------------------

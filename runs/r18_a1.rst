@@ -151,6 +151,13 @@ paths that the change lengthens (``a1_wire.rpt``, ``a1_paths.rpt``):
 Every new path met setup and hold with room, and no new net came near a
 slew or capacitance limit, so no spare buffer was needed for hold or slew.
 
+The router joins a new pin only to a net that has no wires, so the stage
+routes each touched net again whole. Among them are leaf 17 of the
+configuration clock (28 sinks with the new flop), the scan enable
+``net12405`` and the register reset ``net8980``. The leaf's latency
+therefore moves at all of its sinks. The sign-off's clocks and slack checks
+pass on it.
+
 The first trial had no base slack in its report. Reading the base's
 parasitics first, for those figures, moved a few wires of the change in the
 routing, and the stage then gave the same DEF in two more runs; the layout

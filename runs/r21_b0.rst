@@ -64,7 +64,8 @@ mode. It keeps 93 because removing them would leave their endpoint inside
 the 2 ps guard that the stage adds to the margin, 61 because the room at FF
 went to other buffers on the same endpoints, and 9 because the trial's
 setup at SS fell below the stage's start of 30.0 ps. The macro inputs keep
-the most (477), as in A0.
+the most (477), because the macros are still clocked a fixed 40 ps ahead of
+the flops, as in A0. C0's lead from timing leaves 154 there (run r24).
 
 Estimates. Global routing read 29.0 ps of setup after its repair against
 36.7 ps at the first extraction after detailed routing, 7.7 ps apart. Each step's hold
