@@ -7,9 +7,9 @@ log_dir=build/ci
 mkdir -p "$log_dir"
 
 # Steps in order of start: name, cores, the step it waits for, command. The
-# cores are each step's mean use at its pinned thread count, measured with the
-# steps one after another, so that the steps running at once fill the budget
-# without crowding it. The longest chains start first.
+# cores are each step's mean use at its pinned thread count, measured in trial
+# runs, so that the steps running at once fill the budget without crowding
+# it. The longest chains start first.
 names=()
 declare -A step_cores step_after step_command step_state step_time
 
