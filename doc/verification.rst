@@ -686,3 +686,38 @@ Pictures
 from a DEF, and ``scripts/drop_map.py`` draws both rails' static drop from the
 sign-off's results. Each fails on a truncated or empty input rather than
 drawing a partial picture.
+
+Continuous integration
+----------------------
+
+``make ci`` runs ``scripts/ci.sh``, and ``.ci/run`` installs what that
+needs and calls it. The script runs 25 steps side by side within the
+machine's cores (``nproc``, or ``CI_CORES`` where set). Each step counts
+the cores that it used on average at its pinned thread count in trial runs
+(run r26), and starts once that many are free and the step that it waits for
+has passed. The three function runs are the longest steps, so they start
+first, and the chains of synthesis, placement and early sign-off fill the
+cores beside them.
+
+============================================== =================================== ===== ===============
+step                                           what it runs                        cores waits for
+============================================== =================================== ===== ===============
+``function``, ``a1-function``, ``b0-function`` the sign-off's lock, design, bench, 3
+                                               mutants and coverage of A0, A1 and
+                                               B0, each at ``-j 4``
+``c0-function``                                lock, design and bench of C0        3
+``synthesis``                                  ``make syn`` (4 threads)            2
+``placement``                                  ``make flow-place``                 2     ``synthesis``
+``equivalence``                                ``make place-equiv``                2     ``placement``
+``early``                                      ``make early``                      3     ``equivalence``
+``b0-placement``, ``c0-placement``             ``make b0-place``, ``c0-place``     2
+``b0-early``, ``c0-early``                     ``make b0-early``, ``c0-early``     3     its placement
+``unit-NAME``                                  each bench that ``make units``      3
+                                               lists, one step each
+``model``, ``xcheck``                          ``make model-test``, ``xcheck``     1
+============================================== =================================== ===== ===============
+
+A step whose predecessor failed is reported as not run and counts as
+failed. The summary gives one line per step with its time, then the last
+25 lines of each failing step's log, and CI fails when any step failed or
+did not run.
