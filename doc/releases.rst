@@ -17,12 +17,14 @@ release commit       release run records compared levels                        
 1.4     ``fed6414``  r22         r21              A0, A0's grade, A1, B0, B0's grade     all pass, one
                                                                                          run repeated
 1.5     ``9253a12``  r25         r24              A0, A0's grade, A1, B0, B0's grade, C0 all pass
+1.6     ``022da67``  r26         none             no layout built, those of 1.5          CI passes
 ======= ============ =========== ================ ====================================== ================
 
-Every release except 1.1 passed the release bars at every level. Only
-release 1.1's record names a CI run of the release commit. Release 1.2's
-record points to r16 and the CI of ``dda32d4`` for the same layout and
-scripts, and the records of releases 1.0, 1.3, 1.4 and 1.5 name none.
+Every release from 1.0 to 1.5 except 1.1 passed the release bars at every
+level, and 1.6 keeps 1.5's layouts. Only the records of releases 1.1 and
+1.6 name a CI run of the release commit. Release 1.2's record points to r16
+and the CI of ``dda32d4`` for the same layout and scripts, and the records
+of releases 1.0, 1.3, 1.4 and 1.5 name none.
 
 Release 1.0
 -----------
@@ -146,3 +148,28 @@ No step ran twice. At one sample 39 GB of the machine's 47 GB were in use
 (r25). The record names no CI run. Run r24 did not lay B0 out again with the
 lead from timing, so the lead's share of the fall in macro hold buffers is
 unknown, and C0's own wire values were not measured.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit ``022da67``, checked by run r26
+(``runs/r26_release.rst``). It builds no layout: ``git diff --stat 9253a12
+022da67`` over ``rtl``, ``constraints``, ``flow``, ``design*.json``,
+``signoff``, ``Makefile``, ``tools``, ``tests``, ``tb``, ``tb_a1``,
+``model``, ``models`` and ``.ci`` prints nothing, and under ``scripts``
+only ``scripts/ci.sh`` changed, which ``make signoff`` does not run. The
+layouts, sign-off figures and hand-off views are those of release 1.5
+(r25).
+
+CI now runs its steps side by side within the machine's cores and took
+358, 358 and 361 s in three runs from clean checkouts on 15 cores,
+against about 17 minutes with the steps in a row (r26). A planted decoder
+fault and a removed settings file made it fail, with each failing step and
+the steps after it listed (r26). The README was cut to the block, its
+targets and its known limitations. Each weakness that it listed is stated
+once in the document where it belongs, and its figures and those of the
+integration notes were checked against the run records, with two figures
+of the integration notes corrected (r26).
+
+Run r26 ran CI and ``signoff lock`` only. It ran no layout stage, no whole
+sign-off run and no routed equivalence, since none of their inputs changed.

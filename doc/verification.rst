@@ -94,6 +94,9 @@ placement stop checks                  unconstrained endpoints, constraints that
                                        supplies, broken scan chains                   disconnected macro supply pin
 equivalence (``make place-equiv``)     placed netlist equal to the RTL                an XOR changed to XNOR, an older netlist
 unit benches (``make units``)          each unit against the model's unit vectors     corrupted expected words, planted RTL faults
+CI (``scripts/ci.sh``)                 every step's result in CI's verdict, a step    a planted decoder fault and a removed
+                                       after a failed one reported as not run         settings file, a ``units`` line that is not
+                                                                                      a bench (run r26)
 scan shift                             a pattern through all eight chains of the      a chain of a trial netlist whose count of
 (``make back-check-scan``)             routed netlist, with the chains' inversions    inversions was wrong (902 of 1,806 bits)
 SLVT share (``scripts/check_vt.py``)   SLVT at most 25% of logic cells                a limit of 5% against the 8.0% measured
@@ -721,3 +724,13 @@ A step whose predecessor failed is reported as not run and counts as
 failed. The summary gives one line per step with its time, then the last
 25 lines of each failing step's log, and CI fails when any step failed or
 did not run.
+
+The machine has 15 cores (``nproc``) and 48,330 MiB of memory. Three runs
+of ``.ci/run`` at the release commit 022da67, each from a fresh clone with
+an empty ``HOME``, took 358, 358 and 361 s, with at most 15.0 GiB in use.
+The same steps one after another take about 17 minutes. The three function
+runs set the time: each takes about 350 s at ``-j 4`` beside the other
+steps, and all steps together need about 78 CPU minutes, 5.2 minutes on 15
+cores. A copy with one of B0's planted decoder faults and B0's settings
+file removed failed CI, with the failing steps, the two early sign-off
+steps reported as not run and the tails of the failing logs (run r26).

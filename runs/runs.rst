@@ -297,3 +297,18 @@ wires are estimated from placement. Cells count every instance but taps.
      - 0
      - 10,061 (A0), 9,942.6 (B0), 9,882.1 (C0)
      - 75,876 (A0), 74,085 (B0), 73,105 (C0)
+   * - r26
+     - 022da67
+     - release 1.6: no layout built, those of r25 kept (no change under
+       rtl, constraints, flow, design*.json, signoff, Makefile, tools or
+       tests since 9253a12); CI side by side from clean checkouts, 358, 358
+       and 361 s on 15 cores, and failing on a planted fault; 693 figures
+       of the README and integration notes checked against the records, 5
+       differing corrected or moved
+     - as r25
+     - as r25
+     - as r25
+     - as r25
+     - as r25
+     - as r25
+     - as r25

@@ -25,10 +25,10 @@ that discuss them: A0 in `runs/r16_release.rst`, A0's ECO in
 
 ## Targets and results
 
-Each column's figures come from the run in its heading, unless a cell names
-another. Release run r25 rebuilt all six from a clean checkout, gave every
-routed DEF byte for byte, and compared every sign-off figure with its
-record. Slack is at SS (0.63 V, 100 C) with 5% OCV.
+Each column's figures come from the run in its heading, unless a cell
+names another. Release run r25 rebuilt all six from a clean checkout,
+reproduced every routed DEF byte for byte, and compared every sign-off
+figure with its record. Slack is at SS (0.63 V, 100 C) with 5% OCV.
 
 | target | limit | A0 (r17) | A0 grade (r17) | A1 (r18) | B0 (r21) | B0 grade (r21) | C0 (r24) |
 |---|---|---|---|---|---|---|---|
@@ -59,12 +59,12 @@ out. `runs/runs.rst` lists every run with its commit.
 
 ## Status
 
-Release 1.6 (see `doc/releases.rst`) holds the layouts and figures of
-release 1.5: commit 9253a12, release run r25, in which all six forms gave
-SIGNOFF PASS on the release bars (A0 29 checks, its grade 30, A1 30, B0 29,
-B0's grade 30, C0 29). No layout, RTL, constraint, flow setting or
-sign-off configuration has changed since. Release 1.6 changes the
-documents and runs CI's steps side by side.
+Release 1.6, commit 022da67 (see `doc/releases.rst` and run r26), holds
+the layouts and figures of release 1.5: commit 9253a12, release run r25, in
+which all six forms gave SIGNOFF PASS on the release bars (A0 29 checks,
+its grade 30, A1 30, B0 29, B0's grade 30, C0 29). No layout, RTL,
+constraint, flow setting or sign-off configuration has changed since.
+Release 1.6 changes the documents and runs CI's steps side by side.
 
 Closed: the specification and reference model, the RTL, the testbenches,
 coverage and mutants, both modes' constraints, the six layouts to GDS with
@@ -72,6 +72,10 @@ their own checks, equivalences and hand-off views. `signoff/pending` is
 empty and `signoff lock` passes.
 
 Open: no sign-off item. The known limitations below are not failures.
+
+CI (`make ci`) runs its steps side by side and took 358, 358 and 361 s
+(about six minutes) in three runs from clean checkouts of 022da67 on 15
+cores (run r26, verification notes, Continuous integration).
 
 ## Known limitations
 
