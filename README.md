@@ -136,11 +136,12 @@ is never committed.
 | `make handoff`, `make b0-handoff`, `make c0-handoff` | the views for the repeater's top in `build/handoff/` |
 | `make units`, `make cases` | the unit benches, and the vectors of `tests/cases/` from the model |
 
-Each form's equivalence and sign-off have targets of their own (for
-example `make c0-equiv c0-signoff`), as do planted faults (`make
+Each form's sign-off configuration is in `signoff/`: `amagasaki_scr.toml`
+for A0, then `_eco`, `_a1`, `_b0`, `_b0_eco` and `_c0` after the name for
+the others. Each form's equivalence and sign-off have targets of their own
+(for example `make c0-equiv c0-signoff`), as do planted faults (`make
 a1-faults`, `b0-faults`, `c0-faults`) and early sign-off (`make early`,
-`b0-early`, `c0-early`). The specification's sections on each form name the
-rest.
+`b0-early`, `c0-early`). The Makefile and `flow/*.mk` hold the rest.
 
 ## Documents
 
