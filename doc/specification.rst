@@ -25,7 +25,7 @@ this document differs from them, this document rules.
 Revisions
 ---------
 
-The function has two revisions, and the layout six forms. Revision A1 is a
+The function has two revisions, and the layout seven forms. Revision A1 is a
 late change of function made in metal on A0's routed database, with the
 spare cells that the base carries for such a change. Revision B0 is the next
 base: A1's function synthesized and laid out afresh on A0's outline, with
@@ -42,6 +42,8 @@ B0               A1's                           952.32 MHz  routed from A1's RTL
 B0, speed grade  A1's                           983.04 MHz  timing ECO of B0's database
 C0               A1's                           983.04 MHz  routed from A1's RTL on a
                                                             rectangle
+D0               A1's                           983.04 MHz  C0's rectangle, with the
+                                                            memory clocks gated
 ================ ============================== =========== ===============================
 
 A1's RTL is that of A0 with ``rtl/a1/`` in place of the top, the register
@@ -54,7 +56,10 @@ hold repair, spares and wire estimates, as the section on revision B0's
 layout describes.
 C0 has the same RTL and testbench on a rectangle, for a top that puts the
 beam controller east of the block, and is laid out at 983.04 MHz, as its
-own section at the end of this document describes.
+own section describes. D0 is C0 at lower power: A1's RTL with the memory
+wrappers of ``rtl/d0/`` in place of the base's, which gate each memory's
+clock with its own enable, laid out on C0's rectangle, as its section at the
+end of this document describes.
 
 Data flow
 ---------
@@ -1416,3 +1421,160 @@ the nearest cell of some kind, which puts groups into the closed ends of
 the macro channels. Reach is the straight-line distance from every sampled
 row point to the nearest cell of each kind, at most 25 um, checked by
 ``scripts/spare_map.py``.
+
+Revision D0
+-----------
+
+D0 is C0 at lower power, for the same single-panel repeater. It keeps C0's
+rectangle (235.008 x 146.88 um), pins, register map, 18 memories, clocks
+(``core_clk`` at 983.04 MHz, ``reg_clk`` at 491.52 MHz), modes and A1's
+function, and must hold every other target of C0. Its power at SS on the
+bench's sustained workload (the run ``+test=workload``, the entry that the
+sign-off takes for C0) must be at most 96.2 mW, 10% below C0's 106.9 mW
+(run r24).
+
+Where C0's power goes
+~~~~~~~~~~~~~~~~~~~~~
+
+Run r27 splits C0's sign-off figure by group, by unit and by kind of cell
+(``scripts/power_breakdown.py`` on the sign-off's power and activity
+folders). The memories take 97.2 mW of the 106.9 mW:
+
+===================================== ========= ==============================
+part                                  mW        on the workload
+===================================== ========= ==============================
+memories, per-instance figure         26.0      fixed by the requirements
+                                                (``[power.macro_mw]``)
+memories, clock pins (Liberty)        71.2      every edge, enabled or not
+clock network (trees, gates)          3.3
+flops                                 3.9
+combinational cells                   2.5
+total                                 106.9     of which 2.7 mW leakage
+===================================== ========= ==============================
+
+Each memory clock pin costs 1.345 pJ at each edge whatever its enable, so
+2.645 mW at 983.04 MHz, and the register file has two. The workload enables
+the memories in a small share of cycles (duty of the enable pins in C0's
+sign-off activity):
+
+================== ===== ==================== ============= ===============
+memory             count clock pins, mW each  enabled       clock mW spent
+                                                            without access
+================== ===== ==================== ============= ===============
+path memories      8     2 x 2.65             read 18.8%,   36.3
+                                              write 9.5%
+slot buffers       4     2.65                 5.4%          10.0
+candidate queue    2     2.65                 3.5%          5.1
+traceback          2     2.65                 12.0%         4.7
+mask               1     2.65                 0.2%          2.6
+schedule           1     2.65                 0.2%          2.6
+total              18                                       61.4
+================== ===== ==================== ============= ===============
+
+The clock itself is fixed (983.04 MHz on ``core_clk``), as are the 26.0 mW
+of per-instance memory power.
+
+Levers
+~~~~~~
+
+Each lever's saving is estimated from run r27's tables. The memory clock
+gates alone take out 61.4 mW against the 10.7 mW that is needed, so the
+levers that would touch the paths that set the clock are left out.
+
+======================== ============ ====== =================================
+lever                    estimate     taken  reason
+======================== ============ ====== =================================
+memory clock gates       61.4 mW      yes    the memories' clock pins toggle
+                                             in every cycle and are used in
+                                             0.2% to 18.8% of them
+downsizing to the guard  under 0.5 mW yes    a step of the flow before
+                                             threshold recovery, so that
+                                             recovery cannot take the slack
+                                             first
+register gating          under 3.9 mW no     bounded by all flops' power;
+                                             the decoder's flops that hold
+                                             sit on the survivor loop and
+                                             crossbar, which set the clock
+operand isolation        under 2.5 mW no     bounded by all combinational
+                                             power; no isolation cell may
+                                             enter the crossbar or survivor
+                                             loop
+cheaper clock network    under 3.3 mW no     bounded by the whole clock
+                                             network; the trees carry the
+                                             skew and hold margins
+======================== ============ ====== =================================
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each memory port's clock passes through a clock gate in the memory's
+wrapper (``rtl/d0/``), whose enable is that port's own enable: the chip
+enable of a single-port memory, and the read and write enables of a path
+memory for its read and write clocks. A memory therefore sees a clock edge
+in exactly the cycles in which it reads or writes, and an edge that a gate
+takes out is one at which the memory would have done nothing, so the
+function and every flop are A1's. The gates have no test override: the
+memories are in no scan chain, and in shift a memory's clock follows its
+enable as in function. D0 gates no register, so no gate enable needs the
+reset that a gated register would: a memory has no reset value, and its
+contents after a reset are undefined in every revision.
+
+The tree stage hangs each memory's gates, not the memory, on the memory's
+tap buffer, and sizes each gate to ``ICGx8DC``, because the gate drives the
+memory's clock pin of about 25 fF (ICGx1 gives 385 ps of slew there at SS,
+ICGx8DC 53 ps). The lead is then fitted through the gate as in C0. The
+costs of the gates:
+
+- Setup. The gate opens on the clock at its own pin, one gate delay (about
+  45 ps at SS) ahead of the memory's, so each enable path has that much
+  less time than C0's path to the memory's enable pin. The tightest of those
+  in C0 are the traceback memories' chip enables, at 42.6 and 61.5 ps of
+  slack at SS. Every other memory enable had 267 ps or more. Setup repair
+  takes these paths like any other, and the run record gives the slack at
+  every gate enable.
+- The paths that set the clock. No gate stands in the survivor loop or the
+  crossbar's data path. A crossbar read is launched by the path memory's
+  read clock, which now comes through the read gate, and the lead fit
+  measures the branch with the gate in it, so the read's launch stays where
+  the lead puts it.
+- Hold at FF. The enables are launched by flops that the tree clocks after
+  the gate, so hold at a gate enable has about the lead and the gate delay
+  in hand. Hold at the memory inputs is set by the lead as in C0.
+- Skew. The memories stand outside the flops' skew figure, as in C0. A gate
+  adds its delay to the memory's branch, which the tap choice takes out.
+- Scan shift. No flop, chain or scan path changes.
+
+Downsizing to the guard
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At global routing, after setup and hold repair, D0's flow sizes cells down
+where setup slack at SS stays above 50 ps, with no change of threshold
+(``downsize_guard``). The guard is the threshold recovery's 30 ps plus 20 ps
+for the global routes' estimate, whose spread against extraction is 18.8 ps
+(section on the timing plan). Threshold recovery then runs after routing as
+in C0, within the 25% SLVT cap. Downsizing comes first so that smaller cells
+get the slack before recovery takes it. The stage logs the power figure
+before and after the step.
+
+Layout and checks
+~~~~~~~~~~~~~~~~~
+
+D0 runs C0's floorplan script, pins and grid, with ``flow/d0/settings.tcl``
+(which reads C0's settings first) over ``flow/settings.tcl``. The gates on
+the taps (``macro_gate_taps``, ``macro_gate_master``) and the downsizing
+step are D0 settings, so no earlier level's layout moves. Its sign-off
+configuration adds the power goal of 96.2 mW to the locked limits and takes
+the workload entry of C0's unchanged.
+
+The gates are checked as follows:
+
+- The locked bench and vectors run on D0's RTL and netlists, with
+  coverage and mutants at the bars.
+- ``tests/unit/d0_gates`` checks on the workload and a reset test that a
+  gated memory clock rises only in a cycle whose enable is high and in each
+  such cycle, that no memory clock runs while the block is idle after a
+  reset, and that each group's count of clock edges stays under its limit.
+- Planted faults (a gate forced open, a gate that never opens, an enable a
+  cycle late, a memory enable forced on) each fail a test.
+- D0's RTL is proved equal to A1's with each gate read as a load enable,
+  and its ports are compared with A1's cycle by cycle on the bench's runs.
