@@ -244,8 +244,11 @@ four outputs a cycle. Stages 5 to 1 are flops read through the same
 pointers, and the partial sums of stages 0 to 6 are copied from the parent
 at each survivor selection. A frozen leaf takes one cycle and an information
 leaf two: the first forms the 16 child metrics and their comparisons, the
-second ranks and selects. A 512-point candidate with ``K = 164`` takes 1,866
-cycles at 4 processing elements per path and 1,738 at 8.
+second ranks and selects. A 512-point candidate with ``K = 164`` takes 1,867
+cycles at 4 processing elements per path and 1,739 at 8. Each figure includes
+the third cycle of the partial-sum write into the path memories, which a
+512-point candidate makes once and which run r03 added to shorten the
+decoder's paths.
 
 Traceback, CRC and DCI extraction
 ---------------------------------
@@ -864,7 +867,7 @@ into the path memories, which removed 4,088 flops and about 9,700 cells for
 80 more cycles a candidate at 8 elements. With the lever at 4, the design
 synthesizes to 64,600 cells (12,200 registers) and places to 73,100
 instances without taps. The lever is set to 4 because it comes nearest the
-planned 50,000 cells, and a 512-point candidate then takes 1,866 cycles,
+planned 50,000 cells, and a 512-point candidate then takes 1,867 cycles,
 under the limit of 2,000.
 
 =================== ======== ======== =========
@@ -1333,9 +1336,11 @@ because the band between the halos is 40.06 um high. The beam command and
 symbol timing pins stand on the east edge on M4 at 0.576 um, south to north
 in that order, centred on the schedule memory (y 61.64 to 85.26). The
 clocks, resets, test pins and the AXI4-Lite port stand on the south edge on
-M5 at 0.576 um from x 4.0, as in B0. The floorplan stage writes the pin
-order to ``1_floorplan.pins.tsv``, and ``scripts/check_pins.py`` checks edge,
-layer and order on the routed DEF and writes the table of the hand-off.
+M5 at 0.576 um from x 4.0, as in B0, except 20 of them, which the floorplan
+moves up to 0.432 um east to clear the M5 supply straps (integration notes,
+Notch pin order). The floorplan stage writes the pin order to
+``1_floorplan.pins.tsv``, and ``scripts/check_pins.py`` checks edge, layer
+and order on the routed DEF and writes the table of the hand-off.
 
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~

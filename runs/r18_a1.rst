@@ -215,6 +215,20 @@ M9, V7 and V8 keep their shapes. Its figures: 0 cells added, removed,
 resized or moved, 28 nets routed again. The clock tree is not in the
 frozen list, because it gains the new flop as a sink.
 
+The two counts of rerouted nets differ by one net, and both are right. The
+stage's 27 are the nets that gained or lost a pin, whose wires it deletes
+before routing (``nets routed again: 27`` in ``build/a1/9_a1.log``, and the
+wire table above). The frozen check counts every net whose wires differ from
+the base's (``nets_rerouted`` 28 in the sign-off's ``report.json``), and so
+also counts ``_0481_``, which gained no pin. The detailed router moved it
+while clearing the 5 M2 faults that its first pass left around spare group
+17. Its M2 run at y = 74.67 um, from x = 16.39 to 18.28 um, now drops to
+y = 74.57 um at x = 16.8 to 17.1 um and 17.9 to 18.3 um, to pass the new M2
+wires of ``u_regbank._2321_`` and ``net1961``. The frozen check's own DEFs
+(``frozen/start.def`` and ``frozen/final.def`` in the sign-off's output)
+differ in the wires of exactly these 28 nets, of which 16 also gained or lost
+a pin and 11 are new.
+
 The mutant check drew none of its 50 mutants from A1's new lines, so the
 planted faults stand in for them (``doc/verification.rst``). A first run of
 the project's equivalence ended INCONCLUSIVE, because the checker pairs
