@@ -1482,31 +1482,36 @@ of per-instance memory power.
 Levers
 ~~~~~~
 
-Each lever's saving is estimated from run r27's tables. The memory clock
-gates alone take out 61.4 mW against the 10.7 mW that is needed, so the
-levers that would touch the paths that set the clock are left out.
+Each lever's saving is estimated from run r27's tables, and all but the
+first are upper bounds. Downsizing's bound is the whole combinational group,
+of which it can take only what the guard leaves. The memory clock gates
+alone take out 61.4 mW against the 10.7 mW that is needed, so the levers
+that would touch the paths that set the clock are left out.
 
 ======================== ============ ====== =================================
 lever                    estimate     taken  reason
 ======================== ============ ====== =================================
-memory clock gates       61.4 mW      yes    the memories' clock pins toggle
+memory clock gates       61.4 mW      yes    The memories' clock pins toggle
                                              in every cycle and are used in
-                                             0.2% to 18.8% of them
-downsizing to the guard  under 0.5 mW yes    a step of the flow before
+                                             0.2% to 18.8% of them.
+downsizing to the guard  under 2.5 mW yes    A step of the flow ahead of
                                              threshold recovery, so that
                                              recovery cannot take the slack
-                                             first
-register gating          under 3.9 mW no     bounded by all flops' power;
-                                             the decoder's flops that hold
-                                             sit on the survivor loop and
-                                             crossbar, which set the clock
-operand isolation        under 2.5 mW no     bounded by all combinational
-                                             power; no isolation cell may
-                                             enter the crossbar or survivor
-                                             loop
-cheaper clock network    under 3.3 mW no     bounded by the whole clock
-                                             network; the trees carry the
-                                             skew and hold margins
+                                             first.
+register gating          under 3.3 mW no     Bounded by the flops' internal
+                                             power at edges that load no
+                                             new value. The decoder's flops
+                                             that hold sit on the survivor
+                                             loop and crossbar, which set
+                                             the clock.
+operand isolation        under 1.6 mW no     Bounded by the crossbar's and
+                                             the processing elements' own
+                                             power. No isolation cell may
+                                             enter the crossbar or the
+                                             survivor loop.
+cheaper clock network    under 3.2 mW no     Bounded by the tree buffers'
+                                             power. The trees carry the
+                                             skew and hold margins.
 ======================== ============ ====== =================================
 
 Memory clock gates

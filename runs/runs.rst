@@ -312,3 +312,17 @@ wires are estimated from placement. Cells count every instance but taps.
      - as r25
      - as r25
      - as r25
+   * - r27
+     - 9253a12
+     - no layout built: C0's power at SS on the workload from r25's
+       sign-off, split by type, group, unit and kind of cell (106.9 mW, of
+       which 71.2 mW the memories' Liberty power, 68.8 mW of it clock pins,
+       and 26.0 mW fixed), with the activity at the memories, flops,
+       crossbar and processing elements, and each lever's estimate
+     - as r25
+     - as r25
+     - as r25
+     - as r25
+     - as r25
+     - as r25
+     - as r25
