@@ -1,27 +1,34 @@
 Design review
 =============
 
-The architecture was reviewed before design work from the requirements and
-the plan alone, and again later from the plan and the requirements alone. Each finding below holds a case that fails on the plan as it stood. The
-table gives the fix that the specification now carries and the test or run
-that covers it. Findings R1 to R7 come from the first review and S1 to S5 from
-the second. T1 to T12 come from the review of the floorplan and grid change
-that closed the routing and drop misses of run r06 (traceback gap, M8 and M9
-mesh at 10.8 um, dense straps over the path and schedule memories). U1 to
-U16 come from a review of release 1.1 (register clock delay, spare cells, the
-flow's extraction and the beam scheduler left unguided), made from the
-requirements, the plan and the changes, and the trial layouts of run r11. V1 to V17 come from a review of release 1.2 (wire estimates at global
-routing, threshold recovery and its guard, the scan re-stitch, the clock gate
-repeaters), made from the requirements and the changed plan and scripts,
-before the trials' later steps and the release run r16. W1 to W13 come from a review of revision A1 (the
-metal-only change of function), made from the requirements and the plan of
-the change, with the change's files and the outputs of its first trial, in
-run r18. X1 to X16 come from a review of revision B0 (the new base with A1's
-function), made from the requirements, the plan and B0's plan of changes
-alone, before B0's first layout (run r20). Y1 to Y14 come from a review of
-revision C0 (the rectangle at 983.04 MHz), made from the requirements, the
-plan and C0's section of the specification alone, before C0's first
-placement (run r23).
+The architecture was reviewed before design work from the requirements and the
+plan alone, and again later from the plan and the requirements alone. Each
+finding below holds a case that fails on the plan as it stood. The table gives
+the fix that the specification now carries and the test or run that covers it.
+Findings R1 to R7 come from the first review and S1 to S5 from the second. T1
+to T12 come from the review of the floorplan and grid change that closed the
+routing and drop misses of run r06 (traceback gap, M8 and M9 mesh at 10.8 um,
+dense straps over the path and schedule memories). U1 to U16 come from a
+review of release 1.1 (register clock delay, spare cells, the flow's
+extraction and the beam scheduler left unguided), made from the requirements,
+the plan and the changes, and the trial layouts of run r11. V1 to V17 come
+from a review of release 1.2 (wire estimates at global routing, threshold
+recovery and its guard, the scan re-stitch, the clock gate repeaters), made
+from the requirements and the changed plan and scripts, before the trials'
+later steps and the release run r16. W1 to W13 come from a review of revision
+A1 (the metal-only change of function), made from the requirements and the
+plan of the change, with the change's files and the outputs of its first
+trial, in run r18. X1 to X16 come from a review of revision B0 (the new base
+with A1's function), made from the requirements, the plan and B0's plan of
+changes alone, before B0's first layout (run r20). Y1 to Y14 come from a
+review of revision C0 (the rectangle at 983.04 MHz), made from the
+requirements, the plan and C0's section of the specification alone, before
+C0's first placement (run r23). Z1 to Z16 come from a review of revision D0
+(the memory clock gates and downsizing to the guard), made from the
+requirements, the plan, D0's plan and D0's section of the specification alone,
+before D0's RTL was committed (its memory wrappers and a first trial layout
+existed, and the review did not read them), and R8 to R12 are the findings of
+the review of D0's plan, each with the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -621,3 +628,243 @@ placement (run r23).
      - note
      - None to the layout; the section gives the reason (the traceback pair backs onto the slot buffers). Those paths have hundreds of ps to spare.
      - placed timing (run r23)
+   * - Z1
+     - The 61.4 mW is the memories' Liberty charge of 1.345 pJ per clock
+       edge, which a real memory with its enable low does not spend. One idle
+       pin is charged 2.645 mW, more than the requirements' 2.0 mW for a whole
+       256x64 memory. In a real memory the gates save only the pin and its
+       wire, about 10 uW a pin (25 fF at 0.63 V), 0.25 mW for all 26. The
+       groups outside the memories come to 9.7 mW, under the 10.7 mW needed,
+       so no real 10% cut exists while the memories' figures are fixed.
+     - high
+     - The section says that the saving lies in the memories' timing views,
+       which the sign-off judges with, and gives C0's figure with each memory
+       clock pin charged on enabled edges alone (about 45.5 mW), on which D0
+       would save only the pin charge. The README says the same. The gates
+       stay, because they are cheap and keep the function.
+     - run record's table of D0 against C0 by group and by unit, with both
+       figures
+   * - Z2
+     - The gated memory clocks are clock nets for timing. A power tool that
+       gives each net of a clock network the clock's activity charges
+       them at every edge whatever the gate-level run shows, and D0's figure
+       then stays near C0's. The flow's figure at placement has no activity
+       for the new gated nets at all.
+     - risk
+     - None to the section. C0's sign-off activity already counts the clock
+       pins behind its flop clock gates at their own rate (0.26 edges a core
+       cycle on average, run r27). The record compares the sign-off's toggle
+       rate at each memory clock pin with the edge counts of
+       ``tests/unit/d0_gates``.
+     - sign-off power activity of C0 (run r27) and of D0 beside the edge
+       counts (D0's run record)
+   * - Z3
+     - The traceback chip enables had 42.6 and 61.5 ps of slack at SS in C0.
+       The gate's 45 ps leaves about -2.4 and 16.5 ps, before any difference
+       between the gate's setup and the memory's. The lead fit counts only
+       the memory's pins, so it can raise the lead and take more from the
+       enable.
+     - medium
+     - The lead fit is left as in C0, and setup repair takes the gate
+       enables like any other path. The section says that the macro's own
+       enable pins stay driven, so both the gate and the memory pin are
+       endpoints.
+     - tree stage log of each memory's slacks and lead, record of the slack
+       at every gate enable pin, routed timing at SS
+   * - Z4
+     - The crossbar read sets the clock and is now launched through the read
+       gate, against the plan's rule that launch and capture share a gate or
+       stay ungated. The lead fit places the mean launch, but the gate and the
+       tree above a tap one gate delay earlier are not common with the
+       capture flops, so OCV takes about 2 to 7 ps more at SS.
+     - medium
+     - None to the design. The memories' read paths set no clock: C0's
+       routed timing gives the path memories' read data 689 to 741 ps of
+       setup slack at SS, and every memory's read 187 ps or more, against
+       about 30 ps on the paths that set the clock. The section says so.
+     - record's worst paths by class against C0's (crossbar read, survivor
+       loop, beam command)
+   * - Z5
+     - ``tests/unit/d0_gates`` compares each gated clock with the enable at
+       its gate. A memory enable forced on in busy cycles rather than
+       idle ones passes it, and passes the bench and the port comparison,
+       because an extra read changes no port. The section names no cycle but
+       idle after reset in which an enable must be off, and gives no value
+       for the group limits.
+     - medium
+     - The section gives the idle cycles in which every memory clock is off
+       and each group's limit on the workload, C0's enabled cycles times
+       1.01, plus 2. A forced-on enable in busy cycles passes (a) and is
+       caught by the count where it adds over 1% to its group.
+     - ``tests/unit/d0_gates``, planted fault ``d0_ce_forced``
+   * - Z6
+     - A read and a write of one address of a path memory at one edge return
+       the old word. With two gates the two clock pins no longer share a net,
+       and no Liberty arc between them checks their skew. In simulation the
+       result depends on how the model orders two clock events in one time
+       step.
+     - risk
+     - Both gates of a path memory stand side by side on one tap with one
+       master, and the record gives the skew between the two pins. The old
+       word with the two clocks apart is not checked: the views have no arc
+       for it, and the model's two clocks rise in one time step.
+     - D0's run record (skew between each path memory's clock pins)
+   * - Z7
+     - The memories section says that a read presents its data on the edge
+       after the one that takes the address. Such a read needs a second edge,
+       which a gate closed in the next cycle withholds. A model that clears
+       ``rdata`` or makes it X on an edge without enable also differs from
+       D0, where ``rdata`` then holds.
+     - risk
+     - The memories section states one read timing: address and enable taken
+       at one edge, data out after it and held until the next enabled edge,
+       which D0's gates keep. The memory clock pins are the only internal
+       values that differ from A1's.
+     - locked bench on D0's RTL and netlists, equivalence of D0's RTL with
+       A1's, port comparison
+   * - Z8
+     - ``ICGx8DC`` gives 53 ps of slew at SS on the bare 25 fF pin, 7 ps under
+       the 60 ps limit on clock slew. The section does not say where the gate
+       stands. A gate left beside a tap 20 um from its memory adds about
+       3.5 fF of wire, which brings the slew to about 60 ps.
+     - risk
+     - The gates stand at their memories' clock pins (3 to 15 um in D0's
+       first placement), and downsizing holds them. The section gives the
+       slew.
+     - sign-off clock slew at TT, ``make d0-run-back-clock-tree``
+   * - Z9
+     - A memory's tap must now stand a gate delay further up the tree than in
+       C0. Path memory 0, at a lead of 84.1 ps, needs a tap about 129 ps
+       ahead of the mean flop arrival at SS, about a third of the base's
+       371.6 ps insertion, where the buffers stand far from the memory. A tree
+       net takes at most three macro branches, and a path memory now brings
+       two gates.
+     - risk
+     - None to the section. The tree stage fits each memory's branch with its
+       gates in it, and a memory's gates hang on its one tap buffer, so a
+       path memory is still one branch of a tree net.
+     - tree stage log (tap, gate distance, lead aimed and reached), hold
+       buffers at macro inputs against C0's 154
+   * - Z10
+     - Downsizing as written may take any cell, so it can take a memory's
+       ``ICGx8DC`` to ``ICGx1`` (385 ps of slew at the pin) or touch tree
+       cells, the delay chain and spares. Each cell is judged alone, so two
+       cells on one path at 55 ps can together end under 50 ps. The 20 ps for
+       the estimate covers the 18.8 ps rms spread but not the worst endpoint,
+       49.6 ps under the extraction.
+     - medium
+     - Downsizing holds the clock trees with their gates, the delay chain and
+       the spares, and repairs limits and hold after the step. The routed
+       repair takes any endpoint that the estimate misses by more than the
+       allowance.
+     - downsizing step's log, clock slew check, routed timing at SS
+   * - Z11
+     - An enable that comes from a flop without reset stays X after a reset
+       in a four-state run, and so does its gated clock. A 0 to X clock counts
+       as a rising edge to a model, which can then put X into ``rdata`` or the
+       array, so the four-state run can fail on D0 where it passed on C0.
+     - risk
+     - None to the section. The four-state run of D0's netlist from all-X
+       shows whether a memory clock pin stays X after a reset.
+     - four-state run of D0's netlist from all-X, checking each memory clock
+       pin for X after each reset
+   * - Z12
+     - The modes section says that every clock gate is enabled through its
+       test pin in shift, and the memory gates are not. In shift, scan data
+       on the enables clocks the memories with random writes at 100 MHz, as
+       C0 did at every edge, so shift is no worse. Nothing says what drives
+       the gates' test pins or checks it.
+     - note
+     - The modes section takes the exception: the memory gates' test pins are
+       tied low.
+     - the section; the scan checks of the sign-off and ``make
+       d0-run-back-check-scan``
+   * - Z13
+     - The enables come from combinational logic and change while the gate's
+       clock is high.
+     - note
+     - None: the gate's latch is closed while its clock is high, so the
+       gated clock cannot glitch while the enable meets setup and hold at the
+       gate, which the timer checks as a clock gating check. Hold there has
+       the lead and the gate delay in hand. Even the schedule memory, at a
+       lead of -13.8 ps, keeps its gate's clock about 31 ps ahead of the
+       flops at SS.
+     - sign-off setup and hold at SS and FF, record of the slack at every
+       gate enable pin
+   * - Z14
+     - 26 clock pins at 2.645 mW make 68.8 mW, not the 71.2 mW of the first
+       table, so 2.4 mW of that row is not on the clock pins. The estimate
+       leaves out the gates' clock pins, which switch at every edge. The
+       split by unit and the count of enables against real accesses that
+       D0's plan asks for are missing.
+     - note
+     - The first table places the 2.4 mW (memory leakage and other pins).
+       The split by unit and the enables against accesses are in run r27.
+       The gates' own power is measured in D0's run record.
+     - ``scripts/power_breakdown.py`` on C0 and D0, run record
+   * - Z15
+     - D0 gates no register, so reading gates as load enables changes nothing
+       in the proof. The one change, each memory clock pin driven by a gate
+       in place of the clock, lies at black-box inputs, where the proof
+       either fails or leaves the pins out, and then no proof covers the
+       gates.
+     - medium
+     - For the proof, each gate and its memory are read as one memory whose
+       enables are ANDed with its gates' enables and whose clock is the
+       ungated one. A planted wrong gate enable must fail the proof once.
+     - equivalence of D0's RTL with A1's, planted faults
+   * - Z16
+     - The section holds D0 to C0's other targets without naming them, and
+       the decoder section still gives 1,866 cycles where the plan gives
+       1,867.
+     - note
+     - The section names the C0 figures that D0 is held to (setup and hold
+       at SS and FF, SLVT share, drop, 46% utilization, 1,867 cycles, the
+       beam command at 4 cycles, skew and hold buffers), and the cycle count
+       is corrected.
+     - run record of D0 against C0
+   * - R8
+     - A gated register that misses its reset keeps its old value through a
+       reset.
+     - medium
+     - D0 gates no register, so the rule that every gate enable includes its
+       domain's reset has nothing to apply to. The memory gates take no
+       reset, because the memories hold no reset value (Z11). A register gated
+       later takes the rule.
+     - four-state run from all-X with reads of every register after each
+       reset, reset test of ``tests/unit/d0_gates``, port comparison from
+       reset and from a random start
+   * - R9
+     - A power figure falls with no real saving.
+     - high
+     - C0 and D0 are judged by the same sign-off power check on C0's workload
+       entry, with the same test, arguments and count of candidates, and the
+       record gives ``workload_ns`` and ``workload_energy_nj`` for both. The
+       section and the README say that the memory gates' saving lies in the
+       memory model (Z1).
+     - sign-off power goal of 96.2 mW and workload entry, run record
+   * - R10
+     - A lever on the paths that set the clock costs the period.
+     - medium
+     - No register gating, isolation or cheaper clock network is taken, and
+       no gate stands in the survivor loop or the crossbar's data path. The
+       crossbar read's launch through the read gate is settled as in Z4.
+     - run record's slack at every new gate enable pin and worst paths by
+       class against C0's
+   * - R11
+     - Power logic that nothing checks can fail unseen, because a gate left
+       open changes no function.
+     - medium
+     - ``tests/unit/d0_gates`` with the off cycles and limits of Z5. The
+       planted faults (a gate forced open, a gate that never opens, an enable
+       a cycle late, a memory enable forced on) each fail a test. The
+       equivalence with gates read as load enables is set up as in Z15, and
+       the port comparison is seen to fail once on a planted difference.
+     - ``tests/unit/d0_gates``, planted faults, equivalence, port comparison
+   * - R12
+     - Threshold recovery takes the slack before smaller cells can use it.
+     - risk
+     - Downsizing to the 50 ps guard runs at global routing before recovery,
+       with the limits of Z10, and the database before the step is kept.
+     - the flow's power figure at each step on one activity (D0's run
+       record)

@@ -431,7 +431,8 @@ between the clocks carries 25 ps of extra uncertainty for setup and hold.
 The ``func`` mode is the main mode. In ``shift``, ``test_mode`` is 1,
 ``scan_en`` is 1, both clock ports carry a 100 MHz shift clock, the reset
 synchronizers are bypassed, and every clock gate is enabled through its test
-pin. Every flop but the four ``DFFASRHQNx1`` synchronizer flops is a scan flop.
+pin. Revision D0's memory clock gates are the exception: their test pins are
+tied low, so a memory's clock follows its enable in shift too. Every flop but the four ``DFFASRHQNx1`` synchronizer flops is a scan flop.
 Eight chains (seven in the core domain, one in the register domain) run from
 ``scan_in[i]`` to ``scan_out[i]``.
 
@@ -472,7 +473,8 @@ schedule             ``fakeram7_64x28``       1     beam schedule
 ==================== ======================== ===== ====================================
 
 Every macro is clocked by ``core_clk`` and sits behind its wrapper. A read
-presents its data on the clock edge after the one that takes the address. A
+takes the address and enable at one clock edge, presents its data after that
+edge, and holds it until the next edge with the read enabled. A
 write replaces the whole word. Contents are not reset. The kit ships no usable
 simulation model for ``fakeram7_64x256``, ``fakeram7_64x28`` and
 ``fakeregfile_128x64``, and its models of the others OR a write into the old
@@ -1436,7 +1438,10 @@ rectangle (235.008 x 146.88 um), pins, register map, 18 memories, clocks
 function, and must hold every other target of C0. Its power at SS on the
 bench's sustained workload (the run ``+test=workload``, the entry that the
 sign-off takes for C0) must be at most 96.2 mW, 10% below C0's 106.9 mW
-(run r24).
+(run r24). D0 is held to C0's other figures: setup and hold at SS and FF,
+the SLVT share under 25%, the static drop, 46% utilization by the floorplan
+check, 1,867 cycles a candidate, the beam command at 4 cycles after its
+strobe, the clock skew and the hold buffers.
 
 Where C0's power goes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1450,7 +1455,8 @@ part                                  mW        on the workload
 ===================================== ========= ==============================
 memories, per-instance figure         26.0      fixed by the requirements
                                                 (``[power.macro_mw]``)
-memories, clock pins (Liberty)        71.2      every edge, enabled or not
+memories, clock pins (Liberty)        68.8      every edge, enabled or not
+memories, leakage and other pins      2.4
 clock network (trees, gates)          3.3
 flops                                 3.9
 combinational cells                   2.5
@@ -1478,6 +1484,17 @@ total              18                                       61.4
 
 The clock itself is fixed (983.04 MHz on ``core_clk``), as are the 26.0 mW
 of per-instance memory power.
+
+The saving that this table offers lies in the memories' timing views, which
+charge each clock edge the same whether the memory is enabled or not. The
+sign-off judges power with those views, and by them a memory's clock costs
+as much in an idle cycle as in an access. A memory whose own enable already
+stops its internal clock would spend only the charge of its clock pin in an
+idle cycle, about 10 uW a pin (25 fF at 0.63 V and 983.04 MHz), 0.26 mW for
+all 26 pins. With the memory clock pins charged on enabled edges alone, C0
+would come to about 45.5 mW and D0 would save only that pin charge. The
+standard cells take 9.7 mW in all, under the 10.7 mW that 10% needs, so no
+lever outside the memories could reach the target on such memories.
 
 Levers
 ~~~~~~
@@ -1527,7 +1544,10 @@ function and every flop are A1's. The gates have no test override: the
 memories are in no scan chain, and in shift a memory's clock follows its
 enable as in function. D0 gates no register, so no gate enable needs the
 reset that a gated register would: a memory has no reset value, and its
-contents after a reset are undefined in every revision.
+contents after a reset are undefined in every revision. The macro's own
+enable pins stay driven by the same enables, so a memory's read data holds
+between enabled edges as before, and the memory clock pins are the only
+internal values that differ from A1's.
 
 The tree stage hangs each memory's gates, not the memory, on the memory's
 tap buffer, and sizes each gate to ``ICGx8DC``, because the gate drives the
@@ -1539,19 +1559,29 @@ costs of the gates:
   45 ps at SS) ahead of the memory's, so each enable path has that much
   less time than C0's path to the memory's enable pin. The tightest of those
   in C0 are the traceback memories' chip enables, at 42.6 and 61.5 ps of
-  slack at SS. Every other memory enable had 267 ps or more. Setup repair
-  takes these paths like any other, and the run record gives the slack at
-  every gate enable.
+  slack at SS. Every other memory enable had 267 ps or more. The lead fit
+  reads only the memory's own pins, so setup repair takes the gate enables
+  like any other path, and the run record gives the slack at every gate
+  enable.
 - The paths that set the clock. No gate stands in the survivor loop or the
   crossbar's data path. A crossbar read is launched by the path memory's
   read clock, which now comes through the read gate, and the lead fit
-  measures the branch with the gate in it, so the read's launch stays where
-  the lead puts it.
+  measures the branch with the gate in it. The memories' read paths set no
+  clock: in C0 the path memories' read data had 689 to 741 ps of setup slack
+  at SS and the other memories' 187 ps or more, against about 30 ps on the
+  paths that set the clock. A few ps of variation on the gate, which the
+  capture flops do not share, therefore cost nothing.
+- The path memories' two gates. A read and a write of one address at one
+  edge return the old word. The read and write clocks now come through two
+  gates of one size on one tap buffer, so their skew is a few ps, which the
+  memory's views have no arc to check. The run record gives it.
 - Hold at FF. The enables are launched by flops that the tree clocks after
   the gate, so hold at a gate enable has about the lead and the gate delay
   in hand. Hold at the memory inputs is set by the lead as in C0.
 - Skew. The memories stand outside the flops' skew figure, as in C0. A gate
-  adds its delay to the memory's branch, which the tap choice takes out.
+  adds its delay to the memory's branch, which the tap choice takes out. The
+  gates stand at the memories' clock pins, so the slew there is the gate's
+  own (53 ps at SS for a bare 25 fF pin, against the 60 ps limit at TT).
 - Scan shift. No flop, chain or scan path changes.
 
 Downsizing to the guard
@@ -1561,7 +1591,10 @@ At global routing, after setup and hold repair, D0's flow sizes cells down
 where setup slack at SS stays above 50 ps, with no change of threshold
 (``downsize_guard``). The guard is the threshold recovery's 30 ps plus 20 ps
 for the global routes' estimate, whose spread against extraction is 18.8 ps
-(section on the timing plan). Threshold recovery then runs after routing as
+(section on the timing plan). The resizer's power recovery does the step,
+and also sizes up cells on paths under the guard to bring them to it. The
+clock trees with their gates and the delay chain, and the spares, are held
+as they are. Threshold recovery then runs after routing as
 in C0, within the 25% SLVT cap. Downsizing comes first so that smaller cells
 get the slack before recovery takes it. The stage logs the power figure
 before and after the step.
@@ -1583,8 +1616,12 @@ The gates are checked as follows:
 - ``tests/unit/d0_gates`` checks on the workload and a reset test that a
   gated memory clock rises only in a cycle whose enable is high and in each
   such cycle, that no memory clock runs while the block is idle after a
-  reset, and that each group's count of clock edges stays under its limit.
+  reset (no LLR beat, strobe or AXI4-Lite transfer), and that each group's
+  count of clock edges on the workload stays at or under C0's enabled
+  cycles of that group times 1.01, plus 2.
 - Planted faults (a gate forced open, a gate that never opens, an enable a
   cycle late, a memory enable forced on) each fail a test.
-- D0's RTL is proved equal to A1's with each gate read as a load enable,
-  and its ports are compared with A1's cycle by cycle on the bench's runs.
+- D0's RTL is proved equal to A1's with each gate read as a load enable:
+  each memory and its gates are read as one memory whose enables are ANDed
+  with its gates' enables and whose clock is the ungated one. Its ports are
+  compared with A1's cycle by cycle on the bench's runs.
