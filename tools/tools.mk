@@ -49,6 +49,10 @@ PNR_RUN      = $(PNR) -threads $(TOOL_THREADS) -exit
 PNR_HOOKS   ?= $(TOOLS_DIR)/pnr_hooks.tcl
 export PNR_HOOKS
 SIM_RUN      = $(SIM) sim --threads $(TOOL_THREADS)
+# A random two-state start of one module's instances, drawn by hierarchical
+# name from the seed that replaces SEED; the module's name follows
+SIM_RANDOM_START ?= --two-state=random:SEED --two-state-module
+export SIM_RANDOM_START
 EQUIV_RUN    = python3 $(TOOLS_DIR)/equiv.py --ref-tool $(SYNTH) --equiv-tool $(EQUIV) --threads $(TOOL_THREADS)
 EQUIV_WALL_S ?= 3600
 EQUIV_CLOCKS ?= clk s_axi_aclk
