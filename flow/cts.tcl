@@ -30,6 +30,47 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Gated memory clocks (setting macro_gate_taps, off unless a revision sets
+# it). A clock gate whose output feeds the clock pins of one macro and nothing
+# else takes that macro's place on the taps: its clock input comes off the
+# tree and is hung, under the macro's name, on the macro's own tap buffer, so
+# that the macro's lead is set through its gates. The gate drives the macro's
+# clock pin itself (about 25 fF), so it takes the size macro_gate_master.
+set macro_of_pin {}
+if {[info exists macro_gate_taps] && $macro_gate_taps} {
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_in [$inst findITerm CLK]
+    set gated [[$inst findITerm GCLK] getNet]
+    if {[$clock_in getNet] ni $clock_nets || $gated eq "NULL"} {
+      continue
+    }
+    set fed {}
+    foreach sink [$gated getITerms] {
+      if {$sink eq [$inst findITerm GCLK]} {
+        continue
+      }
+      if {![[[$sink getInst] getMaster] isBlock]} {
+        set fed {}
+        break
+      }
+      lappend fed [[$sink getInst] getName]
+    }
+    set fed [lsort -unique $fed]
+    if {[llength $fed] == 1} {
+      if {[info exists macro_gate_master] && [[$inst getMaster] getName] ne $macro_gate_master} {
+        $inst swapMaster [[ord::get_db] findMaster $macro_gate_master]
+      }
+      lappend macro_clock_pins $clock_in
+      dict set macro_of_pin [$inst getName] [lindex $fed 0]
+      $clock_in disconnect
+    }
+  }
+  puts "memory clock gates taken off the tree: [dict size $macro_of_pin]"
+}
 puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
 
 # Register trees. The slew aim is set at the slow corner, with room for the
@@ -253,7 +294,11 @@ if {$taps eq ""} {
 
 set pins_by_macro {}
 foreach iterm $macro_clock_pins {
-  dict lappend pins_by_macro [[$iterm getInst] getName] $iterm
+  set owner [[$iterm getInst] getName]
+  if {[dict exists $macro_of_pin $owner]} {
+    set owner [dict get $macro_of_pin $owner]
+  }
+  dict lappend pins_by_macro $owner $iterm
 }
 
 # Hang every macro on the tap that the delay model (ps at 0 um, ps per um)

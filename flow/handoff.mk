@@ -32,6 +32,11 @@ HANDOFF_GDS_c0      = $(C0_ROOT)/flow/final.gds
 HANDOFF_PERIOD_c0   = $(C0_PERIOD_PS)
 # C0's pins stand on three outer edges, so its hand-off carries their order.
 HANDOFF_PINS_c0     = $(C0_ROOT)/flow/final.edge_pins.txt
+HANDOFF_DB_d0       = $(D0_ROOT)/flow/9_final.odb
+HANDOFF_SPEF_d0     = $(D0_ROOT)/flow/9_final.spef
+HANDOFF_GDS_d0      = $(D0_ROOT)/flow/final.gds
+HANDOFF_PERIOD_d0   = $(D0_PERIOD_PS)
+HANDOFF_PINS_d0     = $(D0_ROOT)/flow/final.edge_pins.txt
 
 # One session of the views script: revision, log name, settings
 define handoff_view
@@ -117,8 +122,9 @@ $(eval $(call handoff_revision,a1))
 $(eval $(call handoff_revision,b0))
 $(eval $(call handoff_revision,b0_eco))
 $(eval $(call handoff_revision,c0))
+$(eval $(call handoff_revision,d0))
 
-.PHONY: handoff handoff-base handoff-eco handoff-a1 handoff-b0 handoff-b0_eco handoff-c0 handoff-clean handoff-always
+.PHONY: handoff handoff-base handoff-eco handoff-a1 handoff-b0 handoff-b0_eco handoff-c0 handoff-d0 handoff-clean handoff-always
 
 handoff: handoff-base handoff-eco handoff-a1
 handoff-base: $(HANDOFF_DIR)/base/README.txt
@@ -127,6 +133,7 @@ handoff-a1: $(HANDOFF_DIR)/a1/README.txt
 handoff-b0: $(HANDOFF_DIR)/b0/README.txt
 handoff-b0_eco: $(HANDOFF_DIR)/b0_eco/README.txt
 handoff-c0: $(HANDOFF_DIR)/c0/README.txt
+handoff-d0: $(HANDOFF_DIR)/d0/README.txt
 
 # A revision's abstract against the base's, for the repeater's top
 LEF_REFERENCE ?= $(FLOW_DIR)/b0/a0_abstract.lef
@@ -140,3 +147,9 @@ $(foreach revision,base eco a1 b0 b0_eco,$(eval $(call lef_check,$(revision))))
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)
+
+# D0 keeps C0's pins, so its abstract is held against C0's
+handoff-check-lef-d0: $(HANDOFF_DIR)/d0/$(TOP_MODULE).lef $(HANDOFF_DIR)/c0/$(TOP_MODULE).lef
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_lef_pins.py $(HANDOFF_DIR)/c0/$(TOP_MODULE).lef $<
+
+.PHONY: handoff-check-lef-d0

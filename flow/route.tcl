@@ -59,6 +59,49 @@ if {$route_step eq "global"} {
   estimate_parasitics -global_routing
   report_corner_slack stdout repaired
 
+  # Downsizing to the guard (setting downsize_guard, off unless a revision
+  # sets it), ahead of threshold recovery so that smaller cells get the slack
+  # first. Thresholds stay as they are. The resizer's power recovery also
+  # sizes up cells on paths under the guard to bring them to it. The clock
+  # trees with their gates and the delay chain, and the spares, are held as
+  # they are. The database before the step is kept for the power figure of
+  # each step.
+  if {[info exists downsize_guard]} {
+    write_db $build_dir/7_global_route.presize.odb
+    set block [ord::get_db_block]
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst isDoNotTouch]} {
+        continue
+      }
+      set clock_driver 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock_driver 1
+        }
+      }
+      if {$clock_driver || [string match spare_* [$inst getName]] || [string match reg_clock_delay_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+    set area_before [rsz::design_area]
+    global_route -start_incremental
+    repair_timing -recover_power 100 -setup_margin $downsize_guard -skip_vt_swap
+    repair_limits
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/7_global_route.congestion.rpt
+    foreach inst $held {
+      $inst setDoNotTouch 0
+    }
+    check_placement
+    estimate_parasitics -global_routing
+    puts [format "downsizing to %.0f ps: %d cells held, area of all instances %.1f um2 against %.1f" $downsize_guard \
+      [llength $held] [expr {[rsz::design_area] * 1e12}] [expr {$area_before * 1e12}]]
+    report_corner_slack stdout downsized
+  }
+
   # ASAP7's technology LEF has no antenna rules, so this finds nothing
   # unless the rules change.
   if {[check_antennas] > 0} {
