@@ -11,6 +11,9 @@ include $(PROJECT_ROOT)/flow/flow.mk
 -include $(PROJECT_ROOT)/flow/a1.mk
 -include $(PROJECT_ROOT)/flow/b0.mk
 -include $(PROJECT_ROOT)/flow/c0.mk
+-include $(PROJECT_ROOT)/flow/d0.mk
+-include $(PROJECT_ROOT)/flow/d0_tests.mk
+-include $(PROJECT_ROOT)/flow/d0_compare.mk
 -include $(PROJECT_ROOT)/flow/handoff.mk
 
 PYTHON  ?= python3
@@ -18,7 +21,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/amagasaki_scr.toml
 OUT     := $(BUILD_ROOT)
 
-.PHONY: all cases model-test units xcheck place early ci signoff signoff-a0 signoff-b0 signoff-c0 clean
+.PHONY: all cases model-test units xcheck place early ci signoff signoff-a0 signoff-b0 signoff-c0 signoff-d0 clean
 
 all: flow-place
 
@@ -61,12 +64,12 @@ early: flow-detail-place
 ci:
 	scripts/ci.sh
 
-# Everything from a clean checkout, in three parts that may run side by side:
+# Everything from a clean checkout, in four parts that may run side by side:
 # signoff-a0 builds the base to GDS with its own checks and sign-off, then
 # the timing ECO and revision A1 with theirs; signoff-b0 builds revision B0
 # and its speed grade in build/b0; signoff-c0 builds revision C0 in
-# build/c0. A part goes on after a failed level, but ends non-zero when any
-# level failed.
+# build/c0, and signoff-d0 revision D0 in build/d0. A part goes on after a
+# failed level, but ends non-zero when any level failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change of figures.
 SIGNOFF_FLAGS ?=
 
@@ -75,6 +78,7 @@ signoff:
 	$(MAKE) signoff-a0 || status=1; \
 	$(MAKE) signoff-b0 || status=1; \
 	$(MAKE) signoff-c0 || status=1; \
+	$(MAKE) signoff-d0 || status=1; \
 	exit $$status
 
 signoff-a0: model-test xcheck units
@@ -99,6 +103,13 @@ signoff-c0:
 	@status=0; \
 	$(MAKE) c0-equiv c0-signoff || { status=1; echo "make signoff: C0's equivalence or sign-off failed"; }; \
 	$(MAKE) c0-handoff || { status=1; echo "make signoff: C0's hand-off views failed"; }; \
+	exit $$status
+
+signoff-d0:
+	$(MAKE) d0 d0-tests
+	@status=0; \
+	$(MAKE) d0-equiv d0-signoff || { status=1; echo "make signoff: D0's equivalence or sign-off failed"; }; \
+	$(MAKE) d0-handoff handoff-check-lef-d0 || { status=1; echo "make signoff: D0's hand-off views failed"; }; \
 	exit $$status
 
 clean:

@@ -56,3 +56,14 @@ d0-run-%:
 d0-tests: d0-gates d0-faults d0-compare d0-xcheck
 
 .PHONY: d0-tests
+
+# Slack at every memory gate's enable, and the skew of the two-port memories'
+# clock pins, on the routed layout
+d0-gate-slack: d0-back
+	cd $(D0_ROOT)/flow && GATE_DB=$(D0_ROOT)/flow/9_final.odb GATE_SPEF=$(D0_ROOT)/flow/9_final.spef \
+	  FLOW_BUILD=$(D0_ROOT)/flow FLOW_OVERLAY=$(D0_SETTINGS) CORE_PERIOD_PS=$(D0_PERIOD_PS) \
+	  timeout $(BACK_TIMEOUT) $(PNR_RUN) $(PROJECT_ROOT)/scripts/gate_slack.tcl > $(D0_ROOT)/flow/gate_slack.log 2>&1 \
+	  || { tail -n 20 $(D0_ROOT)/flow/gate_slack.log; exit 1; }
+	@grep -E "^(gate|gates|clock pins|two-port)" $(D0_ROOT)/flow/gate_slack.log
+
+.PHONY: d0-gate-slack

@@ -3,11 +3,13 @@
 
 import argparse
 import os
+import re
 import sys
 
 # Class of a path, first match wins: (name, test on startpoint and endpoint)
 CLASSES = (
     ("port", lambda start, end: "/" not in start or "/" not in end),
+    ("memory gate enable", lambda start, end: re.search(r"\.u_(clock|read|write)_gate\.u_icg/", end) is not None),
     ("reset synchronizer", lambda start, end: "_reset." in start),
     ("macro read", lambda start, end: "u_macro/" in start),
     ("macro write", lambda start, end: "u_macro/" in end or ".wdata_" in end),
