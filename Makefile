@@ -14,6 +14,7 @@ include $(PROJECT_ROOT)/flow/flow.mk
 -include $(PROJECT_ROOT)/flow/d0.mk
 -include $(PROJECT_ROOT)/flow/d0_tests.mk
 -include $(PROJECT_ROOT)/flow/d0_compare.mk
+-include $(PROJECT_ROOT)/flow/d0_equiv.mk
 -include $(PROJECT_ROOT)/flow/handoff.mk
 
 PYTHON  ?= python3

@@ -51,9 +51,10 @@ d0-early: d0-place
 d0-run-%:
 	$(d0_make) $*
 
-# D0's own tests of its memory clock gates, its ports against A1's and its
-# routed netlist in four states (flow/d0_tests.mk, flow/d0_compare.mk)
-d0-tests: d0-gates d0-faults d0-compare d0-xcheck
+# D0's own tests: its memory clock gates, its ports against A1's, its routed
+# netlist in four states and its RTL against A1's (flow/d0_tests.mk,
+# flow/d0_compare.mk, flow/d0_equiv.mk)
+d0-tests: d0-gates d0-faults d0-compare d0-xcheck d0-rtl-equiv
 
 .PHONY: d0-tests
 
