@@ -41,8 +41,10 @@ add c0-function 3 - "$(function_run amagasaki_scr_c0 lock,design,bench ci-c0-fun
 add d0-placement 2 - "make d0-place"
 add d0-early 3 d0-placement "make d0-early"
 add d0-function 3 - "$(function_run amagasaki_scr_d0 lock,design,bench ci-d0-function)"
-add d0-gates 2 - "make d0-gates"
-add d0-faults 3 - "make d0-faults"
+add d0-gates 4 - "make d0-gates"
+add d0-faults 4 - "make d0-faults"
+add d0-compare 4 - "make d0-compare"
+add d0-rtl-equiv 3 - "make d0-rtl-equiv"
 
 # The unit benches are those that make units runs, each a step of its own
 units=$(make -s -n units) || { echo "FAIL units: make -n units gave no list"; exit 1; }
