@@ -15,6 +15,7 @@ include $(PROJECT_ROOT)/flow/flow.mk
 -include $(PROJECT_ROOT)/flow/d0_tests.mk
 -include $(PROJECT_ROOT)/flow/d0_compare.mk
 -include $(PROJECT_ROOT)/flow/d0_equiv.mk
+-include $(PROJECT_ROOT)/flow/power.mk
 -include $(PROJECT_ROOT)/flow/handoff.mk
 
 PYTHON  ?= python3
