@@ -69,6 +69,20 @@ amagasaki_scr-c0,setup_slack_ns,0.02984
 amagasaki_scr-c0,synth_cells,63482
 amagasaki_scr-c0,timed_endpoints,55580
 amagasaki_scr-c0,wire_length_um,632400
+amagasaki_scr-d0,bench_candidate_cycles,1867
+amagasaki_scr-d0,cell_area_um2,9925.17
+amagasaki_scr-d0,core_area_um2,34518
+amagasaki_scr-d0,die_area_um2,34518
+amagasaki_scr-d0,excepted_endpoints,8
+amagasaki_scr-d0,exceptions,7
+amagasaki_scr-d0,hold_slack_ns,0.007313
+amagasaki_scr-d0,max_delays_ns,1.01725
+amagasaki_scr-d0,period_ns,1.01725
+amagasaki_scr-d0,power_mw,45.5926
+amagasaki_scr-d0,setup_slack_ns,0.029629
+amagasaki_scr-d0,synth_cells,63418
+amagasaki_scr-d0,timed_endpoints,55632
+amagasaki_scr-d0,wire_length_um,662075
 amagasaki_scr-eco,bench_candidate_cycles,1867
 amagasaki_scr-eco,cell_area_um2,10061.6
 amagasaki_scr-eco,core_area_um2,45416.8
