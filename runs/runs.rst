@@ -326,3 +326,16 @@ wires are estimated from placement. Cells count every instance but taps.
      - as r25
      - as r25
      - as r25
+   * - r28
+     - 777b1c3
+     - revision D0 to GDS, its own checks and tests, and sign-off with
+       --record: SIGNOFF PASS (28), power 45.6 mW at SS on C0's workload
+       entry against C0's 106.9, energy 57.3% lower in the same workload
+       time
+     - +29.6
+     - 0.0
+     - +7.3
+     - 0
+     - 0
+     - 9,925.2
+     - 73,297
