@@ -183,6 +183,17 @@ pins along each edge                   every pin of a rectangle on its edge, lay
 path classes and wire                  the worst endpoints of a sign-off run by       a folder without the timing tables, a DEF
 (``scripts/path_classes.py``,          class, the routed wire of a DEF by layer       with no routed net
 ``scripts/wire_length.py``)
+power breakdown                        a sign-off run's power by type, group, unit    a truncated ``instances.tsv``, a netlist
+(``scripts/power_breakdown.py``)       and kind, each adding up within 0.05 mW        with 236 instances left out of the table,
+                                                                                      a missing folder
+flow's power figure                    each stage's power on one workload activity,   a missing stage database, a SAIF naming 4
+(``make d0-stage-power``)              at least 80% of pins annotated, the bench      pins, a latch without a model, a slot
+                                       passing                                        buffer's write enable tied low
+gate enable slack                      setup at SS and hold at FF at every memory     C0's layout, which has no memory gate
+(``make d0-gate-slack``)               gate's enable
+D0's gate tests, faults, comparison,   see Revision D0                                see Revision D0
+four-state run and RTL equivalence
+(``make d0-tests``)
 ====================================== ============================================== =============================================
 
 The re-stitch check holds the chains, not the function. A first version of
@@ -681,6 +692,95 @@ survivors 9, 17 and 21 of A1's second draw, answered above. Each draw set
 aside some mutants by the sign-off's rule (default 18, 101 and 104; the
 second 93; the third 0), and the second proved one mutant of control logic
 equivalent. Each draw took 12 to 18 minutes.
+
+Revision D0
+-----------
+
+D0 has A1's RTL with the memory wrappers of ``rtl/d0``, and runs B0's bench
+unchanged, the same twelve runs on the same vectors at the 983.04 MHz period
+(``design_d0.json``). Its sign-off (run r28) gave 1,867 cycles for a
+512-point candidate, lines at 99.9% and branches at 99.1%, and the default
+mutant draw at 29 of 30 and 20 of 20. The draw's one survivor is C0's, the
+result queue's guard ``count != 3'd0`` stuck at 1, which the result queue
+unit bench catches. The draw put five mutants into the wrappers of
+``rtl/d0`` (a gated clock inverted or stuck at 0, a write data bit stuck),
+and the bench caught each of them. It set aside mutants 16, 101 and 104.
+
+The memory gates change no function, so the bench cannot see a gate that
+opens too often: the memory models act only at edges with their enable.
+D0 therefore has tests of its own (``make d0-tests``):
+
+=============================== ================================================ ================
+test                            what it holds                                    time
+=============================== ================================================ ================
+``tests/unit/d0_gates``         a monitor bound into A1's bench watches the 26   about 2 s
+(``make d0-gates``)             gated clocks at the macro pins on the workload
+                                run and the core reset run: (a) each gated
+                                clock rises once in each cycle whose enable is
+                                high and never in another, (b) none rises in
+                                the idle cycles after a core reset (no LLR
+                                beat, strobe or AXI4-Lite transfer), (c) each
+                                group's edges on the workload stay at or under
+                                C0's enabled cycles times 1.01, plus 2
+planted gate faults             four patches in ``tests/faults/d0_*.patch``,     27 s
+(``make d0-faults``)            each on a copy that the clean copy must pass
+                                first, and each caught by the tests named for
+                                it
+port comparison                 A1 and D0 side by side on every bench run from   97 s
+(``make d0-compare``)           reset, every output compared at every edge of
+                                both clocks, then each alone from three random
+                                two-state starts with its output traces
+                                compared
+four-state run of the netlist   from all-X, through four resets (both, core,     28 s on the
+(``make d0-xcheck``)            register, both), every register and window       routed netlist
+                                word read after each and all 64 schedule
+                                entries written and strobed, control outputs
+                                never X
+RTL equivalence                 D0's RTL, each memory gate read as a load        64 s
+(``make d0-rtl-equiv``)         enable, against A1's (specification, Revision
+                                D0)
+=============================== ================================================ ================
+
+=============== ============================================ ======================================================
+fault           change                                       caught by
+=============== ============================================ ======================================================
+``gate_open``   the traceback gate's enable tied high        gates (a), (b), (c): ``traceback: 65668 gated edges,
+                                                             limit 7953``; the bench passes
+``gate_shut``   a path memory's write gate tied low          bench (watchdog) and gates (a)
+``gate_late``   the 64x256 gates' enable through a flop      bench (watchdog) and gates (a)
+``ce_forced``   the schedule memory's chip enable tied high  gates (b), (c): ``schedule: 32834 gated edges,
+                at the gate and the macro                    limit 68``; the bench and (a) pass
+=============== ============================================ ======================================================
+
+On the clean RTL each group's edge count equals C0's enabled cycles
+exactly, and the sign-off's activity on D0's routed netlist gives the same
+counts (run r28). The port comparison fails at ``clk`` edge 67
+(``beam_id`` A1 ``a5`` against D0 ``xx``) on a copy whose schedule memory
+gate takes the write enable, and the four-state run fails with 37 errors on
+a netlist whose schedule entry 37 valid flag is stuck at X, which the locked
+four-state bench passes. The equivalence finds the 256x32 gate on the write
+enable unequal at the macro's chip enable in 3 s.
+
+What these tests do not reach:
+
+- They run without delays, so the gates' timing is left to the sign-off,
+  and the monitor's names do not resolve on a flat netlist.
+- Scan shift is not run, so the gates with their test pins tied low are not
+  exercised in shift.
+- Check (a) compares a gate with its own memory's enable. A fault that
+  changes both alike passes it, and only (b) and (c) see it. Check (b)
+  covers only the short idle windows after a core reset, and (c) bounds the
+  count from above, so extra edges under 1% of a group pass.
+- The comparison sees internal state only where it reaches a port, counts
+  an X in both forms as equal, and compares at rising edges only. Its random
+  start is the simulator's two-state start, on three seeds, and D0's gate
+  latches draw values of their own.
+- The four-state run has no LLR traffic, so the decoder and rate recovery
+  are checked only while idle.
+- The equivalence assumes that a memory does nothing and holds its read
+  data at an edge with its enable low, as the models in ``models/`` do, and
+  that the gate latches its enable in time. Shift mode is not covered, and
+  the proof is a pair of one-way checks through synthesized netlists.
 
 Pictures
 --------
