@@ -126,6 +126,9 @@ B0 (r21)   FF         218.4 ps             215.5 ps
 C0 (r24)   SS         333.6 ps             337.5 ps
 C0 (r24)   TT         249.7 ps             250.1 ps
 C0 (r24)   FF         202.7 ps             200.1 ps
+D0 (r28)   SS         357.5 ps             348.2 ps
+D0 (r28)   TT         268.5 ps             258.2 ps
+D0 (r28)   FF         217.9 ps             206.8 ps
 ========== ========== ==================== ==========================
 
 B0's grade keeps B0's tree, and its arrivals at the port registers equal
@@ -330,6 +333,7 @@ ECO (r17)  1.27% (8.0 mV), at path memory 1        1.83% (11.5 mV), at the sched
 B0 (r21)   1.24% (7.8 mV), at path memory 1        1.78% (11.2 mV), at the schedule memory
 B0 grade   1.27% (8.0 mV), at path memory 1        1.83% (11.5 mV), at the schedule memory
 C0 (r24)   1.44% (9.0 mV), at path memory 2        0.88% (5.6 mV), at the schedule memory
+D0 (r28)   0.56% (3.5 mV), at path memory 1's tap  0.38% (2.4 mV), at a queue memory's tap
 ========== ======================================= =======================================
 
 Spare cells
@@ -453,3 +457,39 @@ Its clock insertion and static drop are in the tables of the sections on
 clocks and power, from sign-off run r24. Its clock trees are about 25 ps
 shorter at SS than B0's, so a top that takes C0 must balance to C0's
 figures.
+
+Revision D0
+-----------
+
+D0 is C0 at lower power. It takes C0's place in the single-panel repeater's
+top with nothing changed in the top's floorplan, wiring or firmware: the
+outline, LEF pins and pin order, the M9 supply straps, the ports, the
+function, register map and reset values, the clocks and their 25 ps, the
+port budgets and the eight scan chains' ports and clocks are C0's. ``make
+handoff-check-lef-d0`` holds D0's abstract against C0's, and ``make
+d0-handoff`` writes its views into ``build/handoff/d0`` with the Liberty
+libraries ``amagasaki_scr_d0_slow``, ``_typical`` and ``_fast`` at
+983.04 MHz, each written alone.
+
+What differs, as between any two layouts: the GDS, netlist, SPEF, timing
+models and clock insertion (the table in the section on clocks), the scan
+chains' contents and so the test patterns, which must be generated from
+D0's netlist, and the spare cells' places. D0's hold at FF is +7.3 ps in
+the sign-off (run r28), against C0's +8.1 ps, so the advice to time it flat
+with its netlist and SPEF holds for D0 too.
+
+Each memory's clock passes through a clock gate whose enable is the
+memory's own enable, so a memory is clocked only in the cycles in which it
+reads or writes. The gates' test pins are tied low, so in scan shift a
+memory's clock follows its enable, driven by the shifting flops, as C0's
+memories took every edge. The block still has no memory test.
+
+D0 draws 45.6 mW at SS on the sign-off's workload against C0's 106.9 mW
+(run r28), in the same workload time, 57.3% less energy. Of the 61.3 mW
+saved, 61.4 mW is at the memories' clock pins, whose timing views charge
+each edge the same whether the memory is enabled or not. The top's power
+budget should take D0's figure with that caveat: on memories whose own
+enable already stops their internal clock, C0 would draw about 45.5 mW too,
+and the gates would save only about 0.26 mW. The 26.0 mW of fixed memory
+power in both figures are the requirements' own. The static drop fell with
+the memories' current, to 0.56% on ``VDD`` and 0.38% on ``VSS``.
