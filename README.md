@@ -9,73 +9,77 @@ entries of a per-symbol beam schedule. On every symbol strobe it drives the
 beam command of that slot and symbol. It has 18 SRAM macros and an
 AXI4-Lite register port on a half-rate clock.
 
-The block comes in six forms. A0 is the base on an L-shaped outline at
+The block comes in seven forms. A0 is the base on an L-shaped outline at
 952.32 MHz, with a timing ECO of it as the 983.04 MHz grade. A1 adds one
 register bit (`CTRL.sched_hold`) to A0 in metal alone, from spare cells.
 B0 lays A1's function out afresh on A0's outline and pins at 952.32 MHz,
 with its own 983.04 MHz grade, and is the form that the repeater's top
 takes. C0 has A1's function on a plain rectangle at 983.04 MHz, for a top
-that puts the beam controller east of the block.
+that puts the beam controller east of the block. D0 is C0 at lower power:
+each memory's clock is gated by its own enable, on C0's outline and pins.
 
 <img src="runs/r21_b0.png" width="520" alt="B0's routed layout: macros by role, cells by unit">
 
 B0's routed layout (run r21). The other pictures are in the run records
 that discuss them: A0 in `runs/r16_release.rst`, A0's ECO in
-`runs/r17_release.rst`, A1 in `runs/r18_a1.rst` and C0 in `runs/r24_c0.rst`.
+`runs/r17_release.rst`, A1 in `runs/r18_a1.rst`, C0 in `runs/r24_c0.rst` and
+D0 in `runs/r28_d0.rst`.
 
 ## Targets and results
 
 Each column's figures come from the run in its heading, unless a cell
-names another. Release run r25 rebuilt all six from a clean checkout,
-reproduced every routed DEF byte for byte, and compared every sign-off
-figure with its record. Slack is at SS (0.63 V, 100 C) with 5% OCV.
+names another. Release run r25 rebuilt the first six from a clean checkout, reproduced every routed DEF byte for byte, and compared every sign-off figure with its record. Slack is at SS (0.63 V, 100 C) with 5% OCV.
 
-| target | limit | A0 (r17) | A0 grade (r17) | A1 (r18) | B0 (r21) | B0 grade (r21) | C0 (r24) |
-|---|---|---|---|---|---|---|---|
-| clock | | 952.32 MHz | 983.04 MHz | 952.32 MHz | 952.32 MHz | 983.04 MHz | 983.04 MHz |
-| setup slack | at least 0 | +21.1 ps | +8.7 ps | +21.1 ps | +29.7 ps | +0.9 ps | +29.8 ps |
-| hold slack, SS and FF | at least 0 | +17.3 ps | +12.8 ps | +17.3 ps | +8.9 ps | +8.9 ps | +8.1 ps |
-| cycles of a 512-point candidate, K = 164 | at most 2,000 | 1,867 | 1,867 | 1,867 | 1,867 | 1,867 | 1,867 |
-| beam command after its strobe | at most 5 cycles | 4 | 4 | 4 | 4 | 4 | 4 |
-| cells as placed | about 50,000 (73,000 by the specification's corrected estimate) | 75,876 | 75,881 | 75,876 | 74,085 | 74,096 | 73,105 |
-| SRAM macros | 18 | 18 | 18 | 18 | 18 | 18 | 18 |
-| die area | at most 45,417 um2 | 45,417 um2 | same | same | same | same | 34,518 um2 |
-| cells touched by an ECO round | at most 2% | | 1.73% | none added or moved | | 1.88% | |
-| SLVT share of cells | at most 25% | 3.8% | 4.3% | 3.8% | 3.7% | 4.3% | 3.2% |
-| static IR drop per rail | at most 2% | 1.78% | 1.83% | 1.78% | 1.78% | 1.83% | 1.44% |
-| routing, DRC, LVS | clean | clean | clean | clean | clean | clean | clean |
-| mean insertion, `reg_clk` against `core_clk`, SS / FF | within 15 ps | 1.6 / 5.2 ps | A0's trees | A0's trees | 3.2 / 3.9 ps | B0's trees | 1.7 / 4.0 ps |
-| spare cells within reach of every row | about 25 um | 23.0 um (r12's groups) | A0's | 11 used | 24.0 um | B0's | 23.3 um |
-| power at SS, sign-off workload | none | 105.1 mW | 107.6 mW | 105.1 mW | 105.0 mW | 107.5 mW | 106.9 mW |
-| cell leakage, SS / TT | none | 0.343 / 0.041 mW | 0.368 / 0.046 mW | A0's cells | 0.337 / 0.041 mW | 0.364 / 0.045 mW | 0.312 / 0.037 mW |
+| target | limit | A0 (r17) | A0 grade (r17) | A1 (r18) | B0 (r21) | B0 grade (r21) | C0 (r24) | D0 (r28) |
+|---|---|---|---|---|---|---|---|---|
+| clock | | 952.32 MHz | 983.04 MHz | 952.32 MHz | 952.32 MHz | 983.04 MHz | 983.04 MHz | 983.04 MHz |
+| setup slack | at least 0 | +21.1 ps | +8.7 ps | +21.1 ps | +29.7 ps | +0.9 ps | +29.8 ps | +29.6 ps |
+| hold slack, SS and FF | at least 0 | +17.3 ps | +12.8 ps | +17.3 ps | +8.9 ps | +8.9 ps | +8.1 ps | +7.3 ps |
+| cycles of a 512-point candidate, K = 164 | at most 2,000 | 1,867 | 1,867 | 1,867 | 1,867 | 1,867 | 1,867 | 1,867 |
+| beam command after its strobe | at most 5 cycles | 4 | 4 | 4 | 4 | 4 | 4 | 4 |
+| cells as placed | about 50,000 (73,000 by the specification's corrected estimate) | 75,876 | 75,881 | 75,876 | 74,085 | 74,096 | 73,105 | 73,297 |
+| SRAM macros | 18 | 18 | 18 | 18 | 18 | 18 | 18 | 18 |
+| die area | at most 45,417 um2 | 45,417 um2 | same | same | same | same | 34,518 um2 | 34,518 um2 |
+| cells touched by an ECO round | at most 2% | | 1.73% | none added or moved | | 1.88% | | |
+| SLVT share of cells | at most 25% | 3.8% | 4.3% | 3.8% | 3.7% | 4.3% | 3.2% | 3.6% |
+| static IR drop per rail | at most 2% | 1.78% | 1.83% | 1.78% | 1.78% | 1.83% | 1.44% | 0.56% |
+| routing, DRC, LVS | clean | clean | clean | clean | clean | clean | clean | clean |
+| mean insertion, `reg_clk` against `core_clk`, SS / FF | within 15 ps | 1.6 / 5.2 ps | A0's trees | A0's trees | 3.2 / 3.9 ps | B0's trees | 1.7 / 4.0 ps | 12.1 / 12.9 ps |
+| spare cells within reach of every row | about 25 um | 23.0 um (r12's groups) | A0's | 11 used | 24.0 um | B0's | 23.3 um | 23.3 um |
+| power at SS, sign-off workload | D0: at most 96.2 mW | 105.1 mW | 107.6 mW | 105.1 mW | 105.0 mW | 107.5 mW | 106.9 mW | 45.6 mW |
+| cell leakage, SS / TT | none | 0.343 / 0.041 mW | 0.368 / 0.046 mW | A0's cells | 0.337 / 0.041 mW | 0.364 / 0.045 mW | 0.312 / 0.037 mW | 0.325 / 0.038 mW |
 
 Cycles and latency are measured by the bench on the RTL (A0's bench for A0,
 A1's for the rest), and the ECOs and A1's metal change are proved equal to
-their RTL. Die area is the bounding box of the L, or C0's 235.008 x
-146.88 um rectangle. A1's setup, hold, drop and power are the rows that run
+their RTL. Die area is the bounding box of the L, or the 235.008 x
+146.88 um rectangle of C0 and D0. D0's power is 57.3% below C0's in the
+same workload time, and lies in the memories' timing views (see the
+limitations). A1's setup, hold, drop and power are the rows that run
 r18 wrote to `runs/signoff.csv`. Reach is to the nearest cell of each kind
 for B0 and C0, and to a group's centre for A0. Leakage leaves the memories
 out. `runs/runs.rst` lists every run with its commit.
 
 ## Status
 
-Release 1.6, commit 022da67 (see `doc/releases.rst` and run r26), holds
-the layouts and figures of release 1.5: commit 9253a12, release run r25, in
-which all six forms gave SIGNOFF PASS on the release bars (A0 29 checks,
-its grade 30, A1 30, B0 29, B0's grade 30, C0 29). No layout, RTL,
-constraint, flow setting or sign-off configuration has changed since.
-Release 1.6 changes the documents and runs CI's steps side by side.
+Release 1.7 adds revision D0. D0 was laid out and signed off with its
+record in run r28 (SIGNOFF PASS, 28 checks, 45.6 mW against the 96.2 mW
+goal), from the flow scripts of commit 777b1c3. The release run that
+rebuilds all seven forms from a clean checkout of 8b03041 on the release
+bars has not finished yet. The other six forms' figures are release 1.5's
+(commit 9253a12, release run r25, SIGNOFF PASS for all six), and no input
+of their layouts has changed since.
 
 Closed: the specification and reference model, the RTL, the testbenches,
-coverage and mutants, both modes' constraints, the six layouts to GDS with
-their own checks, equivalences and hand-off views. `signoff/pending` is
-empty and `signoff lock` passes.
+coverage and mutants, both modes' constraints, the seven layouts to GDS with
+their own checks, equivalences and hand-off views, and D0's own tests.
+`signoff/pending` is empty and `signoff lock` passes.
 
 Open: no sign-off item. The known limitations below are not failures.
 
 CI (`make ci`) runs its steps side by side and took 358, 358 and 361 s
 (about six minutes) in three runs from clean checkouts of 022da67 on 15
-cores (run r26, verification notes, Continuous integration).
+cores, before D0's steps were added (run r26, verification notes,
+Continuous integration).
 
 ## Known limitations
 
@@ -89,8 +93,19 @@ section on it and in its run records.
   each need test patterns of their own (integration notes, Test).
 - B0's grade meets 983.04 MHz by only +0.9 ps at SS, after an ECO round
   that touched 1.88% of instances (`runs/r21_b0.rst`).
-- B0, its grade and C0 keep 8 to 9 ps of hold at FF, so the top should
-  time them flat with netlist and SPEF (integration notes, Views).
+- B0, its grade, C0 and D0 keep 7 to 9 ps of hold at FF, so the top should
+  time them flat with netlist and SPEF (integration notes, Views and
+  Revision D0).
+- D0's power saving lies in the memories' timing views, which charge every
+  clock edge whether the memory is enabled or not. On memories whose own
+  enable stops their internal clock, the gates would save about 0.26 mW
+  (specification, Revision D0).
+- D0's read and write clocks of a path memory come through two gates, 1.3 ps
+  apart at worst. The old-word rule for a read and a write of one address
+  at one edge has no timing arc to check it (`runs/r28_d0.rst`).
+- The flow's power figure takes its activity from Verilator's SAIF. The
+  project's simulator writes only VCD (2.0 GB for the workload) and was not
+  tried in its place (`runs/r28_d0.rst`).
 - A metal fix that puts a spare gate in series on a decoder path costs an
   estimated 60 ps, more than those paths keep (specification, Threshold
   recovery).
@@ -127,18 +142,19 @@ each runs are listed in `tools/README.rst`. `build/` holds every result and
 is never committed.
 
 | command | result |
-|---|---|
-| `make ci` | the test command: model checks, four-state check, unit benches, bench, mutants and coverage of A0, A1 and B0, C0's bench, and synthesis, placement and early sign-off of A0, B0 and C0 with A0's equivalence, side by side (`.ci/run` installs what it needs first) |
-| `make signoff` | every form from a clean checkout to GDS, its own checks, equivalences, sign-off and hand-off views, in three parts that may run side by side: `make signoff-a0` (A0, its grade and A1 in `build/`), `make signoff-b0` (B0 and its grade in `build/b0/`) and `make signoff-c0` (C0 in `build/c0/`); add `SIGNOFF_FLAGS="--release -j 4"` for the release bars |
+|---|---|---|
+| `make ci` | the test command: model checks, four-state check, unit benches, bench, mutants and coverage of A0, A1 and B0, the bench of C0 and D0, D0's gate tests, faults, port comparison and RTL equivalence, and synthesis, placement and early sign-off of A0, B0, C0 and D0 with A0's equivalence, side by side (`.ci/run` installs what it needs first) |
+| `make signoff` | every form from a clean checkout to GDS, its own checks, equivalences, sign-off and hand-off views, in four parts that may run side by side: `make signoff-a0` (A0, its grade and A1 in `build/`), `make signoff-b0` (B0 and its grade in `build/b0/`), `make signoff-c0` (C0 in `build/c0/`) and `make signoff-d0` (D0 in `build/d0/`, its LEF held against C0's built one); add `SIGNOFF_FLAGS="--release -j 4"` for the release bars |
 | `make syn flow-place flow-back back-check` | A0 from synthesis to GDS with its own layout checks |
 | `make eco`, `make a1` | A0's timing ECO and revision A1 on A0's routed database |
-| `make b0`, `make b0-eco`, `make c0` | B0, its grade and C0 |
-| `make handoff`, `make b0-handoff`, `make c0-handoff` | the views for the repeater's top in `build/handoff/` |
+| `make b0`, `make b0-eco`, `make c0`, `make d0` | B0, its grade, C0 and D0 |
+| `make d0-tests`, `make d0-stage-power`, `make d0-gate-slack` | D0's own tests, the flow's power figure at each stage (also `c0-stage-power`), and the slack at each memory gate enable |
+| `make handoff`, `make b0-handoff`, `make c0-handoff`, `make d0-handoff` | the views for the repeater's top in `build/handoff/` |
 | `make units`, `make cases` | the unit benches, and the vectors of `tests/cases/` from the model |
 
 Each form's sign-off configuration is in `signoff/`: `amagasaki_scr.toml`
-for A0, then `_eco`, `_a1`, `_b0`, `_b0_eco` and `_c0` after the name for
-the others. Each form's equivalence and sign-off have targets of their own
+for A0, then `_eco`, `_a1`, `_b0`, `_b0_eco`, `_c0` and `_d0` after the
+name for the others. Each form's equivalence and sign-off have targets of their own
 (for example `make c0-equiv c0-signoff`), as do planted faults (`make
 a1-faults`, `b0-faults`, `c0-faults`) and early sign-off (`make early`,
 `b0-early`, `c0-early`). The Makefile and `flow/*.mk` hold the rest.
