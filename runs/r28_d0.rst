@@ -98,18 +98,21 @@ each stage's database with that stage's parasitics and one activity, the
 workload on the revision's placed netlist. Totals include the 26.0 mW fixed
 figure; C0's stages are those of release run r25's build:
 
-=========================== ======== ======== ===========================
-stage                       C0 mW    D0 mW    step
-=========================== ======== ======== ===========================
-detailed placement          104.79   43.31    gates: -61.48
-clock tree                  107.55   46.02    tree +2.71 (C0 +2.76)
-global route, repaired      107.49   45.98
-global route, downsized              45.94    downsizing -0.04
-detailed route              107.47   45.92
-threshold recovery          106.90   45.64    -0.28 (C0 -0.57), mostly
-                                              leakage
-hold take-back, final       106.89   45.64
-=========================== ======== ======== ===========================
+=========================== ======== ======== ========== ===========================
+stage                       C0 mW    D0 mW    D0 dynamic step
+=========================== ======== ======== ========== ===========================
+detailed placement          104.79   43.31    14.29      gates: -61.48
+clock tree                  107.55   46.02    17.16      tree +2.71 (C0 +2.76)
+global route, repaired      107.49   45.98    17.13
+global route, downsized              45.94    17.10      downsizing -0.04
+detailed route              107.47   45.92    17.09
+threshold recovery          106.90   45.64    16.96      -0.28 (C0 -0.57), mostly
+                                                         leakage
+hold take-back, final       106.89   45.64    16.96
+=========================== ======== ======== ========== ===========================
+
+Dynamic power is the internal and switching power, the memories' clock
+pins included, without leakage and the fixed figure.
 
 C0's final stage gives 106.89 mW against its sign-off's 106.90. Downsizing
 resized 2,912 cells at global routing, 1,251 down and 1,661 up to bring the
