@@ -49,6 +49,8 @@ PNR_RUN      = $(PNR) -threads $(TOOL_THREADS) -exit
 PNR_HOOKS   ?= $(TOOLS_DIR)/pnr_hooks.tcl
 export PNR_HOOKS
 SIM_RUN      = $(SIM) sim --threads $(TOOL_THREADS)
+# Gate netlists on the kit's cell models, without their timing
+SIM_NETLIST_ARGS ?= -nospecify
 # A random two-state start of one module's instances, drawn by hierarchical
 # name from the seed that replaces SEED; the module's name follows
 SIM_RANDOM_START ?= --two-state=random:SEED --two-state-module
