@@ -1,8 +1,8 @@
-# Power of layout stages at the slow corner on the workload's SAIF
+# Power of layout stages at the slow corner on the workload's VCD
 
 set databases $::env(STAGE_DBS)
-set saif $::env(STAGE_SAIF)
-set saif_scope [expr {[info exists ::env(STAGE_SAIF_SCOPE)] ? $::env(STAGE_SAIF_SCOPE) : "workload_top/tb/dut"}]
+set vcd $::env(STAGE_VCD)
+set vcd_scope [expr {[info exists ::env(STAGE_VCD_SCOPE)] ? $::env(STAGE_VCD_SCOPE) : "workload_top/tb/dut"}]
 set min_annotated [expr {[info exists ::env(STAGE_MIN_ANNOTATED)] ? $::env(STAGE_MIN_ANNOTATED) : 80.0}]
 set limits_file $::env(STAGE_LIMITS)
 
@@ -11,8 +11,8 @@ foreach database $databases {
     error "no stage database $database"
   }
 }
-if {![file exists $saif]} {
-  error "no SAIF $saif"
+if {![file exists $vcd]} {
+  error "no VCD $vcd"
 }
 
 set header [format "%-24s %7s %8s %9s %7s | %6s %6s %6s %6s | %8s | %10s | %9s" \
@@ -98,10 +98,11 @@ if {[info exists spef]} {
   set parasitics [file tail $spef]
 }
 
-read_saif -scope $saif_scope $saif
+# The dump holds nets alone, so each pin takes its net's activity
+read_vcd -scope $vcd_scope -nets $vcd
 
-# Share of the cells' signal pins whose activity the SAIF gave. Pins on the
-# ungated clock nets keep the constraints' clock activity, which the SAIF's
+# Share of the cells' signal pins whose activity the dump gave. Pins on the
+# ungated clock nets keep the constraints' clock activity, which the dump's
 # count matches to 0.03%, and are not counted as annotated.
 set pins 0
 set annotated 0
@@ -114,7 +115,7 @@ foreach inst [get_cells *] {
       continue
     }
     incr pins
-    if {[lindex [get_property $pin activity] 2] eq "saif"} {
+    if {[lindex [get_property $pin activity] 2] eq "vcd"} {
       incr annotated
     }
   }
@@ -160,7 +161,7 @@ foreach inst [get_cells *] {
   }
 }
 
-puts "$stage: parasitics from $parasitics, $annotated of $pins pins annotated from [file tail $saif]"
+puts "$stage: parasitics from $parasitics, $annotated of $pins pins annotated from [file tail $vcd]"
 report_power -corner slow
 puts [format "figures %-24s %7.2f %8.2f %9.2f %7.3f | %6.2f %6.2f %6.2f %6.2f | %8.2f | %10.2f | %8.1f%%" \
   $stage $total $internal $switching $leakage $clock $sequential $combinational $macro $memories \
@@ -168,5 +169,5 @@ puts [format "figures %-24s %7.2f %8.2f %9.2f %7.3f | %6.2f %6.2f %6.2f %6.2f | 
 puts [format "fixed memory figure %.1f mW (\[power.macro_mw\] of %s), in the column with fixed" $fixed [file tail $limits_file]]
 
 if {$annotated_pct < $min_annotated} {
-  error [format "%s: the SAIF annotates %.1f%% of %d pins, under %.1f%%" $stage $annotated_pct $pins $min_annotated]
+  error [format "%s: the VCD annotates %.1f%% of %d pins, under %.1f%%" $stage $annotated_pct $pins $min_annotated]
 }
