@@ -186,8 +186,8 @@ path classes and wire                  the worst endpoints of a sign-off run by 
 power breakdown                        a sign-off run's power by type, group, unit    a truncated ``instances.tsv``, a netlist
 (``scripts/power_breakdown.py``)       and kind, each adding up within 0.05 mW        with 236 instances left out of the table,
                                                                                       a missing folder
-flow's power figure                    each stage's power on one workload activity,   a missing stage database, a SAIF naming 4
-(``make d0-stage-power``)              at least 80% of pins annotated, the bench      pins, a latch without a model, a slot
+flow's power figure                    each stage's power on one workload activity,   a missing stage database, a VCD naming 4
+(``make d0-stage-power``)              at least 80% of pins annotated, the bench      nets, a latch without a model, a slot
                                        passing                                        buffer's write enable tied low
 gate enable slack                      setup at SS and hold at FF at every memory     C0's layout, which has no memory gate
 (``make d0-gate-slack``)               gate's enable

@@ -95,31 +95,34 @@ downsizing to the guard     under 2.5 mW 0.04 mW (flow's figure, below)
 
 The flow's power figure (``make c0-stage-power``, ``d0-stage-power``) reads
 each stage's database with that stage's parasitics and one activity, the
-workload on the revision's placed netlist. Totals include the 26.0 mW fixed
-figure; C0's stages are those of release run r25's build:
+simulator's VCD of the workload on the revision's placed netlist. Totals
+include the 26.0 mW fixed figure; C0's stages are those of release run
+r25's build. A first version took the activity from a Verilator SAIF of the
+same run, and every stage of both revisions agreed with it within 0.07 mW.
 
 =========================== ======== ======== ========== ===========================
 stage                       C0 mW    D0 mW    D0 dynamic step
 =========================== ======== ======== ========== ===========================
-detailed placement          104.79   43.31    14.29      gates: -61.48
-clock tree                  107.55   46.02    17.16      tree +2.71 (C0 +2.76)
-global route, repaired      107.49   45.98    17.13
-global route, downsized              45.94    17.10      downsizing -0.04
-detailed route              107.47   45.92    17.09
-threshold recovery          106.90   45.64    16.96      -0.28 (C0 -0.57), mostly
+detailed placement          104.78   43.30    14.29      gates: -61.48
+clock tree                  107.53   45.95    17.11      tree +2.65 (C0 +2.75)
+global route, repaired      107.47   45.91    17.07
+global route, downsized              45.87    17.05      downsizing -0.04
+detailed route              107.45   45.86    17.03
+threshold recovery          106.88   45.58    16.90      -0.28 (C0 -0.57), mostly
                                                          leakage
-hold take-back, final       106.89   45.64    16.96
+hold take-back, final       106.88   45.58    16.90
 =========================== ======== ======== ========== ===========================
 
 Dynamic power is the internal and switching power, the memories' clock
 pins included, without leakage and the fixed figure.
 
-C0's final stage gives 106.89 mW against its sign-off's 106.90. Downsizing
-resized 2,912 cells at global routing, 1,251 down and 1,661 up to bring the
-paths under the 50 ps guard to it, and cut the area of all instances by
-2 um2. It takes so little because the resizer sized up where it had sized
-down, and because the combinational group is 2.6 mW in all. Recovery then
-moved 12,283 cells up a threshold (SLVT 7.4% to 3.6%).
+C0's final stage gives 106.88 mW against its sign-off's 106.90, and D0's
+45.58 against 45.59. Downsizing resized 2,912 cells at global routing, 1,251
+down and 1,661 up to bring the paths under the 50 ps guard to it, and cut
+the area of all instances by 2 um2. It takes so little because the resizer
+sized up where it had sized down, and because the combinational group is 2.6
+mW in all. Recovery then moved 12,283 cells up a threshold (SLVT 7.4% to
+3.6%).
 
 Timing against C0
 -----------------
@@ -209,7 +212,4 @@ Left unchecked
 - A read and a write of one path memory address at one edge return the old
   word only if the two clock pins stay close. They stand within 1.3 ps, and
   no view has an arc to check it.
-- The flow's power figure takes its activity from Verilator, which writes
-  SAIF; the project's simulator writes VCD, 2.0 GB for the workload on the
-  placed netlist, and was not tried in its place.
 - Downsizing took 0.04 mW; the step is kept for the order that it sets.

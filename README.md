@@ -103,9 +103,6 @@ section on it and in its run records.
 - D0's read and write clocks of a path memory come through two gates, 1.3 ps
   apart at worst. The old-word rule for a read and a write of one address
   at one edge has no timing arc to check it (`runs/r28_d0.rst`).
-- The flow's power figure takes its activity from Verilator's SAIF. The
-  project's simulator writes only VCD (2.0 GB for the workload) and was not
-  tried in its place (`runs/r28_d0.rst`).
 - A metal fix that puts a spare gate in series on a decoder path costs an
   estimated 60 ps, more than those paths keep (specification, Threshold
   recovery).
