@@ -28,7 +28,10 @@ D0 in `runs/r28_d0.rst`.
 ## Targets and results
 
 Each column's figures come from the run in its heading, unless a cell
-names another. Release run r25 rebuilt the first six from a clean checkout, reproduced every routed DEF byte for byte, and compared every sign-off figure with its record. Slack is at SS (0.63 V, 100 C) with 5% OCV.
+names another. Release run r25 rebuilt the first six from a clean
+checkout, reproduced every routed DEF byte for byte, and compared every
+sign-off figure with its record. Slack is at SS (0.63 V, 100 C) with 5%
+OCV.
 
 | target | limit | A0 (r17) | A0 grade (r17) | A1 (r18) | B0 (r21) | B0 grade (r21) | C0 (r24) | D0 (r28) |
 |---|---|---|---|---|---|---|---|---|
@@ -89,8 +92,8 @@ section on it and in its run records.
 
 - The flow has no ATPG and the memories no self-test or test port, so fault
   coverage is not measured (integration notes, Test).
-- A1's chain 7 grows to 744 flops and no longer inverts, so A1, B0 and C0
-  each need test patterns of their own (integration notes, Test).
+- A1's chain 7 grows to 744 flops and no longer inverts, so A1, B0, C0 and
+  D0 each need test patterns of their own (integration notes, Test).
 - B0's grade meets 983.04 MHz by only +0.9 ps at SS, after an ECO round
   that touched 1.88% of instances (`runs/r21_b0.rst`).
 - B0, its grade, C0 and D0 keep 7 to 9 ps of hold at FF, so the top should
@@ -100,6 +103,9 @@ section on it and in its run records.
   clock edge whether the memory is enabled or not. On memories whose own
   enable stops their internal clock, the gates would save about 0.26 mW
   (specification, Revision D0).
+- D0's register clock tree lands 12 to 13 ps from the core tree's mean
+  insertion, within the 15 ps limit, where C0's landed within 4 ps
+  (`runs/r28_d0.rst`).
 - D0's read and write clocks of a path memory come through two gates, 1.3 ps
   apart at worst. The old-word rule for a read and a write of one address
   at one edge has no timing arc to check it (`runs/r28_d0.rst`).
@@ -109,7 +115,7 @@ section on it and in its run records.
 - A fix with a spare clock gate adds a gated branch after the tree was
   balanced (integration notes, Spare cells).
 - A0's 983.04 MHz grade has A0's function. A top that needs `sched_hold` at
-  that clock takes B0's grade or C0 (integration notes, Registers).
+  that clock takes B0's grade, C0 or D0 (integration notes, Registers).
 - A0's ECO touches 1.73% of instances against its 2% limit (specification,
   Threshold recovery).
 - The flow and the sign-off share one extractor, so nothing cross-checks
