@@ -1596,8 +1596,9 @@ and also sizes up cells on paths under the guard to bring them to it. The
 clock trees with their gates and the delay chain, and the spares, are held
 as they are. Threshold recovery then runs after routing as
 in C0, within the 25% SLVT cap. Downsizing comes first so that smaller cells
-get the slack before recovery takes it. The stage logs the power figure
-before and after the step.
+get the slack before recovery takes it. The stage keeps its database from
+before the step, and ``make d0-stage-power`` gives the power figure of each
+stage on one workload activity, so that each step's saving can be read.
 
 Layout and checks
 ~~~~~~~~~~~~~~~~~
