@@ -339,3 +339,19 @@ wires are estimated from placement. Cells count every instance but taps.
      - 0
      - 9,925.2
      - 73,297
+   * - r29
+     - 8b03041
+     - release 1.7 on the release bars from a clean checkout, in three parts
+       side by side at -j 4 with D0 after C0: SIGNOFF PASS for A0 (29), its
+       grade (30), A1 (30), B0 (29), B0's grade (30), C0 (29) and D0 (29),
+       all records compared; own checks, D0's tests and hand-off views of
+       all seven; every DEF equal to its predecessor's
+     - +21.1 (A0, A1), +8.7 (A0 grade), +29.7 (B0), +0.9 (B0 grade), +29.8
+       (C0), +29.6 (D0)
+     - 0.0
+     - +17.3 (A0, A1), +12.8 (A0 grade), +8.9 (B0, B0 grade), +8.1 (C0),
+       +7.3 (D0)
+     - 0
+     - 0
+     - 10,061 (A0), 9,942.6 (B0), 9,882.1 (C0), 9,925.2 (D0)
+     - 75,876 (A0), 74,085 (B0), 73,105 (C0), 73,297 (D0)
