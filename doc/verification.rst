@@ -794,7 +794,7 @@ Continuous integration
 ----------------------
 
 ``make ci`` runs ``scripts/ci.sh``, and ``.ci/run`` installs what that
-needs and calls it. The script runs 25 steps side by side within the
+needs and calls it. The script runs 32 steps side by side within the
 machine's cores (``nproc``, or ``CI_CORES`` where set). Each step counts
 the cores that it used on average at its pinned thread count in trial runs
 (run r26), and starts once that many are free and the step that it waits for
@@ -808,13 +808,18 @@ step                                           what it runs                     
 ``function``, ``a1-function``, ``b0-function`` the sign-off's lock, design, bench, 3
                                                mutants and coverage of A0, A1 and
                                                B0, each at ``-j 4``
-``c0-function``                                lock, design and bench of C0        3
+``c0-function``, ``d0-function``               lock, design and bench of C0 and D0 3
 ``synthesis``                                  ``make syn`` (4 threads)            2
 ``placement``                                  ``make flow-place``                 2     ``synthesis``
 ``equivalence``                                ``make place-equiv``                2     ``placement``
 ``early``                                      ``make early``                      3     ``equivalence``
-``b0-placement``, ``c0-placement``             ``make b0-place``, ``c0-place``     2
-``b0-early``, ``c0-early``                     ``make b0-early``, ``c0-early``     3     its placement
+``b0-placement``, ``c0-placement``,            ``make b0-place``, ``c0-place``,    2
+``d0-placement``                               ``d0-place``
+``b0-early``, ``c0-early``, ``d0-early``       ``make b0-early``, ``c0-early``,    3     its placement
+                                               ``d0-early``
+``d0-gates``, ``d0-faults``, ``d0-compare``    D0's gate tests, planted gate       4
+                                               faults and port comparison
+``d0-rtl-equiv``                               D0's RTL against A1's               3
 ``unit-NAME``                                  each bench that ``make units``      3
                                                lists, one step each
 ``model``, ``xcheck``                          ``make model-test``, ``xcheck``     1
@@ -825,12 +830,14 @@ failed. The summary gives one line per step with its time, then the last
 25 lines of each failing step's log, and CI fails when any step failed or
 did not run.
 
-The machine has 15 cores (``nproc``) and 48,330 MiB of memory. Three runs
-of ``.ci/run`` at the release commit 022da67, each from a fresh clone with
-an empty ``HOME``, took 358, 358 and 361 s, with at most 15.0 GiB in use.
-The same steps one after another take about 17 minutes. The three function
-runs set the time: each takes about 350 s at ``-j 4`` beside the other
-steps, and all steps together need about 78 CPU minutes, 5.2 minutes on 15
-cores. A copy with one of B0's planted decoder faults and B0's settings
-file removed failed CI, with the failing steps, the two early sign-off
-steps reported as not run and the tails of the failing logs (run r26).
+The machine has 15 cores (``nproc``) and 48,330 MiB of memory. With D0's
+seven steps, three runs of ``.ci/run`` at commit f69106d, each from a fresh
+clone with an empty ``HOME``, took 527, 506 and 486 s, with at most 13.0 GiB in use
+(run r29). The three function runs of A0, A1 and B0
+still set the time, at 368 to 381 s each beside the other steps, and D0's
+steps take about 5 CPU minutes more. Before D0's steps, three runs at
+release 1.6's commit 022da67 took 358, 358 and 361 s, and the same steps one
+after another take about 17 minutes. A copy with one of B0's planted decoder
+faults and B0's settings file removed failed CI, with the failing steps, the
+two early sign-off steps reported as not run and the tails of the failing
+logs (run r26).

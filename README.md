@@ -28,9 +28,9 @@ D0 in `runs/r28_d0.rst`.
 ## Targets and results
 
 Each column's figures come from the run in its heading, unless a cell
-names another. Release run r25 rebuilt the first six from a clean
-checkout, reproduced every routed DEF byte for byte, and compared every
-sign-off figure with its record. Slack is at SS (0.63 V, 100 C) with 5%
+names another. Release run r29 rebuilt all seven from a clean checkout,
+reproduced every routed DEF byte for byte, and compared every sign-off
+figure with its record. Slack is at SS (0.63 V, 100 C) with 5%
 OCV.
 
 | target | limit | A0 (r17) | A0 grade (r17) | A1 (r18) | B0 (r21) | B0 grade (r21) | C0 (r24) | D0 (r28) |
@@ -64,13 +64,13 @@ out. `runs/runs.rst` lists every run with its commit.
 
 ## Status
 
-Release 1.7 adds revision D0. D0 was laid out and signed off with its
-record in run r28 (SIGNOFF PASS, 28 checks, 45.6 mW against the 96.2 mW
-goal), from the flow scripts of commit 777b1c3. The release run that
-rebuilds all seven forms from a clean checkout of 8b03041 on the release
-bars has not finished yet. The other six forms' figures are release 1.5's
-(commit 9253a12, release run r25, SIGNOFF PASS for all six), and no input
-of their layouts has changed since.
+Release 1.7, commit 8b03041 (see `doc/releases.rst`), was rebuilt from a
+clean checkout on the release bars in run r29: all seven forms gave SIGNOFF
+PASS (A0 29 checks, its grade 30, A1 30, B0 29, B0's grade 30, C0 29, D0
+29), every sign-off figure matched its record, and every routed DEF equals
+its predecessor's byte for byte. D0 draws 45.6 mW against its 96.2 mW goal
+and C0's 106.9 mW. Later commits change documents, run records and the
+flow's power figure, which `make signoff` does not run.
 
 Closed: the specification and reference model, the RTL, the testbenches,
 coverage and mutants, both modes' constraints, the seven layouts to GDS with
@@ -79,9 +79,8 @@ their own checks, equivalences and hand-off views, and D0's own tests.
 
 Open: no sign-off item. The known limitations below are not failures.
 
-CI (`make ci`) runs its steps side by side and took 358, 358 and 361 s
-(about six minutes) in three runs from clean checkouts of 022da67 on 15
-cores, before D0's steps were added (run r26, verification notes,
+CI (`make ci`) runs its 32 steps side by side and took 527, 506 and 486 s in three
+runs from clean checkouts of f69106d on 15 cores (verification notes,
 Continuous integration).
 
 ## Known limitations
