@@ -48,6 +48,15 @@ core cycle on average because of the existing clock gates. The decoder's
 stage registers (``g_lam*``) load at 32 to 45% of their gated edges, while
 the decoder's own control and path registers load at under 6% of theirs.
 
+Each memory's enable is driven only by a read or write request in the RTL
+(the queue's ``read || write``, the traceback's ``write || read``, the
+schedule memory's strobe read and register grants, the mask's decoder and
+firmware issues, the slot buffers' ingest, read and write-back phases, and
+the path memories' registered read and write enables), so every enabled
+cycle is an access. The duties above therefore count accesses as well as
+enables. Whether each read's data is then used, for example when both
+parities of a slot buffer are read, was not measured.
+
 Levers
 ------
 
