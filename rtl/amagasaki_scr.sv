@@ -103,6 +103,7 @@ module amagasaki_scr #(
   logic [4:0]    cq_mask;
   logic [3:0]    cq_cand;
   logic [7:0]    cq_slot;
+  logic [15:0]   cq_crc_rnti;
   logic          cq_last;
   logic          cq_rd_en;
   logic [3:0]    cq_rd_addr;
@@ -129,6 +130,7 @@ module amagasaki_scr #(
   logic [7:0]    dec_k;
   logic [3:0]    dec_cand;
   logic [7:0]    dec_slot;
+  logic [15:0]   dec_crc_rnti;
   logic          dec_last;
   logic          dec_busy;
 
@@ -212,6 +214,7 @@ module amagasaki_scr #(
     .cfg_cand      (cfg_cand),
     .cfg_scr_id    (cfg_scr_id),
     .cfg_scr_rnti  (cfg_scr_rnti),
+    .cfg_crc_rnti  (cfg_crc_rnti),
     .reg_rst_n     (reg_rst_n),
     .cq_valid      (cq_valid),
     .cq_logn       (cq_logn),
@@ -219,6 +222,7 @@ module amagasaki_scr #(
     .cq_mask       (cq_mask),
     .cq_cand       (cq_cand),
     .cq_slot       (cq_slot),
+    .cq_crc_rnti   (cq_crc_rnti),
     .cq_last       (cq_last),
     .cq_rd_en      (cq_rd_en),
     .cq_rd_addr    (cq_rd_addr),
@@ -242,6 +246,7 @@ module amagasaki_scr #(
     .cq_mask      (cq_mask),
     .cq_cand      (cq_cand),
     .cq_slot      (cq_slot),
+    .cq_crc_rnti  (cq_crc_rnti),
     .cq_last      (cq_last),
     .cq_rd_en     (cq_rd_en),
     .cq_rd_addr   (cq_rd_addr),
@@ -264,6 +269,7 @@ module amagasaki_scr #(
     .dec_k        (dec_k),
     .dec_cand     (dec_cand),
     .dec_slot     (dec_slot),
+    .dec_crc_rnti (dec_crc_rnti),
     .dec_last     (dec_last),
     .dec_busy     (dec_busy)
   );
@@ -272,7 +278,6 @@ module amagasaki_scr #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
-    .cfg_crc_rnti (cfg_crc_rnti),
     .tb_we        (tb_we),
     .tb_bank      (tb_bank),
     .tb_addr      (tb_addr),
@@ -284,6 +289,7 @@ module amagasaki_scr #(
     .dec_k        (dec_k),
     .dec_cand     (dec_cand),
     .dec_slot     (dec_slot),
+    .dec_crc_rnti (dec_crc_rnti),
     .dec_last     (dec_last),
     .cur_slot     (cur_slot),
     .sw_req       (sw_req),

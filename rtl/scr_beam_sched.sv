@@ -5,7 +5,8 @@
 // so that the beam controller samples it at the 4th edge after the strobe. Writes
 // wait for a free cycle, extraction's before firmware's. Requests are taken from
 // registers, so a write or firmware read that arrives with a strobe lands after
-// the strobe's read.
+// the strobe's read. Extraction may withdraw its request before the grant, and
+// the grant needs the request still high.
 module scr_beam_sched (
   input  logic        clk,
   input  logic        rst_n,
@@ -73,7 +74,7 @@ module scr_beam_sched (
   logic sw_grant;
   logic sf_grant;
 
-  assign sw_grant = sw_pending && !strobe;
+  assign sw_grant = sw_pending && sw_req && !strobe;
   assign sf_grant = sf_pending && !sw_pending && !strobe;
   assign sw_ack = sw_grant;
 

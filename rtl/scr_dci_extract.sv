@@ -8,7 +8,6 @@ module scr_dci_extract (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [15:0]  cfg_crc_rnti,
 
   // Traceback and hand-off
   input  logic         tb_we,
@@ -22,6 +21,7 @@ module scr_dci_extract (
   input  logic [7:0]   dec_k,
   input  logic [3:0]   dec_cand,
   input  logic [7:0]   dec_slot,
+  input  logic [15:0]  dec_crc_rnti,
   input  logic         dec_last,
 
   // Schedule writes
@@ -122,7 +122,6 @@ module scr_dci_extract (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .cfg_crc_rnti (cfg_crc_rnti),
     .job_pending  (job_pending),
     .job_take     (job_take),
     .dec_bank     (dec_bank),
@@ -130,6 +129,7 @@ module scr_dci_extract (
     .dec_k        (dec_k),
     .dec_cand     (dec_cand),
     .dec_slot     (dec_slot),
+    .dec_crc_rnti (dec_crc_rnti),
     .dec_last     (dec_last),
     .rd_en        (rd_en),
     .rd_bank      (rd_bank),

@@ -24,6 +24,7 @@ module scr_rate_recovery (
   input  logic [511:0] cfg_cand,
   input  logic [15:0]  cfg_scr_id,
   input  logic [15:0]  cfg_scr_rnti,
+  input  logic [15:0]  cfg_crc_rnti,
   input  logic         reg_rst_n,
 
   // Candidate queue
@@ -33,6 +34,7 @@ module scr_rate_recovery (
   output logic [4:0]   cq_mask,
   output logic [3:0]   cq_cand,
   output logic [7:0]   cq_slot,
+  output logic [15:0]  cq_crc_rnti,
   output logic         cq_last,
   input  logic         cq_rd_en,
   input  logic [3:0]   cq_rd_addr,
@@ -259,6 +261,7 @@ module scr_rate_recovery (
     .cand_mask    (cand_mask),
     .cand_index   (cand_index),
     .cand_slot    (cand_slot),
+    .cand_crc_rnti (cfg_crc_rnti),
     .commit       (commit),
     .commit_last  (commit_last),
     .full         (queue_full),
@@ -272,6 +275,7 @@ module scr_rate_recovery (
     .cq_mask      (cq_mask),
     .cq_cand      (cq_cand),
     .cq_slot      (cq_slot),
+    .cq_crc_rnti  (cq_crc_rnti),
     .cq_last      (cq_last),
     .cq_rd_en     (cq_rd_en),
     .cq_rd_addr   (cq_rd_addr),

@@ -16,6 +16,7 @@ module scr_rr_queue (
   input  logic [4:0]   cand_mask,
   input  logic [3:0]   cand_index,
   input  logic [7:0]   cand_slot,
+  input  logic [15:0]  cand_crc_rnti,
   input  logic         commit,
   input  logic         commit_last,
   output logic         full,
@@ -33,6 +34,7 @@ module scr_rr_queue (
   output logic [4:0]   cq_mask,
   output logic [3:0]   cq_cand,
   output logic [7:0]   cq_slot,
+  output logic [15:0]  cq_crc_rnti,
   output logic         cq_last,
   input  logic         cq_rd_en,
   input  logic [3:0]   cq_rd_addr,
@@ -54,6 +56,7 @@ module scr_rr_queue (
   logic [4:0] mask [8];
   logic [3:0] cand [8];
   logic [7:0] slot [8];
+  logic [15:0] crc_rnti [8];
   logic       last [8];
 
   for (genvar s = 0; s < 8; s++) begin : g_slot
@@ -64,6 +67,7 @@ module scr_rr_queue (
     logic [4:0] mask_q;
     logic [3:0] cand_q;
     logic [7:0] slot_q;
+    logic [15:0] crc_rnti_q;
     logic       last_q;
 
     scr_clock_gate u_fields_gate (
@@ -86,6 +90,7 @@ module scr_rr_queue (
       mask_q <= cand_mask;
       cand_q <= cand_index;
       slot_q <= cand_slot;
+      crc_rnti_q <= cand_crc_rnti;
     end
 
     always_ff @(posedge last_clk) begin
@@ -97,6 +102,7 @@ module scr_rr_queue (
     assign mask[s] = mask_q;
     assign cand[s] = cand_q;
     assign slot[s] = slot_q;
+    assign crc_rnti[s] = crc_rnti_q;
     assign last[s] = last_q;
   end
 
@@ -175,6 +181,7 @@ module scr_rr_queue (
   assign cq_mask = mask[head_q];
   assign cq_cand = cand[head_q];
   assign cq_slot = slot[head_q];
+  assign cq_crc_rnti = crc_rnti[head_q];
   assign cq_last = last[head_q];
 
 endmodule

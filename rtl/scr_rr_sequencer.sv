@@ -72,6 +72,8 @@ module scr_rr_sequencer (
 
   // Candidate sizes and selection mode, latched at the start
   logic [4:0]  cce_q;
+  logic [5:0]  num_cce_q;
+  logic [159:0] cce_map_q;
   logic [2:0]  shift_q;
   logic [1:0]  lane_shift_q;
   logic        repeat_q;
@@ -97,8 +99,12 @@ module scr_rr_sequencer (
     .gclk    (cand_clk)
   );
 
+  // The map and NUM_CCE are copied so that a register reset during the
+  // gather leaves the candidate's reads as they started.
   always_ff @(posedge cand_clk) begin
     cce_q <= cand_cce;
+    num_cce_q <= cfg_num_cce;
+    cce_map_q <= cfg_cce_map;
     shift_q <= shift;
     lane_shift_q <= shift > 3'd3 ? 2'd3 : shift[1:0];
     repeat_q <= e_len >= {1'b0, n_len};
@@ -377,7 +383,7 @@ module scr_rr_sequencer (
   assign d_piece_start = piece_q ? d_start + d_len1 : d_start;
   assign d_piece_len = piece_q ? d_len - d_len1 : d_len1;
   assign d_cce_index = cce_q + {1'b0, d_cce} + {4'd0, piece_q};
-  assign d_phys = cfg_cce_map[5*d_cce_index +: 5];
+  assign d_phys = cce_map_q[5*d_cce_index +: 5];
 
   logic        e_valid;
   logic        e_load;
@@ -408,8 +414,8 @@ module scr_rr_sequencer (
     e_load <= d_load;
     e_end <= d_end;
     e_phys <= d_phys;
-    e_beyond <= {1'b0, d_phys} > cfg_num_cce;
-    e_edge <= {1'b0, d_phys} == cfg_num_cce;
+    e_beyond <= {1'b0, d_phys} > num_cce_q;
+    e_edge <= {1'b0, d_phys} == num_cce_q;
     e_offset <= piece_q ? '0 : d_offset;
     e_start <= d_piece_start;
     e_read <= span(d_piece_start, d_piece_start + d_piece_len);
@@ -444,7 +450,7 @@ module scr_rr_sequencer (
     if (e_beyond) begin
       e_void = e_read;
     end else if (e_edge) begin
-      e_void = cfg_num_cce[0] ? e_read & span(e_edge_lane, 4'd8) : e_read;
+      e_void = num_cce_q[0] ? e_read & span(e_edge_lane, 4'd8) : e_read;
     end
   end
 

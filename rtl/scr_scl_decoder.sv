@@ -16,6 +16,7 @@ module scr_scl_decoder #(
   input  logic [4:0]   cq_mask,
   input  logic [3:0]   cq_cand,
   input  logic [7:0]   cq_slot,
+  input  logic [15:0]  cq_crc_rnti,
   input  logic         cq_last,
   output logic         cq_rd_en,
   output logic [3:0]   cq_rd_addr,
@@ -38,6 +39,7 @@ module scr_scl_decoder #(
   output logic [7:0]   dec_k,
   output logic [3:0]   dec_cand,
   output logic [7:0]   dec_slot,
+  output logic [15:0]  dec_crc_rnti,
   output logic         dec_last,
   output logic         dec_busy
 );
@@ -132,6 +134,7 @@ module scr_scl_decoder #(
   logic [7:0] kinfo;
   logic [4:0] mask_index;
   logic [3:0] cand;
+  logic [15:0] crc_rnti;
   logic [7:0] slot;
   logic       last;
   logic       bank;
@@ -406,6 +409,7 @@ module scr_scl_decoder #(
       mask_index <= cq_mask;
       cand <= cq_cand;
       slot <= cq_slot;
+      crc_rnti <= cq_crc_rnti;
       last <= cq_last;
     end
   end
@@ -1247,6 +1251,7 @@ module scr_scl_decoder #(
       dec_k <= kinfo;
       dec_cand <= cand;
       dec_slot <= slot;
+      dec_crc_rnti <= crc_rnti;
       dec_last <= last;
       for (int p = 0; p < 8; p++) begin
         dec_metric[16 * p +: 16] <= metric[p];

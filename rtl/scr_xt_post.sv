@@ -3,7 +3,10 @@
 // The chosen path's payload bits arrive from traceback in interleaver order and are
 // collected here. A side-control DCI that is in time then writes its entries into
 // the schedule one at a time, and only after the last write has landed is its record
-// pushed into the result queue, waiting there while the queue is full.
+// pushed into the result queue, waiting there while the queue is full. The late check
+// is made again in each cycle that the first entry's write waits, up to its grant,
+// and a DCI whose target slot has begun by then withdraws the write and counts as
+// late. Later entries land before their own strobes, which are at least 8 cycles apart.
 module scr_xt_post (
   input  logic         clk,
   input  logic         rst_n,
@@ -118,10 +121,14 @@ module scr_xt_post (
   logic [7:0] distance;
   logic [19:0] window;
   logic write_entry;
+  logic out_of_window;
+  logic withdraw;
+  logic write_req;
 
   assign first_symbol = {payload[4], payload[5], payload[6], payload[7]};
   assign symbol = 5'(first_symbol) + 5'(entry);
   assign distance = target - cur_slot;
+  assign out_of_window = distance == 8'd0 || distance > 8'd3;
 
   // Entry m in a[8 + 20m .. 27 + 20m], its first bit in window[19]
   always_comb begin
@@ -136,6 +143,11 @@ module scr_xt_post (
   end
 
   assign write_entry = side && !late && entry < entries && symbol <= 5'd13;
+
+  // The scheduler grants only a request that is still high, so the first entry's
+  // write is withdrawn in the same cycle as the check that fails.
+  assign withdraw = state == WAIT && entry == 3'd0 && out_of_window;
+  assign sw_req = write_req && !withdraw;
 
   always_ff @(posedge clk) begin
     if (state == EVAL) begin
@@ -158,8 +170,10 @@ module scr_xt_post (
       end
     end
     if (state == DECIDE) begin
-      late <= side && (distance == 8'd0 || distance > 8'd3);
+      late <= side && out_of_window;
       entry <= 3'd0;
+    end else if (withdraw) begin
+      late <= 1'b1;
     end else if (state == WAIT && sw_ack) begin
       entry <= entry + 3'd1;
     end
@@ -173,7 +187,7 @@ module scr_xt_post (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      sw_req <= 1'b0;
+      write_req <= 1'b0;
       tag <= 8'd0;
     end else begin
       case (state)
@@ -196,15 +210,15 @@ module scr_xt_post (
         PREP: begin
           if (write_entry) begin
             state <= WAIT;
-            sw_req <= 1'b1;
+            write_req <= 1'b1;
           end else begin
             state <= POST;
           end
         end
         WAIT: begin
-          if (sw_ack) begin
+          if (withdraw || sw_ack) begin
             state <= PREP;
-            sw_req <= 1'b0;
+            write_req <= 1'b0;
           end
         end
         POST: begin

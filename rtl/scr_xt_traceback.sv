@@ -10,7 +10,6 @@ module scr_xt_traceback (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [15:0]  cfg_crc_rnti,
 
   // Job from the decoder
   input  logic         job_pending,
@@ -20,6 +19,7 @@ module scr_xt_traceback (
   input  logic [7:0]   dec_k,
   input  logic [3:0]   dec_cand,
   input  logic [7:0]   dec_slot,
+  input  logic [15:0]  dec_crc_rnti,
   input  logic         dec_last,
 
   // Traceback memory read
@@ -71,6 +71,7 @@ module scr_xt_traceback (
   logic [7:0] k;
   logic [7:0] threshold;
   logic [3:0] cand;
+  logic [15:0] crc_rnti;
   logic [7:0] slot;
   logic last;
   logic bank;
@@ -95,6 +96,7 @@ module scr_xt_traceback (
       threshold <= 8'd164 - dec_k;
       cand <= dec_cand;
       slot <= dec_slot;
+      crc_rnti <= dec_crc_rnti;
       last <= dec_last;
       bank <= dec_bank;
     end
@@ -247,7 +249,7 @@ module scr_xt_traceback (
   always_ff @(posedge clk) begin
     if (state == CHECK) begin
       for (int p = 0; p < 8; p++) begin
-        crc_pass[p] <= syndrome[p] == (ones_crc ^ {8'h0, cfg_crc_rnti});
+        crc_pass[p] <= syndrome[p] == (ones_crc ^ {8'h0, crc_rnti});
       end
     end
   end

@@ -5,7 +5,8 @@
 // so that the beam controller samples it at the 4th edge after the strobe. Writes
 // wait for a free cycle, extraction's before firmware's. Requests are taken from
 // registers, so a write or firmware read that arrives with a strobe lands after
-// the strobe's read. With sched_hold at 1 (CTRL bit 1, from the register clock,
+// the strobe's read. Extraction may withdraw its request before the grant, and
+// the grant needs the request still high. With sched_hold at 1 (CTRL bit 1, from the register clock,
 // timed as one core cycle) the strobe leaves the entry's valid flag as it is; the
 // value in the cycle after the edge that sampled the strobe decides.
 module scr_beam_sched (
@@ -78,7 +79,7 @@ module scr_beam_sched (
   logic sw_grant;
   logic sf_grant;
 
-  assign sw_grant = sw_pending && !strobe;
+  assign sw_grant = sw_pending && sw_req && !strobe;
   assign sf_grant = sf_pending && !sw_pending && !strobe;
   assign sw_ack = sw_grant;
 

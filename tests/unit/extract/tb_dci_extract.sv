@@ -26,7 +26,7 @@ module tb_dci_extract;
   end
 
   // Unit under test
-  logic [15:0] cfg_crc_rnti;
+  logic [15:0] dec_crc_rnti = 16'h0;
   logic tb_we = 1'b0;
   logic tb_bank = 1'b0;
   logic [7:0] tb_addr = 8'h0;
@@ -60,7 +60,6 @@ module tb_dci_extract;
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
-    .cfg_crc_rnti (cfg_crc_rnti),
     .tb_we        (tb_we),
     .tb_bank      (tb_bank),
     .tb_addr      (tb_addr),
@@ -72,6 +71,7 @@ module tb_dci_extract;
     .dec_k        (dec_k),
     .dec_cand     (dec_cand),
     .dec_slot     (dec_slot),
+    .dec_crc_rnti (dec_crc_rnti),
     .dec_last     (dec_last),
     .sw_req       (sw_req),
     .sw_addr      (sw_addr),
@@ -166,6 +166,7 @@ module tb_dci_extract;
     dec_k = 8'(k);
     dec_cand = 4'(case_in(index, 1));
     dec_slot = 8'(case_in(index, 3));
+    dec_crc_rnti = 16'(case_in(index, 2));
     dec_last = job_last[job];
     for (int p = 0; p < 8; p++) begin
       dec_metric[16 * p +: 16] = job_inactive[job] ? 16'hFFFF : 16'(case_in(index, 6 + p));
@@ -180,13 +181,6 @@ module tb_dci_extract;
   int bank_job [2];
   int bank_start [2];
   int released = 0;
-
-  // Every case has its own CRC RNTI. Extraction reads it between taking a job and
-  // handing its bank back, and takes jobs in order, so the bench moves the RNTI on
-  // to the next job whenever a bank is handed back.
-  always_comb begin
-    cfg_crc_rnti = released < num_jobs ? 16'(case_in(job_case[released], 2)) : 16'h0;
-  end
 
   always @(posedge clk) begin
     if (rst_n) begin

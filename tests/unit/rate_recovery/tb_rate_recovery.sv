@@ -39,6 +39,7 @@ module tb_rate_recovery;
   logic [511:0] cfg_cand = '0;
   logic [15:0]  cfg_scr_id = '0;
   logic [15:0]  cfg_scr_rnti = '0;
+  logic [15:0]  cfg_crc_rnti = '0;
   logic         reg_rst_n = 1'b1;
   logic         cq_valid;
   logic [3:0]   cq_logn;
@@ -46,6 +47,7 @@ module tb_rate_recovery;
   logic [4:0]   cq_mask;
   logic [3:0]   cq_cand;
   logic [7:0]   cq_slot;
+  logic [15:0]  cq_crc_rnti;
   logic         cq_last;
   logic         cq_rd_en = 1'b0;
   logic [3:0]   cq_rd_addr = '0;
@@ -72,6 +74,7 @@ module tb_rate_recovery;
     .cfg_cand      (cfg_cand),
     .cfg_scr_id    (cfg_scr_id),
     .cfg_scr_rnti  (cfg_scr_rnti),
+    .cfg_crc_rnti  (cfg_crc_rnti),
     .reg_rst_n     (reg_rst_n),
     .cq_valid      (cq_valid),
     .cq_logn       (cq_logn),
@@ -79,6 +82,7 @@ module tb_rate_recovery;
     .cq_mask       (cq_mask),
     .cq_cand       (cq_cand),
     .cq_slot       (cq_slot),
+    .cq_crc_rnti   (cq_crc_rnti),
     .cq_last       (cq_last),
     .cq_rd_en      (cq_rd_en),
     .cq_rd_addr    (cq_rd_addr),
@@ -152,6 +156,7 @@ module tb_rate_recovery;
     logic [4:0] mask;
     logic [3:0] cand;
     logic [7:0] slot;
+    logic [15:0] crc_rnti;
     logic       last;
     int         words;
   } entry_t;
@@ -186,6 +191,7 @@ module tb_rate_recovery;
     e.mask = cand[12:8];
     e.cand = 4'(index);
     e.slot = slot;
+    e.crc_rnti = cfg_crc_rnti;
     e.last = last;
     e.words = 1 << (int'(cand[19:16]) - 5);
     if (vector_words && (head[1:0] != 2'd0 || int'(head[12:8]) != e.words || head[19:16] != e.logn
@@ -208,6 +214,7 @@ module tb_rate_recovery;
     cfg_num_cand = 5'(num_cand);
     cfg_scr_id = ids[15:0];
     cfg_scr_rnti = ids[31:16];
+    cfg_crc_rnti = ~ids[15:0];
     cfg_cce_map = {rr_in[in_pos[c] + 4][31:0], rr_in[in_pos[c] + 3], rr_in[in_pos[c] + 2]};
     for (int j = 0; j < 16; j++) begin
       cfg_cand[32*j +: 32] = cands[j];
@@ -330,10 +337,10 @@ module tb_rate_recovery;
         end else begin
           e = expected.pop_front();
           if (cq_logn !== e.logn || cq_k !== e.k || cq_mask !== e.mask || cq_cand !== e.cand
-              || cq_slot !== e.slot || cq_last !== e.last) begin
-            $error("head n %0d K %0d mask %0d cand %0d slot %0d last %0d, expected %0d %0d %0d %0d %0d %0d",
-                   cq_logn, cq_k, cq_mask, cq_cand, cq_slot, cq_last,
-                   e.logn, e.k, e.mask, e.cand, e.slot, e.last);
+              || cq_slot !== e.slot || cq_last !== e.last || cq_crc_rnti !== e.crc_rnti) begin
+            $error("head n %0d K %0d mask %0d cand %0d slot %0d last %0d rnti %h, expected %0d %0d %0d %0d %0d %0d %h",
+                   cq_logn, cq_k, cq_mask, cq_cand, cq_slot, cq_last, cq_crc_rnti,
+                   e.logn, e.k, e.mask, e.cand, e.slot, e.last, e.crc_rnti);
             errors++;
           end
           checked_entries++;
