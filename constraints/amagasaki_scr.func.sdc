@@ -105,3 +105,16 @@ set_max_delay $core_period -ignore_clock_latency -from $resets -to $clears
 # Release is asynchronous to both clocks and the two-flop synchronizers take
 # it up, so removal at the clear pins is not checked.
 set_false_path -hold -from $resets -to $clears
+
+# Core handshake outputs at the core reset pin
+# The pin clears the core synchronizer at once, and its output gates llr_ready
+# and beam_valid, so both fall with the pin. The timer follows the clear arcs,
+# and the path is bounded to one core period less each output's own budget,
+# which the timer takes off a bound at a port. The register domain's six
+# outputs would need two core periods, above the longest bound allowed, so
+# their path is measured on the layout instead.
+set ::sta_preset_clear_arcs_enabled 1
+set core_handshake [get_ports {llr_ready beam_valid}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to $core_handshake
+# The path starts at an asynchronous pin, so it has no hold check.
+set_false_path -hold -from [get_ports rst_n] -to $core_handshake
