@@ -109,7 +109,8 @@ AXI4-Lite
 The slave accepts one write and one read at a time. ``s_axi_awready`` and
 ``s_axi_wready`` are raised independently, so address and data can arrive in
 either order. A write is performed once both have been taken, and its
-response follows. A read is performed once its address has been taken. When
+response follows. Every register-domain write is performed at the register
+edge at which its ``s_axi_bvalid`` rises. A read is performed once its address has been taken. When
 a write and a read are both ready in the same register cycle, the write is
 performed first. Accesses to core-domain addresses (0x0100 and above) pass
 into the core one at a time and take a few core cycles more.
@@ -136,7 +137,11 @@ Register-domain registers, cleared by ``s_axi_aresetn``:
 address name           type fields
 ======= ============== ==== ======================================================
 0x0000  ``ID``         RO   0x53430001
-0x0004  ``CTRL``       RW   bit 0 ``enable``: rate recovery may start candidates,
+0x0004  ``CTRL``       RW   bit 0 ``enable``: rate recovery may start candidates;
+                            while it is 0, rate recovery neither starts nor skips
+                            candidates, and a closed CORESET waits in its buffer;
+                            one with ``NUM_CAND`` = 0 is freed at once and raises
+                            ``slot_done``,
                             bit 1 ``sched_hold``: strobes leave schedule entries
                             valid (revision A1; reads 0 and ignores writes in A0)
 0x0008  ``STATUS``     RO   bit 0 ``busy``, bit 1 ``core_reset``, bits 6..4 result count
@@ -160,7 +165,11 @@ address name           type fields
 
 ``irq`` is 1 while ``IRQ_STATUS & IRQ_ENABLE`` is not 0. Writing 1 to bits 1
 to 4 of ``IRQ_STATUS`` clears them. If the event of a bit arrives in the same
-register cycle as its clear, the bit stays set. ``busy`` is 1 while a slot
+register cycle as its clear, the bit stays set. A core event sets its
+``IRQ_STATUS`` bit at the first register edge after the core edge at which
+the event is counted. ``irq`` changes only at register edges: at the edge at
+which bits 1 to 4 or ``IRQ_ENABLE`` change, and, for bit 0, at the first
+register edge after the result queue becomes empty or not empty. ``busy`` is 1 while a slot
 buffer holds a closed CORESET, the candidate queue is not empty, or the
 decoder or extraction is working. ``core_reset`` is 1 while the core's logic
 is in reset.
@@ -175,7 +184,9 @@ address name           type fields
 0x0108  ``LATE_COUNT`` RO   bits 15..0, side-control DCIs too late to write
 0x010C  ``DROP_COUNT`` RO   bits 15..0, CORESETs dropped at ingest
 0x0110  ``SKIP_COUNT`` RO   bits 15..0, candidates skipped as not well formed
-0x0114  ``CYCLE``      RO   bits 31..0, core cycles since the core reset
+0x0114  ``CYCLE``      RO   bits 31..0, core cycles since the core reset: 0 after
+                            the 4th core edge after ``rst_n`` rises, and one more
+                            at every core edge after that
 0x0120  ``RQ_INFO``    RO   head record: bits 3..0 candidate, 6..4 rank of the path
                             taken, 7 side-control, 8 late, 23..16 slot, 31..24 tag
 0x0124  ``RQ_METRIC``  RO   head record: bits 15..0 path metric, 23..16 ``K``
@@ -183,7 +194,8 @@ address name           type fields
 0x012C  ``RQ_PAY0``    RO   head record: payload bits ``a[0..31]``, ``a[0]`` in bit 31
  ...    ...                 ``RQ_PAYj`` at ``0x012C + 4j`` holds ``a[32j .. 32j + 31]``
 0x013C  ``RQ_PAY4``    RO   ``a[128..159]``; bits at and beyond ``A`` read 0
-0x0140  ``RQ_POP``     WO   any write removes the head record
+0x0140  ``RQ_POP``     WO   any write, whatever its byte strobes, removes the head
+                            record
 0x0800  ``SCHED``      RW   window of 64 entries, entry ``e`` at ``0x0800 + 4e``
 0x1000  ``MASK``       RW   window of 64 words of 256 bits, bits ``32q + 31 .. 32q``
                             of word ``w`` at ``0x1000 + 32w + 4q``
@@ -229,7 +241,10 @@ event and clear of an              the bit stays set
 write and read pending together    the write is performed first
 AXI access during a core reset     SLVERR and no effect, decided from the core's clocked reset;
                                    an access whose answer the core gave in the last cycle before
-                                   its reset asserted has taken effect and may still end with SLVERR
+                                   its reset asserted has taken effect and may still end with SLVERR;
+                                   after ``rst_n`` rises, an access whose last AXI handshake is at
+                                   or after the 3rd core edge is performed, and one before that
+                                   ends with SLVERR
 configuration write while busy     not allowed; rate recovery latches a candidate's fields when it
                                    starts the candidate, ``CCE_MAP`` and ``NUM_CCE`` are read while
                                    it runs

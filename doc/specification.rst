@@ -107,7 +107,8 @@ equal the buffer is closed and becomes ready for rate recovery, with the slot
 number sampled from ``llr_slot`` on the last beat. Otherwise the CORESET is
 discarded: the buffer stays free, ``SLOT_DROP`` is raised and ``DROP_COUNT``
 counts it. A CORESET that reaches 512 beats without ``llr_last`` is discarded
-at that point, and the beats that follow, up to and including the next
+at its 512th beat, which raises ``SLOT_DROP`` and counts once in
+``DROP_COUNT``. The beats that follow, up to and including the next
 ``llr_last``, are discarded with it.
 
 The buffers are filled and emptied in turn. ``llr_ready`` is high while the
@@ -297,13 +298,14 @@ entry ``m``  ``8 + 20m`` on  beam id (8), backhaul beam (4), gain (6),
 with ``M = floor((A - 8) / 20)`` entries (none if ``A < 28``). Entry ``m``
 applies to symbol ``s0 + m`` of target slot ``t = (rx_slot + 1 + o) mod
 256``, where ``rx_slot`` is the slot number stored with the CORESET. Entries
-whose symbol exceeds 13 are ignored.
+whose symbol exceeds 13 are ignored. A DCI with ``A < 2`` is never
+side-control. Field bits at or beyond ``A`` are taken as 0.
 
 *Writing the schedule.* The DCI's entries are written only if ``1 <= (t -
 cur_slot) mod 256 <= 3``, where ``cur_slot`` is the slot number of the latest
 ``sym_strobe`` (0 after a core reset). Otherwise no entry is written, the DCI
-counts as late (``LATE_COUNT``, ``DCI_LATE``), and it is still posted. The
-schedule entry is ``{tag, forward, uplink, gain, backhaul, beam id}`` (bits 27
+counts as late (``LATE_COUNT``, ``DCI_LATE``), and it is still posted.
+Entries are written in order of ``m``. The schedule entry is ``{tag, forward, uplink, gain, backhaul, beam id}`` (bits 27
 to 0), at address ``{t mod 4, symbol}``, and its valid flag is set. ``tag`` is
 the number of side-control DCIs posted since the core reset, modulo 256,
 before this one.
