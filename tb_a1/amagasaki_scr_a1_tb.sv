@@ -1961,6 +1961,148 @@ module amagasaki_scr_a1_tb;
     reset_both();
   endtask
 
+  // The first strobe of a side-control DCI's target slot, on its first
+  // entry, swept over the DCI's posting. A record posted in time must have
+  // had that entry applied by the strobe, and a late one must have written
+  // no entry. Strobes then run on to the slot four later, where no entry of
+  // the DCI may apply.
+  task automatic target_strobe_pass(longint launch, logic [7:0] target, int writes,
+                                    logic [5:0][5:0] addresses, logic [5:0][27:0] entries,
+                                    output bit late, output longint strobe_at,
+                                    output longint posted_at);
+    logic [31:0] words [8];
+    logic [31:0] status;
+    logic [15:0] counts [5];
+    longint start;
+    int beams_before;
+    int first;
+    int guard;
+    bit others_match;
+    start_pass(0);
+    write_register(ADDR_NUM_CAND, 32'd1);
+    write_register(ADDR_IRQ_ENABLE, 32'h1);
+    reg_step();
+    start = core_edge;
+    beams_before = beam_count;
+    strobe_at = -1;
+    posted_at = -1;
+    guard = 0;
+    fork
+      stream_beats(0, beat_count);
+      begin
+        while (irq !== 1'b1) begin
+          core_step();
+          if (++guard > reader_guard) begin
+            fail("irq never rose for the record of candidate 0");
+            finish_bench();
+          end
+        end
+        posted_at = core_edge - start;
+      end
+      if (launch >= 0) begin
+        while (core_edge - start < launch) core_step();
+        strobe_unknown(target, addresses[0][3:0], 1'b0, 1'b0);
+        strobe_at = last_strobe_edge - start;
+        core_steps(5);
+      end
+    join
+
+    // Record, command of the swept strobe, counters
+    read_head(words);
+    late = words[0][8];
+    others_match = (words[0] & ~32'h100) === (expected_word(0, 0) & ~32'h100);
+    for (int j = 1; j < 7; j++) if (words[j] !== expected_word(0, j)) others_match = 1'b0;
+    if (!others_match)
+      fail($sformatf("record beside the strobe of its target slot at cycle %0d differs from record 0",
+                     strobe_at));
+    if (launch >= 0 && !late && beam_count != beams_before + 1)
+      fail($sformatf("record in time, but the strobe of slot %0d symbol %0d at cycle %0d gave %0d commands, expected one of %h",
+                     target, addresses[0][3:0], strobe_at, beam_count - beams_before, entries[0]));
+    else if (launch >= 0 && !late && last_beam !== entries[0])
+      fail($sformatf("record in time, but the strobe of slot %0d symbol %0d at cycle %0d applied %h, expected %h",
+                     target, addresses[0][3:0], strobe_at, last_beam, entries[0]));
+    if (launch >= 0 && late && beam_count != beams_before)
+      fail($sformatf("late record, but the strobe of slot %0d symbol %0d at cycle %0d gave a command",
+                     target, addresses[0][3:0], strobe_at));
+    read_counts(counts);
+    if (counts[0] !== 16'd1 || counts[1] !== 16'd0 || counts[2] !== 16'(late) ||
+        counts[3] !== 16'd0 || counts[4] !== 16'd0)
+      fail($sformatf("counters %0d %0d %0d %0d %0d after a record with late %b", counts[0],
+                     counts[1], counts[2], counts[3], counts[4], late));
+    read_register(ADDR_IRQ_STATUS, status);
+    if (status[IRQ_DCI_LATE] !== late)
+      fail($sformatf("IRQ_STATUS %h after a record with late %b", status, late));
+    write_register(ADDR_RQ_POP, 32'h0);
+
+    // Shadow of the DCI's entries after the swept strobe
+    for (int w = 0; w < writes; w++) begin
+      sched_state[addresses[w]] = (late || (w == 0 && launch >= 0)) ? ENTRY_INVALID : ENTRY_VALID;
+      sched_entry[addresses[w]] = entries[w];
+    end
+    first = int'(addresses[0][3:0]) + (launch >= 0 ? 1 : 0);
+    for (int index = first; index < 14; index++) strobe(target, 4'(index));
+    for (int slot = 1; slot < 4; slot++)
+      for (int index = 0; index < 14; index++) strobe(target + 8'(slot), 4'(index));
+    beams_before = beam_count;
+    for (int index = 0; index < 14; index++) strobe(target + 8'd4, 4'(index));
+    core_steps(5);
+    if (beam_count != beams_before)
+      fail($sformatf("%0d commands in slot %0d, four slots after the target of a record with late %b (strobe at cycle %0d)",
+                     beam_count - beams_before, target + 8'd4, late, strobe_at));
+  endtask
+
+  task automatic sweep_strobe_target_slot();
+    logic [31:0] words [8];
+    logic [5:0][5:0]  addresses;
+    logic [5:0][27:0] entries;
+    logic [7:0] target;
+    longint reference;
+    longint strobe_at;
+    longint posted_at;
+    int writes;
+    int transitions;
+    bit late;
+    bit first_late;
+    bit last_late;
+    string text;
+    load_case("side");
+    gap_percent = 0;
+    axi_delay_max = 0;
+    axi_phase = 0;
+    for (int j = 0; j < 7; j++) words[j] = expected_word(0, j);
+    writes = record_writes(words[0], words[1], {words[2], words[3], words[4], words[5], words[6]},
+                           addresses, entries);
+    if (writes == 0) begin
+      fail("the first record of side writes no entry");
+      return;
+    end
+    target = words[0][23:16] + 8'd1 +
+             8'(payload_field({words[2], words[3], words[4], words[5], words[6]}, 2, 2));
+
+    // Posting with no strobe of the target slot, timed by the rise of irq
+    // just after it, then the strobe from 28 cycles before that rise to 4
+    // after
+    target_strobe_pass(-1, target, writes, addresses, entries, late, strobe_at, reference);
+    if (late) fail("record 0 of side is late with no strobe of its target slot");
+    text = "";
+    transitions = 0;
+    first_late = 1'b0;
+    last_late = 1'b0;
+    for (longint offset = -30; offset <= 2; offset++) begin
+      target_strobe_pass(reference + offset, target, writes, addresses, entries, late, strobe_at,
+                         posted_at);
+      if (offset == -30) first_late = late;
+      else if (late != last_late) transitions++;
+      last_late = late;
+      text = {text, $sformatf(" %0d:%0d", strobe_at - reference, late)};
+    end
+    note($sformatf("first strobe of slot %0d, cycles from the irq of record 0 at cycle %0d, and late:%s",
+                   target, reference, text));
+    if (!first_late || last_late || transitions != 1)
+      fail("strobes of the target slot around the posting did not give late records, then records in time");
+    reset_both();
+  endtask
+
   task automatic test_schedule();
     logic [27:0] entry;
     logic [7:0] slot;
@@ -2017,6 +2159,7 @@ module amagasaki_scr_a1_tb;
       sweep_read_strobe();
     end
     sweep_strobe_extraction();
+    sweep_strobe_target_slot();
   endtask
 
   // Collisions between firmware, events and the data path
@@ -2378,9 +2521,8 @@ module amagasaki_scr_a1_tb;
     end
   endtask
 
-  // Records matched by candidate and slot only. After a register reset the
-  // candidates in flight run with the reset configuration (CRC_RNTI 0, for
-  // one), so their contents cannot be predicted.
+  // Records matched by candidate and slot only, as the traffic around a
+  // reset needs; reset_reg_with_records compares their contents.
   bit record_seen [16];
 
   task automatic drain_records();
@@ -2621,41 +2763,143 @@ module amagasaki_scr_a1_tb;
     if (llr_ready !== 1'b1) fail("llr_ready low after a core reset with no CORESET");
   endtask
 
-  // Register reset with records waiting: they stay, and the candidate in
-  // flight completes
-  task automatic reset_reg_with_records();
+  // Records of the case from candidates below a list index
+  function automatic int records_below(int candidates, bit late_only);
+    int found;
+    found = 0;
+    for (int r = 0; r < record_count; r++)
+      if (int'(result_lines[1 + 7 * r][3:0]) < candidates &&
+          (!late_only || result_lines[1 + 7 * r][8]))
+        found++;
+    return found;
+  endfunction
+
+  // Register reset shortly after the first record, with candidates queued,
+  // decoding and in extraction. The records stay, each candidate that rate
+  // recovery had started completes as it would have without the reset, and
+  // no other candidate runs, even once firmware has configured and enabled
+  // the block again.
+  task automatic reset_reg_with_records(string name);
     longint seen;
+    longint reset_edge;
+    longint read_edge;
     logic [31:0] words [8];
-    load_case("lengths");
+    logic [31:0] cycle;
+    logic [31:0] reset_cycle;
+    logic [15:0] counts [5];
+    logic [15:0] expected [5];
+    logic [15:0] later [5];
+    int record;
+    int last_candidate;
+    int ended;
+    int listed;
+    int count;
+    int guard;
+    bit busy;
+    string text;
+    load_case(name);
     start_pass(0);
     gap_percent = 0;
     fork
       stream_beats(0, beat_count);
       poll_count(1, seen);
     join
+    reset_edge = core_edge;
     reg_reset_pulse(8, random_range(0, 1) == 1);
     wait_reg_ready();
     reg_step();
+
+    // CYCLE read now, less the edges since the call, is at or after CYCLE at
+    // the call. The pin falls within 2 core edges of the call and the logic
+    // is in reset 3 register edges later, so a record stamped after
+    // reset_cycle was still in flight when the reset acted.
+    read_edge = core_edge;
+    read_register(ADDR_CYCLE, cycle);
+    reset_cycle = cycle - 32'(read_edge - reset_edge) + 32'd8;
+
     read_head(words);
     for (int j = 0; j < 7; j++)
       if (words[j] !== expected_word(0, j))
         fail($sformatf("record 0 word %0d is %h after a register reset, expected %h", j, words[j],
                        expected_word(0, j)));
     write_register(ADDR_RQ_POP, 32'h0);
-    core_steps(3000);
-    configure_registers();
+
+    // Every later record, matched to its candidate, until the block is idle
     for (int r = 0; r < 16; r++) record_seen[r] = 1'b0;
     record_seen[0] = 1'b1;
-    traffic_run = 1'b1;
-    fork
-      drain_records();
-      begin
-        wait_idle_tolerant();
-        traffic_run = 1'b0;
+    last_candidate = int'(result_lines[1][3:0]);
+    text = "";
+    busy = 1'b1;
+    count = 1;
+    guard = 0;
+    while (busy || count != 0) begin
+      status_count(count, busy);
+      if (count != 0) begin
+        read_head(words);
+        record = -1;
+        for (int r = 0; r < record_count; r++)
+          if (result_lines[1 + 7 * r][3:0] == words[0][3:0]) record = r;
+        if (record < 0) begin
+          fail($sformatf("record %h after a register reset from candidate %0d, which fails in %s",
+                         words[0], words[0][3:0], name));
+        end else begin
+          for (int j = 0; j < 7; j++)
+            if (words[j] !== expected_word(record, j))
+              fail($sformatf("%s record of candidate %0d, word %0d, is %h after a register reset, expected %h",
+                             name, words[0][3:0], j, words[j], expected_word(record, j)));
+          if (record_seen[record])
+            fail($sformatf("record of candidate %0d posted twice", words[0][3:0]));
+          record_seen[record] = 1'b1;
+          if (words[7] > reset_cycle) text = {text, $sformatf(" %0d", words[0][3:0])};
+        end
+        if (int'(words[0][3:0]) <= last_candidate) fail("records out of candidate order");
+        last_candidate = int'(words[0][3:0]);
+        write_register(ADDR_RQ_POP, 32'h0);
       end
-    join
-    note($sformatf("%0d of %0d records after a register reset in decoding", records_seen_count(),
-                   record_count));
+      if (++guard > reader_guard) begin
+        fail("block never went idle after a register reset");
+        finish_bench();
+      end
+    end
+
+    // Rate recovery starts candidates in list order, and the case skips
+    // none, so DONE_COUNT gives the candidates that had started.
+    read_counts(counts);
+    ended = int'(counts[0]);
+    expected[0] = counts[0];
+    expected[1] = 16'(ended - records_below(ended, 1'b0));
+    expected[2] = 16'(records_below(ended, 1'b1));
+    expected[3] = 16'd0;
+    expected[4] = 16'd0;
+    for (int i = 0; i < 5; i++)
+      if (counts[i] !== expected[i])
+        fail($sformatf("counter %h is %0d after a register reset with candidates 0 to %0d started, expected %0d",
+                       COUNT_ADDRESSES[i], counts[i], ended - 1, expected[i]));
+    for (int r = 0; r < record_count; r++)
+      if (int'(result_lines[1 + 7 * r][3:0]) < ended && !record_seen[r])
+        fail($sformatf("candidate %0d of %s ended after a register reset without its record",
+                       result_lines[1 + 7 * r][3:0], name));
+    if (text == "") fail("no record posted after the register reset, so none was seen in flight");
+    listed = 0;
+    for (int i = 1; i <= cfg_count; i++)
+      if (cfg_lines[i][47:32] == ADDR_NUM_CAND) listed = int'(cfg_lines[i][4:0]);
+    if (ended >= listed)
+      fail($sformatf("every candidate of %s had started before the register reset", name));
+    note($sformatf("register reset after record 0 of %s: candidates 0 to %0d ran, records of candidates%s posted after the reset",
+                   name, ended - 1, text == "" ? " none" : text));
+
+    // Firmware waits for busy 0, then configures and enables again
+    expect_read(ADDR_CTRL, 32'h0);
+    expect_read(ADDR_NUM_CAND, 32'h0);
+    configure_registers();
+    core_steps(3000);
+    read_counts(later);
+    for (int i = 0; i < 5; i++)
+      if (later[i] !== counts[i])
+        fail($sformatf("counter %h moved from %0d to %0d once the block was enabled again",
+                       COUNT_ADDRESSES[i], counts[i], later[i]));
+    status_count(count, busy);
+    if (count != 0 || busy) fail("block not idle once enabled again after a register reset");
   endtask
 
   task automatic rerun_exact(string name);
@@ -2678,7 +2922,8 @@ module amagasaki_scr_a1_tb;
   task automatic test_reset_reg();
     reset_in_stream(1);
     rerun_exact("rnti");
-    reset_reg_with_records();
+    reset_reg_with_records("lengths");
+    reset_reg_with_records("b0_wrap");
   endtask
 
   task automatic test_reset_both();
