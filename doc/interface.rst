@@ -245,9 +245,17 @@ AXI access during a core reset     SLVERR and no effect, decided from the core's
                                    after ``rst_n`` rises, an access whose last AXI handshake is at
                                    or after the 3rd core edge is performed, and one before that
                                    ends with SLVERR
-configuration write while busy     not allowed; rate recovery latches a candidate's fields when it
-                                   starts the candidate, ``CCE_MAP`` and ``NUM_CCE`` are read while
-                                   it runs
+configuration write while busy     not allowed; a candidate takes its ``CANDj`` fields, ``CCE_MAP``,
+                                   ``NUM_CCE`` and ``CRC_RNTI`` when rate recovery launches it, and
+                                   its CORESET takes the scrambling identities before its first
+                                   candidate, so a write while busy reaches only later candidates
+                                   and CORESETs
+register reset during a list       the list ends; candidates already launched complete with the
+                                   configuration that they started with, and the others never run
+strobe of a DCI's target slot and  the late check is made again in each cycle in which the write of
+the DCI's schedule writes          entry 0 waits; a strobe of slot ``t`` sampled before that write
+                                   is granted makes the DCI late with no entry written, and once
+                                   entry 0 is written the later entries land before their strobes
 ================================== ==================================================================
 
 When a side-control DCI passes, its schedule entries are written before its

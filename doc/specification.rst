@@ -305,10 +305,22 @@ side-control. Field bits at or beyond ``A`` are taken as 0.
 cur_slot) mod 256 <= 3``, where ``cur_slot`` is the slot number of the latest
 ``sym_strobe`` (0 after a core reset). Otherwise no entry is written, the DCI
 counts as late (``LATE_COUNT``, ``DCI_LATE``), and it is still posted.
-Entries are written in order of ``m``. The schedule entry is ``{tag, forward, uplink, gain, backhaul, beam id}`` (bits 27
-to 0), at address ``{t mod 4, symbol}``, and its valid flag is set. ``tag`` is
-the number of side-control DCIs posted since the core reset, modulo 256,
-before this one.
+Entries are written in order of ``m``. The schedule entry is ``{tag,
+forward, uplink, gain, backhaul, beam id}`` (bits 27 to 0), at address ``{t
+mod 4, symbol}``, and its valid flag is set. ``tag`` is the number of
+side-control DCIs posted since the core reset, modulo 256, before this one.
+
+The check is made once the DCI's fields are known, and made again in every
+cycle in which the write of entry 0 waits for the schedule memory, up to the
+cycle in which that write is granted. If a strobe of slot ``t`` has been
+sampled by then, the write is withdrawn and the DCI is late. The later
+entries then land before their own strobes: each takes three cycles, or four
+when a strobe holds the memory, and strobes are at least 8 cycles apart. So
+every entry of a DCI posted in time is applied in slot ``t``. For example, a
+DCI with ``t = 83`` and ``s0 = 0`` whose first write lands at or before the
+edge that samples the strobe of slot 83, symbol 0 is applied by that strobe,
+and one whose first write is still waiting at that edge is late and writes
+nothing.
 
 *Posting.* Each candidate ends in one of two ways. If no path passes,
 ``FAIL_COUNT`` counts it and ``CRC_FAIL`` is raised. Otherwise a record is
@@ -365,10 +377,16 @@ Every crossing follows three rules.
 - An event from the core (interrupt causes, counter updates) is held until a
   shared edge has passed, so the register domain sees it exactly once.
 
-Configuration registers are read by the core directly. Firmware changes the
-candidate list, ``CCE_MAP``, ``NUM_CCE`` and the scrambling and CRC
-identities only while ``STATUS.busy`` is 0; rate recovery latches a
-candidate's fields when it starts that candidate.
+Configuration registers are read by the core directly, but no candidate
+reads them after its start. Rate recovery takes a candidate's ``CANDj``
+fields, ``CCE_MAP``, ``NUM_CCE`` and ``CRC_RNTI`` when it launches the
+candidate into the gather, and the RNTI travels with the candidate through
+the candidate queue, the decoder and traceback. The scrambling identities
+are taken when the CORESET's scrambling sequence is generated, before its
+first candidate. ``CTRL.enable`` and ``NUM_CAND`` are read as the list is
+walked, and ingest reads ``NUM_CCE`` for each CORESET's length. Firmware
+changes the candidate list, ``CCE_MAP``, ``NUM_CCE`` and the scrambling and
+CRC identities only while ``STATUS.busy`` is 0.
 
 Resets
 ------
@@ -409,8 +427,14 @@ reset is discarded by the beat count when its remaining beats arrive.
 
 *Register reset alone.* Configuration, interrupt enables and status return to
 their reset values, so ``CTRL.enable`` is 0 and rate recovery starts no new
-candidate. Work in flight completes, results stay in the result queue, and
-beam commands continue from the schedule. In revision A1 ``sched_hold``
+candidate. ``NUM_CAND`` reads 0, so the list being walked ends there: its
+candidates not yet launched are never run or counted, the candidate in the
+gather is queued as the CORESET's last, and the buffer is freed. A closed
+CORESET that waits in the other buffer is freed as one with no candidates.
+Every candidate already launched completes with the configuration that it
+started with, so its record or failure is the one that it would have given
+without the reset. Results stay in the result queue, and beam commands
+continue from the schedule. In revision A1 ``sched_hold``
 returns to 0, so strobes clear flags again; the flags themselves are core
 state and keep their values. A core reset clears the flags and leaves
 ``sched_hold`` as it is. The core ignores request toggles
@@ -510,6 +534,7 @@ signal                dir meaning
 ``cq_mask[4:0]``      out head: mask index
 ``cq_cand[3:0]``      out head: list index
 ``cq_slot[7:0]``      out head: slot number of its CORESET
+``cq_crc_rnti[15:0]`` out head: ``CRC_RNTI`` as it was at the launch
 ``cq_last``           out head: last candidate queued from its CORESET
 ``cq_rd_en``          in  read word ``cq_rd_addr`` of the head
 ``cq_rd_addr[3:0]``   in
@@ -523,31 +548,34 @@ and back ``mk_ack`` (pulse, a few cycles later) with ``mk_rdata[31:0]``.
 
 *Traceback and hand-off*, from ``scr_scl_decoder`` to ``scr_dci_extract``:
 
-===================== === =======================================================
-signal                dir meaning
-===================== === =======================================================
-``tb_we``             out write traceback word
-``tb_bank``           out memory 0 or 1
-``tb_addr[7:0]``      out information-bit index ``j``
-``tb_wdata[31:0]``    out the word
-``tb_bank_busy[1:0]`` in  bank held by extraction; the decoder starts a
-                          candidate only on a free bank, and uses 0 and 1 in turn
-``dec_done``          out pulse, the candidate is decoded into ``dec_bank``
-``dec_bank``          out
-``dec_metric[127:0]`` out final metric of path ``p`` in bits ``16p + 15 .. 16p``
-``dec_k[7:0]``        out from the queue entry
-``dec_cand[3:0]``     out from the queue entry
-``dec_slot[7:0]``     out from the queue entry
-``dec_last``          out from the queue entry
-``dec_busy``          out a candidate is being decoded
-===================== === =======================================================
+====================== === =======================================================
+signal                 dir meaning
+====================== === =======================================================
+``tb_we``              out write traceback word
+``tb_bank``            out memory 0 or 1
+``tb_addr[7:0]``       out information-bit index ``j``
+``tb_wdata[31:0]``     out the word
+``tb_bank_busy[1:0]``  in  bank held by extraction; the decoder starts a
+                           candidate only on a free bank, and uses 0 and 1 in turn
+``dec_done``           out pulse, the candidate is decoded into ``dec_bank``
+``dec_bank``           out
+``dec_metric[127:0]``  out final metric of path ``p`` in bits ``16p + 15 .. 16p``
+``dec_k[7:0]``         out from the queue entry
+``dec_cand[3:0]``      out from the queue entry
+``dec_slot[7:0]``      out from the queue entry
+``dec_crc_rnti[15:0]`` out from the queue entry
+``dec_last``           out from the queue entry
+``dec_busy``           out a candidate is being decoded
+====================== === =======================================================
 
 Extraction marks the bank busy on ``dec_done`` and frees it once traceback
 has read it. ``dec_*`` hold their values until the next ``dec_done``.
 
 *Schedule writes*, from ``scr_dci_extract`` to ``scr_beam_sched``:
-``sw_req`` (held until ``sw_ack``), ``sw_addr[5:0]``, ``sw_data[27:0]``, and
-back ``sw_ack`` (pulse, the write has landed) and ``cur_slot[7:0]``.
+``sw_req`` (held until ``sw_ack``, except that the request for entry 0 is
+withdrawn when the late check fails while it waits), ``sw_addr[5:0]``,
+``sw_data[27:0]``, and back ``sw_ack`` (pulse, the write has landed, given
+only while ``sw_req`` is high) and ``cur_slot[7:0]``.
 
 *Firmware schedule port*, from ``scr_core_bridge`` to ``scr_beam_sched``:
 ``sf_req`` (pulse), ``sf_we``, ``sf_addr[5:0]``, ``sf_wdata[27:0]``, and back
