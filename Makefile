@@ -90,6 +90,7 @@ signoff-a0: model-test xcheck units
 	$(MAKE) eco eco-equiv eco-signoff || { status=1; echo "make signoff: ECO or its sign-off failed"; }; \
 	$(MAKE) a1 a1-equiv a1-check-scan a1-signoff || { status=1; echo "make signoff: A1 or its sign-off failed"; }; \
 	$(MAKE) handoff back-hold-buffers handoff-check-lef-base handoff-check-lef-a1 || { status=1; echo "make signoff: hand-off views failed"; }; \
+	$(MAKE) reset-outputs-base reset-outputs-eco reset-outputs-a1 || { status=1; echo "make signoff: reset path to the handshake outputs failed"; }; \
 	exit $$status
 
 signoff-b0:
@@ -98,6 +99,7 @@ signoff-b0:
 	$(MAKE) b0-equiv b0-signoff || { status=1; echo "make signoff: B0's equivalence or sign-off failed"; }; \
 	$(MAKE) b0-eco b0-eco-equiv b0-eco-signoff || { status=1; echo "make signoff: B0's ECO or its sign-off failed"; }; \
 	$(MAKE) b0-handoff handoff-check-lef-b0 handoff-check-lef-b0_eco || { status=1; echo "make signoff: B0's hand-off views failed"; }; \
+	$(MAKE) reset-outputs-b0 reset-outputs-b0_eco || { status=1; echo "make signoff: B0's reset path to the handshake outputs failed"; }; \
 	exit $$status
 
 signoff-c0:
@@ -105,6 +107,7 @@ signoff-c0:
 	@status=0; \
 	$(MAKE) c0-equiv c0-signoff || { status=1; echo "make signoff: C0's equivalence or sign-off failed"; }; \
 	$(MAKE) c0-handoff || { status=1; echo "make signoff: C0's hand-off views failed"; }; \
+	$(MAKE) reset-outputs-c0 || { status=1; echo "make signoff: C0's reset path to the handshake outputs failed"; }; \
 	exit $$status
 
 signoff-d0:
@@ -112,6 +115,7 @@ signoff-d0:
 	@status=0; \
 	$(MAKE) d0-equiv d0-signoff || { status=1; echo "make signoff: D0's equivalence or sign-off failed"; }; \
 	$(MAKE) d0-handoff handoff-check-lef-d0 || { status=1; echo "make signoff: D0's hand-off views failed"; }; \
+	$(MAKE) reset-outputs-d0 || { status=1; echo "make signoff: D0's reset path to the handshake outputs failed"; }; \
 	exit $$status
 
 clean:

@@ -153,3 +153,13 @@ handoff-check-lef-d0: $(HANDOFF_DIR)/d0/$(TOP_MODULE).lef $(HANDOFF_DIR)/c0/$(TO
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_lef_pins.py $(HANDOFF_DIR)/c0/$(TOP_MODULE).lef $<
 
 .PHONY: handoff-check-lef-d0
+
+# Reset pins to the handshake outputs through the synchronizers' clears, on
+# each revision's routed layout
+reset-outputs-%:
+	@test -f $(HANDOFF_DB_$*) && test -f $(HANDOFF_SPEF_$*) || { echo "reset outputs $*: the routed layout is missing"; exit 1; }
+	@mkdir -p $(HANDOFF_DIR)/logs/$*
+	cd $(HANDOFF_DIR)/logs/$* && RESET_DB=$(HANDOFF_DB_$*) RESET_SPEF=$(HANDOFF_SPEF_$*) CORE_PERIOD_PS=$(HANDOFF_PERIOD_$*) \
+	  timeout $(BACK_TIMEOUT) $(PNR_RUN) $(PROJECT_ROOT)/scripts/reset_outputs.tcl > $(HANDOFF_DIR)/logs/$*/reset_outputs.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_DIR)/logs/$*/reset_outputs.log; echo "reset outputs $*: failed"; exit 1; }
+	@grep "^reset" $(HANDOFF_DIR)/logs/$*/reset_outputs.log
