@@ -355,3 +355,16 @@ wires are estimated from placement. Cells count every instance but taps.
      - 0
      - 10,061 (A0), 9,942.6 (B0), 9,882.1 (C0), 9,925.2 (D0)
      - 75,876 (A0), 74,085 (B0), 73,105 (C0), 73,297 (D0)
+   * - r30
+     - 9fb23d4, then the hub cap
+     - B0 of the carried-configuration RTL: first layout stopped in
+       detailed routing (128 violations on M6 at the crossbar hub), a cap
+       at the floorplan stopped legalization, the cap during global
+       placement alone routed clean
+     - +26.2 (flow's extraction)
+     - 0.0
+     - +6.1 (flow's extraction)
+     - 1,891 at global routing (4,811 first)
+     - 0 (128 first)
+     - 9,928.7 as placed
+     - 77,933 as placed

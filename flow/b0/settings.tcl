@@ -42,3 +42,11 @@ set global_route_wire_rc [file join [file dirname [file normalize [info script]]
 # flow's on the same parasitics.
 set takeback_margin_fast 5
 set takeback_margin_slow 5
+
+# Crossbar hub: B0's first layout of the carried-configuration RTL placed
+# 56% of the free area west of the south-east path memories with cells,
+# overflowed there at global routing, and left about 130 router violations
+# on M6 along the memories' west edge, where A0 at 54% routed clean. The hub
+# is held to 50%.
+set hub_width 24.0
+set hub_max_density 50
