@@ -396,22 +396,33 @@ Both are asynchronous, active low, and may be asserted in any cycle.
 
 Each reset pin feeds a two-flop synchronizer of ``DFFASRHQNx1`` cells in its
 own domain, cleared asynchronously by the pin and released two edges after
-the pin rises. Its output drops in the same cycle as the pin and is used only
-to gate the handshake outputs of its domain (``llr_ready``, ``beam_valid``,
-``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``,
-``s_axi_rvalid`` and ``irq``). It then passes through two more flops of the
-domain, so that the domain's logic, and anything in the other domain that
-looks at the reset, sees assertion and release on clock edges. Logic reset is
-synchronous. In ``test_mode`` both outputs follow the pin.
+the pin rises. Its output drops with the pin, not on a clock edge, and is
+used only to gate the handshake outputs of its domain (``llr_ready``,
+``beam_valid``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+``s_axi_arready``, ``s_axi_rvalid`` and ``irq``). It then passes through two
+more flops of the domain, so that the domain's logic, and anything in the
+other domain that looks at the reset, sees assertion and release on clock
+edges. Logic reset is synchronous. In ``test_mode`` both outputs follow the
+pin.
 
-=================================== ============= ======================
-figure                              ``rst_n``     ``s_axi_aresetn``
-=================================== ============= ======================
-minimum low time                    8 core cycles 8 register cycles
-handshake outputs low after the pin same cycle    same cycle
-logic in reset after the pin falls  3 edges       3 edges
-first transfer after the pin rises  5th edge      5th edge
-=================================== ============= ======================
+=================================== ========================== =================
+figure                              ``rst_n``                  ``s_axi_aresetn``
+=================================== ========================== =================
+minimum low time                    8 core cycles              8 register cycles
+handshake outputs low after the pin 630 ps (``beam_valid``),   945 ps
+                                    683 ps (``llr_ready``)
+logic in reset after the pin falls  3 edges                    3 edges
+first transfer after the pin rises  5th edge                   5th edge
+=================================== ========================== =================
+
+Each handshake output falls within one period of its clock, less its output
+budget, of the pin, so a top that asserts a pin on an edge of the domain's
+clock sees the outputs low at the next edge. The figures are at 952.32 MHz;
+at 983.04 MHz they are 610, 661 and 916 ps. The constraints bound the two
+core outputs. A bound at the register domain's outputs would exceed the
+longest ``set_max_delay`` of the limits (one core period), because the timer
+takes the outputs' 1,155 ps budget off it, so ``scripts/reset_outputs.tcl``
+holds those six on every routed form instead.
 
 The minimum low time covers the 3 edges to assert, one edge of synchronous
 reset, and the 4-stage beam pipeline that must empty with ``beam_valid`` low.
@@ -710,7 +721,8 @@ AXI4-Lite, ``irq``  55%   1,155.1 ps of the register period
 asynchronous resets       ``set_max_delay`` of one core period
 =================== ===== ==========================================
 
-Every output is driven from a flop through at most its reset gate. Inputs go
+Every output is driven from a flop through at most its reset gate, whose
+path from the reset pin is bounded as the section on resets gives. Inputs go
 to flops directly or through a few gates (the AXI valid and ready inputs, and
 the LLR handshake), so each port path is short inside the block.
 
@@ -1044,28 +1056,38 @@ to one row point is 27.1 um away (run r21). Every spare is RVT at small
 drive, and there is no spare clock gate. Each group's low tie drives 41
 inputs, all of the group's inputs but the asynchronous flop's set and reset.
 
-Revision A1 is such a fix. It uses 8 spares of group 17, beside the register
-bank, and 3 of group 18, beside the beam scheduler: one ``SDFHx1`` for
-``sched_hold``, clocked from the register bank's configuration clock and
-stitched into the register chain, and ``NAND2xp5``, ``NOR2xp33``,
-``INVx1``, ``OAI22xp5``, ``OA21x2`` and ``AO21x1`` for its next state, its
-read-back and the gated clear. ``flow/a1.tcl`` lists every cell, pin and net.
+Revision A1 is such a fix. On the base of run r31 it uses 8 spares of group
+17, beside the register bank, 1 of group 9, beside the read data register,
+and 3 of group 18, beside the beam scheduler: one ``SDFHx1`` for
+``sched_hold``, clocked from a leaf of the register bank's configuration
+clock and stitched into the register chain, and ``NAND2xp5``, ``NOR2xp33``,
+``INVx1``, ``BUFx2``, ``OAI22xp5``, ``OA21x2`` and ``AO21x1`` for its next
+state, its read-back and the gated clear. ``flow/a1.tcl`` finds every net
+that it joins by the logic function that the net carries, from registers,
+ports and spares named in the RTL and the flow (``CTRL.enable``'s register,
+the address, strobe and data registers, the strobe's register and the valid
+flags), and stops where a query finds nothing or more than it expects. So
+the same script serves a later layout of the base. The change as first made,
+on release 1.2's base, is ``flow/a1_release12.tcl``, which names that base's
+nets and runs on the layout of commit 19b85cc.
 
-A1 met the limits above as follows (run r18). It needed no asynchronous
-flop. The small drive served, and no new net came near a slew or
-capacitance limit. No clock gate was needed either, because the new flop
-hangs on leaf 17 of the register bank's existing configuration clock gate,
-0.8 um from that leaf's nearest sink. Cutting 25 spare inputs off the two
-groups' low ties left the rest of each tie net joined, and LVS passed. The
-cost was 231 um of wire on the 27 touched nets (197 um before, 429 um
-after), and setup slack at SS on the paths that the change lengthens:
+A1 met the limits above as follows (run r31). It needed no asynchronous
+flop and no clock gate: the new flop hangs on the leaf of the register
+bank's configuration clock nearest to group 17. The read-back's NOR drives
+61 um to the read data register, which at the small drive gave 341 ps of
+slew at SS against the 320 ps limit, so a spare ``BUFx2`` of group 17 drives
+it. No other new net came near a limit. The cost was 340 um of wire on the
+29 touched nets (247 um before, 587 um after), and setup slack at SS on the
+paths that the change lengthens:
 
 =================================== ============ ============
 path                                base         A1
 =================================== ============ ============
-strobe's clear of flags 0 to 15     591.5 ps     488.3 ps
-strobe's clear of flags 16 to 31    472.7 ps     446.2 ps
-read data bit 1                     305.3 ps     225.4 ps
+strobe's clear of flags 0 to 15     545.6 ps     465.4 ps
+strobe's clear of flags 16 to 31    516.7 ps     347.6 ps
+strobe's clear of flags 32 to 47    609.6 ps     448.8 ps
+strobe's clear of flags 48 to 63    529.9 ps     362.6 ps
+read data bit 1                     396.3 ps     331.8 ps
 =================================== ============ ============
 
 Hold on those paths rose. A fix in series on a decoder path would still

@@ -27,13 +27,17 @@ run                                              what it checks
                                                  the windows
 ``+test=schedule``                               valid flags, wrap of the table, strobe meeting
                                                  a firmware or an extraction write, strobe in
-                                                 the first cycle after reset
+                                                 the first cycle after reset, the first strobe
+                                                 of a DCI's target slot in each of 33 cycles
+                                                 around its posting
 ``+test=collisions``                             the cases of "Requests that meet" in the
                                                  interface, and the result queue held full
                                                  across its wrap with random pops
 ``+test=reset_core``, ``reset_reg``,             each reset alone and both together in
 ``reset_both``                                   mid-traffic, at the minimum length, with an
-                                                 access in the first cycle after each
+                                                 access in the first cycle after each; a
+                                                 register reset with candidates in flight,
+                                                 every later record and counter compared
 ``+test=crossings``                              every core-domain access and interrupt event
                                                  launched in both core phases
 ================================================ ==================================================
@@ -140,8 +144,9 @@ routed repair (``flow/route.tcl``)     no slew or capacitance violation and no  
                                                                                       1 ps slew limit on ``sym_strobe``: stopped
                                                                                       with 1 violation after three limit passes
                                                                                       (both run r17)
-A1's start                             the base's routed DEF equals release 1.2's     a copy of the DEF with one space added to a
-(``make a1-check-start``)              (digest in ``flow/a1_start.sha256``)           line
+A1's start                             the base's routed DEF equals the one that      a copy of the DEF with one space added to a
+(``make a1-check-start``)              A1's script was made on (digest in             line
+                                       ``flow/a1_start.sha256``)
 A1's frozen layout                     as for the ECO, with the spares that A1 takes  A1's layout checked without the list of
 (``make a1-check-frozen``)             allowed new connections                        taken spares (pins of 11 spares reported)
 A1's scan flop                         the spare flop that A1 clocks is on a chain    a spare flop with a wired clock and no chain
@@ -151,6 +156,10 @@ A1's equivalence                       A1's routed netlist equal to A1's RTL, th
                                                                                       inconclusive (no partner for the flop)
 A1's planted faults                    each of ten faults of the new logic fails a    a patch that changes only a comment
 (``make a1-faults``)                   run of A1's bench                              (every run passed, reported as FAIL)
+reset path to the handshake outputs    each reset pin through its synchronizer's      every bound halved, on A0's layout (two
+(``scripts/reset_outputs.tcl``)        clear to the domain's eight handshake          outputs over, 187 ps at worst)
+                                       outputs at SS, within a period less the
+                                       output's budget, on every routed form
 net wires in pictures                  every listed net is in the DEF and routed      a list with one unknown net
 (``scripts/layout_picture.py``)
 hold take-back (B0,                     the routed wires match the SPEF, every         a DEF with one wire moved 54 nm, a SPEF

@@ -8,7 +8,7 @@ A1_RTL_FILES := $(filter-out $(addprefix $(PROJECT_ROOT)/rtl/,$(A1_CHANGED)),$(R
                 $(addprefix $(PROJECT_ROOT)/rtl/a1/,$(A1_CHANGED))
 A1_SYN_NETLIST := $(A1_BUILD)/syn/$(TOP_MODULE).synth.v
 A1_NETLIST := $(A1_BUILD)/$(TOP_MODULE).a1.v
-# The base that A1 starts from is release 1.2's, whose routed DEF is recorded
+# The start digest is that of the base's routed DEF in the current release
 A1_START_DIGEST := $(PROJECT_ROOT)/flow/a1_start.sha256
 
 # A1's RTL synthesized afresh, the reference of its equivalence
@@ -32,11 +32,11 @@ $(A1_BUILD)/final.gds: $(FLOW_DIR)/merge_gds.py $(A1_BUILD)/final.def
 	  --out $@ > $(A1_BUILD)/final.gds.log 2>&1 || { cat $(A1_BUILD)/final.gds.log; exit 1; }
 	@tail -n 1 $(A1_BUILD)/final.gds.log
 
-# The start is the released base, byte for byte
+# The start is the recorded base, byte for byte
 a1-check-start: $(BACK_BUILD)/final.def
 	@expected=$$(awk 'NR == 1 { print $$1 }' $(A1_START_DIGEST)); actual=$$(sha256sum < $< | cut -d ' ' -f 1); \
-	  if [ -n "$$expected" ] && [ "$$expected" = "$$actual" ]; then echo "start: $< is release 1.2's base ($$actual)"; \
-	  else echo "FAIL start: $< is not release 1.2's base ($$actual, recorded $${expected:-nothing})"; exit 1; fi
+	  if [ -n "$$expected" ] && [ "$$expected" = "$$actual" ]; then echo "start: $< is the recorded base ($$actual)"; \
+	  else echo "FAIL start: $< is not the recorded base ($$actual, recorded $${expected:-nothing})"; exit 1; fi
 
 # Macros, the grid below M8 and the spares that A1 does not use, as the base left them
 a1-check-frozen: $(A1_BUILD)/final.def
@@ -90,7 +90,7 @@ $(A1_BUILD)/final.detail.png: $(PROJECT_ROOT)/scripts/layout_picture.py $(A1_BUI
 	awk '$$1 == "net" && $$2 == "made" { print $$3 }' $(A1_BUILD)/a1_edits.txt > $(A1_BUILD)/a1_nets.txt
 	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/layout_picture.py --def $(A1_BUILD)/final.def --out $@ \
 	  --lef $(foreach flavour,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(MACRO_LEFS) \
-	  --mark $(A1_BUILD)/a1_touched.txt --nets $(A1_BUILD)/a1_nets.txt --window 5 55 70 100
+	  --mark $(A1_BUILD)/a1_touched.txt --nets $(A1_BUILD)/a1_nets.txt --window 5 40 70 100
 
 a1-picture: $(A1_BUILD)/final.layout.png $(A1_BUILD)/final.detail.png
 
