@@ -153,25 +153,44 @@ domain directly, whose output gates the domain's handshake outputs and then
 passes two more flops before it resets the domain's logic synchronously.
 Release is taken up by the synchronizer, so the top needs no timing on it.
 
-=================================== ================ =======================
-figure                              ``rst_n``        ``s_axi_aresetn``
-=================================== ================ =======================
-minimum low time                    8 core cycles    8 register cycles
-minimum low time, base              8.40 ns          16.80 ns
-minimum low time, timing ECO        8.14 ns          16.28 ns
-handshake outputs low after the pin same cycle       same cycle
-logic in reset after the pin falls  3rd edge         3rd edge
-synchronizer released               2nd edge         2nd edge
-logic out of reset                  4th edge         4th edge
-first transfer after the pin rises  5th edge         5th edge
-=================================== ================ =======================
+The eight handshake outputs (``llr_ready``, ``beam_valid``,
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``,
+``s_axi_rvalid`` and ``irq``) therefore fall when a pin asserts, not on an
+edge of their clock. A receiver that the same pin does not reset, such as
+the demapper or the beam controller, must allow for that. The top either
+resets those receivers from the same pin, or asserts the pin on an edge of
+the domain's clock and times the path from the pin through the block, whose
+share is in the table below: one period of the clock less the output's
+budget. Flat timing with the netlist must let the timer follow clear arcs
+(``sta_preset_clear_arcs_enabled``), as the block's constraints do; the
+resolved constraint files do not carry that setting.
+
+==================================== ========================== =================
+figure                               ``rst_n``                  ``s_axi_aresetn``
+==================================== ========================== =================
+minimum low time                     8 core cycles              8 register cycles
+minimum low time, base               8.40 ns                    16.80 ns
+minimum low time, timing ECO         8.14 ns                    16.28 ns
+handshake outputs low, base          630 ps (``beam_valid``),   945 ps
+                                     683 ps (``llr_ready``)
+handshake outputs low, timing ECO    610 ps, 661 ps             916 ps
+handshake outputs low, worst layout  580 ps (C0)                447 ps (D0)
+logic in reset after the pin falls   3rd edge                   3rd edge
+synchronizer released                2nd edge                   2nd edge
+logic out of reset                   4th edge                   4th edge
+first transfer after the pin rises   5th edge                   5th edge
+==================================== ========================== =================
+
+The worst layout row is the longest delay that ``scripts/reset_outputs.tcl``
+measured on the seven routed forms of run r31, at SS.
 
 Edges are rising edges of the domain's own clock, counted from the pin's
 change. The low time covers the 3 edges to assert, one edge of synchronous
 reset, and the 4-stage beam pipeline, which must empty with ``beam_valid``
 low. A core reset alone clears all core state and answers core-domain AXI
 accesses with SLVERR. A register reset alone returns the configuration to
-its reset values, while work in flight completes. In ``test_mode`` both
+its reset values and ends the candidate list, while each candidate already
+started completes with the configuration that it started with. In ``test_mode`` both
 resets bypass the synchronizers and act directly.
 
 Ports and timing
@@ -365,7 +384,7 @@ generated again from the release's netlist. ``test_mode`` must be
 
 Revision A1 puts its new flop, the spare ``spare_17_sdfhx1_1`` that holds
 ``sched_hold``, on the register-domain chain (``scan_in[7]``) just ahead of
-``cce_map[20][1]``. That chain has 744 flops in A1 against 743 in A0 and
+``cand_k[9][4]``. That chain has 744 flops in A1 against 743 in A0 and
 one more inversion, so that it no longer inverts from end to end
 (``make a1-check-scan``). A1 therefore needs its own test patterns,
 generated from A1's netlist. The other seven chains are as in A0. In scan capture the new flop

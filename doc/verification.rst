@@ -47,6 +47,15 @@ with the counters and the schedule. A concurrent assertion holds the beam
 command to the 4th edge after its strobe. Every port is checked in each
 cycle of each reset's assertion and release.
 
+The sweep of a target slot's first strobe replays record 0 of ``side``
+(first symbol 3, six entries), so it covers entry 0 of one DCI. Later
+entries are checked only through the strobes that follow. The register
+reset with candidates in flight takes ``DONE_COUNT`` as the number of
+candidates started, which holds because its cases (``lengths`` and
+``b0_wrap``) skip none. Which stage each candidate was in when the reset
+asserted cannot be seen at the ports, and the interrupt bits after the reset
+are not checked.
+
 Coverage and mutants
 --------------------
 
