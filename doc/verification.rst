@@ -859,3 +859,9 @@ after another take about 17 minutes. A copy with one of B0's planted decoder
 faults and B0's settings file removed failed CI, with the failing steps, the
 two early sign-off steps reported as not run and the tails of the failing
 logs (run r26).
+
+After the RTL change of run r31, one run of ``.ci/run`` from a fresh clone
+of commit 9aa7453 with an empty ``HOME``, limited to 10 cores
+(``CI_CORES=10``) while two sign-offs ran beside it, passed all 32 steps in
+815 s. The function runs of A0, A1 and B0 set the time (426 to 438 s), the
+``schedule`` run being longer with its new sweep.

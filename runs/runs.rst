@@ -356,7 +356,7 @@ wires are estimated from placement. Cells count every instance but taps.
      - 10,061 (A0), 9,942.6 (B0), 9,882.1 (C0), 9,925.2 (D0)
      - 75,876 (A0), 74,085 (B0), 73,105 (C0), 73,297 (D0)
    * - r30
-     - 9fb23d4, then the hub cap
+     - 9fb23d4, then 451f25f
      - B0 of the carried-configuration RTL: first layout stopped in
        detailed routing (128 violations on M6 at the crossbar hub), a cap
        at the floorplan stopped legalization, the cap during global
@@ -368,3 +368,19 @@ wires are estimated from placement. Cells count every instance but taps.
      - 0 (128 first)
      - 9,928.7 as placed
      - 77,933 as placed
+   * - r31
+     - 9aa7453
+     - all seven forms laid out again after the carried configuration and
+       signed off one by one with --record from the working checkout:
+       SIGNOFF PASS for A0 (28), its grade (29), A1 (29), B0 (28), B0's
+       grade (29), C0 (28) and D0 (28); own checks, reset path check, D0's
+       tests and hand-off views of all seven; CI from a clean clone
+     - +15.6 (A0, A1), +11.5 (A0 grade), +26.2 (B0), +13.8 (B0 grade),
+       +26.8 (C0), +23.8 (D0)
+     - 0.0
+     - +17.4 (A0, A1), +14.9 (A0 grade), +6.2 (B0), +10.1 (B0 grade), +9.5
+       (C0), +9.1 (D0)
+     - 0
+     - 0
+     - 10,400 (A0), 10,240 (B0), 10,091 (C0), 10,050 (D0)
+     - 78,390 (A0), 75,822 (B0), 73,966 (C0), 73,902 (D0)

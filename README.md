@@ -18,70 +18,76 @@ takes. C0 has A1's function on a plain rectangle at 983.04 MHz, for a top
 that puts the beam controller east of the block. D0 is C0 at lower power:
 each memory's clock is gated by its own enable, on C0's outline and pins.
 
-<img src="runs/r21_b0.png" width="520" alt="B0's routed layout: macros by role, cells by unit">
+<img src="runs/r30_b0.png" width="520" alt="B0's routed layout: macros by role, cells by unit">
 
-B0's routed layout (run r21). The other pictures are in the run records
-that discuss them: A0 in `runs/r16_release.rst`, A0's ECO in
-`runs/r17_release.rst`, A1 in `runs/r18_a1.rst`, C0 in `runs/r24_c0.rst` and
-D0 in `runs/r28_d0.rst`.
+B0's routed layout (run r30). The other pictures are in the run records
+that discuss them: A0, A1's change and C0 in `runs/r31_signoff.rst`, D0's
+power in `runs/r28_d0.rst`, and earlier layouts in the records before them.
 
 ## Targets and results
 
-Each column's figures come from the run in its heading, unless a cell
-names another. Release run r29 rebuilt all seven from a clean checkout,
-reproduced every routed DEF byte for byte, and compared every sign-off
-figure with its record. Slack is at SS (0.63 V, 100 C) with 5%
-OCV.
+Each column's figures come from run r31, which signed off all seven forms of
+commit 9aa7453's RTL, constraints and flow one by one from this checkout
+(B0's layout is run r30's). Slack is at SS (0.63 V, 100 C) with 5% OCV.
 
-| target | limit | A0 (r17) | A0 grade (r17) | A1 (r18) | B0 (r21) | B0 grade (r21) | C0 (r24) | D0 (r28) |
+| target | limit | A0 | A0 grade | A1 | B0 | B0 grade | C0 | D0 |
 |---|---|---|---|---|---|---|---|---|
 | clock | | 952.32 MHz | 983.04 MHz | 952.32 MHz | 952.32 MHz | 983.04 MHz | 983.04 MHz | 983.04 MHz |
-| setup slack | at least 0 | +21.1 ps | +8.7 ps | +21.1 ps | +29.7 ps | +0.9 ps | +29.8 ps | +29.6 ps |
-| hold slack, SS and FF | at least 0 | +17.3 ps | +12.8 ps | +17.3 ps | +8.9 ps | +8.9 ps | +8.1 ps | +7.3 ps |
+| setup slack | at least 0 | +15.6 ps | +11.5 ps | +15.6 ps | +26.2 ps | +13.8 ps | +26.8 ps | +23.8 ps |
+| hold slack, SS and FF | at least 0 | +17.4 ps | +14.9 ps | +17.4 ps | +6.2 ps | +10.1 ps | +9.5 ps | +9.1 ps |
 | cycles of a 512-point candidate, K = 164 | at most 2,000 | 1,867 | 1,867 | 1,867 | 1,867 | 1,867 | 1,867 | 1,867 |
 | beam command after its strobe | at most 5 cycles | 4 | 4 | 4 | 4 | 4 | 4 | 4 |
-| cells as placed | about 50,000 (73,000 by the specification's corrected estimate) | 75,876 | 75,881 | 75,876 | 74,085 | 74,096 | 73,105 | 73,297 |
+| handshake outputs low after a reset pin, worst of eight | one period less the output's budget | 502 ps (630) | 502 ps (610) | 502 ps (630) | 454 ps (630) | 454 ps (610) | 580 ps (610) | 579 ps (610) |
+| cells as placed | about 50,000 (73,000 by the specification's corrected estimate) | 78,390 | 78,390 | 78,390 | 75,822 | 75,828 | 73,966 | 73,902 |
 | SRAM macros | 18 | 18 | 18 | 18 | 18 | 18 | 18 | 18 |
 | die area | at most 45,417 um2 | 45,417 um2 | same | same | same | same | 34,518 um2 | 34,518 um2 |
-| cells touched by an ECO round | at most 2% | | 1.73% | none added or moved | | 1.88% | | |
-| SLVT share of cells | at most 25% | 3.8% | 4.3% | 3.8% | 3.7% | 4.3% | 3.2% | 3.6% |
-| static IR drop per rail | at most 2% | 1.78% | 1.83% | 1.78% | 1.78% | 1.83% | 1.44% | 0.56% |
+| cells touched by an ECO round | at most 2% | | 1.12% | none added or moved | | 0.86% | | |
+| SLVT share of cells | at most 25% | 6.8% | 7.2% | 6.8% | 6.6% | 6.9% | 3.0% | 3.6% |
+| static IR drop per rail | at most 2% | 1.78% | 1.83% | 1.78% | 1.78% | 1.83% | 1.44% | 0.57% |
 | routing, DRC, LVS | clean | clean | clean | clean | clean | clean | clean | clean |
-| mean insertion, `reg_clk` against `core_clk`, SS / FF | within 15 ps | 1.6 / 5.2 ps | A0's trees | A0's trees | 3.2 / 3.9 ps | B0's trees | 1.7 / 4.0 ps | 12.1 / 12.9 ps |
-| spare cells within reach of every row | about 25 um | 23.0 um (r12's groups) | A0's | 11 used | 24.0 um | B0's | 23.3 um | 23.3 um |
-| power at SS, sign-off workload | D0: at most 96.2 mW | 105.1 mW | 107.6 mW | 105.1 mW | 105.0 mW | 107.5 mW | 106.9 mW | 45.6 mW |
-| cell leakage, SS / TT | none | 0.343 / 0.041 mW | 0.368 / 0.046 mW | A0's cells | 0.337 / 0.041 mW | 0.364 / 0.045 mW | 0.312 / 0.037 mW | 0.325 / 0.038 mW |
+| mean insertion, `reg_clk` against `core_clk`, SS / FF | within 15 ps | 9.7 / 2.4 ps | A0's trees | A0's trees | 9.6 / 5.5 ps | B0's trees | 14.8 / 6.4 ps | 12.0 / 1.8 ps |
+| spare cells within reach of every row | about 25 um | 23.0 um | A0's | 12 used | 24.0 um | B0's | 23.3 um | 23.3 um |
+| power at SS, sign-off workload | D0: at most 96.2 mW | 105.4 mW | 107.9 mW | 105.4 mW | 105.7 mW | 108.2 mW | 107.3 mW | 45.6 mW |
+| cell leakage, SS / TT | none | 0.484 / 0.063 mW | 0.503 / 0.066 mW | A0's cells | 0.486 / 0.062 mW | 0.500 / 0.065 mW | 0.327 / 0.038 mW | 0.326 / 0.039 mW |
 
 Cycles and latency are measured by the bench on the RTL (A0's bench for A0,
 A1's for the rest), and the ECOs and A1's metal change are proved equal to
-their RTL. Die area is the bounding box of the L, or the 235.008 x
-146.88 um rectangle of C0 and D0. D0's power is 57.3% below C0's in the
-same workload time, and lies in the memories' timing views (see the
-limitations). A1's setup, hold, drop and power are the rows that run
-r18 wrote to `runs/signoff.csv`. Reach is to the nearest cell of each kind
-for B0 and C0, and to a group's centre for A0. Leakage leaves the memories
-out. `runs/runs.rst` lists every run with its commit.
+their RTL. The reset row gives the longest path from a reset pin through its
+synchronizer's clear to a handshake output, from `scripts/reset_outputs.tcl`,
+with the tightest bound in brackets (`beam_valid`'s). Die area is the
+bounding box of the L, or the 235.008 x 146.88 um rectangle of C0 and D0.
+D0's power is 57.5% below C0's in the same workload time, and lies in the
+memories' timing views (see the limitations). Reach is to the nearest cell
+of each kind for B0 and C0, and to a group's centre for A0. Leakage leaves
+the memories out. `runs/runs.rst` lists every run with its commit.
 
 ## Status
 
-Release 1.7, commit 8b03041 (see `doc/releases.rst`), was rebuilt from a
-clean checkout on the release bars in run r29: all seven forms gave SIGNOFF
-PASS (A0 29 checks, its grade 30, A1 30, B0 29, B0's grade 30, C0 29, D0
-29), every sign-off figure matched its record, and every routed DEF equals
-its predecessor's byte for byte. D0 draws 45.6 mW against its 96.2 mW goal
-and C0's 106.9 mW. Later commits change documents, run records and the
-flow's power figure, which `make signoff` does not run.
+The RTL now carries each candidate's configuration from its start and holds
+the late check of a DCI up to its first schedule write, and the constraints
+bound the core reset's path to the handshake outputs (commits e1f8567 to
+9aa7453). All seven forms were laid out again and signed off in run r31:
+SIGNOFF PASS for A0 (28 checks), its grade (29), A1 (29), B0 (28),
+B0's grade (29), C0 (28) and D0 (28), each with `--record`, so
+`runs/signoff.csv` holds their figures. B0 needed a density cap on its
+crossbar hub to route (run r30), and A1's metal change was made again on the
+new base by a script that finds its nets by their function.
 
 Closed: the specification and reference model, the RTL, the testbenches,
 coverage and mutants, both modes' constraints, the seven layouts to GDS with
 their own checks, equivalences and hand-off views, and D0's own tests.
 `signoff/pending` is empty and `signoff lock` passes.
 
-Open: no sign-off item. The known limitations below are not failures.
+Open: no release run has been made of these commits. Release 1.7 (commit
+8b03041, run r29, `doc/releases.rst`) is the last one built from a clean
+checkout on the release bars, and has the previous RTL with the faults that
+run r31's commits mend. The sign-offs of run r31 ran from a working
+checkout without the release bars. The known limitations below are not
+failures.
 
-CI (`make ci`) runs its 32 steps side by side and took 527, 506 and 486 s in three
-runs from clean checkouts of f69106d on 15 cores (verification notes,
-Continuous integration).
+CI (`make ci`) runs its 32 steps side by side and took 815 s from a clean
+checkout of 9aa7453, on 10 cores while two sign-offs ran (verification
+notes, Continuous integration).
 
 ## Known limitations
 
@@ -93,21 +99,26 @@ section on it and in its run records.
   coverage is not measured (integration notes, Test).
 - A1's chain 7 grows to 744 flops and no longer inverts, so A1, B0, C0 and
   D0 each need test patterns of their own (integration notes, Test).
-- B0's grade meets 983.04 MHz by only +0.9 ps at SS, after an ECO round
-  that touched 1.88% of instances (`runs/r21_b0.rst`).
-- B0, its grade, C0 and D0 keep 7 to 9 ps of hold at FF, so the top should
+- The register domain's reset path to its six handshake outputs is held by
+  `scripts/reset_outputs.tcl` and not by the constraints, because a bound
+  at those ports would exceed the longest `set_max_delay` of the limits
+  (specification, Resets). C0 and D0 keep 30 to 32 ps on the core pair's
+  bound.
+- B0, its grade, C0 and D0 keep 6 to 10 ps of hold at FF, so the top should
   time them flat with netlist and SPEF (integration notes, Views and
   Revision D0).
+- B0 routes only with its crossbar hub held to half density while the cells
+  are spread; a cap between 27% and 56% of the hub's area was not tried
+  (`runs/r30_b0_hub.rst`).
 - D0's power saving lies in the memories' timing views, which charge every
   clock edge whether the memory is enabled or not. On memories whose own
   enable stops their internal clock, the gates would save about 0.26 mW
   (specification, Revision D0).
-- D0's register clock tree lands 12 to 13 ps from the core tree's mean
-  insertion, within the 15 ps limit, where C0's landed within 4 ps
-  (`runs/r28_d0.rst`).
+- C0's register clock tree lands 14.8 ps from the core tree's mean insertion
+  at SS, within the 15 ps limit (`runs/r31_signoff.rst`).
 - D0's read and write clocks of a path memory come through two gates, 1.3 ps
-  apart at worst. The old-word rule for a read and a write of one address
-  at one edge has no timing arc to check it (`runs/r28_d0.rst`).
+  apart at worst in run r28. The old-word rule for a read and a write of one
+  address at one edge has no timing arc to check it (`runs/r28_d0.rst`).
 - A metal fix that puts a spare gate in series on a decoder path costs an
   estimated 60 ps, more than those paths keep (specification, Threshold
   recovery).
@@ -115,8 +126,6 @@ section on it and in its run records.
   balanced (integration notes, Spare cells).
 - A0's 983.04 MHz grade has A0's function. A top that needs `sched_hold` at
   that clock takes B0's grade, C0 or D0 (integration notes, Registers).
-- A0's ECO touches 1.73% of instances against its 2% limit (specification,
-  Threshold recovery).
 - The flow and the sign-off share one extractor, so nothing cross-checks
   the extraction (specification, Timing plan).
 - The sign-off's mutant check drew no mutant from A1's new lines. Ten
@@ -132,6 +141,9 @@ section on it and in its run records.
   might make (verification notes, The project's own checks).
 - The candidate queue's proof in `make units` needs SymbiYosys with yices
   (verification notes, Revision B0).
+- The bench's sweep of a DCI's target-slot strobe covers entry 0 of one DCI,
+  and its register reset test relies on cases that skip no candidate
+  (verification notes, Testbench runs).
 - Three sign-off runs side by side fit in 47 GB only at `-j 4`
   (`doc/releases.rst`, release 1.4).
 
