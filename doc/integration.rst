@@ -77,13 +77,14 @@ clock pin inside the block (``-reference_pin``), so the files serve flat
 timing with the netlist and SPEF. Scan shift is timed that way too, with the
 ``shift`` constraints.
 
-B0 and its grade meet hold at FF by +8.9 ps in the sign-off (run r21),
-against A0's +17.3 ps (run r17), because B0's layout takes hold buffers back
-down to a margin of 5 ps. C0 does the same and keeps +8.1 ps (run r24).
+B0 and its grade meet hold at FF by +6.2 and +10.1 ps in the sign-off (run
+r31), against A0's +17.4 ps, because B0's layout takes hold buffers back
+down to a margin of 5 ps. C0 and D0 do the same and keep +9.5 and +9.1 ps.
 The sign-off tool's notes on closing report that flat timing at a top has
 read hold inside a block 4 to 6 ps worse than the block timed alone. No run
 of this project measured that, but the margin left is of the same size, so
-the top should time B0, its grade and C0 flat with their netlists and SPEF.
+the top should time B0, its grade, C0 and D0 flat with their netlists and
+SPEF.
 
 Clocks
 ------
@@ -98,8 +99,8 @@ shift clock in scan shift.
 
 Inside the block each clock has its own tree, and the register tree carries
 a delay at its root that brings its mean arrival at the registers to the
-core tree's. The two means differ by 1.6 ps at SS, 3.7 ps at TT and 5.2 ps
-at FF (run r17), so the top can treat the block's registers of both clocks as one
+core tree's. In A0 the two means differ by 9.7 ps at SS, 5.6 ps at TT and
+2.4 ps at FF (run r31), so the top can treat the block's registers of both clocks as one
 clock with one insertion delay. The block's own timing covers the paths
 between the clocks, given the 25 ps at the pins, which the top must still
 keep.
@@ -111,25 +112,28 @@ insertion delay below is the mean clock arrival at the block's port
 registers, from the clocks check of the sign-off run named. The timing
 models also carry the earliest and latest clock tree paths of each pin.
 
-========== ========== ==================== ==========================
-revision   corner     ``clk`` (core_clk)   ``s_axi_aclk`` (reg_clk)
-========== ========== ==================== ==========================
-base (r17) SS         349.4 ps             349.5 ps
-base (r17) TT         261.3 ps             259.0 ps
-base (r17) FF         211.6 ps             207.4 ps
-ECO (r17)  SS         349.4 ps             349.5 ps
-ECO (r17)  TT         261.3 ps             259.0 ps
-ECO (r17)  FF         211.6 ps             207.4 ps
-B0 (r21)   SS         358.6 ps             363.1 ps
-B0 (r21)   TT         268.9 ps             268.8 ps
-B0 (r21)   FF         218.4 ps             215.5 ps
-C0 (r24)   SS         333.6 ps             337.5 ps
-C0 (r24)   TT         249.7 ps             250.1 ps
-C0 (r24)   FF         202.7 ps             200.1 ps
-D0 (r28)   SS         357.5 ps             348.2 ps
-D0 (r28)   TT         268.5 ps             258.2 ps
-D0 (r28)   FF         217.9 ps             206.8 ps
-========== ========== ==================== ==========================
+============== ========== ==================== ==========================
+revision       corner     ``clk`` (core_clk)   ``s_axi_aclk`` (reg_clk)
+============== ========== ==================== ==========================
+base (r31)     SS         375.0 ps             385.9 ps
+base (r31)     TT         279.2 ps             285.7 ps
+base (r31)     FF         225.4 ps             228.3 ps
+ECO (r31)      SS         375.0 ps             385.9 ps
+ECO (r31)      TT         279.2 ps             285.7 ps
+ECO (r31)      FF         225.5 ps             228.3 ps
+B0 (r31)       SS         359.3 ps             352.0 ps
+B0 (r31)       TT         267.4 ps             262.5 ps
+B0 (r31)       FF         215.7 ps             211.2 ps
+B0 grade (r31) SS         359.4 ps             352.0 ps
+B0 grade (r31) TT         267.5 ps             262.5 ps
+B0 grade (r31) FF         215.8 ps             211.2 ps
+C0 (r31)       SS         348.2 ps             364.4 ps
+C0 (r31)       TT         259.9 ps             270.8 ps
+C0 (r31)       FF         210.1 ps             217.2 ps
+D0 (r31)       SS         352.9 ps             367.0 ps
+D0 (r31)       TT         263.9 ps             271.7 ps
+D0 (r31)       FF         213.9 ps             217.1 ps
+============== ========== ==================== ==========================
 
 B0's grade keeps B0's tree, and its arrivals at the port registers equal
 B0's to 0.1 ps (run r21). A top that changes from A1 to B0 must take B0's
@@ -493,8 +497,8 @@ libraries ``amagasaki_scr_d0_slow``, ``_typical`` and ``_fast`` at
 What differs, as between any two layouts: the GDS, netlist, SPEF, timing
 models and clock insertion (the table in the section on clocks), the scan
 chains' contents and so the test patterns, which must be generated from
-D0's netlist, and the spare cells' places. D0's hold at FF is +7.3 ps in
-the sign-off (run r28), against C0's +8.1 ps, so the advice to time it flat
+D0's netlist, and the spare cells' places. D0's hold at FF is +9.1 ps in
+the sign-off (run r31), against C0's +9.5 ps, so the advice to time it flat
 with its netlist and SPEF holds for D0 too.
 
 Each memory's clock passes through a clock gate whose enable is the
@@ -503,9 +507,9 @@ reads or writes. The gates' test pins are tied low, so in scan shift a
 memory's clock follows its enable, driven by the shifting flops, as C0's
 memories took every edge. The block still has no memory test.
 
-D0 draws 45.6 mW at SS on the sign-off's workload against C0's 106.9 mW
-(run r28), in the same workload time, 57.3% less energy. Of the 61.3 mW
-saved, 61.4 mW is at the memories' clock pins, whose timing views charge
+D0 draws 45.6 mW at SS on the sign-off's workload against C0's 107.3 mW
+(run r31), in the same workload time, 57.5% less energy. In run r28, of the
+61.3 mW saved, 61.4 mW is at the memories' clock pins, whose timing views charge
 each edge the same whether the memory is enabled or not. The top's power
 budget should take D0's figure with that caveat: on memories whose own
 enable already stops their internal clock, C0 would draw about 45.5 mW too,

@@ -1103,7 +1103,7 @@ macros, the pins and the power grid come from the same scripts as A0's, so
 B0's abstract equals A0's in outline, pins and pin order, and
 ``scripts/check_lef_pins.py`` checks that against A0's released abstract
 (``flow/b0/a0_abstract.lef``). The macro placement is A0's instance for
-instance. Five things differ.
+instance. Six things differ.
 
 Clock gate repeaters. A0 added the repeaters of far clock gates after the
 tree was balanced, which made their two gated branches about 30 ps later
@@ -1201,6 +1201,17 @@ instances), the farthest kind is ``BUFx4f`` at 24.0 um, and no tie drives
 more than 8 inputs (run r21). The spare clock gate has every input tied, so
 a fix that uses it adds a gated branch after the tree was balanced. The
 four LVT spares add about 1.3 uW of leakage at SS.
+
+Crossbar hub. The cells west of the south-east path memories and south of
+the other four carry the crossbar's wires between the eight memories and
+the processing elements. There B0's placement of the carried-configuration
+RTL filled 56% of the free area, and its detailed routing stopped with 128
+violations on M6 (run r30). While the cells are spread, B0 holds a band 24
+um wide west of the south-east memories, up to the top of the others, to
+50% density (``hub_max_density``). The band is found from the memories, and
+the cap is taken off before legalization, which would count the taps under
+it as faults. The band's cells fell to 27% of its free area, global
+routing's overflow from 4,811 to 1,891 tracks, and B0 routed clean.
 
 Power grid
 ----------
