@@ -26,9 +26,10 @@ power in `runs/r28_d0.rst`, and earlier layouts in the records before them.
 
 ## Targets and results
 
-Each column's figures come from run r31, which signed off all seven forms of
-commit 9aa7453's RTL, constraints and flow one by one from this checkout
-(B0's layout is run r30's). Slack is at SS (0.63 V, 100 C) with 5% OCV.
+Each column's figures come from run r31, which laid out and signed off all
+seven forms of the RTL and constraints of commit 9aa7453 one by one from the
+working checkout (B0's layout is run r30's). Slack is at SS (0.63 V, 100 C)
+with 5% OCV.
 
 | target | limit | A0 | A0 grade | A1 | B0 | B0 grade | C0 | D0 |
 |---|---|---|---|---|---|---|---|---|
@@ -71,7 +72,9 @@ SIGNOFF PASS for A0 (28 checks), its grade (29), A1 (29), B0 (28),
 B0's grade (29), C0 (28) and D0 (28), each with `--record`, so
 `runs/signoff.csv` holds their figures. B0 needed a density cap on its
 crossbar hub to route (run r30), and A1's metal change was made again on the
-new base by a script that finds its nets by their function.
+new base by a script that finds its nets by their function. The change as
+first made on release 1.2's base stays as `flow/a1_release12.tcl`, outside
+the build and CI; it runs on the layout of commit 19b85cc.
 
 Closed: the specification and reference model, the RTL, the testbenches,
 coverage and mutants, both modes' constraints, the seven layouts to GDS with
