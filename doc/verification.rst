@@ -864,4 +864,6 @@ After the RTL change of run r31, one run of ``.ci/run`` from a fresh clone
 of commit 9aa7453 with an empty ``HOME``, limited to 10 cores
 (``CI_CORES=10``) while two sign-offs ran beside it, passed all 32 steps in
 815 s. The function runs of A0, A1 and B0 set the time (426 to 438 s), the
-``schedule`` run being longer with its new sweep.
+``schedule`` run being longer with its new sweep. A second run, from a fresh
+clone of commit fd267ad on all 15 cores with nothing beside it, passed in
+691 s.

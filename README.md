@@ -88,9 +88,9 @@ run r31's commits mend. The sign-offs of run r31 ran from a working
 checkout without the release bars. The known limitations below are not
 failures.
 
-CI (`make ci`) runs its 32 steps side by side and took 815 s from a clean
-checkout of 9aa7453, on 10 cores while two sign-offs ran (verification
-notes, Continuous integration).
+CI (`make ci`) runs its 32 steps side by side and took 691 s from a clean
+checkout of fd267ad on 15 cores, and 815 s at 9aa7453 on 10 cores while two
+sign-offs ran (verification notes, Continuous integration).
 
 ## Known limitations
 
